@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in the
+Laurel-HRX block specification, and the test or run that covers it. Test names
+are runs of the top-level testbench (``+test=NAME``) or make targets.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Pass 2 handles delays 432 to 447 in the next frame's periods 0 to 15.
+       With settings switched at the frame start, a far user at delay 440 is
+       correlated against the next frame's page, a near user at 447 is rebuilt
+       with the wrong chips, and the readout meets pass-2 peaks that do not
+       exist yet.
+     - high
+     - Settings are captured once in period 32 and held until period 32 of
+       the next frame, after pass 2, cancellation and readout of the frame
+       have finished.
+     - ``frames``
+   * - R2
+     - A near user with four symbols has near-equal M at t, t + 32, t + 64
+       and t + 96. One rebuild cleans only the first symbol, and "M passes
+       the best" can pick any of the four peaks.
+     - high
+     - The arrival is the largest local maximum in the 32 delays from the
+       first threshold crossing, and the burst is rebuilt symbol by symbol.
+     - ``bursts``
+   * - R3
+     - A near user at delay 100.5 puts half of each chip into two samples, so
+       a one-tap rebuild leaves about half its energy.
+     - medium
+     - Each symbol is rebuilt over two taps with amplitudes from a 2x2 solve
+       with coefficients written by the host.
+     - ``fractions``, ``make residual``
+   * - R4
+     - A stream reset just before the core samples clears the toggle, which
+       the core reads as a new word, and the packet parser resumes mid-packet.
+       After a core reset alone, taking the first word depends on the
+       toggle's parity.
+     - medium
+     - An in-reset bit travels with the toggle; the stream side takes no word
+       and clears its toggle while the core is in reset; an interrupted packet
+       is dropped and counted.
+     - ``stream_reset``, ``core_reset``, ``both_resets``
+   * - R5
+     - Peak entries of a silent or disabled user keep old contents, so its
+       report differs between gate-level runs from random starts.
+     - medium
+     - The report fields of a user that was not found are zero, and no
+       unwritten entry reaches a report or the rebuild.
+     - ``silent``, gate-level simulation from random starts
+   * - R6
+     - Periods start 600 cycles apart whatever arrives, so a dropped set does
+       not move the throughput figure.
+     - medium
+     - Status words count sets received, flagged and dropped; the figure
+       divides by the sets processed.
+     - ``sets``, ``workload``
+   * - R7
+     - The partition was sized from an average cell, not from its registers.
+     - medium
+     - Sizes are derived from a register count and replaced by trial
+       synthesis.
+     - trial synthesis run in runs/
+   * - R8
+     - About 50 partition pins face the reference memory and can only be
+       reached on Metal5 over it.
+     - medium
+     - Pins are placed east of the reference memory and its halo.
+     - floorplan check, global-route congestion map
+   * - R9
+     - Port delays of 10.4 and 3.9 ns are 16 ps and 6 ps short of 40% and 45%.
+     - medium
+     - The constraints compute the delays from the periods.
+     - sign-off early run (sdc)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A user with 8 symbols at delay 300 has symbols up to delay 524, which
+       is delay 12 of the next frame, where its tail is taken as the arrival.
+     - medium
+     - The interface requires the last symbol to start by delay 447, and
+       each user is searched only up to 447 - 32 x (S - 1).
+     - ``frames``
+   * - S2
+     - The first local maximum of a strong chirp is a sidelobe 29 samples
+       early (8% of the peak), which is above a low detection threshold but
+       below the cancellation threshold, so the range is early and the user
+       is not cancelled.
+     - high
+     - The largest local maximum within the 32 delays from the first
+       crossing is the arrival, and a later one restarts the rebuild.
+     - ``bursts``, ``fractions``
+   * - S3
+     - An arrival at t - 0.4 is rebuilt over taps t and t + 1, which leaves
+       the part at t - 1 in the buffer.
+     - medium
+     - The pair is (t - 1, t) when M(t - 1) exceeds M(t + 1), and (t, t + 1)
+       otherwise.
+     - ``fractions``
+   * - S4
+     - Rebuild amplitudes of frame n + 1 overwrite frame n's pass-2 entries
+       before the readout reaches them.
+     - medium
+     - Every user is read out in periods 528 to 543, before the first write
+       of frame n + 1 in period 544.
+     - ``frames``
+   * - S5
+     - A user that turns near is despread in pass 2 from the cancellation
+       residue.
+     - medium
+     - The despreader works in the pass that reports the user in this frame,
+       decided by the pass-1 near mark.
+     - ``frames``
+   * - S6
+     - The next symbol's amplitudes arrive while the current ones are in use,
+       and a 12-bit pair leaves no room for a second one.
+     - medium
+     - Amplitudes are 8-bit, and the pass-2 entry holds two sets, one for
+       even and one for odd symbols.
+     - ``bursts``
+
+Own findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The despreader worked at the previous frame's arrival. A user whose
+       range changes by a few samples between frames is despread off its
+       peak, and its telemetry bits are noise.
+     - medium
+     - The despreader uses this frame's arrival of the reporting pass.
+     - ``frames``
+   * - F2
+     - The stream side took words while the core was in reset, which breaks
+       the rule that no port accepts a transfer while the logic behind it is
+       in reset.
+     - low
+     - A core-ready flag gates the stream side.
+     - ``core_reset``

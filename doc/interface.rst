@@ -1,0 +1,329 @@
+Laurel-HRX interface
+====================
+
+This document gives what is seen at the ports of ``laurel_hrx``: the stream
+words and configuration packets it accepts, its registers, the report words
+it sends, its resets and the outcome wherever two requests meet on one
+address or resource. The function behind the reports is in the Laurel-HRX
+block specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - timing
+   * - ``core_clk``
+     - in
+     - 1
+     - west
+     - 8.680 ns (115.2 MHz)
+   * - ``stream_clk``
+     - in
+     - 1
+     - west
+     - ``core_clk`` divided by 3 outside the block, rising edges aligned
+       with ``core_clk`` rising edges
+   * - ``core_rst_n``, ``stream_rst_n``
+     - in
+     - 1
+     - west
+     - asynchronous, active low
+   * - ``stream_valid``, ``stream_data``
+     - in
+     - 1, 32
+     - west
+     - sampled on ``stream_clk`` rising edges, input delay up to 40% of the
+       stream period
+   * - ``report_valid``, ``report_last``, ``report_data``
+     - out
+     - 1, 1, 32
+     - east
+     - driven from ``core_clk`` flip-flops, output delay up to 45% of the
+       core period
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - south
+     - 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10
+     - south
+     - scan chains, shifted at 25 MHz
+
+Stream words
+------------
+
+``stream_data`` is taken on every ``stream_clk`` rising edge at which
+``stream_valid`` is 1. Bit 31 tells a sample word from a configuration word.
+
+.. list-table:: Sample word (bit 31 = 0)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [30:28]
+     - ignored
+   * - [27]
+     - frame-start mark (element 0 only)
+   * - [26:24]
+     - element index
+   * - [23:12]
+     - I, 12-bit two's complement
+   * - [11:0]
+     - Q, 12-bit two's complement
+
+.. list-table:: Configuration word (bit 31 = 1)
+   :header-rows: 1
+
+   * - bits
+     - header (bit 30 = 1)
+     - payload (bit 30 = 0)
+   * - [29:28]
+     - kind: 0 register write, 1 reference write, 2 and 3 reserved
+     - ignored
+   * - [23:0]
+     - register write: address in [11:0]; reference write: page in
+       [10:8], user in [3:0]
+     - register write: data in [23:0]; reference write: chips in [15:0]
+
+A register write is a header and one payload word. A reference write is a
+header and 16 payload words, of which word j carries chip 2j in [7:0] and chip
+2j + 1 in [15:8], each with I in the upper nibble and Q in the lower. Bits
+that no field names are ignored.
+
+Core timing of a stream word
+----------------------------
+
+Every ``stream_clk`` rising edge coincides with a ``core_clk`` rising edge.
+A word sampled at a stream edge is taken by the core in the core cycle that
+ends at the next ``core_clk`` rising edge. Core cycles are counted as cycle c
+(0 to 599) of period P. The period counter starts at cycle 0 of period 0 in
+the core cycle that ends at the third ``core_clk`` rising edge after
+``core_rst_n`` rises.
+
+Sample sets
+-----------
+
+The sample set of period P is every sample word that the core takes from
+cycle 512 of period P - 1 to cycle 511 of period P. In cycle 512 of period P
+the set is written to all eight buffers at address P, each element from the
+last word of that element in the set, or zero where the set has none.
+
+A set is good when it holds exactly eight words, elements 0 to 7 in that
+order, with a mark only on element 0 and only where a mark is expected. The
+first mark after core reset is always expected: the period of its set
+becomes period 0 of frame 0, and from then on a mark is expected in period 0
+of each frame and nowhere else.
+
+.. list-table:: Sample set outcomes
+   :header-rows: 1
+
+   * - case
+     - written to the buffer
+     - counted as
+   * - good set
+     - the set
+     - received
+   * - missing, extra, repeated or out-of-order element word
+     - last word of each element, zero for a missing one
+     - flagged
+   * - mark on an element other than 0, a mark where none is expected, or
+       no mark in period 0 of a frame
+     - the set (frame timing unchanged)
+     - flagged
+   * - no sample word in the window, after the first mark
+     - zeros
+     - dropped
+   * - no sample word in the window, before the first mark
+     - zeros
+     - not counted
+
+A set is processed when it is received or flagged. A frame continues at 512
+periods whatever the marks and sets are, so the latency to the reports never
+changes.
+
+Configuration packets
+---------------------
+
+Packets may interleave with sample words. A register write takes effect in
+the live registers 4 core cycles after the core takes its payload word. The
+frame whose passes start in period 32 uses the registers as they were at the
+start of that period, so writes taken up to cycle 595 of period 31 reach it.
+
+Each payload word of a reference write enters a 16-word queue when the core
+takes it. In the slot cycles of period P the queue drains the words that the
+core took up to cycle 519 of period P, in order, up to 16 a period. A drained
+word writes its two chips, which every correlation and rebuild from period
+P + 1 on sees. The block sustains one reference packet a period, beside any
+number of register writes up to the stream's capacity of 192 configuration
+words a period.
+
+.. list-table:: Packet outcomes
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - counted as dropped
+   * - complete register write to a defined address
+     - written
+     - no
+   * - register write to an undefined address
+     - discarded
+     - yes
+   * - complete reference write
+     - all 32 chips written
+     - no
+   * - payload word outside a packet
+     - discarded
+     - yes, each word
+   * - header before the current packet is complete
+     - the incomplete packet ends; chips already queued are written
+     - yes
+   * - header of a reserved kind
+     - its payload words are discarded until the next header
+     - yes, once
+   * - reference payload word when the queue is full
+     - that word and the rest of its packet are discarded; chips already
+       queued are written
+     - yes
+   * - stream reset while a packet is open
+     - as a header before completion
+     - yes
+
+Registers
+---------
+
+Every register resets to 0, so after core reset every user is disabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - use
+   * - 0x000
+     - ``CODE_PAGE``
+     - [2:0]
+     - reference page of every user
+   * - 0x100 + 16u
+     - ``DETECT_THRESHOLD`` of user u
+     - [15:0]
+     - detection threshold, compared with M / 256
+   * - 0x101 + 16u
+     - ``CANCEL_THRESHOLD``
+     - [15:0]
+     - cancellation threshold, compared with M / 256
+   * - 0x102 + 16u
+     - ``CONTROL``
+     - [4:0]
+     - [2:0] symbols in the reply less one, [3] enable, [4] near enable
+   * - 0x103 + 16u
+     - ``SOLVE_G``
+     - [15:0]
+     - solve coefficient G, signed
+   * - 0x104 + 16u
+     - ``SOLVE_H_I``
+     - [15:0]
+     - solve coefficient H, real part, signed
+   * - 0x105 + 16u
+     - ``SOLVE_H_Q``
+     - [15:0]
+     - solve coefficient H, imaginary part, signed
+
+Every other address is undefined. The host writes a page that is not in use
+and the solve coefficients of that page's codes together with the page
+change. A reply of S symbols must start its last symbol by delay 447, so the
+block searches user u only up to delay 447 - 32 x (S - 1).
+
+Reports
+-------
+
+Frame n is reported in frame n's periods 528 to 543 (frame n+1's periods 16
+to 31), one word a cycle with ``report_valid`` high and ``report_last`` high
+on the last word. No report is sent for a frame before frame 0.
+
+.. list-table:: Report words of frame n
+   :header-rows: 1
+
+   * - word
+     - period of frame n, cycle
+     - contents
+   * - header
+     - 528, 570
+     - [31:16] frame number (0 for frame 0, 16-bit), [15:8] users (16),
+       [7:0] words a user (6)
+   * - user u, word 0
+     - 528 + u, 580
+     - [31] found, [30] reported from pass 2, [29] near, [28:22] telemetry
+       bits 7 to 1, [21:18] u, [17:0] range in 1/256 sample (two's complement)
+   * - user u, word 1
+     - 528 + u, 581
+     - [23:0] M at the arrival
+   * - user u, words 2 to 5
+     - 528 + u, 582 to 585
+     - element phases: word 2 {phase 2, phase 1}, word 3 {phase 4, phase 3},
+       word 4 {phase 6, phase 5}, word 5 {0, phase 7}, each 16 bits in
+       2 pi / 65536
+   * - status 0
+     - 543, 590
+     - [31:16] sets received, [15:0] sets flagged
+   * - status 1 (last)
+     - 543, 591
+     - [31:16] sets dropped, [15:0] configuration packets dropped
+
+The counts run from core reset and wrap at 16 bits. When a user is not found,
+every field of its block is zero except u. A near user is reported from pass
+1 and every other user from pass 2.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain. With ``test_mode`` at 1 the synchronizers
+are bypassed. Each reset must be held low for at least 4 ``stream_clk``
+cycles (12 core cycles, 104.2 ns), which lets the stream side see the core
+in reset and clear its transfer toggle, and lets the core see the stream
+side's in-reset bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+     - first access after release
+   * - ``core_rst_n`` alone
+     - clears every core register: period counter and frame timing (a new
+       mark is needed), registers, reference queue, tracker, rebuild and
+       telemetry state, counts and the report outputs. The memories keep
+       their contents. The stream side takes no word while the core is in
+       reset.
+     - a word sampled at a stream edge that coincides with the fourth
+       ``core_clk`` rising edge after release, or later, is taken
+   * - ``stream_rst_n`` alone
+     - clears the stream registers. The core drops an open configuration
+       packet and counts it; a sample set that loses words is flagged by
+       the rules above. Frame timing and the reports go on.
+     - the third ``stream_clk`` rising edge after release is the first that
+       can take a word
+   * - both
+     - as both alone
+     - the later of the two
+
+No port accepts a transfer while the logic behind it is in reset: words
+offered then are lost, and ``report_valid`` stays low.
+
+Scan
+----
+
+In the shift mode ``scan_en`` is 1 and both clocks run at 25 MHz. Chains 0 to
+7 run through the partitions (``u_corr`` p holds chains 2p and 2p + 1) and
+chains 8 and 9 through the top. ``test_mode`` bypasses the reset
+synchronizers. Clock gates pass the clock while ``scan_en`` is 1.

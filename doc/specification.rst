@@ -1,0 +1,475 @@
+Laurel-HRX block specification
+==============================
+
+Laurel-HRX is the correlator and cancellation baseband of a multi-user USBL
+hub receiver. It takes complex baseband from eight hydrophone elements,
+correlates it against the chirp codes of 16 users in two passes, removes
+strong near users from the sample buffer between the passes, and reports
+range, bearing and telemetry for every user once a frame. It is built on IHP
+SG13G2 at 115.2 MHz as a top level (``laurel_hrx``) that holds four identical
+hardened partitions (``laurel_corr``, instances ``u_corr0`` to ``u_corr3``).
+
+The ports, the stream format, the registers and the report words are given in
+the interface specification (Laurel-HRX interface). This document fixes the
+function bit by bit, the schedule and the partition's internal maps. The
+reference model (``model/``) follows it and is the arbiter when the RTL and
+this text disagree on a detail that the text leaves open.
+
+Levels and memories
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - top
+     - ``laurel_hrx``
+     - stream input, configuration decoder, sample buffer (8 SRAMs),
+       broadcast, cancellation read-modify-write, range and bearing unit,
+       report formatter, reset synchronizers
+   * - partition
+     - ``laurel_corr``
+     - ``LANES`` correlation lanes, reference memory, candidate banks, peak
+       tracker and peak memory, amplitude solver, rebuild, telemetry
+       despreader, configuration registers
+
+The sizing parameter is ``LANES`` (lanes per partition, 3 to 6, planned 4).
+Users number 4 x ``LANES``, and lane l of partition p serves user
+``LANES`` x p + l. With ``LANES`` = 4 there are 16 users.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - organization
+   * - sample buffer
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 8 (top)
+     - one per element, address = sample index within the frame, I in
+       [23:12], Q in [11:0], [31:24] written as zero
+   * - reference
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1 a partition
+     - address = page x 32 + chip index; bits [8l+7:8l] hold lane l's chip,
+       I in the upper nibble and Q in the lower, each 4-bit two's complement
+   * - peak
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1 a partition
+     - address = pass x 32 + lane x 8 + element (pass 0 is pass 1, 1 is
+       pass 2); contents below
+
+Every macro sits behind a wrapper with its BIST inputs tied inactive and
+A_DLY tied to 1. Every SRAM output is registered by a flip-flop at its pins,
+with no logic between, because a 512x32 read leaves about 1.3 ns of the
+period at the slow corner.
+
+Frames and periods
+------------------
+
+A sample period is 600 core cycles (cycles 0 to 599). After core reset the
+period counter runs freely. The first frame-start mark after core reset sets
+the period in whose slot that sample set is written to period 0 of frame 0.
+From then on the frame period number P counts 0 to 511 and wraps, and a frame
+is 512 periods. Frame n+1 starts when frame n's period counter wraps,
+whatever the marks say (the interface specification gives how a missing or
+misplaced mark is counted).
+
+The sample set of period P is written in the slot of period P at buffer
+address P. Delays 0 to 447 of a frame are searched, so a frame's samples 479
+to 511 are stored but never searched.
+
+Each unit of frame n works at a fixed lag from its period 0, and a frame
+overlaps the next one by 32 periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - periods of frame n
+     - work
+   * - 32
+     - capture of the frame's settings (code page, thresholds, controls,
+       solve coefficients) and clear of all tracker, rebuild and telemetry
+       state
+   * - 32 to 479
+     - pass 1, delay d = P - 32
+   * - 33 to 519
+     - cancellation of sample m = P - 40 (no sample before period 40)
+   * - 80 to 527
+     - pass 2, delay d = P - 80 (periods 512 to 527 are frame n+1's periods
+       0 to 15)
+   * - 528 to 543
+     - readout, range and bearing, and report of user u in period 528 + u
+       (frame n+1's periods 16 to 31)
+
+All units of frame n use the settings captured at its period 32. Those stay
+until period 32 of frame n+1, after every unit of frame n has finished, so
+delays 432 to 447, which pass 2 handles in frame n+1's periods 0 to 15, still
+use frame n's code page and thresholds. A register write reaches the live
+registers 4 cycles after the core takes it, so writes taken by the core up to
+cycle 595 of period 31 are used by the frame that starts its passes in period
+32.
+
+In frame 0, passes, cancellation and readout of a previous frame do not
+exist and are idle.
+
+Schedule of a period
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - work
+   * - 0 to 255
+     - pass 1: element e = c / 32, tap k = c mod 32; buffer e is read at
+       address d + k with d = P - 32
+   * - 256 to 511
+     - pass 2: the same order over the cleaned buffer with d = P - 80
+   * - 512 to 599
+     - slot cycles: write of the new sample set to all 8 buffers,
+       cancellation read-modify-write of sample P - 40 on all 8, reference
+       memory writes and the rebuild's chip reads
+
+Buffer read to lane multiplier input takes 5 core cycles: address register,
+capture at the SRAM pins, element select, partition input register, lane
+register. The partition receives sample c of the schedule together with
+``bc_cycle`` = c.
+
+The slot cycles at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 512
+     - write of sample set P to address P of all 8 buffers
+   * - 514
+     - read of address P - 40 of all 8 buffers (read-modify-write)
+   * - 520 to 527
+     - partitions present ``rb_*`` for element 0 to 7
+   * - 524 to 531
+     - write back of buffer e (e = 0 to 7) at address P - 40
+   * - 530 to 561
+     - reference memory writes (at most 32 a period)
+
+The new sample's address and the cleaned sample's address never meet, since
+they are 40 apart.
+
+Correlation
+-----------
+
+For pass p, user u with code c (chips c[0] to c[31] of the user's lane on the
+frame's code page), element e and delay d:
+
+.. code-block:: text
+
+   y(e, d) = sum over k = 0..31 of x[e][d + k] * conj(c[k])
+   real part:      xI * cI + xQ * cQ
+   imaginary part: xQ * cI - xI * cQ
+
+x is the 12-bit buffer sample as read by that pass and c a 4-bit complex chip.
+The accumulator is 22 bits signed and never overflows (the sum is at most
+2^20 in magnitude). Pass 1 reads samples before their cancellation and pass 2
+after it.
+
+The stored value of y is ``s(y) = (yI >>> 6, yQ >>> 6)``, two 16-bit signed
+numbers (arithmetic shift). Everything downstream of the lanes uses stored
+values, except the magnitude.
+
+The magnitude of an element is ``mag(y) = max(|yI|, |yQ|) + (min(|yI|, |yQ|) >> 1)``
+on the full 22-bit values, and the combined magnitude of a user at a delay is
+``M(d) = sum over e of mag(y(e, d))``, 24 bits unsigned. M of a delay
+below 0 or above 447 is 0.
+
+Peak tracker
+------------
+
+Each pass has a tracker for each user. The arrival of a user in a pass is the
+largest local maximum of M among the 32 delays that start at the first delay
+whose M reaches the detection threshold. A reply of S symbols must fit in
+the searched range, so a user is searched only up to its limit
+``L = 447 - 32 x (S - 1)``. The window catches the correlation sidelobes that
+precede a strong arrival, and it closes before the burst's second symbol at
+t + 32.
+
+Thresholds are 16-bit registers that compare with M / 256:
+``detect = DETECT_THRESHOLD x 256``, ``cancel = CANCEL_THRESHOLD x 256``. A
+disabled user is not tracked. A user is near-eligible when it is
+near-enabled and a pass-1 candidate reaches ``cancel``.
+
+Per pass and user the tracker holds: ``open`` (window started), ``d0``,
+``has_best`` with ``best_t``, ``best_m``, ``best_mm1`` (M(t-1)) and
+``best_mp1`` (M(t+1)), a pending candidate (``cand``, ``cand_t``, ``cand_m``,
+``cand_mm1``), the previous delay's M (``m_prev``) and the tap pair offset
+``pair`` (-1 or +1). Pass 1 also holds ``near``. All are cleared in period 32.
+
+For each delay d = 0 to 447 of the pass, once M(d) is complete (the
+telemetry despreader works on the element values of the same delay with the
+state from before this update):
+
+.. code-block:: text
+
+   if pass is 2 and near: skip this user                  # near users report from pass 1
+   m = M(d)
+   eligible = d <= L and (not open or d <= d0 + 31)
+   candidate = eligible and m >= detect and m > m_prev and (not has_best or m > best_m)
+
+   if cand and not candidate:                             # confirm the pending candidate
+       best = cand; best_mp1 = m; cand = false
+       pair = -1 if (best_mm1 > best_mp1 or best_t == L) else +1
+       if pass is 1 and pair == +1: peak entry high word <- s(y(d))   # neighbour t+1
+       if pass is 1 and near: start or restart the rebuild at best_t
+
+   if candidate:
+       if not open: open = true; d0 = d
+       cand = true; cand_t = d; cand_m = m; cand_mm1 = m_prev
+       pass 1: peak entry <- {s(y(d - 1)), s(y(d))}       # high word, low word
+       pass 2: peak entry low word <- s(y(d))
+       if pass is 1 and near-enabled and m >= cancel: near = true
+       telemetry history <- s(y(d)) when (pass 1 and near) or (pass 2 and not near)
+
+   m_prev = m
+
+   after d = 447 (pass end):
+       if cand: confirm it as above with best_mp1 = 0
+
+The test ``d <= d0 + 31`` uses the d0 set by an earlier delay. The entry
+write of ``s(y(d - 1))`` uses the previous delay of pass 1 (zero for d = 0).
+The last candidate written is always the one confirmed, so the entry, the
+history and the best agree at the pass end. The pair offset is -1 at the
+limit L because the pair (L, L + 1) would need the last symbol's delay
+L + 32 x (S - 1) + 1 = 448. In pass 2 the tracker of a user skips every
+delay from the period in which pass 1 marks it near, and what it recorded
+before is not reported.
+
+Peak memory entry of (pass, lane, element), 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - pass 1 entry
+     - pass 2 entry, not near
+     - pass 2 entry, near user
+   * - [31:0]
+     - s(y(e, t)), I in [31:16]
+     - s(y(e, t))
+     - amplitude set 0 (even symbols)
+   * - [63:32]
+     - s(y(e, t - 1)) or s(y(e, t + 1)) by the pair
+     - not written
+     - amplitude set 1 (odd symbols)
+
+An amplitude set holds ``{a0I, a0Q, a1I, a1Q}`` from high to low byte, each
+8-bit signed. Entries of a user that is never found are never read into a
+report: the report fields of an undetected user are zero (see Report).
+
+Cancellation
+------------
+
+A pass-1 arrival of a near-enabled user at or above ``cancel`` starts the
+rebuild of its whole burst, symbol by symbol. Symbol j (0 to S - 1) is rebuilt
+over two taps, ``tau_j = best_t + 32 x j + min(pair, 0)`` and ``tau_j + 1``,
+with amplitudes from a 2x2 solve of the pass-1 values at those two delays.
+
+Solve. With y0 and y1 the stored values at ``tau_j`` and ``tau_j + 1``, and
+the lane's coefficients G (real) and H = HI + j HQ, 16-bit signed, from the
+frame's settings:
+
+.. code-block:: text
+
+   a0 = sat8((G * y0 + conj(H) * y1 + 2^15) >>> 16)
+   a1 = sat8((G * y1 + H * y0 + 2^15) >>> 16)
+
+applied to real and imaginary parts separately, where ``sat8`` clamps to -128
+to 127 and all products are exact. The host computes
+``G = round(2^22 x E / D)`` and ``H = round(-2^22 x R / D)`` from the code's
+energy ``E = sum |c[k]|^2``, its lag-one autocorrelation
+``R = sum over k = 0..30 of c[k + 1] x conj(c[k])`` and ``D = E^2 - |R|^2``.
+Amplitudes are in sample LSBs, so a near user must arrive below an amplitude
+of 127 (about 890 LSB with chips of magnitude 7).
+
+Symbol 0 is solved in the period of the confirmation from the peak entry
+(low word and high word in the order of the pair). Symbol j >= 1 is solved in
+pass 1 at delay ``tau_j + 1`` (period ``tau_j + 33``) from the values of
+delays ``tau_j`` and ``tau_j + 1`` (previous and current bank). The decision
+uses the rebuild state after the tracker update of that delay, so a restart
+at that delay cancels the old arrival's solve. Set ``j mod 2`` receives the result. The
+set of symbol j - 2, which it overwrites, was last used in period
+``tau_j + 8``.
+
+Rebuild of sample m. In the period P = m + 40, each lane with an active
+rebuild contributes, for each element e:
+
+.. code-block:: text
+
+   k  = (m - tau_0) mod 32
+   j  = floor((m - tau_0) / 32)        valid when 0 <= j < S
+   j1 = floor((m - 1 - tau_0) / 32)    valid when 0 <= j1 < S
+   r  = (valid j  ? a0(set j  mod 2) * c[k]            : 0)
+      + (valid j1 ? a1(set j1 mod 2) * c[(k - 1) mod 32] : 0)
+
+with a complex product ``a * c`` (not conjugated). The partition sums its
+lanes and presents ``rb_i``, ``rb_q`` for each element. The top adds the four
+partitions and writes ``sat12(x - rb)`` for I and Q to sample m of buffer e.
+In periods 0 to 31 of frame n+1 the rebuild of frame n continues with
+``m = P + 472``. A restart leaves samples already cleaned as they are.
+
+Period ordering. Within a period the model and the RTL agree on this order:
+pass-1 tracking and the symbol j >= 1 solves, then the rebuild of sample
+P - 40, then the symbol 0 solve, then pass-2 tracking, then the slot (sample
+write, read-modify-write, reference writes). Reference writes drained in the
+slot of period P are seen by every read from period P + 1.
+
+Telemetry despreader
+--------------------
+
+The despreader decodes the DPSK symbols of a found user in the pass that
+reports it: pass 1 for a near user and pass 2 otherwise. Its history holds
+the stored values of the eight elements of the last symbol. At delay
+``d = best_t + 32 x j`` (1 <= j < S) of that pass, when the tracker has a best
+and no pending candidate:
+
+.. code-block:: text
+
+   acc = sum over e of (yI(e) * hI(e) + yQ(e) * hQ(e))      stored values
+   bit j = 1 if acc < 0 else 0
+   h(e) <- y(e)
+
+Bits of symbols that are not decoded are 0.
+
+Range and bearing
+-----------------
+
+For each user, in period 528 + u of its frame:
+
+* Delay interpolation. With ``n = best_mm1 - best_mp1`` and
+  ``q = 2 x (best_mm1 - 2 x best_m + best_mp1)``, the fraction is
+  ``f = 0`` when q = 0, and otherwise
+  ``f = sign(n / q) x min(floor(|n| x 256 / |q|), 128)``. The range is
+  ``best_t x 256 + f``, an 18-bit two's complement number in 1/256 sample.
+* Element phases. For k = 1 to 7, ``z = y(k) x conj(y(0))`` from the stored
+  values of the reported pass, and ``x0 = zI >>> 10``, ``y0 = zQ >>> 10``.
+  CORDIC vectoring with 24-bit registers:
+
+  .. code-block:: text
+
+     if x0 < 0: x = -x0; y = -y0; a = 32768  else: x = x0; y = y0; a = 0
+     for i = 0..13:
+         if y >= 0: x, y, a = x + (y >>> i), y - (x >>> i), a + T[i]
+         else:      x, y, a = x - (y >>> i), y + (x >>> i), a - T[i]
+     phase = a mod 65536
+     T = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
+
+  The phase is in units of 2 pi / 65536.
+
+A near user is reported from pass 1 and every other user from pass 2.
+
+Report
+------
+
+The formatter sends a header, a block of six words for every user in order
+whether or not it was found, and two status words, 99 words a frame. The word
+layouts are in the interface specification. The last word of frame n leaves
+in cycle 591 of frame n's period 543, so the latency from the frame's last
+sample to its last report word is constant.
+
+Partition schedule
+------------------
+
+The partition derives everything from ``bc_cycle`` and ``bc_period``. The
+maps below use the cycle at which ``bc_cycle`` entered the partition; the RTL
+may shift them by its own pipeline as long as the order of the period holds.
+
+Reference memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - access
+   * - 0 to 511 (plus the pipeline)
+     - pass reads, address page x 32 + k
+   * - 530 to 561
+     - writes from ``cfg_ref_*`` (byte mask on the lane)
+   * - 570 to 577
+     - rebuild chip reads for the next period's sample, c[k] and
+       c[(k - 1) mod 32] for each lane
+
+Peak memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - access
+   * - about 262 to 293
+     - pass-1 entry writes, lane l element e in its own cycle: candidate,
+       confirmation, or the symbol j >= 1 amplitude write (one of them a
+       lane a period)
+   * - 300 to 331
+     - rebuild reads of the pass-2 entries (both amplitude sets)
+   * - 364 to 427
+     - symbol 0 solves, lane l in 364 + 16l to 379 + 16l: 8 reads then 8
+       writes
+   * - 430 to 445
+     - readout reads from ``pk_*`` (periods 16 to 31 only)
+   * - about 518 to 549
+     - pass-2 entry writes
+
+Candidate banks. Because M(d) is known only after element 7, each lane holds
+the stored values of its 8 elements for the delay in progress (current bank)
+and pass 1 also holds the previous delay (previous bank). The current bank's
+element e is copied to the previous bank in pass 1's write cycle of (lane,
+element), before pass 2 overwrites it.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - protocol
+   * - ``bc_sample``, ``bc_cycle``, ``bc_period``, ``bc_pass1_on``, ``bc_pass2_on``
+     - every cycle: the buffer sample of schedule cycle ``bc_cycle`` (valid in
+       cycles 0 to 511), the frame period P and whether pass 1 and pass 2 run
+       in this period. Settings are captured and state cleared when
+       ``bc_cycle`` = 0, ``bc_period`` = 32 and ``bc_pass1_on`` = 1.
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - register write in one cycle: ``cfg_addr`` = {0, lane[1:0], field[2:0]}
+       or 6'b100000 for the code page; fields as in the interface
+       specification's user registers
+   * - ``cfg_ref_valid``, ``cfg_ref_lane``, ``cfg_ref_addr``, ``cfg_ref_data``
+     - one chip write in one cycle, only in cycles 530 to 561: address page x
+       32 + chip, data I in [7:4], Q in [3:0]
+   * - ``rb_valid``, ``rb_element``, ``rb_i``, ``rb_q``
+     - the partition's rebuild sum of element ``rb_element`` in cycles 520 to
+       527, 16-bit signed
+   * - ``pk_req``, ``pk_lane``, ``pk_sel``, ``pk_rvalid``, ``pk_rdata``
+     - readout request; the response comes exactly 4 cycles later.
+       ``pk_sel`` 0 to 7 reads s(y(e, t)) of the reported pass (memory, only
+       in cycles 430 to 445), 8 the status word, 9 to 11 M(t - 1), M(t),
+       M(t + 1) (24 bits, zero extended)
+
+Status word from ``pk_sel`` = 8: [31] found, [30] reported pass is 2, [29]
+near, [28:22] telemetry bits 7 to 1, [8:0] best_t; other bits zero.
+
+Clocking and reset
+------------------
+
+``core_clk`` (8.680 ns) clocks everything but the stream input registers,
+which ``stream_clk`` (core_clk / 3, made outside the block) clocks. The
+stream-to-core transfer is a timed synchronous path of one core period, and
+the core learns which core cycle follows a stream edge from a toggle
+register, so no synchronizer is used. Resets, their synchronizers and their
+minimum lengths are given in the interface specification.
+
+The partition takes the top's synchronized ``core_rst_n``. Clock gates are
+the kit's sg13g2_slgcp_1 behind a wrapper, with the test enable on
+``scan_en``. Every flip-flop is a scan flip-flop in the layout.
