@@ -1,0 +1,86 @@
+# Flow settings for every stage
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set tech_dir $::env(TECH_DIR)
+set corner slow_1p08V_125C
+if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
+set_thread_count 4
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set rc_script $platform_dir/setRC.tcl
+
+# Memories and hardened blocks of each level
+set sram_by_level {
+    laurel_corr {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+    laurel_hrx {RM_IHPSG13_1P_512x32_c2_bm_bist}
+}
+set srams [dict get $sram_by_level $level]
+set partitions {}
+if {$level eq "laurel_hrx"} {
+    set partitions laurel_corr
+    set partition_dir $::env(PARTITION_DIR)
+}
+
+# Constraints
+set flow_sdc constraints/${level}_flow.sdc
+
+# Scan twin of each plain flop
+set scan_masters {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Flow limits
+set signal_layers [dict get {laurel_corr Metal2-Metal5 laurel_hrx Metal2-TopMetal1} $level]
+set dont_use [split [string trim [read [open $tech_dir/dont_use.txt]]] \n]
+set clock_cells [split [string trim [read [open $tech_dir/clock_cells.txt]]] \n]
+set hold_cells [split [string trim [read [open $tech_dir/hold_buffers.txt]]] \n]
+
+proc read_physical_views {} {
+    global tech_lef cell_lef srams sram_dir partitions partition_dir
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach sram $srams {
+        read_lef $sram_dir/lef/$sram.lef
+    }
+    foreach partition $partitions {
+        read_lef $partition_dir/$partition.lef
+    }
+}
+
+proc read_timing_views {corner} {
+    global platform_dir srams sram_dir partitions partition_dir
+    read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
+    # The SRAM views name the fast corner at -55 C where the cells use -40 C
+    set sram_corner [string map {m40C m55C} $corner]
+    foreach sram $srams {
+        read_liberty $sram_dir/lib/${sram}_$sram_corner.lib
+    }
+    foreach partition $partitions {
+        read_liberty $partition_dir/${partition}_$corner.lib
+    }
+}
+
+# Load a checkpoint with its timing views and constraints
+proc load_checkpoint {checkpoint} {
+    global corner flow_sdc rc_script dont_use
+    read_db $checkpoint
+    read_timing_views $corner
+    read_sdc $flow_sdc
+    source $rc_script
+    set_dont_use $dont_use
+}
+
+proc save_checkpoint {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    write_def $build_dir/$name.def
+    puts "checkpoint: $build_dir/$name.odb"
+}

@@ -1,0 +1,36 @@
+# Correlation partition sign-off set-up
+include = "signoff/laurel_corr.limits.toml"
+design = "designs/laurel_corr.json"
+
+[files]
+synth = "build/corr/synth.v"
+def = "build/corr/final.def"
+gds = "build/corr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/laurel_corr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/laurel_corr_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Partition pins meet top-level flops on both sides
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.34]
+output_ns = [0.0, 4.34]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after the floorplan"
