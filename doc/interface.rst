@@ -145,6 +145,11 @@ of each frame and nowhere else.
      - zeros
      - not counted
 
+Sets before the first mark are classified and counted in the same way, and
+are written at the period count since core reset, modulo 512, where no pass
+reads them. The first mark starts frame 0 even when its set is flagged, and
+only a mark on an element 0 word counts as a mark.
+
 A set is processed when it is received or flagged. A frame continues at 512
 periods whatever the marks and sets are, so the latency to the reports never
 changes.
@@ -152,18 +157,21 @@ changes.
 Configuration packets
 ---------------------
 
-Packets may interleave with sample words. A register write takes effect in
-the live registers 4 core cycles after the core takes its payload word. The
+Packets may interleave with sample words. A register write whose payload
+word the core takes in cycle c is in the live registers from cycle c + 5. The
 frame whose passes start in period 32 uses the registers as they were at the
 start of that period, so writes taken up to cycle 595 of period 31 reach it.
 
 Each payload word of a reference write enters a 16-word queue when the core
-takes it. In the slot cycles of period P the queue drains the words that the
-core took up to cycle 519 of period P, in order, up to 16 a period. A drained
-word writes its two chips, which every correlation and rebuild from period
-P + 1 on sees. The block sustains one reference packet a period, beside any
-number of register writes up to the stream's capacity of 192 configuration
-words a period.
+takes it. In cycle 520 of period P the queue fixes its drain: the leading
+words that the core took up to cycle 519, at most 16. Drained word i writes
+its two chips in cycles 530 + 2i and 531 + 2i and frees its entry after cycle
+531 + 2i, so a payload word taken in that cycle still finds the entry in use.
+Every correlation and rebuild from period P + 1 on sees the drained chips.
+The block sustains one reference packet a period when each packet's payload
+words are taken between cycle 562 of one period and cycle 519 of the next,
+and one packet every two periods at any phase, beside any number of register
+writes up to the stream's capacity of 192 configuration words a period.
 
 .. list-table:: Packet outcomes
    :header-rows: 1
@@ -176,7 +184,7 @@ words a period.
      - no
    * - register write to an undefined address
      - discarded
-     - yes
+     - yes, when its payload word is taken
    * - complete reference write
      - all 32 chips written
      - no
@@ -185,14 +193,14 @@ words a period.
      - yes, each word
    * - header before the current packet is complete
      - the incomplete packet ends; chips already queued are written
-     - yes
+     - yes, unless the packet was already counted
    * - header of a reserved kind
      - its payload words are discarded until the next header
-     - yes, once
+     - yes, once at the header
    * - reference payload word when the queue is full
-     - that word and the rest of its packet are discarded; chips already
-       queued are written
-     - yes
+     - that word and the rest of its packet, up to its 16th payload word, are
+       discarded; chips already queued are written
+     - yes, once for the packet
    * - stream reset while a packet is open
      - as a header before completion
      - yes
@@ -279,7 +287,8 @@ on the last word. No report is sent for a frame before frame 0.
      - 543, 591
      - [31:16] sets dropped, [15:0] configuration packets dropped
 
-The counts run from core reset and wrap at 16 bits. When a user is not found,
+The counts run from core reset and wrap at 16 bits. Both status words carry
+the counts as they stand at the start of cycle 590 of period 543. When a user is not found,
 every field of its block is zero except u. A near user is reported from pass
 1 and every other user from pass 2.
 

@@ -108,10 +108,9 @@ overlaps the next one by 32 periods:
 All units of frame n use the settings captured at its period 32. Those stay
 until period 32 of frame n+1, after every unit of frame n has finished, so
 delays 432 to 447, which pass 2 handles in frame n+1's periods 0 to 15, still
-use frame n's code page and thresholds. A register write reaches the live
-registers 4 cycles after the core takes it, so writes taken by the core up to
-cycle 595 of period 31 are used by the frame that starts its passes in period
-32.
+use frame n's code page and thresholds. A register write taken in core
+cycle c is in the live registers from cycle c + 5, so writes taken up to cycle
+595 of period 31 are used by the frame that starts its passes in period 32.
 
 In frame 0, passes, cancellation and readout of a previous frame do not
 exist and are idle.
@@ -294,6 +293,38 @@ energy ``E = sum |c[k]|^2``, its lag-one autocorrelation
 Amplitudes are in sample LSBs, so a near user must arrive below an amplitude
 of 127 (about 890 LSB with chips of magnitude 7).
 
+The rebuild assumes that an arrival between two samples is the sum of two
+copies of the code at the neighbouring delays, as linear interpolation gives.
+Codes must keep the lag-one autocorrelation small (|R| / E below 0.1),
+otherwise M(t - 1) can exceed M(t + 1) for an arrival a quarter sample late
+and the wrong pair is solved. The residual of a near user is set by the next
+symbol's chip 0, which also falls into y(tau_j + 1). The reference model
+(``make residual``, one near reply of 3 symbols, 12 frames a case) measures:
+
+.. list-table:: Near-user residual after cancellation, mean and worst, dB
+   :header-rows: 1
+
+   * - offset (sample)
+     - alone
+     - with noise and a far user 20 dB down
+     - band-limited arrival, alone
+   * - 0
+     - -31.6 / -30.4
+     - -30.0 / -28.8
+     - -31.7 / -30.2
+   * - 0.25
+     - -30.4 / -29.5
+     - -28.9 / -27.8
+     - -12.4 / -9.6
+   * - 0.5
+     - -30.0 / -29.1
+     - -28.4 / -27.2
+     - -9.6 / -8.6
+
+The last symbol of a reply has no successor and cancels to about -40 dB at
+offset 0. A band-limited arrival at one sample a chip is not a two-tap signal,
+so only about 10 dB of it is removed between samples.
+
 Symbol 0 is solved in the period of the confirmation from the peak entry
 (low word and high word in the order of the pair). Symbol j >= 1 is solved in
 pass 1 at delay ``tau_j + 1`` (period ``tau_j + 33``) from the values of
@@ -354,7 +385,7 @@ For each user, in period 528 + u of its frame:
   ``f = sign(n / q) x min(floor(|n| x 256 / |q|), 128)``. The range is
   ``best_t x 256 + f``, an 18-bit two's complement number in 1/256 sample.
 * Element phases. For k = 1 to 7, ``z = y(k) x conj(y(0))`` from the stored
-  values of the reported pass, and ``x0 = zI >>> 10``, ``y0 = zQ >>> 10``.
+  values of the reported pass, and ``x0 = zI >>> 8``, ``y0 = zQ >>> 8``.
   CORDIC vectoring with 24-bit registers:
 
   .. code-block:: text

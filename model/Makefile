@@ -1,0 +1,4 @@
+# Reference model
+
+.DEFAULT_GOAL := model-check
+include model.mk

@@ -1,0 +1,1 @@
+# Laurel-HRX reference model
