@@ -1,0 +1,63 @@
+// Candidate banks
+
+module laurel_corr_banks #(
+  parameter int LANES = 4
+) (
+  input  logic                          clk,
+  input  logic                          scan_en,
+  input  logic [LANES-1:0][31:0]        stored,
+  input  logic                          element_done,
+  input  logic [2:0]                    element_done_index,
+  input  logic                          copy,
+  input  logic [2:0]                    copy_element,
+  input  logic                          frame_start,
+  input  logic [1:0]                    read_lane,
+  input  logic [2:0]                    read_element,
+  output logic [8*LANES-1:0][31:0]      current,
+  output logic [31:0]                   read_previous,
+  output logic [31:0]                   read_current
+);
+
+  logic [8*LANES-1:0][31:0]    previous;
+  logic [7:0]                  current_clk;
+  logic [7:0]                  previous_clk;
+
+  for (genvar e = 0; e < 8; e++) begin : g_element
+    // Hold the value of every lane for the delay in progress
+    laurel_clock_gate u_current_gate (
+      .clk         (clk),
+      .enable      (element_done && (element_done_index == 3'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (current_clk[e])
+    );
+
+    // Keep the previous delay of pass 1, cleared for delay 0
+    laurel_clock_gate u_previous_gate (
+      .clk         (clk),
+      .enable      ((copy && (copy_element == 3'(e))) || frame_start),
+      .test_enable (scan_en),
+      .gated_clk   (previous_clk[e])
+    );
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      logic [31:0] current_value;
+      logic [31:0] previous_value;
+
+      always_ff @(posedge current_clk[e]) begin
+        current_value <= stored[l];
+      end
+
+      always_ff @(posedge previous_clk[e]) begin
+        previous_value <= frame_start ? 32'd0 : current_value;
+      end
+
+      assign current[8*l+e]  = current_value;
+      assign previous[8*l+e] = previous_value;
+    end
+  end
+
+  // Select the entry of a slot
+  assign read_previous = previous[{read_lane, read_element}];
+  assign read_current  = current[{read_lane, read_element}];
+
+endmodule

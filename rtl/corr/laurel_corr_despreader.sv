@@ -1,0 +1,224 @@
+// Telemetry despreader
+
+module laurel_corr_despreader #(
+  parameter int LANES = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        frame_start,
+  input  logic [8*LANES-1:0][31:0]    current,
+
+  // Candidate values after each tracker update
+  input  logic [1:0]                  action,
+  input  logic [LANES-1:0]            history_write1,
+  input  logic [LANES-1:0]            history_write2,
+
+  // Element values of the pass in progress
+  input  logic                        element_done,
+  input  logic [2:0]                  element_done_index,
+  input  logic                        element_done_pass2,
+  input  logic                        magnitude_done,
+  input  logic [2:0]                  magnitude_index,
+  input  logic [8:0]                  pass1_delay,
+  input  logic [8:0]                  pass2_delay,
+
+  // Tracker state before the update of the delay
+  input  logic [LANES-1:0]            has_best1,
+  input  logic [LANES-1:0]            pending1,
+  input  logic [LANES-1:0][8:0]       best_delay1,
+  input  logic [LANES-1:0]            has_best2,
+  input  logic [LANES-1:0]            pending2,
+  input  logic [LANES-1:0][8:0]       best_delay2,
+  input  logic [LANES-1:0]            near,
+  input  logic [LANES-1:0][2:0]       symbols_less_one,
+
+  // Bits 7 to 1 of each user
+  output logic [LANES-1:0][6:0]       bits
+);
+
+  logic [8*LANES-1:0][31:0]    history;
+  logic [LANES-1:0]            active;
+  logic [LANES-1:0][2:0]       symbol;
+  logic [8:0]                  delay;
+  logic                        window;
+  logic [2:0]                  step;
+  logic [2:0]                  element;
+  logic [1:0]                  step_lane;
+  logic                        step_quadrature;
+  logic [31:0]                 value_word;
+  logic [31:0]                 reference_word;
+  logic                        operand_clk;
+  logic                        operand_valid;
+  logic                        operand_first;
+  logic                        operand_last;
+  logic [1:0]                  operand_lane;
+  logic signed [15:0]          value;
+  logic signed [15:0]          reference;
+  logic                        product_valid;
+  logic                        product_first;
+  logic                        product_last;
+  logic [1:0]                  product_lane;
+  logic signed [31:0]          product;
+  logic [LANES-1:0][35:0]      accumulator;
+  logic [35:0]                 held_total;
+  logic [35:0]                 next_total;
+  logic                        decide;
+  logic [1:0]                  decide_lane;
+
+  // Choose the users to despread at this delay
+  // Latch the choice when element 0 completes, because the pass-1 update falls
+  // inside the window of element 7 and can mark a user near before pass 2.
+  assign delay = element_done_pass2 ? pass2_delay : pass1_delay;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_choose
+    logic [8:0] offset;
+    logic       tracked;
+    logic       due;
+
+    // A symbol starts at best_t + 32 j for j from 1 to S - 1
+    assign offset  = delay - (element_done_pass2 ? best_delay2[l] : best_delay1[l]);
+    assign tracked = element_done_pass2 ? (has_best2[l] && !pending2[l] && !near[l]) : (has_best1[l] && !pending1[l] && near[l]);
+    assign due     = tracked && (offset[4:0] == 5'd0) && (offset[8:5] != 4'd0) && (offset[8:5] <= {1'b0, symbols_less_one[l]});
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active[l] <= 1'b0;
+      end else if (element_done && (element_done_index == 3'd0)) begin
+        active[l] <= due;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (element_done && (element_done_index == 3'd0)) begin
+        symbol[l] <= offset[7:5];
+      end
+    end
+  end
+
+  // Step through the lanes after each element, I then Q
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= 1'b0;
+      step   <= '0;
+    end else if (magnitude_done && (active != '0)) begin
+      window <= 1'b1;
+      step   <= '0;
+    end else if (window) begin
+      window <= (step != 3'd7);
+      step   <= step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (magnitude_done) begin
+      element <= magnitude_index;
+    end
+  end
+
+  assign step_lane       = step[2:1];
+  assign step_quadrature = step[0];
+  assign value_word      = current[{step_lane, element}];
+  assign reference_word  = history[{step_lane, element}];
+
+  // Register the operands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      product_valid <= 1'b0;
+      decide        <= 1'b0;
+    end else begin
+      operand_valid <= window && active[step_lane];
+      product_valid <= operand_valid;
+      decide        <= product_valid && product_last;
+    end
+  end
+
+  laurel_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (window || operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_first <= (element == 3'd0) && !step_quadrature;
+    operand_last  <= (element == 3'd7) && step_quadrature;
+    operand_lane  <= step_lane;
+    value         <= step_quadrature ? value_word[15:0] : value_word[31:16];
+    reference     <= step_quadrature ? reference_word[15:0] : reference_word[31:16];
+    product_first <= operand_first;
+    product_last  <= operand_last;
+    product_lane  <= operand_lane;
+    product       <= value * reference;
+  end
+
+  // Accumulate the products of each lane through one adder
+  assign held_total = accumulator[product_lane];
+  assign next_total = (product_first ? 36'd0 : held_total) + {{4{product[31]}}, product};
+
+  for (genvar l = 0; l < LANES; l++) begin : g_accumulator
+    logic        accumulator_clk;
+    logic [35:0] total;
+
+    laurel_clock_gate u_accumulator_gate (
+      .clk         (clk),
+      .enable      (product_valid && (product_lane == 2'(l))),
+      .test_enable (scan_en),
+      .gated_clk   (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk) begin
+      total <= next_total;
+    end
+
+    assign accumulator[l] = total;
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      decide_lane <= product_lane;
+    end
+  end
+
+  // Set the bit after element 7 when the sum is negative
+  // A bit is never cleared within a frame, so a bit that pass 2 decoded before
+  // pass 1 marked the user near stays in the report.
+  for (genvar l = 0; l < LANES; l++) begin : g_bits
+    logic [6:0] lane_bits;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_bits <= '0;
+      end else if (frame_start) begin
+        lane_bits <= '0;
+      end else if (decide && (decide_lane == 2'(l)) && accumulator[l][35]) begin
+        lane_bits[symbol[l] - 3'd1] <= 1'b1;
+      end
+    end
+
+    assign bits[l] = lane_bits;
+  end
+
+  // Keep the values of the last symbol
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    for (genvar e = 0; e < 8; e++) begin : g_element
+      logic        history_clk;
+      logic [31:0] value_kept;
+
+      laurel_clock_gate u_history_gate (
+        .clk         (clk),
+        .enable      ((action[0] && history_write1[l]) || (action[1] && history_write2[l]) || (window && (step == 3'd7) && active[l] && (element == 3'(e)))),
+        .test_enable (scan_en),
+        .gated_clk   (history_clk)
+      );
+
+      always_ff @(posedge history_clk) begin
+        value_kept <= current[8*l+e];
+      end
+
+      assign history[8*l+e] = value_kept;
+    end
+  end
+
+endmodule

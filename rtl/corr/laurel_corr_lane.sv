@@ -1,0 +1,93 @@
+// Correlation lane
+
+module laurel_corr_lane (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        lane_enable,
+  input  logic        accumulate_first,
+  input  logic        magnitude_enable,
+  input  logic [23:0] sample,
+  input  logic [7:0]  chip,
+  output logic [31:0] stored,
+  output logic [20:0] magnitude
+);
+
+  logic               front_clk;
+  logic               magnitude_clk;
+  logic signed [11:0] sample_i;
+  logic signed [11:0] sample_q;
+  logic signed [3:0]  chip_i;
+  logic signed [3:0]  chip_q;
+  logic signed [15:0] term_ii;
+  logic signed [15:0] term_qq;
+  logic signed [15:0] term_qi;
+  logic signed [15:0] term_iq;
+  logic signed [16:0] product_i;
+  logic signed [16:0] product_q;
+  logic signed [21:0] accumulator_i;
+  logic signed [21:0] accumulator_q;
+  logic [20:0]        negated_i;
+  logic [20:0]        negated_q;
+  logic [20:0]        absolute_i;
+  logic [20:0]        absolute_q;
+  logic [20:0]        larger;
+  logic [20:0]        smaller;
+
+  laurel_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  laurel_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (magnitude_enable),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  // Load lane register
+  always_ff @(posedge front_clk) begin
+    sample_i <= sample[23:12];
+    sample_q <= sample[11:0];
+    chip_i   <= chip[7:4];
+    chip_q   <= chip[3:0];
+  end
+
+  // Multiply by the conjugate chip
+  assign term_ii = sample_i * chip_i;
+  assign term_qq = sample_q * chip_q;
+  assign term_qi = sample_q * chip_i;
+  assign term_iq = sample_i * chip_q;
+
+  always_ff @(posedge front_clk) begin
+    product_i <= {term_ii[15], term_ii} + {term_qq[15], term_qq};
+    product_q <= {term_qi[15], term_qi} - {term_iq[15], term_iq};
+  end
+
+  // Accumulate the 32 taps of an element
+  always_ff @(posedge front_clk) begin
+    accumulator_i <= accumulate_first ? {{5{product_i[16]}}, product_i} : accumulator_i + {{5{product_i[16]}}, product_i};
+    accumulator_q <= accumulate_first ? {{5{product_q[16]}}, product_q} : accumulator_q + {{5{product_q[16]}}, product_q};
+  end
+
+  assign stored = {accumulator_i[21:6], accumulator_q[21:6]};
+
+  // Take magnitudes of the element value, which never exceed 2^20
+  assign negated_i = -accumulator_i[20:0];
+  assign negated_q = -accumulator_q[20:0];
+
+  always_ff @(posedge magnitude_clk) begin
+    absolute_i <= accumulator_i[21] ? negated_i : accumulator_i[20:0];
+    absolute_q <= accumulator_q[21] ? negated_q : accumulator_q[20:0];
+  end
+
+  assign larger  = (absolute_i >= absolute_q) ? absolute_i : absolute_q;
+  assign smaller = (absolute_i >= absolute_q) ? absolute_q : absolute_i;
+
+  always_ff @(posedge magnitude_clk) begin
+    magnitude <= larger + (smaller >> 1);
+  end
+
+endmodule

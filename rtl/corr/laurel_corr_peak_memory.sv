@@ -1,0 +1,195 @@
+// Peak memory controller
+
+module laurel_corr_peak_memory #(
+  parameter int LANES = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // Entry slots after each pass update
+  input  logic             slot_load,
+  input  logic             slot_pass2,
+  input  logic [1:0]       slot_lane,
+  input  logic [2:0]       slot_element,
+  input  logic [LANES-1:0] candidate1,
+  input  logic [LANES-1:0] confirm1,
+  input  logic [LANES-1:0] solve1,
+  input  logic [LANES-1:0] solve1_set,
+  input  logic [LANES-1:0] candidate2,
+  input  logic [31:0]      bank_previous,
+  input  logic [31:0]      bank_current,
+
+  // Symbol 0 solves
+  input  logic             solve_read,
+  input  logic [1:0]       solve_lane,
+  input  logic [2:0]       solve_element,
+  input  logic [1:0]       solve_operand_lane,
+  input  logic [2:0]       solve_operand_element,
+  input  logic [LANES-1:0] solve0,
+  input  logic [LANES-1:0] pair_minus,
+
+  // Solver operands and results
+  output logic             operand_load,
+  output logic [1:0]       operand_lane,
+  output logic [2:0]       operand_element,
+  output logic             operand_set,
+  output logic [31:0]      operand_first,
+  output logic [31:0]      operand_second,
+  input  logic             solver_write,
+  input  logic [5:0]       solver_address,
+  input  logic             solver_set,
+  input  logic [31:0]      solver_data,
+
+  // Rebuild and readout reads
+  input  logic             amplitude_request,
+  input  logic [5:0]       amplitude_address,
+  input  logic             readout_request,
+  input  logic [5:0]       readout_address,
+
+  output logic [63:0]      read_data
+);
+
+  logic        slot_action;
+  logic        slot_solve;
+  logic        slot_clk;
+  logic        entry_valid;
+  logic [5:0]  entry_address;
+  logic        entry_full;
+  logic        entry_high;
+  logic        symbol_request;
+  logic [2:0]  symbol_valid;
+  logic        symbol_take;
+  logic        symbol_minus;
+  logic        readout_grant;
+  logic        macro_enable;
+  logic        macro_write;
+  logic [5:0]  macro_address;
+  logic [63:0] macro_write_data;
+  logic [63:0] macro_mask;
+  logic [63:0] macro_data;
+  logic        read_done;
+  logic        capture_clk;
+
+  // Find the action of the lane in this slot
+  assign slot_action = slot_load && (slot_pass2 ? candidate2[slot_lane] : (candidate1[slot_lane] || confirm1[slot_lane] || solve1[slot_lane]));
+  assign slot_solve  = slot_load && !slot_pass2 && solve1[slot_lane];
+
+  // Fetch symbol 0 operands from the pass-1 entry
+  assign symbol_request = solve_read && solve0[solve_lane];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_valid <= '0;
+    end else begin
+      symbol_valid <= {symbol_valid[1:0], symbol_request};
+    end
+  end
+
+  assign symbol_take  = symbol_valid[2];
+  assign symbol_minus = pair_minus[solve_operand_lane];
+
+  // Load the slot register from a bank or from the pins
+  laurel_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_action || symbol_take),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (symbol_take) begin
+      operand_first  <= symbol_minus ? read_data[63:32] : read_data[31:0];
+      operand_second <= symbol_minus ? read_data[31:0] : read_data[63:32];
+    end else begin
+      operand_first  <= bank_previous;
+      operand_second <= bank_current;
+    end
+  end
+
+  assign operand_load    = slot_solve || symbol_take;
+  assign operand_lane    = symbol_take ? solve_operand_lane : slot_lane;
+  assign operand_element = symbol_take ? solve_operand_element : slot_element;
+  assign operand_set     = symbol_take ? 1'b0 : solve1_set[slot_lane];
+
+  // Write entries one cycle after their slot
+  // Solver writes leave four cycles after theirs, so the two kinds fall on
+  // cycles of opposite parity and never meet at the port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= slot_action && !slot_solve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_load) begin
+      entry_address <= {slot_pass2, slot_lane, slot_element};
+      entry_full    <= !slot_pass2 && candidate1[slot_lane];
+      entry_high    <= !slot_pass2 && !candidate1[slot_lane];
+    end
+  end
+
+  // Share the single port
+  // The macro inputs are not registered, because a readout must leave four
+  // cycles after its request.
+  assign readout_grant = readout_request && !(entry_valid || solver_write || amplitude_request || symbol_request);
+  assign macro_enable  = entry_valid || solver_write || amplitude_request || symbol_request || readout_grant;
+  assign macro_write   = entry_valid || solver_write;
+
+  always_comb begin
+    macro_address    = '0;
+    macro_write_data = {solver_data, solver_data};
+    macro_mask       = solver_set ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    if (entry_valid) begin
+      macro_address    = entry_address;
+      macro_write_data = {entry_high ? operand_second : operand_first, operand_second};
+      macro_mask       = {{32{entry_full || entry_high}}, {32{!entry_high}}};
+    end else if (solver_write) begin
+      macro_address = solver_address;
+    end else if (amplitude_request) begin
+      macro_address = amplitude_address;
+    end else if (symbol_request) begin
+      macro_address = {1'b0, solve_lane, solve_element};
+    end else if (readout_grant) begin
+      macro_address = readout_address;
+    end
+  end
+
+  laurel_sram_64x64 u_ram (
+    .clk        (clk),
+    .enable     (macro_enable),
+    .write      (macro_write),
+    .address    (macro_address),
+    .write_data (macro_write_data),
+    .write_mask (macro_mask),
+    .read_data  (macro_data)
+  );
+
+  // Capture read data at the pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= macro_enable && !macro_write;
+    end
+  end
+
+  laurel_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_data <= macro_data;
+  end
+
+  // The fixed map gives every access its own cycle
+  assert property (@(posedge clk) disable iff (!rst_n) (3'(entry_valid) + 3'(solver_write) + 3'(amplitude_request) + 3'(symbol_request)) <= 3'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) !(readout_request && !readout_grant));
+  assert property (@(posedge clk) disable iff (!rst_n) !(slot_load && !slot_pass2 && solve1[slot_lane] && (candidate1[slot_lane] || confirm1[slot_lane])));
+
+endmodule

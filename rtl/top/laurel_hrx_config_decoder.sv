@@ -1,0 +1,209 @@
+// Configuration packet decoder
+
+module laurel_hrx_config_decoder #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        take_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] take_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        stream_closed,
+  input  logic        queue_full,
+  output logic        queue_push,
+  output logic [26:0] queue_entry,
+  output logic [3:0]  cfg_valid,
+  output logic [5:0]  cfg_addr,
+  output logic [23:0] cfg_data,
+  output logic [15:0] packets_dropped
+);
+
+  // A write taken in cycle t is at the partition pins together with
+  // bc_cycle t, four core cycles later, and the partition loads its live
+  // register one edge after its input register. The take register and the
+  // holding register use two of the four cycles.
+  localparam int BroadcastLag = 4;
+  localparam int HoldCycles = BroadcastLag - 2;
+
+  typedef enum logic [2:0] {
+    Idle,
+    RegisterPacket,
+    ReferencePacket,
+    Reserved,
+    Discard
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+
+  logic        header;
+  logic        payload;
+  logic [1:0]  kind;
+  logic        packet_open;
+
+  logic        address_page;
+  logic        address_user;
+  logic [3:0]  address_target;
+  logic [2:0]  address_field;
+  logic [2:0]  reference_page;
+  logic [3:0]  reference_user;
+  logic [3:0]  reference_index;
+
+  logic [11:0] header_address;
+  logic        header_page;
+  logic        header_user;
+  logic        write_now;
+  logic        push_now;
+  logic [1:0]  drops_now;
+
+  logic [3:0]  hold_select;
+  logic [5:0]  hold_addr;
+  logic [23:0] hold_data;
+  logic [HoldCycles-1:0] hold_pending;
+
+  assign header = take_valid && take_word[31] && take_word[30];
+  assign payload = take_valid && take_word[31] && !take_word[30];
+  assign kind = take_word[29:28];
+  assign packet_open = (state == RegisterPacket) || (state == ReferencePacket);
+
+  // Decode a register address
+  assign header_address = take_word[11:0];
+  assign header_page = (header_address == 12'h000);
+  assign header_user = (header_address[11:8] == 4'h1) && (header_address[3:0] < 4'd6);
+
+  // Classify the word
+  assign write_now = payload && state == RegisterPacket && (address_page || address_user);
+  assign push_now = payload && state == ReferencePacket && !queue_full;
+
+  always_comb begin
+    drops_now = 2'd0;
+    if (stream_closed && packet_open) begin
+      drops_now = 2'd1;
+    end
+    if (header) begin
+      drops_now = {1'b0, packet_open} + {1'b0, kind[1]};
+    end
+    if (payload) begin
+      case (state)
+        Idle: drops_now = 2'd1;
+        RegisterPacket: drops_now = {1'b0, !(address_page || address_user)};
+        ReferencePacket: drops_now = {1'b0, queue_full};
+        default: drops_now = 2'd0;
+      endcase
+    end
+  end
+
+  // Step the packet state
+  always_comb begin
+    state_next = state;
+    if (stream_closed) begin
+      state_next = Idle;
+    end else if (header) begin
+      case (kind)
+        2'd0: state_next = RegisterPacket;
+        2'd1: state_next = ReferencePacket;
+        default: state_next = Reserved;
+      endcase
+    end else if (payload) begin
+      case (state)
+        RegisterPacket: state_next = Idle;
+        ReferencePacket: begin
+          if (reference_index == 4'd15) begin
+            state_next = Idle;
+          end else if (queue_full) begin
+            state_next = Discard;
+          end
+        end
+        Discard: begin
+          if (reference_index == 4'd15) begin
+            state_next = Idle;
+          end
+        end
+        default: state_next = state;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= Idle;
+      address_page <= 1'b0;
+      address_user <= 1'b0;
+      address_target <= '0;
+      address_field <= '0;
+      reference_page <= '0;
+      reference_user <= '0;
+      reference_index <= '0;
+    end else begin
+      state <= state_next;
+      if (header) begin
+        address_page <= header_page;
+        address_user <= header_user;
+        address_target <= header_address[7:4];
+        address_field <= header_address[2:0];
+        reference_page <= take_word[10:8];
+        reference_user <= take_word[3:0];
+        reference_index <= '0;
+      end else if (payload && (state == ReferencePacket || state == Discard)) begin
+        reference_index <= reference_index + 4'd1;
+      end
+    end
+  end
+
+  // Queue the chips of a reference word
+  assign queue_push = push_now;
+  assign queue_entry = {reference_page, reference_user, reference_index, take_word[15:0]};
+
+  // Count dropped packets
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      packets_dropped <= '0;
+    end else begin
+      packets_dropped <= packets_dropped + {14'd0, drops_now};
+    end
+  end
+
+  // Hold a register write until its slot
+  // Register writes are at least six cycles apart, because each needs a
+  // header and a payload word, so one holding register is enough.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      hold_pending <= '0;
+    end else begin
+      hold_pending <= {hold_pending[HoldCycles-2:0], write_now};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      hold_data <= take_word[23:0];
+      if (address_page) begin
+        hold_select <= 4'b1111;
+        hold_addr <= 6'b100000;
+      end else begin
+        hold_select <= 4'b0001 << (address_target / 4'(LANES));
+        hold_addr <= {1'b0, 2'(address_target % 4'(LANES)), address_field};
+      end
+    end
+  end
+
+  // Drive the partition write ports
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      cfg_valid <= '0;
+    end else if (hold_pending[HoldCycles-1]) begin
+      cfg_valid <= hold_select;
+    end else begin
+      cfg_valid <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_pending[HoldCycles-1]) begin
+      cfg_addr <= hold_addr;
+      cfg_data <= hold_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,137 @@
+# Correlation partition design notes
+
+These notes record where `laurel_corr` fixes a detail that the block
+specification leaves open or that could not be built as written. Cycles are
+counted on the registered `bc_cycle`, so a cycle number here is one later than
+the port cycle that carried it, unless a note says "at the port".
+
+## Interface contract with the top level
+
+- Settings are captured and all tracker, rebuild and telemetry state is
+  cleared at the end of cycle 596 of period 31, not at cycle 0 of period 32.
+  The reference reads for cycle 0 of period 32 leave three cycles ahead of the
+  lanes (address register, macro, pin capture), so the new code page must be
+  known by then. `bc_pass1_on` of period 32 is not yet visible at that time,
+  so the capture also happens in period 31 before the first mark. No unit is
+  active then, so such a capture changes nothing that is reported.
+- A register write presented at the port together with `bc_cycle` 595 of
+  period 31 or earlier belongs to the frame whose passes start in period 32.
+  A write with `bc_cycle` 596 or later goes to the next frame. The top
+  presents a write taken in core cycle X in the port cycle that broadcasts
+  `bc_cycle` = X, which gives the cut-off of the interface specification
+  (cycle 595 of period 31).
+- A register write reaches the live registers two cycles after the port
+  (input register, live register).
+- `rb_valid` is high, with `rb_element` = e, in the port cycle in which
+  `bc_cycle` = 520 + e. It is high in those eight cycles of every period, and
+  `rb_i`, `rb_q` are zero when no rebuild covers the sample.
+- The `pk_*` response leaves exactly four cycles after the request: input
+  register, macro, pin capture, output register. The peak macro's address
+  therefore comes from the input register through the port multiplexer, with
+  no register at the macro.
+- Chip writes from `cfg_ref_*` are expected at port cycles 530 to 561. They
+  reach the macro two cycles later. A write that meets a pass read or a rebuild
+  chip read takes the port, and an assertion flags it.
+- The status word of a user that is not found is zero, and so are its three M
+  words. The entry words (`pk_sel` 0 to 7) of such a user hold whatever the
+  peak memory holds, so the formatter must zero the block as the interface
+  specification requires.
+
+## Schedule inside a period
+
+| cycles | work |
+| --- | --- |
+| 0 to 511 | lane stage 1 (sample c of the schedule at cycle c) |
+| 261, 517 | pass 1 and pass 2 compare (M of the delay is complete) |
+| 262, 518 | tracker update |
+| 263 | rebuild check for the symbol solves j >= 1, history loads |
+| 264 to 326, every second cycle | pass-1 slots, element-major (lane l, element e at 264 + 8e + 2l) |
+| slot + 1 | candidate or confirmation entry write |
+| slot + 4 | symbol solve write (set j mod 2 of the pass-2 entry) |
+| 332 to 363 | rebuild amplitude reads, lane l, element e at 332 + 8l + e |
+| 364 to 433 | symbol 0 solves, lane l reads element e at 364 + 16l + 2e and writes it 7 cycles later |
+| 430 to 445 | readout reads (periods 16 to 31 only) |
+| 518 to 525 | rebuild output registers load element 0 to 7 |
+| 520 to 582, every second cycle | pass-2 slots, entry write one cycle after the slot |
+| 566 | rebuild plan for the next period's sample |
+| 570 to 577 | rebuild chip reads at the reference macro |
+| 596, period 31 | frame start |
+| 598 to 599, 0 to 509 | pass reads at the reference macro |
+
+The symbol 0 window and the readout window share cycles 430 to 433, but never
+a period, since confirmations happen in periods 33 to 479 and readout in
+periods 16 to 31.
+
+## Decisions
+
+- The amplitude solver has six 16x16 multipliers and takes two cycles an
+  element: a0 in the first, a1 in the second with y0 and y1 swapped and the
+  HQ terms negated. Twelve multipliers would cost about 12,000 cells. The
+  pass-1 window is therefore 64 cycles long and the rebuild reads move from
+  cycles 300 to 331 to 332 to 363, which keeps the order of the period.
+- Candidate and confirmation writes leave one cycle after their slot and
+  solve writes four cycles after, so the two kinds fall on cycles of opposite
+  parity and never meet at the single port.
+- The pass-1 slots run element-major, so element e of every lane is read
+  before pass 2 overwrites the current bank's element e in cycle 290 + 32e.
+  The previous bank copies element e of all lanes in the slot of the last
+  lane.
+- The symbol 0 solve reads and writes alternate (reads on even offsets, writes
+  seven cycles after their read on odd offsets), 16 cycles a lane, as the map
+  allows.
+- The tracker keeps no `cand_t` or `cand_m`. A pending candidate is always
+  confirmed or replaced at the next delay, so `cand_t` = d - 1 and
+  `cand_m` = `m_prev` whenever `cand` is set. At the pass end the candidate
+  is the current delay and is confirmed in the same update.
+- The confirmation at the pass end always takes the pair -1, since a
+  candidate at delay 447 needs L = 447.
+- A delay that confirms never has a candidate, and no candidate falls beyond
+  `d0 + 31`, so a lane has at most one of candidate write, confirmation write
+  and symbol solve in a period. An assertion checks it.
+- The rebuild of sample m in period P uses a plan made in cycle 566 of period
+  P - 1, after that period's pass-1 tracking. A start or restart in the pass-1
+  tracking of period P drops the plan, since the new `tau_0` is at least
+  d - 2 = P - 34 > m, so neither symbol j nor j1 covers m.
+- The rebuild sums are complete by cycle 366 and held in registers until the
+  output cycles.
+- The telemetry check of a delay uses the tracker state from before the update
+  of that delay. The despreader latches that state when element 0 of the
+  delay completes (cycle 34 for pass 1, 290 for pass 2), because the pass-1
+  update at cycle 262 falls inside the window of element 7 and can mark a
+  user near before pass 2 starts.
+- The telemetry bits are one register a user, shared by both passes. Pass 1
+  writes them only for a near user and pass 2 only for the others. A decode
+  with a negative sum sets its bit and any other decode leaves it, so a bit
+  that pass 2 decoded before pass 1 marked the user near stays in the report,
+  as in the reference model.
+- The history is one bank a user, written by pass-1 candidates of a near user
+  and by pass-2 candidates of the others. It needs no clear, because the
+  despreader reads it only after the best candidate wrote it.
+- The cancellation table gives periods 33 to 519, the text periods up to 31 of
+  the next frame. The difference is not visible, because a rebuild covers
+  samples up to `tau_0 + 32 S` <= 478, which is period 518.
+
+## Size and structure
+
+- `LANES` can be 3 or 4. A reference word holds the chips of four lanes, and
+  the peak map (pass x 32 + lane x 8 + element) holds four lanes, so larger
+  values need other memories. Port widths follow `LANES` = 4.
+- Registers without reset: sample, lane, product, accumulator, magnitude and
+  sum registers, both candidate banks, the history, solver and despreader
+  pipelines, rebuild chips and sums, and both macro capture registers. Each
+  is written before the specification exposes it. The previous bank is
+  cleared at the frame start, because delay 0 reads it as zero.
+- Unread inputs: `test_mode`, `cfg_data[23:16]` (no field is wider than 16
+  bits) and `scan_in` until the chains are stitched. `scan_out` is constant
+  zero until then. The structure check needs them listed.
+- The pass-2 trackers leave `pair_minus`, `near`, `confirm_write` and
+  `rebuild_start` unconnected and do not read `cancel_threshold` or
+  `near_enable`. The outputs are tied to zero inside the module and hold no
+  register. With these, the unread inputs above and the reset in the
+  assertions' disable conditions, lint with every warning on reports nothing
+  else.
+- The window indices (slot, amplitude read, symbol 0 operand, chip capture)
+  are decoded from the registered cycle rather than carried along pipelines,
+  so no two registers hold the same value. Only the index of the rebuild
+  products is registered, because it selects wide operands ahead of the
+  8 x 4 products.
