@@ -64,13 +64,10 @@
     "plusargs": [
       "+test=workload",
       "+test=frames",
-      "+test=bursts",
-      "+test=fractions",
-      "+test=silent",
+      "+test=replies",
       "+test=sets",
       "+test=config",
       "+test=core_reset",
-      "+test=stream_reset",
       "+test=both_resets"
     ],
     "instance": "dut.u_corr0"

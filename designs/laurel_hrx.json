@@ -76,13 +76,10 @@
     "plusargs": [
       "+test=workload",
       "+test=frames",
-      "+test=bursts",
-      "+test=fractions",
-      "+test=silent",
+      "+test=replies",
       "+test=sets",
       "+test=config",
       "+test=core_reset",
-      "+test=stream_reset",
       "+test=both_resets"
     ]
   },

@@ -28,7 +28,7 @@ Plan review
      - Settings are captured once in period 32 and held until period 32 of
        the next frame, after pass 2, cancellation and readout of the frame
        have finished.
-     - ``frames``
+     - ``frames``, ``config``
    * - R2
      - A near user with four symbols has near-equal M at t, t + 32, t + 64
        and t + 96. One rebuild cleans only the first symbol, and "M passes
@@ -36,14 +36,14 @@ Plan review
      - high
      - The arrival is the largest local maximum in the 32 delays from the
        first threshold crossing, and the burst is rebuilt symbol by symbol.
-     - ``bursts``
+     - ``replies``, ``workload``
    * - R3
      - A near user at delay 100.5 puts half of each chip into two samples, so
        a one-tap rebuild leaves about half its energy.
      - medium
      - Each symbol is rebuilt over two taps with amplitudes from a 2x2 solve
        with coefficients written by the host.
-     - ``fractions``, ``make residual``
+     - ``replies``, ``frames``, ``make residual``
    * - R4
      - A stream reset just before the core samples clears the toggle, which
        the core reads as a new word, and the packet parser resumes mid-packet.
@@ -53,14 +53,14 @@ Plan review
      - An in-reset bit travels with the toggle; the stream side takes no word
        and clears its toggle while the core is in reset; an interrupted packet
        is dropped and counted.
-     - ``stream_reset``, ``core_reset``, ``both_resets``
+     - ``core_reset``, ``both_resets``
    * - R5
      - Peak entries of a silent or disabled user keep old contents, so its
        report differs between gate-level runs from random starts.
      - medium
      - The report fields of a user that was not found are zero, and no
        unwritten entry reaches a report or the rebuild.
-     - ``silent``, gate-level simulation from random starts
+     - ``sets``, gate-level simulation from random starts
    * - R6
      - Periods start 600 cycles apart whatever arrives, so a dropped set does
        not move the throughput figure.
@@ -113,14 +113,14 @@ Second review
      - high
      - The largest local maximum within the 32 delays from the first
        crossing is the arrival, and a later one restarts the rebuild.
-     - ``bursts``, ``fractions``
+     - ``replies``
    * - S3
      - An arrival at t - 0.4 is rebuilt over taps t and t + 1, which leaves
        the part at t - 1 in the buffer.
      - medium
      - The pair is (t - 1, t) when M(t - 1) exceeds M(t + 1), and (t, t + 1)
        otherwise.
-     - ``fractions``
+     - ``frames``
    * - S4
      - Rebuild amplitudes of frame n + 1 overwrite frame n's pass-2 entries
        before the readout reaches them.
@@ -141,7 +141,7 @@ Second review
      - medium
      - Amplitudes are 8-bit, and the pass-2 entry holds two sets, one for
        even and one for odd symbols.
-     - ``bursts``
+     - ``replies``
 
 Own findings
 ------------

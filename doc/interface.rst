@@ -287,8 +287,9 @@ on the last word. No report is sent for a frame before frame 0.
      - 543, 591
      - [31:16] sets dropped, [15:0] configuration packets dropped
 
-The counts run from core reset and wrap at 16 bits. Both status words carry
-the counts as they stand at the start of cycle 590 of period 543. When a user is not found,
+The counts run from core reset and wrap at 16 bits. Status 0 carries the
+counts of everything taken up to cycle 587 of period 543, and status 1 up to
+cycle 588. When a user is not found,
 every field of its block is zero except u. A near user is reported from pass
 1 and every other user from pass 2.
 

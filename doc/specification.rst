@@ -369,10 +369,12 @@ and no pending candidate:
 .. code-block:: text
 
    acc = sum over e of (yI(e) * hI(e) + yQ(e) * hQ(e))      stored values
-   bit j = 1 if acc < 0 else 0
+   if acc < 0: set bit j
    h(e) <- y(e)
 
-Bits of symbols that are not decoded are 0.
+The bits of a user are cleared at the frame capture and only ever set. Pass
+1 decodes them for a near user and pass 2 for the others, so a bit that pass
+2 set before pass 1 marked the user near stays in the report.
 
 Range and bearing
 -----------------
@@ -413,51 +415,59 @@ sample to its last report word is constant.
 Partition schedule
 ------------------
 
-The partition derives everything from ``bc_cycle`` and ``bc_period``. The
-maps below use the cycle at which ``bc_cycle`` entered the partition; the RTL
-may shift them by its own pipeline as long as the order of the period holds.
-
-Reference memory:
+The partition derives everything from ``bc_cycle`` and ``bc_period``. Cycles
+below count the registered ``bc_cycle``, one later than the port cycle that
+carried it. The order of the period is the one given above.
 
 .. list-table::
    :header-rows: 1
 
    * - cycles
-     - access
-   * - 0 to 511 (plus the pipeline)
-     - pass reads, address page x 32 + k
-   * - 530 to 561
-     - writes from ``cfg_ref_*`` (byte mask on the lane)
-   * - 570 to 577
-     - rebuild chip reads for the next period's sample, c[k] and
-       c[(k - 1) mod 32] for each lane
-
-Peak memory:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cycles
-     - access
-   * - about 262 to 293
-     - pass-1 entry writes, lane l element e in its own cycle: candidate,
-       confirmation, or the symbol j >= 1 amplitude write (one of them a
-       lane a period)
-   * - 300 to 331
-     - rebuild reads of the pass-2 entries (both amplitude sets)
-   * - 364 to 427
-     - symbol 0 solves, lane l in 364 + 16l to 379 + 16l: 8 reads then 8
-       writes
+     - work
+   * - 0 to 511
+     - lane input (sample c of the schedule at cycle c)
+   * - 261 and 517
+     - M of the pass-1 and pass-2 delay complete, tracker update one cycle
+       later
+   * - 264 to 326, every second cycle
+     - pass-1 slots, lane l and element e at 264 + 8e + 2l: candidate or
+       confirmation write one cycle after the slot, symbol j >= 1 solve write
+       four cycles after it
+   * - 332 to 363
+     - rebuild amplitude reads, lane l and element e at 332 + 8l + e
+   * - 364 to 433
+     - symbol 0 solves, lane l reads element e at 364 + 16l + 2e and writes
+       it 7 cycles later
    * - 430 to 445
-     - readout reads from ``pk_*`` (periods 16 to 31 only)
-   * - about 518 to 549
-     - pass-2 entry writes
+     - readout reads (periods 16 to 31 only)
+   * - 518 to 525
+     - rebuild output registers
+   * - 520 to 582, every second cycle
+     - pass-2 slots, entry write one cycle after the slot
+   * - 570 to 577
+     - rebuild chip reads for the next period's sample
+   * - 598 to 599 and 0 to 509
+     - pass reads of the reference memory
+   * - 596 of period 31
+     - capture of the frame's settings and clear of its state
+
+The amplitude solver has six 16x16 multipliers and takes two cycles an
+element, so the pass-1 slots take every second cycle. The symbol 0 window and
+the readout window share cycles 430 to 433 but never a period. A lane has at
+most one of a candidate write, a confirmation write and a symbol solve in a
+period.
+
+The capture happens three cycles before period 32 because the reference
+reads of cycle 0 leave that early and need the new code page. The top
+presents a register write taken in core cycle X in the port cycle that
+carries ``bc_cycle`` = X, so a write taken up to cycle 595 of period 31 joins
+the frame.
 
 Candidate banks. Because M(d) is known only after element 7, each lane holds
 the stored values of its 8 elements for the delay in progress (current bank)
-and pass 1 also holds the previous delay (previous bank). The current bank's
-element e is copied to the previous bank in pass 1's write cycle of (lane,
-element), before pass 2 overwrites it.
+and pass 1 also holds the previous delay (previous bank). The slots run
+element by element, so element e of every lane is written to the memory
+before pass 2 overwrites it in the current bank.
 
 Partition ports
 ---------------
@@ -470,8 +480,7 @@ Partition ports
    * - ``bc_sample``, ``bc_cycle``, ``bc_period``, ``bc_pass1_on``, ``bc_pass2_on``
      - every cycle: the buffer sample of schedule cycle ``bc_cycle`` (valid in
        cycles 0 to 511), the frame period P and whether pass 1 and pass 2 run
-       in this period. Settings are captured and state cleared when
-       ``bc_cycle`` = 0, ``bc_period`` = 32 and ``bc_pass1_on`` = 1.
+       in this period
    * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
      - register write in one cycle: ``cfg_addr`` = {0, lane[1:0], field[2:0]}
        or 6'b100000 for the code page; fields as in the interface
@@ -480,8 +489,9 @@ Partition ports
      - one chip write in one cycle, only in cycles 530 to 561: address page x
        32 + chip, data I in [7:4], Q in [3:0]
    * - ``rb_valid``, ``rb_element``, ``rb_i``, ``rb_q``
-     - the partition's rebuild sum of element ``rb_element`` in cycles 520 to
-       527, 16-bit signed
+     - the partition's rebuild sum of element ``rb_element`` in the port
+       cycles that carry ``bc_cycle`` = 520 to 527, 16-bit signed, zero when
+       no rebuild covers the sample
    * - ``pk_req``, ``pk_lane``, ``pk_sel``, ``pk_rvalid``, ``pk_rdata``
      - readout request; the response comes exactly 4 cycles later.
        ``pk_sel`` 0 to 7 reads s(y(e, t)) of the reported pass (memory, only

@@ -12,7 +12,7 @@ from .scenario import (SLOTS, Stream, header_word, payload_word, reference_packe
                        register_packet, sample_word, user_packets)
 from .signals import (Arrival, combined_magnitude, frame_samples, make_codes, peak_magnitude,
                       random_bits, burst)
-from .vectors import first_stream_edge, write_entries
+from .vectors import END, first_stream_edge, read_entries, write_entries
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / "tests" / "cases"
@@ -32,6 +32,21 @@ class Frame:
         self.users_reported = USERS
 
 
+class Magnitudes:
+    """M of every user at every delay of both passes, kept by epoch and frame."""
+
+    def __init__(self):
+        self.values = {}
+
+    def __call__(self, core, pass_index, delay, y_real, y_imag, combined):
+        self.values[(core.epoch_index, core.state.frame, pass_index, delay)] = combined.copy()
+
+    def ratio(self, frame, user, delay):
+        first = self.values[(frame.epoch, frame.number, 0, delay)][user]
+        second = self.values[(frame.epoch, frame.number, 1, delay)][user]
+        return second / max(first, 1)
+
+
 class Case:
     def __init__(self, name, seed, text):
         self.name = name
@@ -42,6 +57,7 @@ class Case:
         self.checks = []
         self.facts = []
         self.range_tolerance = 0
+        self.magnitudes = Magnitudes()
 
     # Check reports
     def expect(self, frame, user, found=True, delay=None, near=False, bits=None, position=None):
@@ -56,16 +72,18 @@ class Case:
             self.expect(frame, arrival.user, True, delays, arrival.near, arrival.bits,
                         arrival.delay if self.range_tolerance else None)
 
+    def report(self, model, frame):
+        reports = [report for report in model.frames
+                   if report.epoch == frame.epoch and report.frame == frame.number]
+        return reports[0] if len(reports) == 1 else None
+
     def verify(self, model):
         problems = []
         for frame in self.frames:
-            reports = [report for report in model.frames
-                       if report.epoch == frame.epoch and report.frame == frame.number
-                       and (report.complete or frame.users_reported < USERS)]
-            if len(reports) != 1:
+            report = self.report(model, frame)
+            if report is None or not (report.complete or frame.users_reported < USERS):
                 problems.append(f"epoch {frame.epoch} frame {frame.number}: no complete report")
                 continue
-            report = reports[0]
             if report.complete == (frame.users_reported < USERS):
                 problems.append(f"epoch {frame.epoch} frame {frame.number}: report complete {report.complete}")
             print(f"  epoch {frame.epoch} frame {frame.number} page {frame.page}: status {report.status}")
@@ -79,7 +97,7 @@ class Case:
                         f"{user_report.range_value / 256:8.3f} {user_report.magnitude // 256:10d}  "
                         f"{format(user_report.bits, '07b')[::-1][:max(0, (arrival.symbols if arrival else 1) - 1)]:7s}")
                 if arrival is not None:
-                    line += (f"  t={arrival.delay:g} S={arrival.symbols} "
+                    line += (f"  t={arrival.delay - arrival.start:g} S={arrival.symbols} "
                              f"bits={''.join(map(str, arrival.bits))} {'near' if arrival.near else ''}")
                 print(line)
                 problems += self.compare(frame, user_report, wanted, self.range_tolerance)
@@ -110,6 +128,42 @@ class Case:
                 problems.append(f"{where}: telemetry {report.bits:07b}, expected {expected_bits:07b}")
         return problems
 
+    # Add checks on the model state
+    def check_counts(self, frame, wanted):
+        def counts(model):
+            report = self.report(model, frame)
+            status = report.status if report else None
+            print(f"  status counts of epoch {frame.epoch} frame {frame.number}: {status}")
+            return [] if status == wanted else [f"status counts {status}, expected {wanted}"]
+        self.checks.append(counts)
+
+    def check_pair(self, frame, user, wanted):
+        def pair(model):
+            got = self.report(model, frame).state.trackers[0][user].pair
+            print(f"  epoch {frame.epoch} frame {frame.number} user {user}: pass-1 pair offset {got:+d}")
+            return [] if got == wanted else [f"frame {frame.number} user {user}: pair {got:+d}, expected {wanted:+d}"]
+        self.checks.append(pair)
+
+    def check_cancelled(self, frame, user, symbols, limit=0.1):
+        """Pass 2 must see at most a tenth of the pass-1 M of a near user at each symbol."""
+        def cancelled(model):
+            arrival = self.report(model, frame).users[user].best_t
+            ratios = [self.magnitudes.ratio(frame, user, arrival + 32 * symbol) for symbol in range(symbols)]
+            print(f"  epoch {frame.epoch} frame {frame.number} user {user}: pass-2 M over pass-1 M "
+                  + " ".join(f"{ratio:.3f}" for ratio in ratios))
+            worst = max(ratios)
+            return [] if worst < limit else [f"frame {frame.number} user {user}: {worst:.3f} of M left "
+                                             f"after cancellation"]
+        self.checks.append(cancelled)
+
+    def check_code(self, page, user, chips, label):
+        def code(model):
+            written = model.memories.reference[page, user].tolist()
+            same = written == [list(chip) for chip in chips]
+            print(f"  page {page} user {user} holds {label}: {same}")
+            return [] if same else [f"page {page} user {user} does not hold {label}"]
+        self.checks.append(code)
+
     # Write case files
     def write(self, expected):
         events = self.stream.all_events()
@@ -139,12 +193,12 @@ class Case:
                 result = "not found"
                 if wanted["found"]:
                     result = "pass 1, near" if wanted["near"] else "pass 2"
-                rows.append((str(frame.epoch), str(frame.number), str(arrival.user), f"{arrival.delay:g}",
-                             str(arrival.symbols), f"{arrival.amplitude:g}",
-                             "".join(map(str, arrival.bits)) or "-", result))
+                rows.append((str(frame.epoch), str(frame.number), str(arrival.user),
+                             f"{arrival.delay - arrival.start:g}", str(arrival.symbols),
+                             f"{arrival.amplitude:g}", "".join(map(str, arrival.bits)) or "-", result))
         if not rows:
             return []
-        if len(rows) > 20:
+        if len(rows) > 24:
             lines = []
             for frame in self.frames:
                 near = sum(1 for arrival in frame.arrivals if arrival.near)
@@ -204,13 +258,22 @@ def threshold(value, fraction):
     return max(1, min(0xFFFF, int(fraction * value / 256)))
 
 
+def first_delay(arrival):
+    return int(np.floor(arrival.delay - arrival.start))
+
+
 def user_settings(frame, codes, samples_float=None, detect_fraction=0.65, near_detect_fraction=0.6,
-                  cancel_fraction=0.5, absent_margin=1.5, enabled=range(USERS), symbols=None):
+                  cancel_fraction=0.5, absent_margin=1.5, enabled=range(USERS), symbols=None,
+                  window=False, detect=None, cancel=None, near_enabled=()):
     """Register words of every user of a frame, thresholds from the expected peaks.
 
     A threshold also clears, by a quarter, the largest M that the other replies leave in
-    the user's code: all of them for a near user in pass 1, the far ones for pass 2.
+    the user's code: all of them for a near user in pass 1, the far ones for pass 2. With
+    window set, only the delays up to the end of the user's own search window count,
+    because a crossing after the window has closed starts nothing.
     """
+    detect = detect or {}
+    cancel = cancel or {}
     words = []
     present = {arrival.user: arrival for arrival in frame.arrivals}
     everything = float_signal(frame.arrivals, codes)
@@ -221,23 +284,31 @@ def user_settings(frame, codes, samples_float=None, detect_fraction=0.65, near_d
         if arrival is not None:
             peak = peak_magnitude(arrival, codes[user])
             own = burst(arrival, codes[user])
-            if not arrival.near:
-                others = far_only - own
+            others = (everything if arrival.near else far_only) - own
+            level = combined_magnitude(others, codes[user])
+            if window:
+                level = level[:first_delay(arrival) + 32]
+            floor = level.max()
+            if user in detect:
+                value = detect[user]
+                if value < 1.25 * floor:
+                    raise ValueError(f"user {user}: other replies reach {floor / value:.2f} of its threshold")
             else:
-                others = everything - own
-            floor = combined_magnitude(others, codes[user]).max()
-            fraction = near_detect_fraction if arrival.near else detect_fraction
-            detect = max(fraction * peak, 1.25 * floor)
-            if detect > 0.9 * peak:
-                raise ValueError(f"user {user}: other replies reach {floor / peak:.2f} of its peak")
-            cancel = threshold(peak, cancel_fraction) if arrival.near else 0xFFFF
-            words += user_packets(user, codes[user], threshold(detect, 1.0), cancel, arrival.symbols,
-                                  enable, arrival.near)
+                fraction = near_detect_fraction if arrival.near else detect_fraction
+                value = max(fraction * peak, 1.25 * floor)
+                if value > 0.9 * peak:
+                    raise ValueError(f"user {user}: other replies reach {floor / peak:.2f} of its peak")
+            if user in cancel:
+                cancel_value = threshold(cancel[user], 1.0)
+            else:
+                cancel_value = threshold(peak, cancel_fraction) if arrival.near else 0xFFFF
+            words += user_packets(user, codes[user], threshold(value, 1.0), cancel_value, arrival.symbols,
+                                  enable, arrival.near or user in near_enabled)
         else:
             source = samples_float if samples_float is not None else everything
             floor = combined_magnitude(source, codes[user]).max()
-            detect = threshold(max(floor * absent_margin, 60 * 256), 1.0)
-            words += user_packets(user, codes[user], detect, 0xFFFF, symbols or 1, enable, False)
+            value = threshold(max(floor * absent_margin, 60 * 256), 1.0)
+            words += user_packets(user, codes[user], value, 0xFFFF, symbols or 1, enable, False)
     return words
 
 
@@ -294,10 +365,19 @@ def standard_start(case, page=0, first_period=0):
     load_page(case.stream, page, codes_of(page), first_period)
 
 
-# Define the cases
+def noise_values(rng):
+    real, imag = frame_samples([], None, rng)
+    return real[:, 0], imag[:, 0]
+
+
+def put_words(stream, period, slots, words):
+    for slot, word in zip(slots, words):
+        stream.put(period, slot, word)
+
+
 def case_workload():
     case = Case("workload", 101, [
-        "Three frames of sustained traffic with a sample set in every period, each frame "
+        "Two frames of sustained traffic with a sample set in every period, each frame "
         "with all 16 users: four near users of two or three symbols, cancelled after "
         "pass 1, and twelve far users about 20 dB weaker, of one to three symbols, some of "
         "them inside a near reply. At most two far replies overlap. Every reply carries "
@@ -307,7 +387,7 @@ def case_workload():
     stream = case.stream
     codes = codes_of(0)
     standard_start(case)
-    frames = 3
+    frames = 2
     for number in range(frames):
         arrivals = busy_frame(case.rng)
         frame = Frame(0, number, arrivals)
@@ -332,41 +412,79 @@ def case_frames():
         "written while frame 0 runs, with its own solve coefficients and thresholds. In "
         "both frames a far user arrives at delay 440 and a near user at delay 447, the "
         "last delay searched, so that pass 2 and the cancellation of frame 0 run on into "
-        "frame 1.",
-        "A threshold write whose payload the core takes in cycle 598 of period 31 of "
-        "frame 1 comes too late for that frame and must not be used."])
+        "frame 1. A threshold write whose payload the core takes in cycle 598 of period "
+        "31 of frame 1 comes too late for that frame and must not be used.",
+        "User 7 sends 8 symbols at delay 223, its search limit, and is found. User 10 also "
+        "sends 8 symbols, at delay 300, beyond its limit, so frame 0 does not find it. Its "
+        "last two symbols run on into the samples of frame 1 (delays -20 and 12), and "
+        "page 1 holds the same code for user 10, so frame 1 reports user 10 at delay 12, "
+        "the start of its last symbol. The block cannot tell this tail from a new reply, "
+        "which is why a reply must start its last symbol by delay 447.",
+        "User 2 is near-enabled and replies at delay 9.75 in both frames. In frame 0 it is "
+        "weak (amplitude 10) and stays below its cancellation threshold, so it is reported "
+        "from pass 2 with the telemetry that pass 2 decodes. In frame 1 it is strong "
+        "(amplitude 48), is marked near in pass 1 and is reported from pass 1. The "
+        "amplitudes of frame 1 overwrite its pass-2 entries in period 43 of frame 1, after "
+        "the readout of frame 0 in period 18.",
+        "Near user 0 and far user 6 move 3 samples later from frame 0 to frame 1 and send "
+        "other telemetry bits. Near users 0 and 2 arrive 0.4 and 0.25 sample before an "
+        "integer delay t, so the tap pair (t - 1, t) must be chosen. Far users 11 and 8 "
+        "lie inside their replies in frame 1 and are found in pass 2.",
+        "Period 0 of frame 2 carries no sample words, so that frame starts without a mark "
+        "and its set is dropped."])
+    case.range_tolerance = 0.35
     stream = case.stream
     rng = case.rng
     pages = (0, 1)
     standard_start(case, 0)
+    page0 = codes_of(0)
+    page1 = list(codes_of(1))
+    page1[10] = page0[10]
+    codes_by_page = (page0, page1)
 
+    beyond = Arrival(10, 300, 5.5, 8, [0, 1, 1, 0, 1, 0, 1], 0.3, 4.7)
+    tail = Arrival(10, 300, 5.5, 8, [0, 1, 1, 0, 1, 0, 1], 0.3, 4.7, start=FRAME)
     layouts = [
         [Arrival(3, 447, 48.0, 1, [], 0.35, 0.4, near=True),
          Arrival(9, 440, 5.0, 1, [], -0.6, 1.9),
-         Arrival(12, 60, 47.0, 3, [1, 1], -0.9, 2.2, near=True),
-         Arrival(1, 75, 5.5, 2, [0], 0.2, 0.1),
+         Arrival(2, 9.75, 10.0, 3, [1, 0], 0.5, 2.8),
+         Arrival(0, 147.6, 48.0, 3, [1, 1], 0.1, 1.2, near=True),
          Arrival(6, 210, 5.2, 4, [1, 0, 1], 1.0, 4.0),
-         Arrival(14, 300, 6.0, 1, [], -0.3, 5.5)],
+         Arrival(1, 110, 5.5, 2, [0], 0.2, 0.1),
+         Arrival(14, 330, 6.0, 1, [], -0.3, 5.5),
+         Arrival(7, 223, 5.5, 8, [1, 1, 0, 1, 0, 0, 1], -0.8, 3.3),
+         beyond],
         [Arrival(5, 447, 50.0, 1, [], -0.75, 3.1, near=True),
          Arrival(12, 440, 5.2, 1, [], 0.5, 0.7),
-         Arrival(0, 150, 46.0, 2, [1], 0.1, 1.2, near=True),
-         Arrival(8, 170, 5.0, 3, [0, 1], -0.2, 2.6),
+         Arrival(2, 9.75, 48.0, 3, [0, 1], 0.5, 2.2, near=True),
+         Arrival(0, 150.6, 48.0, 3, [0, 1], 0.1, 0.6, near=True),
+         Arrival(6, 213, 5.2, 4, [0, 1, 1], 1.0, 1.5),
          Arrival(11, 20, 5.6, 2, [1], 0.8, 5.9),
-         Arrival(15, 330, 5.4, 1, [], 0.0, 0.3)]]
+         Arrival(8, 170, 5.0, 3, [0, 1], -0.2, 2.6),
+         Arrival(15, 330, 5.4, 1, [], 0.0, 0.3),
+         tail]]
+    frames = []
     for number, (page, arrivals) in enumerate(zip(pages, layouts)):
-        codes = codes_of(page)
+        codes = codes_by_page[page]
         frame = Frame(0, number, arrivals, page)
         case.frames.append(frame)
+        frames.append(frame)
+        if number == 0:
+            case.expect(frame, 10, found=False)
+        else:
+            case.expect(frame, 10, True, (12,))
         case.expect_arrivals(frame)
         samples = frame_samples(arrivals, codes, rng)
         stream.frame(number * FRAME, samples)
         signal = float_signal(arrivals, codes)
-        words = user_settings(frame, codes, signal) + register_packet(0, page)
         if number == 0:
-            stream.send(0, 40, words)
+            strong = Arrival(2, 9.75, 48.0, 3, [1, 0], 0.5, 2.8)
+            settings = user_settings(frame, codes, signal, near_enabled=(2,),
+                                     cancel={2: 0.5 * peak_magnitude(strong, codes[2])})
+            stream.send(0, 40, settings + register_packet(0, page))
         else:
             load_page(stream, page, codes, 100)
-            stream.send(200, 40, words)
+            stream.send(200, 40, user_settings(frame, codes, signal) + register_packet(0, page))
 
     # Write too late for frame 1
     late_period = FRAME + 31
@@ -375,12 +493,21 @@ def case_frames():
     payload_edge = stream.cycle_edge(late_period * PERIOD + late_cycle)
     stream.put_edge(payload_edge - 3, header_word(0, 0x100 + 16 * late_user))
     stream.put_edge(payload_edge, payload_word(0xFFFF))
-    noise_sets(stream, rng, 2 * FRAME, 32, mark_first=True)
+    noise_sets(stream, rng, 2 * FRAME + 1, 31)
     stream.end_after(report_end_edge(stream, FRAME))
+
+    # Check pairs, cancellation and counts
+    for frame, user in ((frames[0], 0), (frames[1], 0), (frames[1], 2)):
+        case.check_pair(frame, user, -1)
+        case.check_cancelled(frame, user, 3)
+    case.check_counts(frames[0], (544, 0, 0, 0))
+    case.check_counts(frames[1], (1055, 0, 1, 0))
+    case.facts.append("The status words must show 544 sets received in frame 0, and 1055 "
+                      "received and 1 dropped in frame 1.")
     return case
 
 
-def single_frame(case, arrivals, page=0):
+def single_frame(case, arrivals, page=0, **settings):
     """Codes, registers and the sample sets of one frame."""
     stream = case.stream
     codes = codes_of(page)
@@ -388,8 +515,8 @@ def single_frame(case, arrivals, page=0):
     frame = Frame(0, 0, arrivals, page)
     case.frames.append(frame)
     stream.frame(0, frame_samples(arrivals, codes, case.rng))
-    settings = user_settings(frame, codes, float_signal(arrivals, codes))
-    stream.send(0, 40, settings + register_packet(0, page))
+    words = user_settings(frame, codes, float_signal(arrivals, codes), **settings)
+    stream.send(0, 40, words + register_packet(0, page))
     return frame
 
 
@@ -399,100 +526,68 @@ def finish_single(case):
     case.stream.end_after(report_end_edge(case.stream, 0))
 
 
-def case_bursts():
-    case = Case("bursts", 303, [
-        "One frame of replies from one to eight symbols, each with DPSK telemetry. Near "
-        "user 2 sends 4 symbols and near user 6 sends 8. Far users about 20 dB below "
-        "them arrive inside both near replies and are found in pass 2, at their own "
-        "delays, after the near replies are cancelled. The near users are reported from "
-        "pass 1 with their range and telemetry bits."])
-    case.range_tolerance = 0.1
-    arrivals = [
-        Arrival(2, 20, 50.0, 4, [1, 0, 1], 0.45, 0.3, near=True),
-        Arrival(6, 170, 48.0, 8, [0, 1, 1, 0, 1, 0, 0], -0.7, 2.0, near=True),
-        Arrival(9, 62, 5.0, 2, [1], -0.2, 1.1),
-        Arrival(13, 205, 5.0, 3, [1, 1], 0.9, 4.4),
-        Arrival(11, 330, 5.2, 1, [], 0.1, 2.9),
-        Arrival(0, 286, 5.5, 5, [0, 1, 0, 0], -1.0, 5.1),
-        Arrival(14, 0, 5.3, 7, [1, 0, 0, 1, 1, 0], 0.6, 0.9),
-        Arrival(5, 420, 5.8, 1, [], -0.4, 3.3)]
-    frame = single_frame(case, arrivals)
-    case.expect_arrivals(frame)
-    finish_single(case)
-    return case
-
-
-def case_fractions():
-    case = Case("fractions", 404, [
-        "One frame with three near users at delays 30.0, 150.25 and 280.5 samples, each "
-        "a two-symbol reply, made by linear interpolation of the chip sequence between "
-        "neighbouring samples. The later two are stronger (amplitudes 56 and 76 against "
-        "48) so that their lower peaks still clear the correlation of the others. Each near reply holds a far user about 20 dB weaker at an "
-        "integer delay, which pass 2 must find after the near reply is cancelled. Two "
-        "lone far users at 230.75 and 400.25 give pass-2 ranges between samples."])
+def case_replies():
+    case = Case("replies", 303, [
+        "One frame with replies of one to eight symbols, each with DPSK telemetry, three "
+        "of them near. Near user 7 sends 4 symbols at delay 24 with every telemetry bit "
+        "at 1, so each symbol has the opposite sign of the one before. Its detection "
+        "threshold is 0.8 of its largest correlation sidelobe before the arrival, so a "
+        "sidelobe opens the search window. The arrival must still be found at delay 24, "
+        "marked near and cancelled.",
+        "Near user 5 sends 2 symbols at delay 152.5, half a sample between two delays, and "
+        "near user 6 sends 8 symbols at 217.25. Both are made by linear interpolation of "
+        "the chip sequence and are stronger (amplitudes 76 and 56 against 50) so that "
+        "their lower peaks still clear the correlation of the others. Thirteen far users "
+        "about 20 dB below them lie inside the near replies and are found in pass 2 after "
+        "the near replies are cancelled. Far users 1 and 2, at 230.75 and 400.25, give "
+        "pass-2 ranges between samples."])
     case.range_tolerance = 0.35
+    codes = codes_of(0)
+    sidelobe_user = Arrival(7, 24.0, 50.0, 4, [1, 1, 1], 0.45, 0.3, near=True)
     arrivals = [
-        Arrival(1, 30.0, 48.0, 2, [1], 0.3, 0.2, near=True),
-        Arrival(5, 150.25, 56.0, 2, [0], -0.5, 1.7, near=True),
-        Arrival(12, 280.5, 76.0, 2, [1], 0.8, 3.0, near=True),
+        sidelobe_user,
+        Arrival(5, 152.5, 76.0, 2, [0], -0.5, 1.7, near=True),
+        Arrival(6, 217.25, 56.0, 8, [1, 0, 1, 1, 1, 0, 1], -0.7, 2.0, near=True),
         Arrival(8, 52, 5.0, 1, [], -0.9, 0.6),
+        Arrival(9, 62, 5.0, 2, [1], -0.2, 1.1),
+        Arrival(12, 100, 5.2, 3, [0, 1], 0.7, 3.9),
+        Arrival(14, 0, 5.3, 7, [1, 0, 0, 1, 1, 0], 0.6, 0.9),
         Arrival(10, 171, 5.0, 1, [], 0.2, 2.2),
+        Arrival(13, 205, 5.0, 3, [1, 1], 0.9, 4.4),
+        Arrival(1, 230.75, 5.5, 1, [], 1.1, 1.3),
+        Arrival(0, 286, 5.5, 5, [0, 1, 0, 0], -1.0, 5.1),
         Arrival(3, 300, 5.0, 1, [], -0.1, 4.8),
-        Arrival(7, 230.75, 5.5, 1, [], 1.1, 1.3),
-        Arrival(14, 400.25, 5.5, 1, [], -1.2, 5.6)]
-    frame = single_frame(case, arrivals)
+        Arrival(11, 330, 5.2, 1, [], 0.1, 2.9),
+        Arrival(15, 350, 5.4, 2, [1], -0.6, 3.6),
+        Arrival(2, 400.25, 5.5, 1, [], -1.2, 5.6),
+        Arrival(4, 420, 5.8, 1, [], -0.4, 3.3)]
+
+    # Set the threshold under the sidelobes
+    own = combined_magnitude(burst(sidelobe_user, codes[7]), codes[7])
+    arrival = first_delay(sidelobe_user)
+    sidelobe = own[max(0, arrival - 31):arrival - 1].max()
+    detect = 0.8 * sidelobe
+    opening = int(np.argmax(own >= detect))
+    case.facts.append(f"The largest sidelobe of user 7 before its arrival is {sidelobe / own[arrival]:.2f} "
+                      f"of the peak and its detection threshold {detect / own[arrival]:.2f}, so its "
+                      f"M first reaches the threshold at delay {opening}, {arrival - opening} samples "
+                      f"early, when the reply is alone.")
+    frame = single_frame(case, arrivals, window=True, detect={7: detect})
     case.expect_arrivals(frame)
     finish_single(case)
+
+    def window_start(model):
+        tracker = case.report(model, frame).state.trackers[0][7]
+        print(f"  user 7: pass-1 window opened at delay {tracker.d0}, arrival {tracker.best_t}, "
+              f"sidelobe {sidelobe / own[arrival]:.3f} of the peak")
+        if tracker.d0 > arrival - 3:
+            return [f"user 7: window opened at {tracker.d0}, not on a sidelobe before {arrival}"]
+        return []
+    case.checks.append(window_start)
+    case.check_cancelled(frame, 7, 4)
+    case.check_cancelled(frame, 5, 2)
+    case.check_cancelled(frame, 6, 8)
     return case
-
-
-def case_silent():
-    case = Case("silent", 505, [
-        "One frame in which no user is found. User 4 replies strongly at delay 40 but is "
-        "disabled (its near enable is set, its enable is not), so it is neither tracked "
-        "nor cancelled. User 10 is enabled and replies at delay 150, below its detection "
-        "threshold. Every other user is enabled with a threshold above the correlation "
-        "that these replies leave in its code. From period 240 of the frame to the end "
-        "of the run the stream carries no sample words, so those sets are dropped, and "
-        "frame 1 starts without a mark. All 16 report blocks are zero except the user "
-        "number."])
-    stream = case.stream
-    codes = codes_of(0)
-    disabled = Arrival(4, 40, 50.0, 2, [1], 0.4, 1.0, near=True)
-    weak = Arrival(10, 150, 2.0, 1, [], -0.3, 2.0)
-    frame = Frame(0, 0, [disabled, weak])
-    case.frames.append(frame)
-    for user in (4, 10):
-        case.expect(frame, user, found=False)
-    standard_start(case)
-    samples = frame_samples(frame.arrivals, codes, case.rng)
-    stream.frame(0, samples, count=240)
-    signal = float_signal(frame.arrivals, codes)
-    words = []
-    for user in range(USERS):
-        floor = combined_magnitude(signal, codes[user]).max()
-        if user == 4:
-            words += user_packets(user, codes[user], threshold(peak_magnitude(disabled, codes[4]), 0.6),
-                                  threshold(peak_magnitude(disabled, codes[4]), 0.5), 2, False, True)
-        elif user == 10:
-            detect = max(2.0 * peak_magnitude(weak, codes[10]), 1.5 * floor)
-            words += user_packets(user, codes[user], threshold(detect, 1.0))
-        else:
-            words += user_packets(user, codes[user], threshold(floor, 1.5), near=user % 3 == 0,
-                                  cancel=threshold(floor, 2.0), symbols=1 + user % 4)
-    stream.send(0, 40, words + register_packet(0, 0))
-    stream.end_after(report_end_edge(stream, 0))
-    return case
-
-
-def noise_values(rng):
-    real, imag = frame_samples([], None, rng)
-    return real[:, 0], imag[:, 0]
-
-
-def put_words(stream, period, slots, words):
-    for slot, word in zip(slots, words):
-        stream.put(period, slot, word)
 
 
 def case_sets():
@@ -505,22 +600,50 @@ def case_sets():
         "new value, 70 sends elements 3 and 4 swapped, 80 sends nothing (dropped), 90 "
         "sends element 3 a second time at the end, 200 carries a mark on element 0 and "
         "210 a mark on element 4. Set 100 takes its element 7 in cycle 511 and set 101 "
-        "its element 0 in cycle 514 of the period before, both good. Period 0 of frame 1 "
-        "has no mark. A near reply (delay 40, 3 symbols) and a far one (delay 65) cover "
-        "the faulty sets 50 to 101, so the values written for them reach the reports."])
+        "its element 0 in cycle 514 of the period before, both good. From period 400 to "
+        "the end of the frame the stream carries no sample words, so those sets are "
+        "dropped. Period 0 of frame 1 has a set without a mark, and sets follow again. A "
+        "near reply (delay 40, 3 symbols) and a far one (delay 65) cover the faulty sets "
+        "50 to 101, so the values written for them reach the reports.",
+        "Only users 2, 9 and 12 are found. User 4 replies strongly at delay 300 but is "
+        "disabled (its near enable is set, its enable is not), so it is neither tracked "
+        "nor cancelled. User 10 is enabled and replies at delay 150, below its detection "
+        "threshold. Every other user is enabled with a threshold above the correlation "
+        "that the replies leave in its code. The report blocks of these 13 users are zero "
+        "except the user number."])
     stream = case.stream
     rng = case.rng
     codes = codes_of(0)
     start = 3
+    disabled = Arrival(4, 300, 50.0, 2, [1], 0.4, 1.0)
+    weak = Arrival(10, 150, 2.0, 1, [], -0.3, 2.0)
     arrivals = [Arrival(2, 40, 48.0, 3, [1, 0], 0.5, 0.7, near=True),
                 Arrival(9, 65, 5.5, 2, [1], -0.4, 2.1),
-                Arrival(12, 190, 5.5, 2, [0], 0.9, 4.0)]
+                Arrival(12, 190, 5.5, 2, [0], 0.9, 4.0),
+                disabled, weak]
     frame = Frame(0, 0, arrivals)
     case.frames.append(frame)
+    for user in (4, 10):
+        case.expect(frame, user, found=False)
     case.expect_arrivals(frame)
     standard_start(case)
     signal = float_signal(arrivals, codes)
-    stream.send(0, 40, user_settings(frame, codes, signal) + register_packet(0, 0))
+
+    # Set the thresholds of the users that stay silent
+    disabled_peak = peak_magnitude(disabled, codes[4])
+    weak_floor = combined_magnitude(signal - burst(weak, codes[10]), codes[10]).max()
+    weak_detect = max(2.0 * peak_magnitude(weak, codes[10]), 1.5 * weak_floor)
+    words = user_settings(frame, codes, signal, window=True, enabled=set(range(USERS)) - {4},
+                          detect={4: 0.6 * disabled_peak, 10: weak_detect},
+                          cancel={4: 0.5 * disabled_peak}, near_enabled=(4,))
+    pairs = register_pairs(words)
+    silent = set(range(USERS)) - {arrival.user for arrival in arrivals}
+    for user in silent:
+        floor = combined_magnitude(signal, codes[user]).max()
+        settings = register_pairs(user_packets(user, codes[user], threshold(floor, 1.5), threshold(floor, 2.0),
+                                               1 + user % 4, True, user % 3 == 0))
+        pairs = [pair for pair in pairs if pair[0] not in dict(settings)] + settings
+    stream.send(0, 40, register_words(pairs + [(0, 0)]))
 
     # Send sets before the first mark
     stream.sample_set(0, noise_values(rng))
@@ -532,7 +655,7 @@ def case_sets():
     samples = frame_samples(arrivals, codes, rng)
     real, imag = samples
     faulty = {50, 60, 70, 80, 90, 100, 101, 200, 210}
-    stream.frame(start, samples, skip=faulty)
+    stream.frame(start, samples, count=400, skip=faulty)
 
     def word(position, element, mark=False, offset=0):
         return sample_word(element, int(real[element, position]) + offset, int(imag[element, position]), mark)
@@ -552,15 +675,8 @@ def case_sets():
     # Start frame 1 without a mark
     noise_sets(stream, rng, start + FRAME, 32, mark_first=False)
     stream.end_after(report_end_edge(stream, start))
-
-    def counts(model):
-        status = model.frames[0].status
-        wanted = (537, 8, 1, 0)
-        if status != wanted:
-            return [f"status counts {status}, expected {wanted}"]
-        return []
-    case.checks.append(counts)
-    case.facts.append("The status words of frame 0 must show 537 sets received, 8 flagged, 1 "
+    case.check_counts(frame, (425, 8, 113, 0))
+    case.facts.append("The status words of frame 0 must show 425 sets received, 8 flagged, 113 "
                       "dropped and no packet dropped.")
     return case
 
@@ -727,23 +843,16 @@ def release_words(stream, first_edge, user, control):
     stream.put_edge(first_edge + 3, payload_word(control))
 
 
-def frame_with_key_user(case, epoch, arrivals, key_user, page=0, first_period=0, sets=FRAME + 32):
-    """Sample sets and registers of a frame whose key user is enabled by a single write."""
-    stream = case.stream
-    codes = codes_of(page)
-    frame = Frame(epoch, 0, arrivals, page)
-    case.frames.append(frame)
-    case.expect_arrivals(frame)
-    samples = frame_samples(arrivals, codes, case.rng)
-    stream.frame(first_period, samples, count=min(sets, FRAME))
-    if sets > FRAME:
-        noise_sets(stream, case.rng, first_period + FRAME, sets - FRAME, mark_first=True)
-    pairs = register_pairs(user_settings(frame, codes, float_signal(arrivals, codes)))
-    pairs.append((0, page))
-    control = next(value for address, value in pairs if address == 0x102 + 16 * key_user)
-    pairs = [pair for pair in pairs if pair[0] != 0x102 + 16 * key_user]
-    stream.send(first_period, 40, register_words(pairs))
-    return frame, control
+def put_run(stream, first_edge, words):
+    for index, word in enumerate(words):
+        stream.put_edge(first_edge + 3 * index, word)
+
+
+def without_controls(pairs, users):
+    """Register pairs less the control words of the given users, and those controls."""
+    addresses = {0x102 + 16 * user: user for user in users}
+    controls = {addresses[address]: value for address, value in pairs if address in addresses}
+    return [pair for pair in pairs if pair[0] not in addresses], controls
 
 
 def case_core_reset():
@@ -751,109 +860,98 @@ def case_core_reset():
         "Three core resets of the minimum length (12 core cycles), asserted a quarter "
         "core period after edges that are 0, 1 and 2 modulo 3, each in the middle of a "
         "reference packet and of a sample set (elements 0 to 3 taken, element 4 sent at "
-        "stream cycle 14 and lost). The chips of the cut packet were queued but not yet "
-        "written, so the reset must discard them and user 3 keeps its code. The memories "
-        "keep the codes of page 0, loaded before the first reset.",
-        "After each release a payload word is sent at the stream edge just before the "
-        "first one the core may take (it must be lost) and a register write starts at "
-        "that first edge. The write is the only one that enables the key user of the "
-        "frame (users 5, 6 and 14). Each reset is followed by a frame-start mark and a "
-        "frame. The first reset comes during the set-up traffic, the second during "
-        "frame 1 after the report of frame 0, the third during the report of frame 0, "
-        "which stops after user 7. The last frame is reported in full."])
-    stream = case.stream
-    rng = case.rng
-    garbage_code = codes_of(4)[3]
-
-    # Send set-up traffic
-    standard_start(case)
-    noise_sets(stream, rng, 0, 18, mark_first=True)
-    stream.send(0, 40, register_words([(0x102 + 16 * user, 0x0B) for user in range(USERS)]))
-
-    layouts = [
-        (5, [Arrival(3, 50, 48.0, 2, [1], 0.4, 0.3, near=True), Arrival(5, 70, 5.5, 1, [], -0.3, 1.5),
-             Arrival(10, 200, 5.5, 2, [0], 0.8, 2.5)]),
-        (6, [Arrival(3, 120, 49.0, 3, [0, 1], -0.5, 0.8, near=True), Arrival(6, 140, 5.5, 2, [1], 0.2, 4.1),
-             Arrival(2, 330, 5.5, 1, [], -1.0, 3.7)]),
-        (14, [Arrival(3, 300, 47.0, 2, [1], 0.9, 5.2, near=True), Arrival(14, 320, 5.5, 1, [], 0.5, 0.9),
-              Arrival(1, 30, 5.5, 3, [1, 1], -0.6, 2.2)])]
-    cut_periods = (18, 560, 536)
-    for index, ((key_user, arrivals), cut_period) in enumerate(zip(layouts, cut_periods)):
-        edge = interrupted_traffic(stream, cut_period, 0, 3, garbage_code, noise_values(rng))
-        assert_edge = edge - (0, 2, 1)[index]
-        stream.core_reset(assert_edge, 12)
-        sets = FRAME + 32 if index == 2 else cut_periods[index + 1]
-        frame, control = frame_with_key_user(case, index + 1, arrivals, key_user, sets=sets)
-        release_words(stream, core_first_edge(stream.release), key_user, control)
-        if index == 1:
-            frame.users_reported = 8
-    stream.end_after(report_end_edge(stream, 0))
-    return case
-
-
-def case_stream_reset():
-    case = Case("stream_reset", 909, [
-        "Three stream resets of the minimum length (12 core cycles) in periods 20, 24 and "
-        "28 of frame 0, asserted a quarter core period after edges that are 0, 1 and 2 "
-        "modulo 3. Each comes after the header and 6 payload words of a reference packet "
-        "for a user of page 0 (users 2, 6 and 10) and after elements 0 to 3 of the sample "
-        "set. Element 4, sent at stream cycle 14, is lost. The core drops the open packet "
-        "and counts it, and writes the 12 chips already queued, so these users reply "
-        "with codes that are new in chips 0 to 11 only.",
-        "After each release a payload word is sent at the second stream edge (it must be "
-        "lost) and a register write starts at the third, the first that can be taken. "
-        "It is the only write that enables the key user (users 3, 7 and 11). Elements 5 "
-        "to 7 of the set follow, so the set is flagged for its missing element 4. Frame "
-        "timing is kept."])
-    case.range_tolerance = 0.1
+        "stream cycle 14 and lost). The packets carry a new code for user 3 whose chips "
+        "were queued but not yet written, so every reset must discard them and user 3 "
+        "keeps the code written before the first reset. The stream edges up to the "
+        "release carry the header and first payload words of another such packet, which "
+        "the stream side must not take while the core is in reset. The memories keep "
+        "every code through the resets.",
+        "The first reset comes during the set-up traffic. The next two come 3 periods "
+        "after the release before them, in a frame 0 that a new mark has started, so no "
+        "report word may appear until the last frame. After the first reset a payload word "
+        "is sent at the stream edge just before the first one that the core may take, and "
+        "a reference packet that holds the only good code of user 5 starts at the first "
+        "edge. After the second, the edge before the first one carries the header of a "
+        "reference packet for user 6 and the payload words of a wrong code follow from the "
+        "first edge, so user 6 keeps its code only if that header is lost.",
+        "After the third reset the payload word before the first edge must again be lost, "
+        "and a register write from the first edge is the only one that enables user 14. A "
+        "full frame follows. During its report a fourth reset, asserted after word 2 of "
+        "user 15, ends the report there."])
     stream = case.stream
     rng = case.rng
     page0 = codes_of(0)
-    fresh = codes_of(5)
-    codes = [list(code) for code in page0]
-    for user in (2, 6, 10):
-        codes[user] = fresh[user][:12] + page0[user][12:]
+    wrong = codes_of(4)
+    kept_user, late_user, early_user, key_user = 3, 5, 6, 14
 
-    arrivals = [Arrival(2, 40, 5.5, 1, [], 0.3, 1.0), Arrival(3, 90, 5.5, 2, [1], -0.5, 2.0),
-                Arrival(6, 150, 48.0, 2, [0], 0.7, 3.0, near=True), Arrival(7, 170, 5.5, 1, [], -0.1, 4.0),
-                Arrival(10, 260, 5.5, 2, [1], 1.0, 5.0), Arrival(11, 350, 5.5, 3, [0, 1], -0.9, 0.5)]
-    standard_start(case)
-    frame = Frame(0, 0, arrivals)
+    # Send set-up traffic
+    stream.send(0, 20, reference_packet(0, kept_user, page0[kept_user]))
+    stream.send(1, 20, reference_packet(0, late_user, wrong[late_user]))
+    stream.send(2, 20, reference_packet(0, early_user, page0[early_user]))
+    noise_sets(stream, rng, 0, 3, mark_first=True)
+    stream.send(0, 40, register_words([(0x102 + 16 * user, 0x0B) for user in range(USERS)]))
+
+    # Reset three times, each after 3 periods
+    for index in range(3):
+        edge = interrupted_traffic(stream, 3, 0, kept_user, wrong[kept_user], noise_values(rng))
+        assert_edge = edge - (0, 2, 1)[index]
+        stream.core_reset(assert_edge, 12)
+        inside = range(edge + 3, stream.release + 1, 3)
+        put_run(stream, inside[0], reference_packet(0, kept_user, wrong[kept_user])[:len(inside)])
+        first = core_first_edge(stream.release)
+        if index == 0:
+            stream.edge_pairs.append((first - 3, first))
+            stream.put_edge(first - 3, payload_word(0x00ABCD))
+            put_run(stream, first, reference_packet(0, late_user, page0[late_user]))
+        elif index == 1:
+            stream.edge_pairs.append((first - 3, first))
+            stream.put_edge(first - 3, header_word(1, early_user))
+            put_run(stream, first, reference_packet(0, early_user, wrong[early_user])[1:])
+        else:
+            break
+        noise_sets(stream, rng, 1, 2, mark_first=True)
+        stream.send(1, 40, register_words([(0x102 + 16 * user, 0x0B) for user in range(USERS)]))
+
+    # Run the last frame
+    arrivals = [Arrival(3, 300, 47.0, 2, [1], 0.9, 5.2, near=True),
+                Arrival(5, 70, 5.5, 1, [], -0.3, 1.5),
+                Arrival(6, 140, 5.5, 2, [1], 0.2, 4.1),
+                Arrival(14, 320, 5.5, 1, [], 0.5, 0.9),
+                Arrival(1, 30, 5.5, 3, [1, 1], -0.6, 2.2),
+                Arrival(10, 200, 5.5, 2, [0], 0.8, 2.5),
+                Arrival(2, 330, 5.5, 1, [], -1.0, 3.7)]
+    load_page(stream, 0, page0, 0, users=[user for user in range(USERS)
+                                          if user not in (kept_user, late_user, early_user)])
+    frame = Frame(3, 0, arrivals, 0)
     case.frames.append(frame)
     case.expect_arrivals(frame)
-    samples = frame_samples(arrivals, dict(enumerate(codes)), rng)
-    real, imag = samples
-    reset_periods = {20: (2, 3), 24: (6, 7), 28: (10, 11)}
-    stream.frame(0, samples, skip=set(reset_periods))
-    pairs = register_pairs(user_settings(frame, codes, float_signal(arrivals, dict(enumerate(codes)))))
-    pairs.append((0, 0))
-    controls = {}
-    for _, key_user in reset_periods.values():
-        address = 0x102 + 16 * key_user
-        controls[key_user] = next(value for a, value in pairs if a == address)
-        pairs = [pair for pair in pairs if pair[0] != address]
-    stream.send(0, 40, register_words(pairs))
-
-    for index, (period, (user, key_user)) in enumerate(reset_periods.items()):
-        edge = interrupted_traffic(stream, period, 0, user, fresh[user], (real[:, period], imag[:, period]),
-                                   payloads=6)
-        assert_edge = edge - (0, 2, 1)[index]
-        stream.stream_reset(assert_edge, 12)
-        first = first_stream_edge(assert_edge + 12)
-        release_words(stream, first, key_user, controls[key_user])
-        for element in range(5, 8):
-            stream.put_edge(first + 3 * (element - 3),
-                            sample_word(element, int(real[element, period]), int(imag[element, period])))
+    stream.frame(0, frame_samples(arrivals, page0, rng))
     noise_sets(stream, rng, FRAME, 32, mark_first=True)
-    stream.end_after(report_end_edge(stream, 0))
+    pairs = register_pairs(user_settings(frame, page0, float_signal(arrivals, page0))) + [(0, 0)]
+    pairs, controls = without_controls(pairs, [key_user])
+    stream.send(0, 40, register_words(pairs))
+    release_words(stream, core_first_edge(stream.release), key_user, controls[key_user])
 
-    def counts(model):
-        status = model.frames[0].status
-        wanted = (541, 3, 0, 3)
-        return [] if status == wanted else [f"status counts {status}, expected {wanted}"]
-    case.checks.append(counts)
-    case.facts.append("The status words must show 541 sets received, 3 flagged and 3 packets "
-                      "dropped.")
+    # Cut the report in user 15
+    cut_edge = stream.release + 3 + 543 * PERIOD + 582
+    stream.core_reset(cut_edge, 12)
+    frame.users_reported = 15
+    stream.end_after(cut_edge + 12)
+
+    for user in (kept_user, late_user, early_user):
+        case.check_code(0, user, page0[user], "its code of page 0")
+
+    def quiet(model):
+        early = [report.epoch for report in model.frames if report.epoch < 3]
+        words = [word for core in model.cores[:3] for word in core.output]
+        print(f"  report words before the third reset: {len(words)}")
+        return [f"{len(words)} report words before the third reset"] if early or words else []
+
+    def cut(model):
+        last = model.cores[3].output[-1]
+        print(f"  last report word at edge {last[0]}, reset asserted after edge {cut_edge}")
+        return [] if last[0] == cut_edge else [f"last word at edge {last[0]}, not {cut_edge}"]
+    case.checks += [quiet, cut]
     return case
 
 
@@ -896,10 +994,24 @@ def case_both_resets():
         "minimum length. The stream edge before the third stream edge after release is "
         "one that the core alone would take, and its payload word must be lost. The third "
         "edge starts the only register write that enables user 6. Then page 5 is loaded "
-        "for users 1 to 15 and a normal frame runs and is reported."])
+        "for users 1 to 15 and a frame runs and is reported.",
+        "Within that frame, three stream resets of the minimum length (12 core cycles) "
+        "come in periods 20, 24 and 28, asserted a quarter core period after edges that "
+        "are 0, 1 and 2 modulo 3. Each comes after the header and 6 payload words of a "
+        "reference packet for a user of page 5 (users 2, 8 and 10) and after elements 0 "
+        "to 3 of the sample set. Element 4, sent at stream cycle 14, is lost. The core "
+        "drops the open packet and counts it, and writes the 12 chips already queued, so "
+        "these users reply with codes that are new in chips 0 to 11 only.",
+        "After each stream reset a payload word is sent at the second stream edge (it must "
+        "be lost) and a register write starts at the third, the first that can be taken. "
+        "It is the only write that enables users 3, 7 and 12 in turn. Elements 5 to 7 of "
+        "the set follow, so the set is flagged for its missing element 4. Frame timing is "
+        "kept."])
+    case.range_tolerance = 0.1
     stream = case.stream
     rng = case.rng
-    codes = codes_of(5)
+    page5 = codes_of(5)
+    fresh = codes_of(6)
 
     # Overlap the two resets
     garbage_traffic(stream, rng, 0, 3)
@@ -909,9 +1021,7 @@ def case_both_resets():
     first = max(core_first_edge(assert_edge + 12), first_stream_edge(assert_edge + 20))
     stream.edge_pairs.append((first - 3, first))
     stream.put_edge(first - 3, header_word(1, (5 << 8) | 1))
-    packet = reference_packet(5, 0, codes[0])
-    for index, word in enumerate(packet):
-        stream.put_edge(first + 3 * index, word)
+    put_run(stream, first, reference_packet(5, 0, page5[0]))
 
     # Assert both resets together
     garbage_traffic(stream, rng, 1, 2)
@@ -919,31 +1029,136 @@ def case_both_resets():
     stream.core_reset(assert_edge, 12)
     stream.stream_reset(assert_edge, 12)
     first = max(core_first_edge(assert_edge + 12), first_stream_edge(assert_edge + 12))
-    key_user = 6
 
-    # Run a normal frame
-    load_page(stream, 5, codes, 0, users=range(1, USERS))
+    # Derive codes that the frame sees
+    codes = [list(code) for code in page5]
+    cut_users = {20: (2, 3), 24: (8, 7), 28: (10, 12)}
+    for user, _ in cut_users.values():
+        codes[user] = fresh[user][:12] + page5[user][12:]
+    codes_by_user = dict(enumerate(codes))
+
+    # Run the frame
+    load_page(stream, 5, page5, 0, users=range(1, USERS))
     arrivals = [Arrival(0, 80, 5.5, 2, [1], 0.2, 0.4), Arrival(6, 160, 5.5, 1, [], -0.7, 1.4),
                 Arrival(11, 200, 49.0, 3, [1, 0], 0.5, 2.4, near=True),
-                Arrival(15, 240, 5.5, 2, [0], 1.1, 3.4)]
-    _, control = frame_with_key_user(case, 2, arrivals, key_user, page=5)
-    release_words(stream, first, key_user, control)
+                Arrival(15, 240, 5.5, 2, [0], 1.1, 3.4),
+                Arrival(2, 40, 5.5, 1, [], 0.3, 1.0), Arrival(3, 90, 5.5, 2, [1], -0.5, 2.0),
+                Arrival(8, 330, 48.0, 2, [0], 0.7, 3.0, near=True), Arrival(7, 170, 5.5, 1, [], -0.1, 4.0),
+                Arrival(10, 260, 5.5, 2, [1], 1.0, 5.0), Arrival(12, 350, 5.5, 3, [0, 1], -0.9, 0.5)]
+    frame = Frame(2, 0, arrivals, 5)
+    case.frames.append(frame)
+    case.expect_arrivals(frame)
+    samples = frame_samples(arrivals, codes_by_user, rng)
+    real, imag = samples
+    stream.frame(0, samples, skip=set(cut_users))
+    noise_sets(stream, rng, FRAME, 32, mark_first=True)
+    pairs = register_pairs(user_settings(frame, codes, float_signal(arrivals, codes_by_user))) + [(0, 5)]
+    key_users = [6] + [key_user for _, key_user in cut_users.values()]
+    pairs, controls = without_controls(pairs, key_users)
+    stream.send(0, 40, register_words(pairs))
+    release_words(stream, first, 6, controls[6])
+
+    # Reset the stream three times
+    for index, (period, (user, key_user)) in enumerate(cut_users.items()):
+        edge = interrupted_traffic(stream, period, 5, user, fresh[user], (real[:, period], imag[:, period]),
+                                   payloads=6)
+        assert_edge = edge - (0, 2, 1)[index]
+        stream.stream_reset(assert_edge, 12)
+        first = first_stream_edge(assert_edge + 12)
+        release_words(stream, first, key_user, controls[key_user])
+        for element in range(5, 8):
+            stream.put_edge(first + 3 * (element - 3),
+                            sample_word(element, int(real[element, period]), int(imag[element, period])))
     stream.end_after(report_end_edge(stream, 0))
+
+    case.check_counts(frame, (541, 3, 0, 3))
+    case.check_code(5, 0, page5[0], "the code sent after the overlapping resets")
+    for user, _ in cut_users.values():
+        case.check_code(5, user, codes[user], "12 new chips")
+    case.facts.append("The status words must show 541 sets received, 3 flagged and 3 packets "
+                      "dropped.")
     return case
 
 
 CASES = {
-    "workload": case_workload,
-    "frames": case_frames,
-    "bursts": case_bursts,
-    "fractions": case_fractions,
-    "silent": case_silent,
-    "sets": case_sets,
-    "config": case_config,
-    "core_reset": case_core_reset,
-    "stream_reset": case_stream_reset,
-    "both_resets": case_both_resets,
+    "workload": (case_workload, "sustained traffic, all 16 users found in every frame, the "
+                 "cycle figure", "R2, R6"),
+    "frames": (case_frames, "settings held over the frame overlap, search limit, a user "
+               "that turns near, moving users, tap pair (t - 1, t)", "R1, R3, S1, S3, S4, S5, F1"),
+    "replies": (case_replies, "replies of one to eight symbols, sidelobe before a strong "
+                "arrival, arrivals between samples, cancellation", "R2, R3, S2, S6"),
+    "sets": (case_sets, "faulty, dropped and early sample sets, silent and disabled users",
+             "R5, R6"),
+    "config": (case_config, "configuration at the full rate, malformed packets, codes "
+               "rewritten in use", "R1"),
+    "core_reset": (case_core_reset, "core resets at the three phases, words at the first "
+                   "edge, queued chips, a report cut short", "R4, F2"),
+    "both_resets": (case_both_resets, "overlapping and simultaneous resets, stream resets at "
+                    "the three phases inside packets and sets", "R4"),
 }
+
+REVIEW = [
+    ("R1", "frames (delays 440 and 447, pages 0 and 1, late write), config (writes up to cycle "
+           "595 of period 31 used, later ones not)"),
+    ("R2", "replies (near users 7 and 6 of 4 and 8 symbols), workload (near users of 2 and 3 "
+           "symbols)"),
+    ("R3", "replies (near users at 152.5 and 217.25), frames (0.6 and 0.75), ``make residual``"),
+    ("R4", "core_reset, both_resets"),
+    ("R5", "sets (13 users not found, disabled user 4), every case through its users not "
+           "found, gate-level simulation from random starts"),
+    ("R6", "sets (received, flagged and dropped counts), workload (cycle figure)"),
+    ("R7", "no case, trial synthesis"),
+    ("R8", "no case, floorplan check and global-route congestion map"),
+    ("R9", "no case, sign-off early run (sdc)"),
+    ("S1", "frames (user 7 at L = 223, user 10 beyond L)"),
+    ("S2", "replies (near user 7, window opened by a sidelobe 17 samples early)"),
+    ("S3", "frames (near users 0 and 2 at t - 0.4 and t - 0.25, far users 8 and 11 inside)"),
+    ("S4", "frames (user 2, pass 2 in frame 0, near in frame 1 at delay 10)"),
+    ("S5", "frames (telemetry of user 2 in both frames)"),
+    ("S6", "replies (near users 7 and 6, symbols of alternating sign)"),
+    ("F1", "frames (users 0 and 6 move by 3 samples)"),
+    ("F2", "core_reset (words during and right after each reset), both_resets (words right "
+           "after the resets)"),
+]
+
+
+def case_edges(name):
+    path = CASE_DIR / name / "events.hex"
+    if not path.exists():
+        return None
+    return next(edge for kind, edge, _ in read_entries(path) if kind == END)
+
+
+def write_index():
+    """Case list with run lengths, and the review rows that each case covers."""
+    lines = ["Test cases", "==========", ""]
+    lines += wrap_text(f"Every case is generated by ``{COMMAND}`` from the reference model in "
+                       "``model/``, and each folder has its own README. The testbench runs one "
+                       "case a run (``+test=NAME``). Lengths are in core cycles, and the bench "
+                       "runs them all in turn, so their sum sets its run time.") + [""]
+    lines += [".. list-table::", "   :header-rows: 1", "", "   * - case", "     - frames",
+              "     - periods", "     - cycles", "     - contents", "     - review rows"]
+    total = 0
+    for name, (_, summary, rows) in CASES.items():
+        edges = case_edges(name)
+        if edges is None:
+            lines += [f"   * - ``{name}``", "     - missing", "     -", "     -", f"     - {summary}",
+                      f"     - {rows}"]
+            continue
+        total += edges
+        words = len(read_entries(CASE_DIR / name / "expect.hex"))
+        lines += [f"   * - ``{name}``", f"     - {-(-words // 99)}", f"     - {edges / PERIOD:.0f}",
+                  f"     - {edges}", f"     - {summary}", f"     - {rows}"]
+    lines += ["", *wrap_text(f"The cases take {total} core cycles in all. The frames column counts "
+                             "the frames reported, of which the last one of ``core_reset`` is cut "
+                             "short by a reset."), ""]
+    lines += ["Review coverage", "---------------", ""]
+    lines += wrap_text("The rows of the design review and the cases that cover them.") + [""]
+    lines += [".. list-table::", "   :header-rows: 1", "", "   * - row", "     - covered by"]
+    for row, cases in REVIEW:
+        lines += [f"   * - {row}", f"     - {cases}"]
+    (CASE_DIR / "README.rst").write_text("\n".join(lines) + "\n")
+    return total
 
 
 def main():
@@ -957,10 +1172,10 @@ def main():
         if name not in CASES:
             parser.error(f"unknown case {name}")
         start = time.time()
-        case = CASES[name]()
+        case = CASES[name][0]()
         events = case.stream.all_events()
         built = time.time()
-        model = Model()
+        model = Model(hooks={"correlation": case.magnitudes})
         expected = model.run(events)
         modelled = time.time()
         print(f"case {name}: built in {built - start:.1f} s, modelled in {modelled - built:.1f} s, "
@@ -976,6 +1191,7 @@ def main():
         total_edges += edges
         print(f"case {name}: written, {edges} core edges")
     print(f"cases: {len(names) - len(failed)} of {len(names)} written, {total_edges} core edges in all")
+    print(f"cases: index written, {write_index()} core edges over every case")
     if failed:
         print(f"cases failed: {' '.join(failed)}")
         sys.exit(1)

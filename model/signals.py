@@ -71,6 +71,7 @@ class Arrival:
     bearing: float = 0.0
     phase: float = 0.0
     near: bool = False
+    start: int = 0
 
     def signs(self):
         signs = [1]
@@ -96,7 +97,7 @@ def burst(arrival, chips, interpolation="linear"):
     sequence = np.concatenate([sign * code for sign in arrival.signs()])
     whole = int(np.floor(arrival.delay))
     fraction = arrival.delay - whole
-    line = np.zeros(SAMPLES + 64, complex)
+    line = np.zeros(arrival.start + SAMPLES + 64 + len(sequence), complex)
     if interpolation == "linear":
         line[whole:whole + len(sequence)] += (1 - fraction) * sequence
         line[whole + 1:whole + 1 + len(sequence)] += fraction * sequence
@@ -107,7 +108,7 @@ def burst(arrival, chips, interpolation="linear"):
             for index, value in enumerate(sequence):
                 if 0 <= start + index < len(line):
                     line[start + index] += tap * value
-    line = line[:SAMPLES]
+    line = line[arrival.start:arrival.start + SAMPLES]
     steering = np.exp(1j * (arrival.phase + np.pi * np.arange(ELEMENTS) * np.sin(arrival.bearing)))
     return arrival.amplitude * steering[:, None] * line[None, :]
 

@@ -109,8 +109,12 @@ module laurel_corr #(
   logic [8*LANES-1:0][31:0]    current;
   logic [31:0]                 bank_previous;
   logic [31:0]                 bank_current;
+  logic                        front_clk;
+  logic                        magnitude_clk;
+  logic                        sum_clk;
 
   // Trackers
+  logic                   state_clk;
   logic [LANES-1:0]       has_best1;
   logic [LANES-1:0][8:0]  best_delay1;
   logic [LANES-1:0][23:0] best_sum1;
@@ -248,7 +252,6 @@ module laurel_corr #(
   laurel_corr_reference_memory u_reference (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .scan_en            (scan_en),
     .page               (page),
     .pass_read          (pass_read),
     .pass_read_chip     (pass_read_chip),
@@ -261,6 +264,35 @@ module laurel_corr #(
     .chip_word          (chip_word)
   );
 
+  // Gate the lanes, sums and trackers of all users together
+  laurel_clock_gate u_front_gate (
+    .clk         (core_clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  laurel_clock_gate u_magnitude_gate (
+    .clk         (core_clk),
+    .enable      (element_done || magnitude_done),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  laurel_clock_gate u_sum_gate (
+    .clk         (core_clk),
+    .enable      (sum_load),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  laurel_clock_gate u_state_gate (
+    .clk         (core_clk),
+    .enable      ((update != 2'b00) || frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [8:0] limit;
 
@@ -269,11 +301,9 @@ module laurel_corr #(
     assign limit               = 9'(laurel_pkg::LAST_DELAY) - {1'b0, symbols_less_one[l], 5'd0};
 
     laurel_corr_lane u_lane (
-      .clk              (core_clk),
-      .scan_en          (scan_en),
-      .lane_enable      (lane_enable),
+      .front_clk        (front_clk),
+      .magnitude_clk    (magnitude_clk),
       .accumulate_first (accumulate_first),
-      .magnitude_enable (element_done || magnitude_done),
       .sample           (sample),
       .chip             (chip_word[8*l +: 8]),
       .stored           (stored[l]),
@@ -281,9 +311,7 @@ module laurel_corr #(
     );
 
     laurel_corr_magnitude_sum u_sum (
-      .clk       (core_clk),
-      .scan_en   (scan_en),
-      .sum_load  (sum_load),
+      .clk       (sum_clk),
       .sum_first (sum_first),
       .magnitude (magnitude[l]),
       .sum       (sum[l])
@@ -293,8 +321,8 @@ module laurel_corr #(
       .PASS2 (1'b0)
     ) u_tracker1 (
       .clk              (core_clk),
+      .state_clk        (state_clk),
       .rst_n            (core_rst_n),
-      .scan_en          (scan_en),
       .frame_start      (frame_start),
       .compare          (compare[0]),
       .update           (update[0]),
@@ -324,8 +352,8 @@ module laurel_corr #(
       .PASS2 (1'b1)
     ) u_tracker2 (
       .clk              (core_clk),
+      .state_clk        (state_clk),
       .rst_n            (core_rst_n),
-      .scan_en          (scan_en),
       .frame_start      (frame_start),
       .compare          (compare[1]),
       .update           (update[1]),

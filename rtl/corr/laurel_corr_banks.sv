@@ -19,36 +19,46 @@ module laurel_corr_banks #(
 );
 
   logic [8*LANES-1:0][31:0]    previous;
-  logic [7:0]                  current_clk;
-  logic [7:0]                  previous_clk;
+  logic                        current_clk;
+  logic                        previous_clk;
+
+  // Hold the value of every lane for the delay in progress
+  laurel_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (element_done),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  // Keep the previous delay of pass 1, cleared for delay 0
+  laurel_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (copy || frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
 
   for (genvar e = 0; e < 8; e++) begin : g_element
-    // Hold the value of every lane for the delay in progress
-    laurel_clock_gate u_current_gate (
-      .clk         (clk),
-      .enable      (element_done && (element_done_index == 3'(e))),
-      .test_enable (scan_en),
-      .gated_clk   (current_clk[e])
-    );
+    logic current_write;
+    logic previous_write;
 
-    // Keep the previous delay of pass 1, cleared for delay 0
-    laurel_clock_gate u_previous_gate (
-      .clk         (clk),
-      .enable      ((copy && (copy_element == 3'(e))) || frame_start),
-      .test_enable (scan_en),
-      .gated_clk   (previous_clk[e])
-    );
+    assign current_write  = element_done && (element_done_index == 3'(e));
+    assign previous_write = (copy && (copy_element == 3'(e))) || frame_start;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       logic [31:0] current_value;
       logic [31:0] previous_value;
 
-      always_ff @(posedge current_clk[e]) begin
-        current_value <= stored[l];
+      always_ff @(posedge current_clk) begin
+        if (current_write) begin
+          current_value <= stored[l];
+        end
       end
 
-      always_ff @(posedge previous_clk[e]) begin
-        previous_value <= frame_start ? 32'd0 : current_value;
+      always_ff @(posedge previous_clk) begin
+        if (previous_write) begin
+          previous_value <= frame_start ? 32'd0 : current_value;
+        end
       end
 
       assign current[8*l+e]  = current_value;

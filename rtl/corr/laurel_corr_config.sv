@@ -38,10 +38,19 @@ module laurel_corr_config #(
   logic [LANES-1:0][15:0] live_gain;
   logic [LANES-1:0][15:0] live_cross_i;
   logic [LANES-1:0][15:0] live_cross_q;
+  logic                   live_clk;
   logic                   copy_clk;
 
+  // Gate the live registers with any write
+  laurel_clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
   // Write the live page
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge live_clk or negedge rst_n) begin
     if (!rst_n) begin
       live_page <= '0;
     end else if (write && (address == PAGE_ADDRESS)) begin
@@ -51,7 +60,7 @@ module laurel_corr_config #(
 
   // Write the live fields of each lane
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [5:0]  field_clk;
+    logic [5:0]  field_write;
     logic [15:0] detect_value;
     logic [15:0] cancel_value;
     logic [4:0]  control_value;
@@ -67,59 +76,36 @@ module laurel_corr_config #(
     assign live_cross_q[l] = cross_q_value;
 
     for (genvar f = DETECT; f <= CROSS_Q; f++) begin : g_field
-      laurel_clock_gate u_field_gate (
-        .clk         (clk),
-        .enable      (write && (address == {1'b0, 2'(l), 3'(f)})),
-        .test_enable (scan_en),
-        .gated_clk   (field_clk[f])
-      );
+      assign field_write[f] = write && (address == {1'b0, 2'(l), 3'(f)});
     end
 
-    always_ff @(posedge field_clk[DETECT] or negedge rst_n) begin
+    always_ff @(posedge live_clk or negedge rst_n) begin
       if (!rst_n) begin
-        detect_value <= '0;
-      end else begin
-        detect_value <= data;
-      end
-    end
-
-    always_ff @(posedge field_clk[CANCEL] or negedge rst_n) begin
-      if (!rst_n) begin
-        cancel_value <= '0;
-      end else begin
-        cancel_value <= data;
-      end
-    end
-
-    always_ff @(posedge field_clk[CONTROL] or negedge rst_n) begin
-      if (!rst_n) begin
+        detect_value  <= '0;
+        cancel_value  <= '0;
         control_value <= '0;
-      end else begin
-        control_value <= data[4:0];
-      end
-    end
-
-    always_ff @(posedge field_clk[GAIN] or negedge rst_n) begin
-      if (!rst_n) begin
-        gain_value <= '0;
-      end else begin
-        gain_value <= data;
-      end
-    end
-
-    always_ff @(posedge field_clk[CROSS_I] or negedge rst_n) begin
-      if (!rst_n) begin
+        gain_value    <= '0;
         cross_i_value <= '0;
-      end else begin
-        cross_i_value <= data;
-      end
-    end
-
-    always_ff @(posedge field_clk[CROSS_Q] or negedge rst_n) begin
-      if (!rst_n) begin
         cross_q_value <= '0;
       end else begin
-        cross_q_value <= data;
+        if (field_write[DETECT]) begin
+          detect_value <= data;
+        end
+        if (field_write[CANCEL]) begin
+          cancel_value <= data;
+        end
+        if (field_write[CONTROL]) begin
+          control_value <= data[4:0];
+        end
+        if (field_write[GAIN]) begin
+          gain_value <= data;
+        end
+        if (field_write[CROSS_I]) begin
+          cross_i_value <= data;
+        end
+        if (field_write[CROSS_Q]) begin
+          cross_q_value <= data;
+        end
       end
     end
   end

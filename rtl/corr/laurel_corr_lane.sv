@@ -1,19 +1,15 @@
 // Correlation lane
 
 module laurel_corr_lane (
-  input  logic        clk,
-  input  logic        scan_en,
-  input  logic        lane_enable,
+  input  logic        front_clk,
+  input  logic        magnitude_clk,
   input  logic        accumulate_first,
-  input  logic        magnitude_enable,
   input  logic [23:0] sample,
   input  logic [7:0]  chip,
   output logic [31:0] stored,
   output logic [20:0] magnitude
 );
 
-  logic               front_clk;
-  logic               magnitude_clk;
   logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
   logic signed [3:0]  chip_i;
@@ -32,20 +28,6 @@ module laurel_corr_lane (
   logic [20:0]        absolute_q;
   logic [20:0]        larger;
   logic [20:0]        smaller;
-
-  laurel_clock_gate u_front_gate (
-    .clk         (clk),
-    .enable      (lane_enable),
-    .test_enable (scan_en),
-    .gated_clk   (front_clk)
-  );
-
-  laurel_clock_gate u_magnitude_gate (
-    .clk         (clk),
-    .enable      (magnitude_enable),
-    .test_enable (scan_en),
-    .gated_clk   (magnitude_clk)
-  );
 
   // Load lane register
   always_ff @(posedge front_clk) begin

@@ -91,13 +91,21 @@ module laurel_corr_rebuild #(
   logic signed [12:0]                 current_q;
   logic signed [12:0]                 previous_i;
   logic signed [12:0]                 previous_q;
-  logic [7:0]                         sum_clk;
+  logic                               datapath_clk;
   logic [15:0]                        held_i;
   logic [15:0]                        held_q;
   logic [15:0]                        next_i;
   logic [15:0]                        next_q;
   logic [7:0][15:0]                   sums_i;
   logic [7:0][15:0]                   sums_q;
+
+  // Gate the plan, chip, term and sum registers together
+  laurel_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (plan || chip_valid[2] || amplitude_valid[1] || term_valid),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
 
   // Check for a symbol solve at delay tau_j + 1
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -150,7 +158,7 @@ module laurel_corr_rebuild #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       if (plan) begin
         set_current[l]   <= sample_offset[5];
         set_previous[l]  <= sample_offset_before[5];
@@ -174,7 +182,7 @@ module laurel_corr_rebuild #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (chip_valid[2]) begin
       chips[chip_capture_index] <= chip_word[8*chip_capture_index[2:1] +: 8];
     end
@@ -231,7 +239,7 @@ module laurel_corr_rebuild #(
   assign previous_i = use_previous[term_lane] ? {a1_c1_ii[11], a1_c1_ii} - {a1_c1_qq[11], a1_c1_qq} : 13'sd0;
   assign previous_q = use_previous[term_lane] ? {a1_c1_iq[11], a1_c1_iq} + {a1_c1_qi[11], a1_c1_qi} : 13'sd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (amplitude_valid[1]) begin
       term_element <= term_element_index;
       term_i       <= {current_i[12], current_i} + {previous_i[12], previous_i};
@@ -249,16 +257,11 @@ module laurel_corr_rebuild #(
     logic [15:0] sum_i;
     logic [15:0] sum_q;
 
-    laurel_clock_gate u_sum_gate (
-      .clk         (clk),
-      .enable      (term_valid && (term_element == 3'(e))),
-      .test_enable (scan_en),
-      .gated_clk   (sum_clk[e])
-    );
-
-    always_ff @(posedge sum_clk[e]) begin
-      sum_i <= next_i;
-      sum_q <= next_q;
+    always_ff @(posedge datapath_clk) begin
+      if (term_valid && (term_element == 3'(e))) begin
+        sum_i <= next_i;
+        sum_q <= next_q;
+      end
     end
 
     assign sums_i[e] = sum_i;

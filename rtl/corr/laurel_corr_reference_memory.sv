@@ -3,7 +3,6 @@
 module laurel_corr_reference_memory (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic [2:0]  page,
 
   // Correlation reads, three cycles ahead of the lanes
@@ -30,8 +29,6 @@ module laurel_corr_reference_memory (
   logic [1:0]  request_lane;
   logic [3:0]  request_bytes;
   logic        read_done;
-  logic        capture_clk;
-  logic        write_clk;
   logic [31:0] macro_data;
 
   // Register the request at the macro pins, writes first
@@ -55,16 +52,11 @@ module laurel_corr_reference_memory (
     end
   end
 
-  laurel_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (write),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    request_data <= write_data;
-    request_lane <= write_lane;
+  always_ff @(posedge clk) begin
+    if (write) begin
+      request_data <= write_data;
+      request_lane <= write_lane;
+    end
   end
 
   // Write the chip into the byte of its lane
@@ -89,15 +81,10 @@ module laurel_corr_reference_memory (
     end
   end
 
-  laurel_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (read_done),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    chip_word <= macro_data;
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      chip_word <= macro_data;
+    end
   end
 
   // A chip write is never expected while the lanes read

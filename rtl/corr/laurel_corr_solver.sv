@@ -25,9 +25,7 @@ module laurel_corr_solver #(
   output logic [31:0]            write_data
 );
 
-  logic               coefficient_clk;
   logic               product_clk;
-  logic               result_clk;
   logic signed [15:0] gain_value;
   logic signed [15:0] cross_i_value;
   logic signed [15:0] cross_q_value;
@@ -69,17 +67,12 @@ module laurel_corr_solver #(
   end
 
   // Hold the coefficients of the lane
-  laurel_clock_gate u_coefficient_gate (
-    .clk         (clk),
-    .enable      (operand_load),
-    .test_enable (scan_en),
-    .gated_clk   (coefficient_clk)
-  );
-
-  always_ff @(posedge coefficient_clk) begin
-    gain_value    <= gain[operand_lane];
-    cross_i_value <= cross_i[operand_lane];
-    cross_q_value <= cross_q[operand_lane];
+  always_ff @(posedge clk) begin
+    if (operand_load) begin
+      gain_value    <= gain[operand_lane];
+      cross_i_value <= cross_i[operand_lane];
+      cross_q_value <= cross_q[operand_lane];
+    end
   end
 
   // Form six products a cycle, a0 first and a1 with the operands swapped
@@ -113,18 +106,13 @@ module laurel_corr_solver #(
   assign amplitude_i = saturate(18'(total_i >>> 16));
   assign amplitude_q = saturate(18'(total_q >>> 16));
 
-  laurel_clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (stage_valid[1] || stage_valid[2]),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    if (product_swap) begin
-      write_data[15:0] <= {amplitude_i, amplitude_q};
-    end else begin
-      write_data[31:16] <= {amplitude_i, amplitude_q};
+  always_ff @(posedge clk) begin
+    if (stage_valid[1] || stage_valid[2]) begin
+      if (product_swap) begin
+        write_data[15:0] <= {amplitude_i, amplitude_q};
+      end else begin
+        write_data[31:16] <= {amplitude_i, amplitude_q};
+      end
     end
   end
 

@@ -4,8 +4,8 @@ module laurel_corr_tracker #(
   parameter bit PASS2 = 1'b0
 ) (
   input  logic        clk,
+  input  logic        state_clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        frame_start,
   input  logic        compare,
   input  logic        update,
@@ -37,7 +37,7 @@ module laurel_corr_tracker #(
 
   localparam logic [8:0] LAST_DELAY_CODE = 9'(laurel_pkg::LAST_DELAY);
 
-  logic        state_clk;
+  logic        state_write;
   logic        window_open;
   logic [8:0]  window_end;
   logic [23:0] pending_sum_before;
@@ -72,13 +72,7 @@ module laurel_corr_tracker #(
   assign candidate     = eligible && above_detect && above_previous && (!has_best || above_best);
   assign confirm       = pending && !candidate;
   assign closing       = candidate && last_delay;
-
-  laurel_clock_gate u_state_gate (
-    .clk         (clk),
-    .enable      ((update && !skip) || frame_start),
-    .test_enable (scan_en),
-    .gated_clk   (state_clk)
-  );
+  assign state_write   = update && !skip;
 
   // Update the state
   always_ff @(posedge state_clk or negedge rst_n) begin
@@ -104,7 +98,7 @@ module laurel_corr_tracker #(
       best_sum           <= '0;
       best_sum_before    <= '0;
       best_sum_after     <= '0;
-    end else begin
+    end else if (state_write) begin
       sum_previous <= sum;
       pending      <= candidate && !last_delay;
       if (candidate) begin
@@ -176,7 +170,7 @@ module laurel_corr_tracker #(
       end else if (frame_start) begin
         near       <= 1'b0;
         pair_minus <= 1'b0;
-      end else begin
+      end else if (state_write) begin
         near <= near_next;
         if (confirm) begin
           pair_minus <= confirm_minus;

@@ -5,7 +5,6 @@ module laurel_hrx_cordic (
   input  logic        scan_en,
   input  logic        start,
   input  logic        iterate,
-  input  logic [3:0]  iteration,
   input  logic        x_negative,
   input  logic [23:0] x_start,
   input  logic [23:0] y_start,
@@ -17,6 +16,7 @@ module laurel_hrx_cordic (
   logic signed [23:0] y;
   logic signed [23:0] x_shifted;
   logic signed [23:0] y_shifted;
+  logic [3:0]         iteration;
   logic [15:0]        step_angle;
 
   // Arctangent of 2^-i in units of 2 pi / 65536
@@ -51,10 +51,10 @@ module laurel_hrx_cordic (
   );
 
   // Rotate towards the positive real axis
-  // The registers wrap at 24 bits and the angle at 16 bits, as the block
-  // specification's formula does.
+  // The registers wrap at 24 bits and the angle at 16 bits.
   always_ff @(posedge cordic_clk) begin
     if (start) begin
+      iteration <= '0;
       if (x_negative) begin
         x <= -x_start;
         y <= -y_start;
@@ -65,10 +65,12 @@ module laurel_hrx_cordic (
         angle <= 16'd0;
       end
     end else if (!y[23]) begin
+      iteration <= iteration + 4'd1;
       x <= x + y_shifted;
       y <= y - x_shifted;
       angle <= angle + step_angle;
     end else begin
+      iteration <= iteration + 4'd1;
       x <= x - y_shifted;
       y <= y + x_shifted;
       angle <= angle - step_angle;

@@ -19,12 +19,11 @@ module laurel_hrx_range_bearing (
   output logic [6:0][15:0] phases
 );
 
-  // The partition sees a request with bc_cycle four less than the core
-  // cycle that drives its pins, so the requests of bc cycles 430 to 441 are
-  // registered in core cycles 433 to 444. Each answer is at the pins four
-  // cycles following its request and in the response register one cycle later.
-  // Requests ask for s(y(e, t)) of elements 0 to 7, the status word, then
-  // M(t - 1), M(t) and M(t + 1).
+  // The partition pins see bc_cycle four less than the core cycle, so the
+  // requests of bc cycles 430 to 441 are registered in core cycles 433 to
+  // 444. Each answer is at the pins four cycles after its request and in
+  // the response register one cycle later. The requests ask for s(y(e, t))
+  // of elements 0 to 7, the status word, then M(t - 1), M(t) and M(t + 1).
   localparam logic [9:0] RequestFirst = 10'd433;
   localparam logic [9:0] RequestLast = 10'd444;
   localparam logic [9:0] AnswerFirst = 10'd438;
@@ -43,8 +42,8 @@ module laurel_hrx_range_bearing (
   // their accumulation one cycle behind, then the hand-over to the CORDIC in
   // step 9, whose 14 iterations run into the next slot. The last phase is
   // stored in cycle 567.
-  localparam logic [9:0] PhaseFirst = 10'd447;
-  localparam logic [9:0] PhaseLast = 10'd567;
+  localparam logic [9:0] PhaseStart = 10'd446;
+  localparam logic [6:0] PhaseLast = 7'd120;
 
   logic [1:0]  partition;
   logic        request;
@@ -64,13 +63,12 @@ module laurel_hrx_range_bearing (
   logic [8:0]  fraction;
 
   logic        phase_window;
-  logic [6:0]  phase_offset;
+  logic [6:0]  phase_count;
   logic [2:0]  slot;
   logic [3:0]  step;
   logic        multiply;
   logic        hand_over;
   logic        iterate;
-  logic [3:0]  iteration;
   logic        store;
   logic        real_negative;
   logic [23:0] real_part;
@@ -172,14 +170,26 @@ module laurel_hrx_range_bearing (
   assign range_value = {1'b0, best_t, 8'd0} + {{9{fraction[8]}}, fraction};
 
   // Step through the phase slots
-  assign phase_window = readout_on && cycle >= PhaseFirst && cycle <= PhaseLast;
-  assign phase_offset = 7'(cycle - PhaseFirst);
-  assign slot = phase_offset[6:4];
-  assign step = phase_offset[3:0];
+  // A local counter drives the multiplier and CORDIC controls, so they do
+  // not hang on the cycle counter's compare.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      phase_window <= 1'b0;
+      phase_count <= '0;
+    end else if (readout_on && cycle == PhaseStart) begin
+      phase_window <= 1'b1;
+      phase_count <= '0;
+    end else if (phase_window) begin
+      phase_window <= (phase_count != PhaseLast);
+      phase_count <= phase_count + 7'd1;
+    end
+  end
+
+  assign slot = phase_count[6:4];
+  assign step = phase_count[3:0];
   assign multiply = phase_window && slot != 3'd7 && !step[3];
   assign hand_over = phase_window && slot != 3'd7 && step == 4'd9;
   assign iterate = phase_window && ((slot != 3'd7 && step >= 4'd10) || (slot != 3'd0 && step <= 4'd7));
-  assign iteration = (step >= 4'd10) ? step - 4'd10 : step + 4'd6;
   assign store = phase_window && slot != 3'd0 && step == 4'd8;
 
   laurel_hrx_phase_product u_product (
@@ -200,7 +210,6 @@ module laurel_hrx_range_bearing (
     .scan_en    (scan_en),
     .start      (hand_over),
     .iterate    (iterate),
-    .iteration  (iteration),
     .x_negative (real_negative),
     .x_start    (real_part),
     .y_start    (imaginary_part),

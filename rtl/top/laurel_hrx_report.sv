@@ -24,8 +24,7 @@ module laurel_hrx_report #(
   output logic [31:0]      report_data
 );
 
-  // Each word is registered in the cycle before the one that the interface
-  // specification gives for it.
+  // Each word is registered one cycle ahead of the cycle it is due in.
   localparam logic [9:0] HeaderCycle = 10'd569;
   localparam logic [9:0] UserFirst = 10'd579;
   localparam logic [9:0] UserLast = 10'd584;

@@ -19,6 +19,8 @@ module laurel_hrx_stream_input (
   end
 
   // Flip the toggle for each accepted word
+  // The synchronized reset clears the toggle and sets the in-reset bit at
+  // once, so a word sampled at the edge before the reset falls is lost.
   always_ff @(posedge stream_clk or negedge stream_reset_n) begin
     if (!stream_reset_n) begin
       toggle <= 1'b0;

@@ -52,7 +52,10 @@ The RTL must match these until the specifications say otherwise.
 14. A register write to an undefined address counts when its payload word is
     taken. When a header cuts it short first, it counts once as incomplete.
 15. Both status words carry the counts as they stand at the start of cycle 590
-    of period 543, so they include every set and packet counted up to cycle 589.
+    of period 543. The interface specification takes status 0 up to cycle 587
+    and status 1 up to cycle 588. The generator refuses a case with a count
+    change within 12 cycles before or 4 after the status words, so the two
+    readings give the same words in every case.
 
 ## Tracker, cancellation and reports
 

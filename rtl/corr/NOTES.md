@@ -135,3 +135,44 @@ periods 16 to 31.
   so no two registers hold the same value. Only the index of the rebuild
   products is registered, because it selects wide operands ahead of the
   8 x 4 products.
+
+## Clock gating
+
+The partition has 15 clock gates, each on a large register group with a
+coarse enable. A register that loads on only part of its group's enable keeps
+its own enable as a multiplexer at D, so every register loads in exactly the
+cycles it would with a gate of its own. Registers outside the groups are
+plain enable flip-flops. No gate enable depends on a register of its own
+group.
+
+| gate | enable | registers |
+| --- | --- | --- |
+| `u_config.u_live_gate` | any register write | live page and fields |
+| `u_config.u_copy_gate` | frame start | settings of the frame |
+| `u_front_gate` | `lane_enable` | sample, chip, product and accumulator registers of all lanes |
+| `u_magnitude_gate` | element done or magnitude done | absolute values and magnitudes of all lanes |
+| `u_sum_gate` | `sum_load` | magnitude sums of all lanes |
+| `u_state_gate` | either tracker update or frame start | state of all eight trackers |
+| `u_banks.u_current_gate` | element done | current bank |
+| `u_banks.u_previous_gate` | bank copy or frame start | previous bank |
+| `u_despreader.u_history_gate` | any history write | history |
+| `u_despreader.u_operand_gate` | despread window or operand valid | operand and product registers |
+| `u_despreader.u_accumulator_gate` | product valid | lane accumulators and the decided lane |
+| `u_rebuild.u_datapath_gate` | plan, chip capture, amplitude data or term valid | plan, chips, terms and element sums |
+| `u_solver.u_product_gate` | first two solve stages | the six products |
+| `u_peak.u_slot_gate` | slot action or symbol operand | solver operands |
+| `u_peak.u_capture_gate` | peak macro read | peak read data |
+
+The gates are kept few because the simulator spends most of its time in the
+gate models, and the top-level testbench must run within its 40 s budget
+with the latch model that sign-off uses. With one gate per bank element
+instead of one per bank, the runs take about a quarter longer and reach that
+budget. The multiplexers cost
+about 8,500 cells against one gate per register group, most of them in the
+banks and the history, so a new register should join an existing group
+rather than bring a gate of its own.
+
+The reference capture register is a plain enable flip-flop, because it is
+enabled in most cycles of every period and a gate would save little. The
+solver coefficient and result registers and the reference write registers are
+plain enable flip-flops too, since they are too small to be worth a gate.
