@@ -20,3 +20,6 @@ define run_synthesis
 	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(2)/logs/synth.log 2>&1 || { tail -30 $(2)/logs/synth.log; exit 1; }
 	@grep -E "FLOW-040|Error" $(2)/logs/synth.log || true
 endef
+
+# Equivalence
+include tools/equiv.mk
