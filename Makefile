@@ -18,7 +18,8 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SLOW_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-STAGES := 1_floorplan 2_scan_swap 3_power_grid 4_global_place 5_scan_stitch 6_detail_place
+STAGES := 1_floorplan 2_scan_swap 3_power_grid 4_global_place 5_scan_stitch 6_detail_place \
+	7_clock_tree 8_global_route 9_detail_route
 STAMP := flow/stamp.sh
 CHECKER := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
@@ -27,6 +28,19 @@ HRX_DIR := $(BUILD_ROOT)/hrx
 PARTITION_DIR := $(CORR_DIR)/abstract
 PARTITION_LEF := $(PARTITION_DIR)/laurel_corr.lef
 PARTITION_SLOW_LIB := $(PARTITION_DIR)/laurel_corr_slow_1p08V_125C.lib
+PARTITION_FAST_LIB := $(PARTITION_DIR)/laurel_corr_fast_1p32V_m40C.lib
+PARTITION_GDS := $(CORR_DIR)/final.gds
+
+# Layouts of the cells and memories for the GDS merge
+KLAYOUT := klayout -zz
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+CORR_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+HRX_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist
+CORR_MERGE_LEF := $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(CORR_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+CORR_MERGE_GDS := $(CELL_GDS) $(foreach sram,$(CORR_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+HRX_MERGE_LEF := $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(HRX_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(PARTITION_LEF)
+HRX_MERGE_GDS := $(CELL_GDS) $(foreach sram,$(HRX_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(PARTITION_GDS)
 
 .PHONY: FORCE
 FORCE:
@@ -81,7 +95,8 @@ $(HRX_DIR)/synth.v: $(HRX_DIR)/synth.stamp
 	$(call run_synthesis,laurel_hrx,$(HRX_DIR),$(HRX_LIBS),laurel_corr,core_rst_n stream_rst_n,constraints/laurel_hrx_flow.sdc)
 
 # Layout stages of one level
-# $(1) level folder, $(2) module, $(3) inputs that every stage reads
+# $(1) level folder, $(2) module, $(3) inputs that every stage reads,
+# $(4) LEF and $(5) GDS files for the GDS merge
 define layout_stages
 $(1)/1_floorplan.stamp: $(1)/synth.v $(3) FORCE
 	@$$(STAMP) $$@ flow/floorplan.tcl flow/settings.tcl $(1)/synth.v $(3)
@@ -95,6 +110,12 @@ $(1)/5_scan_stitch.stamp: $(1)/4_global_place.odb FORCE
 	@$$(STAMP) $$@ flow/scan_stitch.tcl flow/settings.tcl $(1)/4_global_place.odb $(3)
 $(1)/6_detail_place.stamp: $(1)/5_scan_stitch.odb FORCE
 	@$$(STAMP) $$@ flow/detail_place.tcl flow/settings.tcl $(1)/5_scan_stitch.odb $(3)
+$(1)/7_clock_tree.stamp: $(1)/6_detail_place.odb FORCE
+	@$$(STAMP) $$@ flow/clock_tree.tcl flow/settings.tcl $(1)/6_detail_place.odb $(3)
+$(1)/8_global_route.stamp: $(1)/7_clock_tree.odb FORCE
+	@$$(STAMP) $$@ flow/global_route.tcl flow/settings.tcl $(1)/7_clock_tree.odb $(3)
+$(1)/9_detail_route.stamp: $(1)/8_global_route.odb FORCE
+	@$$(STAMP) $$@ flow/detail_route.tcl flow/settings.tcl $(1)/8_global_route.odb $(3)
 
 $(1)/%.odb: $(1)/%.stamp
 	@echo "layout: $(2) $$*"
@@ -116,6 +137,31 @@ $(1)/reports/timing.summary: $(1)/reports/timing.stamp
 	cat $(1)/reports/6_detail_place_*_slow_1p08V_125C.summary > $$@
 	@cat $$@
 
+# Routed results, written by the detailed route stage
+$(1)/final.def $(1)/final.odb $(1)/final.v $(1)/final.spef &: $(1)/9_detail_route.odb
+	@test -f $$@
+
+# GDS merge of the routed layout
+$(1)/final_gds.stamp: $(1)/final.def $(4) $(5) FORCE
+	@$$(STAMP) $$@ flow/gds_merge.py $(1)/final.def $(LAYER_MAP) $(4) $(5)
+$(1)/final.gds: $(1)/final_gds.stamp
+	@echo "gds: $(2)"
+	@$$(KLAYOUT) -r flow/gds_merge.py -rd def=$(1)/final.def -rd out=$$@ -rd map=$(LAYER_MAP) \
+		-rd lefs="$(4)" -rd cells="$(5)" > $(1)/logs/gds_merge.log 2>&1 \
+		|| { tail -20 $(1)/logs/gds_merge.log; exit 1; }
+	@grep "gds_merge:" $(1)/logs/gds_merge.log | tail -2
+
+# Pictures of the routed layout and the global-route congestion
+$(1)/route_pictures.done: $(1)/9_detail_route.odb flow/picture.tcl flow/congestion_picture.tcl
+	@for stage in 7_clock_tree 9_detail_route; do \
+		LEVEL=$(2) BUILD_DIR=$(1) TECH_DIR=$(TECH_DIR) PARTITION_DIR=$(PARTITION_DIR) PICTURE_DEF=$(1)/$$$$stage.def \
+			$(CHECKER) flow/picture.tcl > $(1)/logs/picture_$$$$stage.log 2>&1 || exit 1; \
+	done
+	@LEVEL=$(2) BUILD_DIR=$(1) TECH_DIR=$(TECH_DIR) PARTITION_DIR=$(PARTITION_DIR) PICTURE_DEF=$(1)/8_global_route.def \
+		$(CHECKER) flow/congestion_picture.tcl > $(1)/logs/picture_congestion.log 2>&1
+	@grep -A7 "Final congestion report" $(1)/logs/picture_congestion.log
+	@touch $$@
+
 # Floorplan and scan check of the placed layout
 $(1)/check_floorplan.log: $(1)/6_detail_place.odb flow/check_floorplan.tcl
 	@LEVEL=$(2) BUILD_DIR=$(1) TECH_DIR=$(TECH_DIR) PARTITION_DIR=$(PARTITION_DIR) CHECK_DEF=$(1)/6_detail_place.def \
@@ -134,17 +180,18 @@ endef
 
 CORR_INPUTS := $(TECH_FILES) constraints/laurel_corr_flow.sdc constraints/laurel_corr.sdc
 HRX_INPUTS := $(TECH_FILES) constraints/laurel_hrx_flow.sdc constraints/laurel_hrx.sdc \
-	$(PARTITION_LEF) $(PARTITION_SLOW_LIB)
+	$(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
 
-$(eval $(call layout_stages,$(CORR_DIR),laurel_corr,$(CORR_INPUTS)))
-$(eval $(call layout_stages,$(HRX_DIR),laurel_hrx,$(HRX_INPUTS)))
-.PRECIOUS: $(CORR_DIR)/%.odb $(HRX_DIR)/%.odb $(CORR_DIR)/%.stamp $(HRX_DIR)/%.stamp
+$(eval $(call layout_stages,$(CORR_DIR),laurel_corr,$(CORR_INPUTS),$(CORR_MERGE_LEF),$(CORR_MERGE_GDS)))
+$(eval $(call layout_stages,$(HRX_DIR),laurel_hrx,$(HRX_INPUTS),$(HRX_MERGE_LEF),$(HRX_MERGE_GDS)))
+.PRECIOUS: $(CORR_DIR)/%.odb $(HRX_DIR)/%.odb $(CORR_DIR)/%.stamp $(HRX_DIR)/%.stamp \
+	$(CORR_DIR)/final.% $(HRX_DIR)/final.%
 
-# Partition views from its placed layout, one corner a session
+# Partition views from its routed layout, one corner a session
 PARTITION_VIEWS := $(PARTITION_LEF) $(foreach corner,$(CORNERS),$(PARTITION_DIR)/laurel_corr_$(corner).lib)
 
-$(PARTITION_DIR)/views.stamp: $(CORR_DIR)/6_detail_place.odb FORCE
-	@$(STAMP) $@ flow/abstract.tcl flow/settings.tcl $(CORR_DIR)/6_detail_place.odb $(CORR_INPUTS)
+$(PARTITION_DIR)/views.stamp: $(CORR_DIR)/final.odb FORCE
+	@$(STAMP) $@ flow/abstract.tcl flow/settings.tcl $(CORR_DIR)/final.odb $(CORR_DIR)/final.spef $(CORR_INPUTS)
 
 $(PARTITION_VIEWS) &: $(PARTITION_DIR)/views.stamp
 	@for corner in $(CORNERS); do \
@@ -161,22 +208,48 @@ $(BAD_DEF): $(CORR_DIR)/6_detail_place.odb flow/move_pin.py
 	@mkdir -p $(dir $@)
 	@flow/move_pin.py $(CORR_DIR)/6_detail_place.def $@ bc_sample[0]
 
+# Layout checks of sign-off on a routed level, without the decks and the
+# function, logic and power checks
+SIGNOFF_LAYOUT_CHECKS := slack,electrical,placement,routing,antenna,macros,grid
+
 # Level targets
-.PHONY: corr-synth corr-place corr-views corr-timing corr-check hrx-synth hrx-place hrx-timing hrx-check
+.PHONY: corr-synth corr-place corr-cts corr-groute corr-route corr-gds corr-views corr-timing corr-check
+.PHONY: corr-pictures corr-route-pictures corr-signoff-layout corr-signoff
 corr-synth: $(CORR_DIR)/synth.v
 corr-place: $(CORR_DIR)/6_detail_place.odb
+corr-cts: $(CORR_DIR)/7_clock_tree.odb
+corr-groute: $(CORR_DIR)/8_global_route.odb
+corr-route: $(CORR_DIR)/final.def
+corr-gds: $(CORR_DIR)/final.gds
 corr-views: $(PARTITION_VIEWS)
 corr-timing: $(CORR_DIR)/reports/timing.summary
 corr-check: $(CORR_DIR)/check_floorplan.log
 corr-pictures: $(CORR_DIR)/pictures.done
+corr-route-pictures: $(CORR_DIR)/route_pictures.done
+corr-signoff-layout: $(CORR_DIR)/final.def $(CORR_DIR)/final.gds
+	signoff run signoff/laurel_corr.toml -j 4 --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD_ROOT)/signoff_corr_layout
+corr-signoff: $(CORR_DIR)/final.def $(CORR_DIR)/final.gds $(CORR_DIR)/synth.v
+	signoff run signoff/laurel_corr.toml -j 4
+
+.PHONY: hrx-synth hrx-place hrx-cts hrx-groute hrx-route hrx-gds hrx-timing hrx-check
+.PHONY: hrx-pictures hrx-route-pictures hrx-signoff-layout
 hrx-synth: $(HRX_DIR)/synth.v
 hrx-place: $(HRX_DIR)/6_detail_place.odb
+hrx-cts: $(HRX_DIR)/7_clock_tree.odb
+hrx-groute: $(HRX_DIR)/8_global_route.odb
+hrx-route: $(HRX_DIR)/final.def
+hrx-gds: $(HRX_DIR)/final.gds
 hrx-timing: $(HRX_DIR)/reports/timing.summary
 hrx-check: $(HRX_DIR)/check_floorplan.log
 hrx-pictures: $(HRX_DIR)/pictures.done
+hrx-route-pictures: $(HRX_DIR)/route_pictures.done
+hrx-signoff-layout: $(HRX_DIR)/final.def $(HRX_DIR)/final.gds
+	signoff run signoff/laurel_hrx.toml -j 4 --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD_ROOT)/signoff_hrx_layout
 
-.PHONY: place timing check-floorplan check-floorplan-bad pictures
+.PHONY: place route gds timing check-floorplan check-floorplan-bad pictures
 place: corr-place hrx-place
+route: corr-route hrx-route
+gds: corr-gds hrx-gds
 timing: corr-timing hrx-timing
 check-floorplan: corr-check hrx-check
 pictures: corr-pictures hrx-pictures
@@ -199,6 +272,7 @@ clean-layout:
 
 include model/model.mk
 include tb/sim.mk
+include ci.mk
 
 
 # ---------------------------------------------------------------------------
@@ -209,8 +283,10 @@ include tb/sim.mk
 help:
 	@echo "Layout targets:"
 	@echo "  tech                 technology set-up from the PDK into $(TECH_DIR)"
-	@echo "  corr-synth corr-place corr-views corr-timing corr-check corr-pictures"
-	@echo "  hrx-synth hrx-place hrx-timing hrx-check hrx-pictures"
-	@echo "  place timing check-floorplan pictures   both levels"
+	@echo "  corr-synth corr-place corr-cts corr-groute corr-route corr-gds corr-views"
+	@echo "  corr-timing corr-check corr-pictures corr-route-pictures corr-signoff-layout corr-signoff"
+	@echo "  hrx-synth hrx-place hrx-cts hrx-groute hrx-route hrx-gds"
+	@echo "  hrx-timing hrx-check hrx-pictures hrx-route-pictures hrx-signoff-layout"
+	@echo "  place route gds timing check-floorplan pictures   both levels"
 	@echo "  check-floorplan-bad  shows that the check fails a moved pin"
 	@echo "  clean-layout"

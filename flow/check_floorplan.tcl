@@ -128,6 +128,8 @@ foreach inst [$block getInsts] {
     }
 }
 check [expr {$intruders == 0}] "$intruders cells inside the $halo um macro halos"
+# A strip of up to 1 um along the pin edge may stay open for pin access
+set pin_strip [expr {round(1.0 * $dbu)}]
 foreach macro $macros {
     if {[[$macro getMaster] getName] ni $srams} continue
     set box [$macro getBBox]
@@ -135,7 +137,7 @@ foreach macro $macros {
     foreach obstruction [$block getObstructions] {
         set shape [$obstruction getBBox]
         if {[$shape xMin] <= [$box xMin] && [$shape xMax] >= [$box xMax] &&
-            [$shape yMin] <= [$box yMin] && [$shape yMax] >= [$box yMax]} {
+            [$shape yMin] <= [$box yMin] + $pin_strip && [$shape yMax] >= [$box yMax] - $pin_strip} {
             lappend covered [[$shape getTechLayer] getName]
         }
     }

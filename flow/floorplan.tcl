@@ -161,11 +161,22 @@ if {$level eq "laurel_corr"} {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Keep signal routes off the memories below Metal5
+# A strip of 1 um along the pin edge stays open: the SRAM pins are Metal2
+# squares on that edge, and a blockage over them leaves the router no legal
+# way in (DRT-9934).
+set pin_strip [expr {round(1.0 * $dbu)}]
 foreach inst [macros_of $srams] {
     set box [$inst getBBox]
+    set low [$box yMin]
+    set high [$box yMax]
+    if {[$inst getOrient] eq "MX"} {
+        set high [expr {$high - $pin_strip}]
+    } else {
+        set low [expr {$low + $pin_strip}]
+    }
     foreach layer {Metal1 Metal2 Metal3 Metal4} {
         odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            [$box xMin] $low [$box xMax] $high
     }
 }
 

@@ -55,16 +55,17 @@ proc read_physical_views {} {
     }
 }
 
-proc read_timing_views {corner} {
+proc read_timing_views {corner {scene ""}} {
     global platform_dir srams sram_dir partitions partition_dir
-    read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
+    set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
+    read_liberty {*}$options $platform_dir/lib/sg13g2_stdcell_$corner.lib
     # The SRAM views name the fast corner at -55 C where the cells use -40 C
     set sram_corner [string map {m40C m55C} $corner]
     foreach sram $srams {
-        read_liberty $sram_dir/lib/${sram}_$sram_corner.lib
+        read_liberty {*}$options $sram_dir/lib/${sram}_$sram_corner.lib
     }
     foreach partition $partitions {
-        read_liberty $partition_dir/${partition}_$corner.lib
+        read_liberty {*}$options $partition_dir/${partition}_$corner.lib
     }
 }
 
@@ -78,9 +79,74 @@ proc load_checkpoint {checkpoint} {
     set_dont_use $dont_use
 }
 
+# Hold margin at the memories
+# Hold into IHP's SRAMs needs 0.1 ns in hand to pass sign-off, against 0.03 ns
+# for the registers. Their clock pins get 0.07 ns of hold uncertainty over the
+# clock's 0.05 ns, and repair then adds the common 0.03 ns margin. The flow
+# sets it after each reading of the constraints; sign-off never sees it.
+proc set_memory_hold_margin {} {
+    global srams
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $srams} {
+            set_clock_uncertainty -hold 0.12 [get_pins [$inst getName]/A_CLK]
+        }
+    }
+}
+
+# Load a checkpoint with the setup and the hold corner side by side
+set repair_corners {slow_1p08V_125C fast_1p32V_m40C}
+proc load_corners {checkpoint} {
+    global repair_corners flow_sdc rc_script dont_use
+    define_corners {*}$repair_corners
+    read_db $checkpoint
+    foreach corner $repair_corners {
+        read_timing_views $corner $corner
+    }
+    read_sdc $flow_sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        set_memory_hold_margin
+    }
+    source $rc_script
+    set_dont_use $dont_use
+}
+
 proc save_checkpoint {name} {
     global build_dir
     write_db $build_dir/$name.odb
     write_def $build_dir/$name.def
     puts "checkpoint: $build_dir/$name.odb"
+}
+
+# Stage figures at each loaded corner
+proc report_stage {name} {
+    global build_dir level
+    set report_dir $build_dir/reports
+    file mkdir $report_dir
+    set block [ord::get_db_block]
+    set cells 0
+    set cell_area 0.0
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} continue
+        incr cells
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set core [$block getCoreArea]
+    set summary [open $report_dir/$name.summary w]
+    puts $summary "level $level stage $name"
+    puts $summary "cells $cells"
+    puts $summary [format "cell_area_um2 %.0f" $cell_area]
+    puts $summary [format "core_area_um2 %.0f" [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]]
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        foreach {side label} {max setup min hold} {
+            puts $summary [format "%s_wns_%s_ns %.3f" $label $scene [worst_slack -$side -scene $scene]]
+            puts $summary [format "%s_tns_%s_ns %.3f" $label $scene [total_negative_slack -$side -scene $scene]]
+        }
+    }
+    close $summary
+    set channel [open $report_dir/$name.summary]
+    puts -nonewline [read $channel]
+    close $channel
 }

@@ -21,6 +21,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The top's sample buffer, for the top-level testbench that tests the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 # Partition pins meet top-level flops on both sides
 [[timing.port]]
 name = "*"
@@ -34,3 +38,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared with the scan ports for the top's scan interface; the partition takes the top's synchronized reset and has no synchronizer to bypass"

@@ -20,7 +20,7 @@ module laurel_corr #(
   // Configuration
   input  logic        cfg_valid,
   input  logic [5:0]  cfg_addr,
-  input  logic [23:0] cfg_data,
+  input  logic [15:0] cfg_data,
   input  logic        cfg_ref_valid,
   input  logic [1:0]  cfg_ref_lane,
   input  logic [7:0]  cfg_ref_addr,

@@ -14,7 +14,7 @@ module laurel_corr_schedule
   input  logic        bc_pass2_on,
   input  logic        cfg_valid,
   input  logic [5:0]  cfg_addr,
-  input  logic [23:0] cfg_data,
+  input  logic [15:0] cfg_data,
   input  logic        cfg_ref_valid,
   input  logic [1:0]  cfg_ref_lane,
   input  logic [7:0]  cfg_ref_addr,
@@ -160,7 +160,7 @@ module laurel_corr_schedule
   always_ff @(posedge clk) begin
     sample            <= bc_sample;
     config_address    <= cfg_addr;
-    config_data       <= cfg_data[15:0];
+    config_data       <= cfg_data;
     reference_lane    <= cfg_ref_lane;
     reference_address <= cfg_ref_addr;
     reference_data    <= cfg_ref_data;

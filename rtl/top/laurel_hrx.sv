@@ -59,7 +59,7 @@ module laurel_hrx #(
   logic [26:0] queue_entry;
   logic [3:0]  cfg_valid;
   logic [5:0]  cfg_addr;
-  logic [23:0] cfg_data;
+  logic [15:0] cfg_data;
   logic [3:0]  cfg_ref_valid;
   logic [1:0]  cfg_ref_lane;
   logic [7:0]  cfg_ref_addr;

@@ -15,7 +15,7 @@ module laurel_hrx_config_decoder #(
   output logic [26:0] queue_entry,
   output logic [3:0]  cfg_valid,
   output logic [5:0]  cfg_addr,
-  output logic [23:0] cfg_data,
+  output logic [15:0] cfg_data,
   output logic [15:0] packets_dropped
 );
 
@@ -59,7 +59,7 @@ module laurel_hrx_config_decoder #(
 
   logic [3:0]  hold_select;
   logic [5:0]  hold_addr;
-  logic [23:0] hold_data;
+  logic [15:0] hold_data;
   logic [HoldCycles-1:0] hold_pending;
 
   assign header = take_valid && take_word[31] && take_word[30];
@@ -177,7 +177,7 @@ module laurel_hrx_config_decoder #(
 
   always_ff @(posedge clk) begin
     if (write_now) begin
-      hold_data <= take_word[23:0];
+      hold_data <= take_word[15:0];
       if (address_page) begin
         hold_select <= 4'b1111;
         hold_addr <= 6'b100000;

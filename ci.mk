@@ -1,0 +1,130 @@
+# Continuous integration
+
+CI_DIR := $(BUILD_ROOT)/ci
+SIGNOFF := signoff run -j 4
+
+# Last checkpoints of the partition flow in CI
+CORR_PLACED := $(CORR_DIR)/4_global_place
+CORR_STITCHED := $(CORR_DIR)/5_scan_stitch
+
+# Placed check of one level
+# $(1) level folder, $(2) module
+define placed_check
+$(1)/check_placed.log: $(1)/4_global_place.odb flow/check_placed.tcl flow/settings.tcl
+	@echo "placed check: $(2) 4_global_place"
+	@LEVEL=$(2) BUILD_DIR=$(1) TECH_DIR=$(TECH_DIR) PARTITION_DIR=$(PARTITION_DIR) CHECKPOINT=$(1)/4_global_place.odb \
+		$$(PNR_RUN) flow/check_placed.tcl > $$@.tmp 2>&1 || { grep -E 'check_placed|Error' $$@.tmp || tail -5 $$@.tmp; exit 1; }
+	@grep check_placed $$@.tmp
+	@mv $$@.tmp $$@
+endef
+
+$(eval $(call placed_check,$(CORR_DIR),laurel_corr))
+$(eval $(call placed_check,$(HRX_DIR),laurel_hrx))
+
+# Bad inputs of the placed check
+PLACED_BAD_DIR := $(CORR_DIR)/placed_bad
+PLACED_FAULTS := macro_off_grid macro_overlap supply_open
+
+$(PLACED_BAD_DIR)/%.odb: $(CORR_PLACED).odb flow/placed_fault.tcl
+	@mkdir -p $(dir $@)
+	@CHECKPOINT=$< FAULT=$* OUTPUT=$@ $(PNR_RUN) flow/placed_fault.tcl > $(PLACED_BAD_DIR)/$*.fault.log 2>&1 \
+		|| { tail -20 $(PLACED_BAD_DIR)/$*.fault.log; exit 1; }
+
+# A constraint on a misspelt port
+$(PLACED_BAD_DIR)/unmatched.sdc: constraints/laurel_corr_flow.sdc
+	@mkdir -p $(dir $@)
+	@{ cat $<; echo 'set_false_path -hold -from [get_ports {bc_sampel[*]}]'; } > $@
+
+# Output delays dropped, which leaves the outputs unconstrained
+$(PLACED_BAD_DIR)/unconstrained.sdc: constraints/laurel_corr_flow.sdc constraints/laurel_corr.sdc
+	@mkdir -p $(dir $@)
+	@sed -e '/^set_output_delay/d' constraints/laurel_corr.sdc > $(PLACED_BAD_DIR)/laurel_corr_no_output_delay.sdc
+	@sed -e 's#constraints/laurel_corr.sdc#$(PLACED_BAD_DIR)/laurel_corr_no_output_delay.sdc#' $< > $@
+
+# Run the placed check on one bad input, which must fail on the named check
+# $(1) case, $(2) checkpoint, $(3) constraints, $(4) words of the failing check
+define expect_placed_failure
+	@if LEVEL=laurel_corr BUILD_DIR=$(CORR_DIR) TECH_DIR=$(TECH_DIR) CHECKPOINT=$(2) CHECK_SDC=$(3) \
+		$(PNR_RUN) flow/check_placed.tcl > $(PLACED_BAD_DIR)/$(1).log 2>&1; then \
+		echo "placed check bad: $(1) passed the check"; exit 1; \
+	fi
+	@grep -q 'check_placed: FAIL: .*$(4)' $(PLACED_BAD_DIR)/$(1).log \
+		|| { echo "placed check bad: $(1) failed for another reason"; tail -20 $(PLACED_BAD_DIR)/$(1).log; exit 1; }
+	@echo "placed check bad: $(1) fails: $$(grep -m 1 'check_placed: FAIL' $(PLACED_BAD_DIR)/$(1).log | cut -d' ' -f3- | cut -c1-120)"
+endef
+
+.PHONY: corr-placed-check hrx-placed-check corr-placed-check-bad
+corr-placed-check: $(CORR_DIR)/check_placed.log
+hrx-placed-check: $(HRX_DIR)/check_placed.log
+
+corr-placed-check-bad: $(PLACED_FAULTS:%=$(PLACED_BAD_DIR)/%.odb) $(PLACED_BAD_DIR)/unmatched.sdc \
+		$(PLACED_BAD_DIR)/unconstrained.sdc
+	$(call expect_placed_failure,unmatched,$(CORR_PLACED).odb,$(PLACED_BAD_DIR)/unmatched.sdc,match nothing)
+	$(call expect_placed_failure,unconstrained,$(CORR_PLACED).odb,$(PLACED_BAD_DIR)/unconstrained.sdc,unconstrained endpoints)
+	$(call expect_placed_failure,macro_off_grid,$(PLACED_BAD_DIR)/macro_off_grid.odb,constraints/laurel_corr_flow.sdc,site columns)
+	$(call expect_placed_failure,macro_overlap,$(PLACED_BAD_DIR)/macro_overlap.odb,constraints/laurel_corr_flow.sdc,overlap)
+	$(call expect_placed_failure,supply_open,$(PLACED_BAD_DIR)/supply_open.odb,constraints/laurel_corr_flow.sdc,supply pins open)
+
+# Netlist of the stitched partition
+$(CORR_STITCHED).v: $(CORR_STITCHED).odb flow/write_netlist.tcl
+	@CHECKPOINT=$< NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl > $(CORR_DIR)/logs/netlist.log 2>&1 \
+		|| { tail -20 $(CORR_DIR)/logs/netlist.log; exit 1; }
+
+# Equivalence of the stitched partition with its RTL, in functional mode
+# The RTL ties the scan outputs to 0, so they are left out of both sides.
+.PHONY: corr-equiv corr-equiv-bad
+corr-equiv: $(CORR_STITCHED).v $(CORR_DIR)/files.f
+	@echo "equivalence: laurel_corr $(notdir $(CORR_STITCHED)) against the RTL"
+	$(call run_equivalence,laurel_corr,$(CORR_DIR)/equiv,$<,$(CORR_DIR)/files.f,$(CORR_LIBS),core_clk,scan_out,scan_en=0,equivalent)
+
+# One NAND gate turned into a NOR must be found
+corr-equiv-bad: $(CORR_STITCHED).v $(CORR_DIR)/files.f
+	@mkdir -p $(CORR_DIR)/equiv_bad_netlist
+	@sed -e '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $< > $(CORR_DIR)/equiv_bad_netlist/net.v
+	@echo "equivalence: laurel_corr with one gate changed"
+	$(call run_equivalence,laurel_corr,$(CORR_DIR)/equiv_bad,$(CORR_DIR)/equiv_bad_netlist/net.v,$(CORR_DIR)/files.f,$(CORR_LIBS),core_clk,scan_out,scan_en=0,different)
+
+# Early sign-off of each level, each into a folder of its own
+.PHONY: corr-early hrx-early
+corr-early: $(CORR_STITCHED).odb
+	$(SIGNOFF) signoff/laurel_corr.toml --early $(CORR_STITCHED).def --out $(CI_DIR)/signoff/laurel_corr.early
+
+hrx-early: $(HRX_DIR)/synth.v
+	$(SIGNOFF) signoff/laurel_hrx.toml --early $< --out $(CI_DIR)/signoff/laurel_hrx.early
+
+# CI steps in order
+.PHONY: ci ci-bench ci-partition ci-model ci-flow ci-equiv ci-early ci-floorplan
+ci-bench:
+	$(SIGNOFF) signoff/laurel_hrx.toml --only lock,design,bench --out $(CI_DIR)/signoff/laurel_hrx.bench
+
+ci-partition:
+	$(SIGNOFF) signoff/laurel_corr.toml --only lock,design --out $(CI_DIR)/signoff/laurel_corr.design
+
+ci-model: model-check model-check-bad
+
+ci-flow: $(CORR_STITCHED).odb corr-placed-check corr-placed-check-bad
+
+ci-equiv: corr-equiv
+
+ci-early: corr-early hrx-early
+
+ci-floorplan: corr-check check-floorplan-bad
+
+CI_STEPS ?= ci-bench ci-partition ci-model ci-flow ci-equiv ci-early ci-floorplan
+
+# Run the steps one at a time, stop at the first failure and print their times
+ci:
+	@mkdir -p $(CI_DIR)
+	@: > $(CI_DIR)/steps.txt; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if [ $$failed -gt 0 ]; then printf '%-14s not run\n' $$step >> $(CI_DIR)/steps.txt; continue; fi; \
+		echo "ci: $$step"; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then verdict=pass; passed=$$((passed + 1)); \
+		else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		seconds=$$(( $$(date +%s) - start )); \
+		printf '%-14s %-7s %5d s\n' $$step $$verdict $$seconds | tee -a $(CI_DIR)/steps.txt; \
+	done; \
+	echo "ci: step times"; cat $(CI_DIR)/steps.txt; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

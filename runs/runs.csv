@@ -1,0 +1,10 @@
+date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,commit
+2026-12-25,laurel_corr,corr_clock_tree_distance,7_clock_tree (before repair),0.372,0.000,-0.469,,,,680c198 dirty
+2026-12-25,laurel_corr,corr_clock_tree_no_distance,7_clock_tree (before repair),0.496,0.000,-0.477,,,,680c198 dirty
+2026-12-25,laurel_corr,corr_route_pin_blockage,9_detail_route,1.329,0.000,0.050,0,483,800595,680c198 dirty
+2026-12-25,laurel_corr,corr_route_pin_strip,9_detail_route,1.307,0.000,0.037,0,0,798283,680c198 dirty
+2026-12-25,laurel_corr,corr_signoff_layout,signoff partial,1.315,0.000,0.032,0,0,798283,680c198 dirty
+2026-12-25,laurel_corr,corr_route_rtl_update,9_detail_route,1.026,0.000,0.034,0,0,865594,427eaf9 dirty
+2026-12-25,laurel_corr,corr_route_flow_update,9_detail_route,1.027,0.000,0.056,0,0,866160,427eaf9 dirty
+2026-12-25,laurel_hrx,hrx_route_memory_hold_before,9_detail_route,0.307,0.000,-0.053,1,0,275014,427eaf9 dirty
+2026-12-25,laurel_hrx,hrx_route_memory_hold_after,9_detail_route,0.005,0.000,0.033,0,0,288439,427eaf9 dirty
