@@ -273,6 +273,7 @@ clean-layout:
 include model/model.mk
 include tb/sim.mk
 include ci.mk
+include signoff.mk
 
 
 # ---------------------------------------------------------------------------
