@@ -330,6 +330,15 @@ side's in-reset bit.
 No port accepts a transfer while the logic behind it is in reset: words
 offered then are lost, and ``report_valid`` stays low.
 
+With ``test_mode`` at 1 each synchronized reset follows its port, so a reset
+is asserted as before and released at the first edge of its clock, two edges
+earlier than through the synchronizer. If ``core_rst_n`` rises between
+``core_clk`` rising edges K and K + 1, cycle 0 of period 0 ends at edge K + 1,
+and a word sampled at edge K + 2 or later is taken. After ``stream_rst_n``
+rises, the first ``stream_clk`` rising edge can take a word. Change
+``test_mode`` only while both resets are high and at least 6 core cycles after
+the last release, so that the change never moves a reset edge.
+
 Scan
 ----
 

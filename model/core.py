@@ -518,6 +518,8 @@ class Core:
             if offset > 0 and offset % 32 == 0 and offset // 32 < settings.symbols:
                 history = state.history[user]
                 total = sum(y[0] * h[0] + y[1] * h[1] for y, h in zip(current, history))
+                if "despread" in self.hooks:
+                    self.hooks["despread"](self, pass_index, user, delay, current, history)
                 if total < 0:
                     state.bits[user] |= 1 << (offset // 32)
                 state.history[user] = current

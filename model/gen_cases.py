@@ -12,7 +12,8 @@ from .scenario import (SLOTS, Stream, header_word, payload_word, reference_packe
                        register_packet, sample_word, user_packets)
 from .signals import (Arrival, combined_magnitude, frame_samples, make_codes, peak_magnitude,
                       random_bits, burst)
-from .vectors import END, first_stream_edge, read_entries, write_entries
+from .vectors import (CORE_RESET, END, STREAM_RESET, bypassed, first_core_edge, first_stream_edge,
+                      read_entries, test_mode_levels, write_entries)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIR = ROOT / "tests" / "cases"
@@ -47,6 +48,37 @@ class Magnitudes:
         return second / max(first, 1)
 
 
+class Despreads:
+    """Products of every despread symbol, kept by epoch, frame, pass and delay."""
+
+    def __init__(self):
+        self.values = {}
+
+    def __call__(self, core, pass_index, user, delay, current, history):
+        products = [(y[0] * h[0], y[1] * h[1]) for y, h in zip(current, history)]
+        key = (core.epoch_index, core.state.frame, pass_index, delay)
+        self.values.setdefault(key, {})[user] = products
+
+
+def merged_bit(products, lane):
+    """Bit of one lane when its accumulator also takes the products of the other lanes.
+
+    The lanes are stepped in order, I then Q of each element, and the lane decides right
+    after its own last product.
+    """
+    totals = {}
+    for element in range(8):
+        for other in sorted(products):
+            for part in range(2):
+                held = totals.get(lane if other == lane else other, 0)
+                total = (0 if element == 0 and part == 0 else held) + products[other][element][part]
+                totals[other] = total
+                totals[lane] = total
+            if other == lane and element == 7:
+                return int(totals[lane] < 0)
+    raise ValueError(f"lane {lane} has no products")
+
+
 class Case:
     def __init__(self, name, seed, text):
         self.name = name
@@ -58,6 +90,7 @@ class Case:
         self.facts = []
         self.range_tolerance = 0
         self.magnitudes = Magnitudes()
+        self.despreads = Despreads()
 
     # Check reports
     def expect(self, frame, user, found=True, delay=None, near=False, bits=None, position=None):
@@ -156,6 +189,62 @@ class Case:
                                              f"after cancellation"]
         self.checks.append(cancelled)
 
+    def check_merged(self, frame, users):
+        """Lanes of a partition that despread one delay must give bits that a shared accumulator gets wrong."""
+        def merged(model):
+            problems = []
+            differences = {user: 0 for user in users}
+            shared = {user: 0 for user in users}
+            for (epoch, number, pass_index, _), products in sorted(self.despreads.values.items()):
+                if (epoch, number) != (frame.epoch, frame.number):
+                    continue
+                lanes = {user % 4: values for user, values in products.items() if user in users}
+                if len(lanes) < 2:
+                    continue
+                for user in users:
+                    if user % 4 not in lanes:
+                        continue
+                    total = sum(sum(pair) for pair in lanes[user % 4])
+                    shared[user] += 1
+                    differences[user] += int(total < 0) != merged_bit(lanes, user % 4)
+            for user in users:
+                print(f"  epoch {frame.epoch} frame {frame.number} user {user}: {shared[user]} symbols "
+                      f"despread beside another lane, {differences[user]} bits changed by a shared "
+                      f"accumulator")
+                if not differences[user]:
+                    problems.append(f"user {user}: a shared accumulator gives the same bits")
+            return problems
+        self.checks.append(merged)
+
+    def check_bypass(self, kind, frame, counts=False):
+        """Resets asserted with test_mode set must change the report if the bypass loses them."""
+        name = "core" if kind == CORE_RESET else "stream"
+
+        def bypass(model):
+            events = self.stream.all_events()
+            changes = test_mode_levels(events)
+            kept = [event for event in events if event[0] != kind or not bypassed(changes, event[1])]
+            if len(kept) == len(events):
+                return [f"no {name} reset with test_mode set"]
+            other = Model()
+            other.run(kept)
+            ours = self.report(model, frame)
+            theirs = other.frames[-1] if other.frames else None
+            if theirs is None:
+                return [f"no report when the {name} resets with test_mode set are lost"]
+            if counts:
+                print(f"  status counts {ours.status}, {theirs.status} if the {name} resets with "
+                      f"test_mode set were lost")
+                changed = ours.status != theirs.status
+            else:
+                users = [report.user for report, lost in zip(ours.users, theirs.users)
+                         if report.words != lost.words]
+                print(f"  users whose report changes if the {name} resets with test_mode set were "
+                      f"lost: {users}")
+                changed = bool(users)
+            return [] if changed else [f"losing the {name} resets with test_mode set changes no report word"]
+        self.checks.append(bypass)
+
     def check_code(self, page, user, chips, label):
         def code(model):
             written = model.memories.reference[page, user].tolist()
@@ -215,7 +304,7 @@ class Case:
 
 def check_edges(stream, model):
     """The word before each first edge must be lost and the word at it taken."""
-    taken = {core.epoch.release + 2 + cycle for core in model.cores for cycle, _ in core.epoch.words}
+    taken = {core.epoch.edge_of_cycle(cycle) - 1 for core in model.cores for cycle, _ in core.epoch.words}
     problems = []
     for before, first in stream.edge_pairs:
         if before in taken or first not in taken:
@@ -321,7 +410,7 @@ def float_signal(arrivals, codes):
 
 def report_end_edge(stream, last_frame_period):
     """Edge of the last status word of the frame that starts at this period."""
-    return stream.release + 3 + (last_frame_period + 543) * PERIOD + 591
+    return stream.cycle_end_edge((last_frame_period + 543) * PERIOD + 591)
 
 
 def noise_sets(stream, rng, first_period, count, mark_first=False):
@@ -816,15 +905,6 @@ def case_config():
     return case
 
 
-def next_stream_edge(edge):
-    return -(-edge // 3) * 3
-
-
-def core_first_edge(release):
-    """First stream edge whose word the core takes after its reset is released."""
-    return next_stream_edge(release + 4)
-
-
 def interrupted_traffic(stream, period, page, user, chips, values, payloads=8):
     """A reference packet and elements 0 to 4 of a set, up to stream cycle 14."""
     words = reference_packet(page, user, chips)[:1 + payloads]
@@ -898,7 +978,7 @@ def case_core_reset():
         stream.core_reset(assert_edge, 12)
         inside = range(edge + 3, stream.release + 1, 3)
         put_run(stream, inside[0], reference_packet(0, kept_user, wrong[kept_user])[:len(inside)])
-        first = core_first_edge(stream.release)
+        first = first_core_edge(stream.release)
         if index == 0:
             stream.edge_pairs.append((first - 3, first))
             stream.put_edge(first - 3, payload_word(0x00ABCD))
@@ -930,10 +1010,10 @@ def case_core_reset():
     pairs = register_pairs(user_settings(frame, page0, float_signal(arrivals, page0))) + [(0, 0)]
     pairs, controls = without_controls(pairs, [key_user])
     stream.send(0, 40, register_words(pairs))
-    release_words(stream, core_first_edge(stream.release), key_user, controls[key_user])
+    release_words(stream, first_core_edge(stream.release), key_user, controls[key_user])
 
     # Cut the report in user 15
-    cut_edge = stream.release + 3 + 543 * PERIOD + 582
+    cut_edge = stream.cycle_end_edge(543 * PERIOD + 582)
     stream.core_reset(cut_edge, 12)
     frame.users_reported = 15
     stream.end_after(cut_edge + 12)
@@ -990,11 +1070,19 @@ def case_both_resets():
         "that can be taken after them carries the header of a reference packet for user "
         "0 of page 5, which is not written again. The stream edge before it carries "
         "another header, which must be lost.",
-        "Two more periods of random traffic follow, then both resets together at the "
+        "After a period of random traffic, test_mode is set to 1 and a reference packet "
+        "with a wrong code for user 0 of page 5 is cut after 8 payload words by a core "
+        "reset of the minimum length, before its chips are drained. The bypassed "
+        "synchronizer releases the core two edges early, so the first stream word taken "
+        "is the one at the second core edge after the release instead of the fourth. "
+        "That edge starts the only reference packet for user 4 of page 5, and the stream "
+        "edge before it carries a payload word that must be lost. Then test_mode returns "
+        "to 0. The reset must discard the queued chips, otherwise user 0 is not found.",
+        "One more period of random traffic follows, then both resets together at the "
         "minimum length. The stream edge before the third stream edge after release is "
         "one that the core alone would take, and its payload word must be lost. The third "
         "edge starts the only register write that enables user 6. Then page 5 is loaded "
-        "for users 1 to 15 and a frame runs and is reported.",
+        "for users 1 to 15 except 4, and a frame runs and is reported.",
         "Within that frame, three stream resets of the minimum length (12 core cycles) "
         "come in periods 20, 24 and 28, asserted a quarter core period after edges that "
         "are 0, 1 and 2 modulo 3. Each comes after the header and 6 payload words of a "
@@ -1006,7 +1094,20 @@ def case_both_resets():
         "be lost) and a register write starts at the third, the first that can be taken. "
         "It is the only write that enables users 3, 7 and 12 in turn. Elements 5 to 7 of "
         "the set follow, so the set is flagged for its missing element 4. Frame timing is "
-        "kept."])
+        "kept.",
+        "In period 30 test_mode is set to 1 again and a fourth stream reset cuts a register "
+        "write after its header. With the synchronizer bypassed, the first stream edge "
+        "after the release takes a word. The edge before it carries a payload word, which "
+        "must be lost, and the register write that enables user 5 starts at the first "
+        "edge. The cut write is the fourth dropped packet. If the bypass lost the reset, "
+        "the payload word would complete the write and only 3 packets would be dropped.",
+        "All four users of partition 1 reply at delay 376 with 3 symbols and different "
+        "telemetry bits, users 4 and 5 as near users and users 6 and 7 as far ones, so two "
+        "lanes of the partition despread the same delays in pass 1 and two in pass 2. The "
+        "generator checks that a lane accumulator that also took the products of the other "
+        "lanes would give other bits. Each near solve of the pair also takes in the other "
+        "near reply and leaves a residual at the level of a far user, so the group comes "
+        "last in the frame, after every other search window has closed."])
     case.range_tolerance = 0.1
     stream = case.stream
     rng = case.rng
@@ -1018,17 +1119,31 @@ def case_both_resets():
     assert_edge = stream.slot_edge(3, 20) - 2
     stream.core_reset(assert_edge, 12)
     stream.stream_reset(assert_edge + 5, 15)
-    first = max(core_first_edge(assert_edge + 12), first_stream_edge(assert_edge + 20))
+    first = max(first_core_edge(assert_edge + 12), first_stream_edge(assert_edge + 20))
     stream.edge_pairs.append((first - 3, first))
     stream.put_edge(first - 3, header_word(1, (5 << 8) | 1))
     put_run(stream, first, reference_packet(5, 0, page5[0]))
 
+    # Reset the core with test_mode set
+    garbage_traffic(stream, rng, 1, 1)
+    stream.test_mode(stream.cycle_end_edge(2 * PERIOD), 1)
+    put_words(stream, 2, range(188, 197), reference_packet(5, 0, fresh[0])[:9])
+    assert_edge = stream.slot_edge(3, 4) + 1
+    stream.core_reset(assert_edge, 12)
+    first = first_core_edge(stream.release, bypass=True)
+    if first == first_core_edge(stream.release):
+        raise ValueError(f"release at edge {stream.release} gives the same first edge with the bypass")
+    stream.edge_pairs.append((first - 3, first))
+    stream.put_edge(first - 3, payload_word(0x00ABCD))
+    put_run(stream, first, reference_packet(5, 4, page5[4]))
+    stream.test_mode(stream.cycle_end_edge(300), 0)
+
     # Assert both resets together
-    garbage_traffic(stream, rng, 1, 2)
-    assert_edge = stream.slot_edge(3, 20) - 1
+    garbage_traffic(stream, rng, 1, 1)
+    assert_edge = stream.slot_edge(2, 20) - 1
     stream.core_reset(assert_edge, 12)
     stream.stream_reset(assert_edge, 12)
-    first = max(core_first_edge(assert_edge + 12), first_stream_edge(assert_edge + 12))
+    first = max(first_core_edge(assert_edge + 12), first_stream_edge(assert_edge + 12))
 
     # Derive codes that the frame sees
     codes = [list(code) for code in page5]
@@ -1038,14 +1153,21 @@ def case_both_resets():
     codes_by_user = dict(enumerate(codes))
 
     # Run the frame
-    load_page(stream, 5, page5, 0, users=range(1, USERS))
-    arrivals = [Arrival(0, 80, 5.5, 2, [1], 0.2, 0.4), Arrival(6, 160, 5.5, 1, [], -0.7, 1.4),
+    load_page(stream, 5, page5, 0, users=[user for user in range(1, USERS) if user != 4])
+
+    # Place the partition 1 group after every other search window
+    group = [Arrival(4, 376, 50.0, 3, [1, 0], 0.4, 0.9, near=True),
+             Arrival(5, 376, 46.0, 3, [0, 1], -0.8, 3.6, near=True),
+             Arrival(6, 376, 5.5, 3, [1, 1], 0.9, 2.2),
+             Arrival(7, 376, 5.5, 3, [0, 0], -0.3, 5.3)]
+    arrivals = [Arrival(0, 80, 5.5, 2, [1], 0.2, 0.4),
                 Arrival(11, 200, 49.0, 3, [1, 0], 0.5, 2.4, near=True),
                 Arrival(15, 240, 5.5, 2, [0], 1.1, 3.4),
                 Arrival(2, 40, 5.5, 1, [], 0.3, 1.0), Arrival(3, 90, 5.5, 2, [1], -0.5, 2.0),
-                Arrival(8, 330, 48.0, 2, [0], 0.7, 3.0, near=True), Arrival(7, 170, 5.5, 1, [], -0.1, 4.0),
-                Arrival(10, 260, 5.5, 2, [1], 1.0, 5.0), Arrival(12, 350, 5.5, 3, [0, 1], -0.9, 0.5)]
-    frame = Frame(2, 0, arrivals, 5)
+                Arrival(8, 300, 48.0, 2, [0], 0.7, 3.0, near=True),
+                Arrival(10, 260, 5.5, 2, [1], 1.0, 5.0), Arrival(12, 310, 5.5, 3, [0, 1], -0.9, 0.5)]
+    arrivals += group
+    frame = Frame(3, 0, arrivals, 5)
     case.frames.append(frame)
     case.expect_arrivals(frame)
     samples = frame_samples(arrivals, codes_by_user, rng)
@@ -1053,7 +1175,8 @@ def case_both_resets():
     stream.frame(0, samples, skip=set(cut_users))
     noise_sets(stream, rng, FRAME, 32, mark_first=True)
     pairs = register_pairs(user_settings(frame, codes, float_signal(arrivals, codes_by_user))) + [(0, 5)]
-    key_users = [6] + [key_user for _, key_user in cut_users.values()]
+    bypass_user = 5
+    key_users = [6, bypass_user] + [key_user for _, key_user in cut_users.values()]
     pairs, controls = without_controls(pairs, key_users)
     stream.send(0, 40, register_words(pairs))
     release_words(stream, first, 6, controls[6])
@@ -1069,13 +1192,27 @@ def case_both_resets():
         for element in range(5, 8):
             stream.put_edge(first + 3 * (element - 3),
                             sample_word(element, int(real[element, period]), int(imag[element, period])))
+
+    # Reset the stream once more with test_mode set
+    bypass_period = 30
+    stream.test_mode(stream.slot_edge(bypass_period, 30), 1)
+    stream.put(bypass_period, 40, header_word(0, 0x102 + 16 * bypass_user))
+    assert_edge = stream.slot_edge(bypass_period, 42)
+    stream.stream_reset(assert_edge, 12)
+    first = first_stream_edge(assert_edge + 12, bypass=True)
+    release_words(stream, first, bypass_user, controls[bypass_user])
+    stream.test_mode(first + 30, 0)
     stream.end_after(report_end_edge(stream, 0))
 
-    case.check_counts(frame, (541, 3, 0, 3))
+    case.check_counts(frame, (541, 3, 0, 4))
     case.check_code(5, 0, page5[0], "the code sent after the overlapping resets")
+    case.check_code(5, 4, page5[4], "the code sent after the core reset in test mode")
     for user, _ in cut_users.values():
         case.check_code(5, user, codes[user], "12 new chips")
-    case.facts.append("The status words must show 541 sets received, 3 flagged and 3 packets "
+    case.check_bypass(CORE_RESET, frame)
+    case.check_bypass(STREAM_RESET, frame, counts=True)
+    case.check_merged(frame, [arrival.user for arrival in group])
+    case.facts.append("The status words must show 541 sets received, 3 flagged and 4 packets "
                       "dropped.")
     return case
 
@@ -1094,7 +1231,8 @@ CASES = {
     "core_reset": (case_core_reset, "core resets at the three phases, words at the first "
                    "edge, queued chips, a report cut short", "R4, F2"),
     "both_resets": (case_both_resets, "overlapping and simultaneous resets, stream resets at "
-                    "the three phases inside packets and sets", "R4"),
+                    "the three phases inside packets and sets, resets with test_mode at 1, four "
+                    "lanes of a partition despreading the same delays", "R4"),
 }
 
 REVIEW = [
@@ -1103,7 +1241,7 @@ REVIEW = [
     ("R2", "replies (near users 7 and 6 of 4 and 8 symbols), workload (near users of 2 and 3 "
            "symbols)"),
     ("R3", "replies (near users at 152.5 and 217.25), frames (0.6 and 0.75), ``make residual``"),
-    ("R4", "core_reset, both_resets"),
+    ("R4", "core_reset, both_resets (also with test_mode at 1)"),
     ("R5", "sets (13 users not found, disabled user 4), every case through its users not "
            "found, gate-level simulation from random starts"),
     ("R6", "sets (received, flagged and dropped counts), workload (cycle figure)"),
@@ -1175,7 +1313,7 @@ def main():
         case = CASES[name][0]()
         events = case.stream.all_events()
         built = time.time()
-        model = Model(hooks={"correlation": case.magnitudes})
+        model = Model(hooks={"correlation": case.magnitudes, "despread": case.despreads})
         expected = model.run(events)
         modelled = time.time()
         print(f"case {name}: built in {built - start:.1f} s, modelled in {modelled - built:.1f} s, "

@@ -3,7 +3,7 @@
 from .arith import solve_coefficients
 from .core import (CANCEL, CONTROL, DETECT, PERIOD, SOLVE_G, SOLVE_H_IMAG, SOLVE_H_REAL,
                    register_address)
-from .vectors import CORE_RESET, END, STREAM_RESET, STREAM_WORD
+from .vectors import BYPASS_CORE_LAG, CORE_LAG, CORE_RESET, END, STREAM_RESET, STREAM_WORD, TEST_MODE
 
 SLOTS = PERIOD // 3
 SAMPLE_SLOTS = range(10, 18)
@@ -60,26 +60,32 @@ class Stream:
         self.events = [(CORE_RESET, 0, release), (STREAM_RESET, 0, release)]
         self.words = {}
         self.release = release
+        self.lag = CORE_LAG
+        self.bypass = False
         self.end_edge = None
         self.edge_pairs = []
 
     # Map cycles to edges
     def cycle_edge(self, cycle):
         """Stream edge whose word the core takes in this cycle of the current epoch."""
-        edge = self.release + 2 + cycle
+        edge = self.release + self.lag - 1 + cycle
         if edge % 3:
             raise ValueError(f"cycle {cycle} takes no stream word after release {self.release}")
         return edge
 
+    def cycle_end_edge(self, cycle):
+        """Core edge at the end of this cycle of the current epoch."""
+        return self.release + self.lag + cycle
+
     @property
     def phase(self):
-        return (-self.release - 2) % 3
+        return (1 - self.release - self.lag) % 3
 
     def slot_edge(self, period, slot):
         return self.cycle_edge(period * PERIOD + 3 * slot + self.phase)
 
     def edge_cycle(self, edge):
-        return edge - self.release - 2
+        return edge + 1 - self.release - self.lag
 
     # Place words
     def put_edge(self, edge, data):
@@ -125,9 +131,14 @@ class Stream:
     def core_reset(self, edge, length=12):
         self.events.append((CORE_RESET, edge, length))
         self.release = edge + length
+        self.lag = BYPASS_CORE_LAG if self.bypass else CORE_LAG
 
     def stream_reset(self, edge, length=12):
         self.events.append((STREAM_RESET, edge, length))
+
+    def test_mode(self, edge, level):
+        self.events.append((TEST_MODE, edge, int(level)))
+        self.bypass = bool(level)
 
     def end_after(self, edge, margin=6):
         self.end_edge = edge + margin
@@ -139,5 +150,5 @@ class Stream:
             raise ValueError("stream has no end")
         events = [event for event in events if event[1] < self.end_edge]
         events.append((END, self.end_edge, 0))
-        order = {STREAM_WORD: 0, CORE_RESET: 1, STREAM_RESET: 2, END: 3}
+        order = {STREAM_WORD: 0, CORE_RESET: 1, STREAM_RESET: 2, TEST_MODE: 3, END: 4}
         return sorted(events, key=lambda event: (event[1], order[event[0]]))

@@ -13,7 +13,7 @@ from .scenario import (Stream, header_word, payload_word, reference_packet, regi
                        sample_word)
 from .residual import run_frame
 from .signals import make_codes
-from .vectors import CORE_RESET, END, STREAM_RESET, STREAM_WORD, split_epochs
+from .vectors import CORE_RESET, END, STREAM_RESET, STREAM_WORD, TEST_MODE, split_epochs
 
 CHECKS = {}
 
@@ -165,6 +165,19 @@ def check_stream_timing(bad):
     taken = [data for _, data in epochs[0].words]
     expected = [18, 39] if not bad else [15, 18, 39]
     return taken == expected, f"taken words {taken}"
+
+
+@check
+def check_bypass_timing(bad):
+    """With test_mode at 1, words are taken from core edge K + 2 and from the first stream edge after release."""
+    events = [(CORE_RESET, 0, 12), (STREAM_RESET, 0, 12), (TEST_MODE, 30, 0 if bad else 1)]
+    for edge in range(3, 100, 3):
+        events.append((STREAM_WORD, edge, edge))
+    events += [(CORE_RESET, 40, 12), (STREAM_RESET, 70, 12), (TEST_MODE, 95, 0), (END, 100, 0)]
+    epochs, _ = split_epochs(events)
+    taken = [data for _, data in epochs[1].words]
+    expected = list(range(54, 70, 3)) + list(range(84, 100, 3))
+    return taken == expected, f"taken words after the second core reset {taken}"
 
 
 def short_stream(extra_faults):

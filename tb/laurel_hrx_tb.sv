@@ -23,6 +23,7 @@ module laurel_hrx_tb;
   localparam logic [7:0] EventCoreReset = 8'h02;
   localparam logic [7:0] EventStreamReset = 8'h03;
   localparam logic [7:0] EventEnd = 8'h04;
+  localparam logic [7:0] EventTestMode = 8'h05;
   localparam logic [7:0] ExpectWord = 8'h10;
   localparam logic [7:0] ExpectLast = 8'h11;
   localparam logic [79:0] Unused = '1;
@@ -75,7 +76,7 @@ module laurel_hrx_tb;
   int expect_index;
   int next_expect_edge;
   int expect_word;
-  int core_release;
+  int core_start;
   int core_release_edge;
   int stream_release_edge;
   bit core_in_reset;
@@ -123,8 +124,8 @@ module laurel_hrx_tb;
   // Place an edge in the period count since the last core reset
   function automatic string schedule_place(int at_edge);
     int cycle;
-    cycle = at_edge - core_release - 3;
-    if (core_in_reset || core_release < 0 || cycle < 0) return "core in reset";
+    cycle = at_edge - core_start;
+    if (core_in_reset || core_start < 0 || cycle < 0) return "core in reset";
     return $sformatf("period %0d cycle %0d after reset", cycle / PeriodCycles, cycle % PeriodCycles);
   endfunction
 
@@ -200,6 +201,9 @@ module laurel_hrx_tb;
         EventCoreReset, EventStreamReset: begin
           if (events[i][31:0] == 0) vector_error($sformatf("reset event %0d has no length", i));
         end
+        EventTestMode: begin
+          if (events[i][31:1] != 0) vector_error($sformatf("test_mode event %0d is not 0 or 1", i));
+        end
         EventEnd: begin
           if (end_edge >= 0) vector_error("more than one end event");
           end_edge = at_edge;
@@ -224,24 +228,24 @@ module laurel_hrx_tb;
 
   // Set the release of the resets held from the start
   task automatic start_resets();
-    core_release = -1;
+    core_start = -1;
     core_release_edge = -1;
     stream_release_edge = -1;
     quiet_until = 32'h7fffffff;
     control_index = 0;
     while (control_index < event_count && entry_edge(events[control_index]) == 0) begin
-      if (events[control_index][79:72] == EventCoreReset) begin
+      if (events[control_index][79:72] == EventCoreReset)
         core_release_edge = int'(events[control_index][31:0]);
-        quiet_until = core_release_edge + 3 + ReportStartPeriod * PeriodCycles;
-      end
       if (events[control_index][79:72] == EventStreamReset)
         stream_release_edge = int'(events[control_index][31:0]);
+      if (events[control_index][79:72] == EventTestMode)
+        test_mode = events[control_index][0];
       control_index++;
     end
     seek_control();
   endtask
 
-  // Find the next reset or end event
+  // Find the next reset, test_mode or end event
   task automatic seek_control();
     while (control_index < event_count && events[control_index][79:72] == EventStream)
       control_index++;
@@ -253,12 +257,15 @@ module laurel_hrx_tb;
         || core_edge == stream_release_edge;
   endfunction
 
-  // Apply the reset events of the current edge
+  // Apply the reset and test_mode events of the current edge
+  // With test_mode at 1 the core reset skips its synchronizer, so cycle 0 ends
+  // at the first edge after the release instead of the third.
   task automatic apply_resets();
     if (core_edge == core_release_edge) begin
       core_rst_n = 1'b1;
       core_in_reset = 1'b0;
-      core_release = core_edge;
+      core_start = core_edge + (test_mode ? 1 : 3);
+      quiet_until = core_start + ReportStartPeriod * PeriodCycles;
     end
     if (core_edge == stream_release_edge) stream_rst_n = 1'b1;
 
@@ -268,7 +275,7 @@ module laurel_hrx_tb;
           core_rst_n = 1'b0;
           core_in_reset = 1'b1;
           core_release_edge = core_edge + int'(events[control_index][31:0]);
-          quiet_until = core_release_edge + 3 + ReportStartPeriod * PeriodCycles;
+          quiet_until = 32'h7fffffff;
           frame_word = 0;
           headers_seen = 0;
           status_seen = 1'b0;
@@ -279,6 +286,10 @@ module laurel_hrx_tb;
           stream_rst_n = 1'b0;
           stream_release_edge = core_edge + int'(events[control_index][31:0]);
           progress($sformatf("stream reset until edge %0d", stream_release_edge));
+        end
+        EventTestMode: begin
+          test_mode = events[control_index][0];
+          progress($sformatf("test_mode %0b", test_mode));
         end
         default: ;
       endcase
@@ -298,8 +309,8 @@ module laurel_hrx_tb;
       stream_index++;
 
       // Count the sample sets that the core can take
-      if (!stream_data[31] && !core_in_reset && core_release >= 0 && target >= core_release + 4) begin
-        set_index = (target - core_release - 2 + PeriodCycles - 512) / PeriodCycles;
+      if (!stream_data[31] && !core_in_reset && core_start >= 0 && target > core_start) begin
+        set_index = (target + 1 - core_start + PeriodCycles - 512) / PeriodCycles;
         if (sets_sent == 0 || set_index != last_set) begin
           if (sets_sent == 0) first_set_edge = target;
           sets_sent++;
@@ -357,7 +368,7 @@ module laurel_hrx_tb;
       if (((sets - previous_sets) & 16'hffff) != FramePeriods)
         check_failed($sformatf("sets counted grew by %0d in a frame", (sets - previous_sets) & 16'hffff));
     end else begin
-      periods = (core_edge - core_release - 3) / PeriodCycles + 1;
+      periods = (core_edge - core_start) / PeriodCycles + 1;
       if (sets > periods)
         check_failed($sformatf("%0d sets counted in %0d periods since reset", sets, periods));
     end
@@ -374,7 +385,7 @@ module laurel_hrx_tb;
     int user;
 
     if (frame_word == 0) begin
-      cycle = core_edge - core_release - 3;
+      cycle = core_edge - core_start;
       if (report_data[15:8] != 8'(Users) || report_data[7:0] != 8'(UserWords))
         check_failed($sformatf("header %08h gives %0d users of %0d words",
                                report_data, report_data[15:8], report_data[7:0]));

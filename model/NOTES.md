@@ -17,41 +17,46 @@ The RTL must match these until the specifications say otherwise.
 4. A word taken before a core reset has no effect after it, except reference
    chips that were already written to the memory. Queued chips that had not
    been drained are lost with the queue.
+5. The `test_mode` level just after a release edge decides how that reset is
+   released. At 1, a core release between edges K and K + 1 ends cycle 0 at
+   edge K + 1 and the first word taken is sampled at edge K + 2 or later, and
+   a stream release lets the first stream edge after it take a word.
+   Assertion is the same at either level, so decisions 1 to 4 hold.
 
 ## Sample sets
 
-5. A set that holds words before the first mark is classified and counted
+6. A set that holds words before the first mark is classified and counted
    like any other set: received when it holds elements 0 to 7 in order with no
    mark, flagged otherwise. Only an empty set before the first mark is left
    uncounted.
-6. Only a mark on an element 0 word starts frame 0. A mark on another element
+7. Only a mark on an element 0 word starts frame 0. A mark on another element
    before the first mark flags the set and starts nothing.
-7. The set that holds the first mark starts frame 0 even when it is flagged,
+8. The set that holds the first mark starts frame 0 even when it is flagged,
    for missing, repeated or out-of-order elements or for a mark on another
    element.
-8. A set has a mark when any of its element 0 words carries bit 27.
-9. Sets before the first mark are written to the buffer at the period count
-   since core reset, modulo 512. Frame 0 writes every address before a pass
-   reads it, so these writes are never seen.
+9. A set has a mark when any of its element 0 words carries bit 27.
+10. Sets before the first mark are written to the buffer at the period count
+    since core reset, modulo 512. Frame 0 writes every address before a pass
+    reads it, so these writes are never seen.
 
 ## Configuration
 
-10. A register write taken in core cycle c is in the live registers from cycle
+11. A register write taken in core cycle c is in the live registers from cycle
     c + 5, so the capture in cycle 0 of period 32 sees writes taken up to cycle
     595 of period 31 and not one taken in cycle 598.
-11. The drain of the slot of period P is fixed in cycle 520: the leading queued
+12. The drain of the slot of period P is fixed in cycle 520: the leading queued
     words taken up to cycle 519, at most 16. Drained word i writes its chips in
     cycles 530 + 2i and 531 + 2i and frees its queue entry after cycle 531 + 2i.
     A payload word taken in that same cycle still finds the entry in use.
-12. A reference payload word that finds the queue full counts one dropped
+13. A reference payload word that finds the queue full counts one dropped
     packet. The rest of that packet, up to its 16th payload word, is discarded
     without a further count. A header or a stream reset that arrives before the
     16th word counts nothing more.
-13. A reserved-kind packet counts once at its header. The header or stream
+14. A reserved-kind packet counts once at its header. The header or stream
     reset that ends it counts nothing more.
-14. A register write to an undefined address counts when its payload word is
+15. A register write to an undefined address counts when its payload word is
     taken. When a header cuts it short first, it counts once as incomplete.
-15. Both status words carry the counts as they stand at the start of cycle 590
+16. Both status words carry the counts as they stand at the start of cycle 590
     of period 543. The interface specification takes status 0 up to cycle 587
     and status 1 up to cycle 588. The generator refuses a case with a count
     change within 12 cycles before or 4 after the status words, so the two
@@ -59,32 +64,35 @@ The RTL must match these until the specifications say otherwise.
 
 ## Tracker, cancellation and reports
 
-16. The telemetry history and bits are one set per lane, shared by the two
+17. The telemetry history and bits are one set per lane, shared by the two
     passes. Pass 1 writes them only for a near user and pass 2 only for a user
     that is not near. Bits that pass 2 decoded before pass 1 marked the user
     near stay in the report.
-17. A disabled user is not tracked in either pass. It has no candidate, no
+18. A disabled user is not tracked in either pass. It has no candidate, no
     near mark, no rebuild and no telemetry, and its peak entries are not
     written.
-18. The rebuild sums of the lanes and of the four partitions are exact. Only
+19. The rebuild sums of the lanes and of the four partitions are exact. Only
     the write back saturates to 12 bits. The top sum needs 18 bits.
-19. In a period with no active rebuild, the read-modify-write leaves the sample
+20. In a period with no active rebuild, the read-modify-write leaves the sample
     as it was.
-20. The CORDIC registers wrap at 24 bits. Stored values cannot reach that, so
+21. The CORDIC registers wrap at 24 bits. Stored values cannot reach that, so
     the wrap never happens.
-21. A candidate still pending at the pass end can only be at delay 447 with
+22. A candidate still pending at the pass end can only be at delay 447 with
     L = 447, so its pair offset is always -1 and no neighbour word is written.
-22. The frame number in the header counts from 0 at the first mark after core
+23. The frame number in the header counts from 0 at the first mark after core
     reset and wraps at 16 bits.
 
 ## Test cases
 
-23. RTL memories start undefined, so every case writes all 32 chips of all 16
+24. RTL memories start undefined, so every case writes all 32 chips of all 16
     users of a page before any pass reads it. The model flags a read of
     unwritten chips, and the generator refuses such a case.
-24. The generator also refuses a case in which decision 11 or 15 decides the
+25. The generator also refuses a case in which decision 12 or 16 decides the
     outcome: a reference payload word whose acceptance depends on when the
     drain frees entries, or a counted event within 12 cycles of a status word.
+26. The model refuses a `test_mode` change while a reset is low or within 6
+    core edges after its release, because the switch would then release a
+    reset early or assert it again.
 
 ## Observations from the model
 
