@@ -501,6 +501,59 @@ Partition ports
 Status word from ``pk_sel`` = 8: [31] found, [30] reported pass is 2, [29]
 near, [28:22] telemetry bits 7 to 1, [8:0] best_t; other bits zero.
 
+Floorplan
+---------
+
+Both outlines are derived from the synthesized netlist by the floorplan
+script at every build. The core holds the scan-ready cell area, grown by 15%
+for the clock tree and repairs, plus the macros, at the target utilization.
+The figures below are those of commit 0d500e6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan-ready cells (um2)
+     - macros (um2)
+     - utilization
+     - aspect
+     - core (um)
+     - die (um)
+   * - ``laurel_corr``
+     - 814,295
+     - 99,978
+     - 53%
+     - square
+     - 1398.7 x 1402.4
+     - 1418.9 x 1425.1
+   * - ``laurel_hrx``
+     - 220,649
+     - 8,725,716 (8 buffers, 4 partitions)
+     - 52%
+     - 2:1
+     - 5877.1 x 2940.8
+     - 5897.3 x 2963.5
+
+After routing, the partition's cells grew by 6.5% rather than 15%, so its
+core ends at 49.3% utilization and the top at 51.9%.
+
+The partition places its 64x64 peak memory along the north edge with its pins
+facing south, the 256x32 reference memory in the south-west corner mirrored
+so its pins face north, and every pin on the south edge east of the
+reference memory and its 20 um halo. The lanes fill the middle. Metal1 to
+Metal4 are blocked over both memories except for a 1 um strip along each pin
+edge, where the router reaches the pins.
+
+The top places the four partitions in a row along the north edge, 40 um
+apart, pins facing south, and the eight buffer memories in a row along the
+south edge, mirrored so their pins face north, in pairs with gaps between
+them for the scan ports and the grid. The logic band between them runs from
+the stream input on the west edge to the report registers on the east edge.
+Signals of the partition stay on Metal1 to Metal5 with its grid on Metal5 and
+TopMetal1. The top routes signals up to TopMetal1 and joins the partitions'
+TopMetal1 supply pins from its TopMetal2 straps, which are 4 um wide so that
+TM2.bR never applies.
+
 Clocking and reset
 ------------------
 

@@ -1,36 +1,57 @@
 Partition whole sign-off run
 ============================
 
-The whole sign-off of ``laurel_corr`` (``make corr-signoff``) was started
-on the partition routed at commit 427eaf9, with uncommitted RTL and flow
-changes: 50,018 cells, 865,594 um2 of cells on a core of 1,955,578 um2. That
-layout predates the memory hold margin in every stage and the repair after
-routing, and its flow figures were 1.026 ns of setup slack at the slow
-corner and 0.034 ns of hold slack at the fast one.
+``signoff run signoff/laurel_corr.toml`` ran on the partition that ``make
+gds`` built from commit 0d500e6: 50,816 cells, 867,174 um2 of cells on a core
+of 1,961,537 um2. An earlier attempt on a layout from commit 427eaf9 was cut
+off during drc and gave no verdict. It had found two faults, both fixed in
+0d500e6: nine unread configuration data bits (the port is now 16 bits wide)
+and a missing macro entry for the buffer memory, without which the top-level
+bench that tests the partition could not be built.
 
-The drc check had not ended when this record was written, so the run has no
-verdict yet. The checks that had reported:
+The verdict was SIGNOFF FAIL, with 26 checks passed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Result
-     - Checks
+   * - result
+     - checks
    * - PASS
-     - lock, design, size, grid, antenna, crossings, equiv, placement,
-       parasitics, electrical, corners, slack, macros, exceptions, clocks,
-       constrained, sdc, routing, rtl, lvs
+     - lock, design, size, structure, placement, bench, grid, crossings,
+       antenna, coverage, equiv, parasitics, electrical, corners, slack,
+       constrained, exceptions, clocks, sdc, macros, lvs, rtl, routing,
+       power, ir, drc
    * - FAIL
-     - structure (9 unread inputs, ``cfg_data[16]`` to ``cfg_data[24]``)
+     - gatesim (``both_resets`` only), record
    * - ERROR
-     - bench, coverage, mutants, gatesim, power, ir
+     - mutants
    * - N/A
-     - frozen, rebuilt
+     - frozen, rebuilt, levels, goals, faults
 
-Every ERROR has one cause: the partition's bench is the top's, which needs
-the 512x32 buffer memory, and ``signoff/laurel_corr.toml`` names no
-``[[macro]]`` for it::
+Figures::
 
-    %Error-MODMISSING: rtl/common/laurel_sram_512x32.sv:14:3: Cannot find file containing module: 'RM_IHPSG13_1P_512x32_c2_bm_bist'
+    setup_slack_ns=1.0706 hold_slack_ns=0.083333 power_mw=14.278
+    ir_drop_pct=0.0509 (0.611 mV) synth_cells=44469 cell_area_um2=8.6717e+05
+    lines_percent=99.6 branches_percent=99.3
 
-Neither the missing macro entry nor the unread inputs was changed here.
+Cause of the failures
+---------------------
+
+The test case ``both_resets`` was regenerated with a new event type (the
+``test_mode`` level) while the run was in progress. The netlist simulations
+built before the change then read the new file::
+
+    fail final/test=both_resets: fails from seed1, seed2, seed3, ones: BENCH FAIL,
+    after: VECTORS event 1356 has unknown type 05
+
+and the mutant check saw the same run pass once and fail the next time. The
+other six runs passed on the synthesized and the final netlist from three
+random starts and from all ones. record failed because ``runs/signoff.csv``
+has no row for the partition yet.
+
+What follows
+------------
+
+gatesim and mutants run again on the new cases, and the next whole run is
+made with ``--record``. Density was not checked by drc, and the kit's
+memories were taken as black boxes by drc and lvs.

@@ -8,3 +8,4 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-25,laurel_corr,corr_route_flow_update,9_detail_route,1.027,0.000,0.056,0,0,866160,427eaf9 dirty
 2026-12-25,laurel_hrx,hrx_route_memory_hold_before,9_detail_route,0.307,0.000,-0.053,1,0,275014,427eaf9 dirty
 2026-12-25,laurel_hrx,hrx_route_memory_hold_after,9_detail_route,0.005,0.000,0.033,0,0,288439,427eaf9 dirty
+2026-12-25,laurel_corr,corr_signoff_whole,signoff whole (FAIL: gatesim mutants record),1.071,0.000,0.083,0,0,867174,0d500e6
