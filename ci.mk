@@ -93,9 +93,13 @@ hrx-early: $(HRX_DIR)/synth.v
 	$(SIGNOFF) signoff/laurel_hrx.toml --early $< --out $(CI_DIR)/signoff/laurel_hrx.early
 
 # CI steps in order
-.PHONY: ci ci-bench ci-partition ci-model ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-bench ci-mutants ci-partition ci-model ci-flow ci-equiv ci-early ci-floorplan
 ci-bench:
-	$(SIGNOFF) signoff/laurel_hrx.toml --only lock,design,bench --out $(CI_DIR)/signoff/laurel_hrx.bench
+	$(SIGNOFF) signoff/laurel_hrx.toml --only lock,design,bench,coverage --out $(CI_DIR)/signoff/laurel_hrx.bench
+
+# Mutants take about 50 bench runs, so they get more cores than the other steps
+ci-mutants:
+	signoff run -j 12 signoff/laurel_hrx.toml --only mutants --out $(CI_DIR)/signoff/laurel_hrx.mutants
 
 ci-partition:
 	$(SIGNOFF) signoff/laurel_corr.toml --only lock,design --out $(CI_DIR)/signoff/laurel_corr.design
@@ -110,7 +114,7 @@ ci-early: corr-early hrx-early
 
 ci-floorplan: corr-check check-floorplan-bad
 
-CI_STEPS ?= ci-bench ci-partition ci-model ci-flow ci-equiv ci-early ci-floorplan
+CI_STEPS ?= ci-bench ci-partition ci-model ci-flow ci-equiv ci-early ci-floorplan ci-mutants
 
 # Run the steps one at a time, stop at the first failure and print their times
 ci:
