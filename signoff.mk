@@ -101,3 +101,138 @@ tm2-spacing-bad:
 .PHONY: project-checks project-checks-bad
 project-checks: scan-shift xprop tm2-spacing
 project-checks-bad: scan-shift-bad xprop-bad tm2-spacing-bad
+
+# Own timing, power and correlation checks
+# Each reads the sign-off runs where they match the layout, and the flow's
+# outputs otherwise, and says which it used.
+SIGNOFF_RUNS ?= $(BUILD_ROOT)/signoff
+SIGNOFF_RUN := signoff run -j 4
+STA_RUN := sta -no_init -no_splash -threads 4 -exit
+PARTITION_COPIES := u_corr0 u_corr1 u_corr2 u_corr3
+
+# Run a check on a faulty input, which must fail with the given words
+# $(1) target, $(2) command, $(3) log, $(4) words of the expected failure
+define expect_failure
+	@echo "$(1): running the check on a faulty input, log in $(3)"
+	@if $(2) > $(3) 2>&1; then cat $(3); echo "$(1): the check passed a faulty input"; exit 1; fi
+	@cat $(3)
+	@grep -q '$(4)' $(3) || { echo "$(1): the check failed for another reason"; exit 1; }
+	@echo "$(1): the check failed the faulty input, as it must"
+endef
+
+# Flat timing of the top with the four routed partitions, each mode and corner
+FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_BAD_DIR := $(CHECK_DIR)/flat_bad
+flat_timing = $(CHECK_PYTHON) flow/flat_timing.py --top-dir $(CHECK_HRX_DIR) --partition-dir $(CHECK_CORR_DIR) \
+	--signoff-dir $(SIGNOFF_RUNS) --srams $(CORR_SRAMS) $(HRX_SRAMS) --sta "$(STA_RUN)"
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	@$(flat_timing) --out $(FLAT_DIR)
+
+# Shorten the core clock to 6 ns, which the layout cannot meet
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD_DIR)/constraints
+	@sed -e 's/^set core_period .*/set core_period 6.0/' constraints/laurel_hrx_func.sdc \
+		> $(FLAT_BAD_DIR)/constraints/laurel_hrx_func.sdc
+	@! cmp -s constraints/laurel_hrx_func.sdc $(FLAT_BAD_DIR)/constraints/laurel_hrx_func.sdc \
+		|| { echo "flat-timing-bad: no clock period to change"; exit 1; }
+	$(call expect_failure,flat-timing-bad,$(flat_timing) --sdc-dir $(FLAT_BAD_DIR)/constraints --modes func \
+		--corners slow_1p08V_125C --out $(FLAT_BAD_DIR)/run,$(FLAT_BAD_DIR)/check.log,flat_timing: FAIL: negative slack)
+
+# Static IR drop of the partition and the top together
+IR_DIR := $(CHECK_DIR)/ir
+ir_hierarchy = $(CHECK_PYTHON) flow/ir_hierarchy.py --instances $(PARTITION_COPIES)
+
+.PHONY: ir-hierarchy ir-hierarchy-bad
+ir-hierarchy:
+	@$(ir_hierarchy) --top-run $(SIGNOFF_RUNS)/laurel_hrx --partition-run $(SIGNOFF_RUNS)/laurel_corr
+
+# Reports in which the partition drops 1.6% on VDD and the top 1.0%
+ir-hierarchy-bad:
+	@$(CHECK_PYTHON) flow/ir_fault.py $(IR_DIR)/bad
+	$(call expect_failure,ir-hierarchy-bad,$(ir_hierarchy) --top-run $(IR_DIR)/bad/laurel_hrx \
+		--partition-run $(IR_DIR)/bad/laurel_corr,$(IR_DIR)/bad/check.log,ir_hierarchy: FAIL: over 2.5%)
+
+# Wire delay on global routes against extraction, layer by layer
+RC_DIR := $(CHECK_DIR)/rc
+rc_correlation = $(CHECK_PYTHON) flow/rc_correlation.py --partition-dir $(CHECK_CORR_DIR) --tech-dir $(TECH_DIR) \
+	--signoff-dir $(SIGNOFF_RUNS) --pnr "$(PNR_RUN)"
+
+.PHONY: rc-correlation rc-correlation-bad
+rc-correlation:
+	@$(call need_files,rc-correlation,$(TECH_DIR)/dont_use.txt)
+	@$(rc_correlation) --level laurel_corr $(CHECK_CORR_DIR) --level laurel_hrx $(CHECK_HRX_DIR) --out $(RC_DIR)
+
+# Take the partition's own global-route estimate as its extraction, which
+# must pass, then the same parasitics with every capacitance doubled
+RC_BAD_DIR := $(RC_DIR)/bad
+
+rc-correlation-bad:
+	@mkdir -p $(RC_BAD_DIR)
+	@$(call need_files,rc-correlation-bad,$(TECH_DIR)/dont_use.txt)
+	@echo "rc-correlation-bad: the estimate against itself, log in $(RC_BAD_DIR)/control.log"
+	@$(rc_correlation) --level laurel_corr $(CHECK_CORR_DIR) --estimate-spef $(RC_BAD_DIR)/estimate.spef \
+		--spef $(RC_BAD_DIR)/estimate.spef --out $(RC_BAD_DIR)/control > $(RC_BAD_DIR)/control.log 2>&1 \
+		|| { cat $(RC_BAD_DIR)/control.log; echo "rc-correlation-bad: the estimate failed against itself"; exit 1; }
+	@grep -A8 '^level' $(RC_BAD_DIR)/control.log
+	@sed -e '0,/^\*C_UNIT .*/s//*C_UNIT 2 PF/' $(RC_BAD_DIR)/estimate.spef > $(RC_BAD_DIR)/doubled.spef
+	$(call expect_failure,rc-correlation-bad,$(rc_correlation) --level laurel_corr $(CHECK_CORR_DIR) \
+		--spef $(RC_BAD_DIR)/doubled.spef --out $(RC_BAD_DIR)/doubled,$(RC_BAD_DIR)/doubled.log,rc_correlation: FAIL: median)
+
+# Slack at global route against sign-off for the saved worst endpoints
+# Without a sign-off run of the layout, each level is timed alone on its
+# extraction, the top with the partition's views.
+STAGE_DIR := $(CHECK_DIR)/stage
+stage_margins = $(CHECK_PYTHON) flow/stage_margins.py --partition-dir $(CHECK_CORR_DIR) \
+	--signoff-dir $(SIGNOFF_RUNS) --srams $(CORR_SRAMS) $(HRX_SRAMS) --sta "$(STA_RUN)"
+
+.PHONY: stage-margins stage-margins-bad
+stage-margins:
+	@$(stage_margins) --level laurel_corr $(CHECK_CORR_DIR) --level laurel_hrx $(CHECK_HRX_DIR) --out $(STAGE_DIR)
+
+# Partition reports that give every endpoint 0.5 ns more slack at global route
+stage-margins-bad:
+	@mkdir -p $(STAGE_DIR)/bad/laurel_corr
+	@$(call need_files,stage-margins-bad,$(wildcard $(CHECK_CORR_DIR)/reports/8_global_route_endpoints_*.rpt))
+	@for report in $(CHECK_CORR_DIR)/reports/8_global_route_endpoints_*.rpt; do \
+		awk '$$NF ~ /^\((MET|VIOLATED)\)$$/ { $$(NF-1) = sprintf("%.2f", $$(NF-1) + 0.5) } { print }' $$report \
+			> $(STAGE_DIR)/bad/laurel_corr/$$(basename $$report); \
+	done
+	$(call expect_failure,stage-margins-bad,$(stage_margins) --level laurel_corr $(CHECK_CORR_DIR) \
+		--staged-dir $(STAGE_DIR)/bad --out $(STAGE_DIR)/bad_timing,$(STAGE_DIR)/bad/check.log,stage_margins: FAIL: .* moved more than)
+
+OWN_CHECKS := flat-timing ir-hierarchy rc-correlation stage-margins
+project-checks: $(OWN_CHECKS)
+project-checks-bad: $(OWN_CHECKS:%=%-bad)
+
+# Whole sign-off: both levels from the RTL to GDS, sign-off of each level in
+# turn, then every project check
+# A failed sign-off run or check does not stop the others, so that all
+# results are printed together, and the target fails at the end.
+SIGNOFF_CONFIGS ?= signoff/laurel_corr.toml signoff/laurel_hrx.toml
+SIGNOFF_CHECKS ?= $(OWN_CHECKS) scan-shift xprop tm2-spacing check-floorplan
+
+.PHONY: signoff signoff-steps
+signoff:
+	$(MAKE) --no-print-directory route gds corr-views
+	@$(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
+	@mkdir -p $(CHECK_DIR)
+	@: > $(CHECK_DIR)/signoff.txt; failed=0; \
+	for step in $(SIGNOFF_CONFIGS) $(SIGNOFF_CHECKS); do \
+		echo "signoff: $$step"; \
+		start=$$(date +%s); \
+		log=$(CHECK_DIR)/signoff_$$(basename $$step .toml).log; \
+		case $$step in \
+			*.toml) $(SIGNOFF_RUN) $$step 2>&1 | tee $$log;; \
+			*) $(MAKE) --no-print-directory $$step 2>&1 | tee $$log;; \
+		esac; \
+		if [ $${PIPESTATUS[0]} -eq 0 ]; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		detail=$$(grep -v -e '^make' -e '^ *$$' $$log | tail -1 | cut -c1-100); \
+		printf '%-26s %-5s %6d s  %s\n' $$step $$verdict $$(( $$(date +%s) - start )) "$$detail" >> $(CHECK_DIR)/signoff.txt; \
+	done; \
+	echo "signoff: results"; cat $(CHECK_DIR)/signoff.txt; \
+	echo "signoff: $$failed of $$(wc -l < $(CHECK_DIR)/signoff.txt) steps failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,136 @@
+Timing and power checks beside sign-off
+=======================================
+
+Laurel-HRX is signed off one level at a time. The partition ``laurel_corr``
+is judged alone, and the top ``laurel_hrx`` is judged with its four copies
+``u_corr0`` to ``u_corr3`` as the partition's Liberty view, so no sign-off
+run sees a path that crosses the partition edge, the IR drop of both levels
+together, or how well the flow's estimates before extraction foretold the
+result. Four project checks cover these, and each fails when it cannot run.
+
+Running the checks
+------------------
+
+Every target reads the routed layout where it stands and never starts the
+flow. ``CHECK_CORR_DIR`` and ``CHECK_HRX_DIR`` choose the level folders
+(``build/corr`` and ``build/hrx`` by default), and results go to
+``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it judges
+     - Time
+   * - ``make flat-timing``
+     - setup and hold of the top with the four routed partitions, flat, in
+       ``func`` and ``shift`` at the slow and fast corners
+     - 9 to 10 min
+   * - ``make ir-hierarchy``
+     - static drop of each supply net, the partition's added to the top's
+     - 1 s
+   * - ``make rc-correlation``
+     - wire delay of each net over 200 um on the global routes against
+       extraction, layer by layer
+     - 10 s
+   * - ``make stage-margins``
+     - slack of the worst endpoints at global route against the routed
+       layout and against sign-off
+     - 1 to 3 min
+   * - ``make signoff``
+     - both levels rebuilt to GDS with the partition views, a whole sign-off
+       run of each level, then every project check
+     - over an hour
+
+Each target has a twin ending in ``-bad``, which runs the check on a faulty
+input and passes only if the check fails for the expected reason.
+``make project-checks`` runs all project checks, and ``make signoff-steps``
+runs the sign-off part of ``make signoff`` on the layouts as they are.
+
+Limits
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - flat timing
+     - any mode and corner has negative setup or hold slack
+   * - IR drop over both levels
+     - a supply net drops more than 2.5% (30 mV at 1.2 V), or either
+       sign-off report lacks its ir figures
+   * - layer RC correlation
+     - on any layer, the median error of the estimated delay exceeds 10%, or
+       fewer than 90% of the nets lie within 20%
+   * - stage margins
+     - an endpoint moves more than 0.3 ns from global route to the routed
+       layout, or an endpoint with at least 0.3 ns at global route fails in
+       a sign-off mode
+
+Where the parasitics come from
+------------------------------
+
+The checks take a level's netlist and parasitics from its sign-off run
+(``build/signoff/NAME/layout/final.v`` and ``parasitics/CORNER.spef``) when
+that run read the same DEF as the level folder holds. Sign-off writes the DEF
+again, so the two files are compared line by line in any order. Otherwise the
+flow's ``final.v`` and ``final.spef`` are used, and the output says so. Note
+that the flow extracts with the platform's rules at nominal RC, while
+sign-off uses the kit's rules, 20 ohm per via cut from Via1 to Via4, and
+scales capacitance by 1.12 at the slow corner and 0.88 at the fast one. Flat
+slack from the flow's parasitics is therefore optimistic at the slow corner.
+
+The RC correlation compares against the typical extraction, which is nominal.
+
+How each check measures
+-----------------------
+
+Flat timing reads both netlists, links the top and reads the partition's
+parasitics once for each copy with ``read_spef -path``. The mode's SDC is read
+behind a built tree, as at sign-off. Because the port budgets count from the
+mean clock arrival of every register in the session, the flat run includes
+the partitions' registers in that mean, where sign-off of the top does not.
+The output lists the worst paths through partition pins, and
+``build/checks/flat`` keeps every endpoint's slack and the full reports of
+the worst crossing paths.
+
+The IR check reads the ``drop/NET`` items of each ``report.json``. Where the
+top's run kept ``ir/NET.voltage.csv``, the top's part is its drop at the
+partition instances. Otherwise the top's worst drop is taken, which is a safe
+bound.
+
+The RC correlation times the same long nets twice with the flow's own
+settings (``flow/settings.tcl``, the platform's ``setRC.tcl``): once on
+``8_global_route.odb`` with ``estimate_parasitics -global_routing``, and once
+on ``final.odb`` with the extracted SPEF. A net's delay is its slowest
+driver-to-load wire arc, and a net belongs to the layer that carries most of
+its routed length in ``final.def``.
+
+The stage margins compare each endpoint in
+``reports/8_global_route_endpoints_*.rpt`` with its slack on the routed level
+under the same layout constraints (``constraints/NAME_flow.sdc``), which
+isolates the change from global route to extraction. The sign-off modes are
+read from the sign-off run's timing, or timed the same way when that run is of
+another layout. Scan enable pins are held constant in both sign-off modes,
+so they are counted but not judged. The global-route hold slack at the
+memories includes the flow's extra 0.07 ns of hold uncertainty, which
+sign-off does not apply.
+
+Faulty inputs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Faulty input
+   * - ``flat-timing-bad``
+     - the functional SDC with a core period of 6 ns
+   * - ``ir-hierarchy-bad``
+     - reports with 1.0% on the top's VDD and 1.6% on the partition's
+   * - ``rc-correlation-bad``
+     - the partition's global-route estimate as its extraction, which must
+       pass, then the same file with every capacitance doubled
+   * - ``stage-margins-bad``
+     - the partition's global-route reports with 0.5 ns added to every slack

@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+# Layer RC correlation of global route against extraction
+
+import argparse
+import os
+import shlex
+import statistics
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+from flat_timing import same_layout
+
+SCRIPT = Path(__file__).with_name("rc_correlation.tcl")
+MIN_LENGTH_UM = 200.0
+MEDIAN_LIMIT = 0.10
+BAND = 0.20
+SHARE_LIMIT = 0.90
+
+
+def fail(text):
+    print(f"rc_correlation: FAIL: {text}")
+    sys.exit(1)
+
+
+def need(path):
+    if not Path(path).is_file():
+        fail(f"cannot run, {path} is missing")
+    return Path(path)
+
+
+def routed_lengths(def_path):
+    """{net: {layer: um}} for the routed signal nets of a DEF."""
+    units = None
+    lengths = {}
+    in_nets = False
+    statement = []
+    with open(def_path) as stream:
+        for line in stream:
+            if not in_nets:
+                words = line.split()
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = float(words[3])
+                elif words[:1] == ["NETS"]:
+                    in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            statement.extend(line.split())
+            if statement and statement[-1] == ";":
+                if statement[0] != "-":
+                    fail(f"unparsed net statement in {def_path}: {' '.join(statement[:6])}")
+                name, layers = net_lengths(statement)
+                if layers is not None:
+                    lengths[name] = {layer: value / units for layer, value in layers.items()}
+                statement = []
+    if units is None or not in_nets:
+        fail(f"{def_path} has no units or no NETS section")
+    return lengths
+
+
+def net_lengths(words):
+    """The net's name, and its wire length per layer in database units (None for a net that is not a signal)."""
+    name = words[1]
+    use = "SIGNAL"
+    layers = defaultdict(float)
+    layer = None
+    point = None
+    at = 2
+    while at < len(words):
+        word = words[at]
+        if word == "+" and words[at + 1] == "USE":
+            use = words[at + 2]
+            at += 3
+            continue
+        if word in ("ROUTED", "FIXED", "COVER", "NEW"):
+            layer = words[at + 1]
+            point = None
+            at += 2
+            continue
+        if word == "(" and layer is not None:
+            close = words.index(")", at)
+            x, y = words[at + 1], words[at + 2]
+            x = point[0] if x == "*" else float(x)
+            y = point[1] if y == "*" else float(y)
+            if point is not None:
+                layers[layer] += abs(x - point[0]) + abs(y - point[1])
+            point = (x, y)
+            at = close + 1
+            continue
+        if word == "RECT":
+            at = words.index(")", at) + 1
+            continue
+        at += 1
+    if use != "SIGNAL":
+        return name, None
+    return name, layers
+
+
+def run_phase(args, phase, level, level_dir, nets_file, spef=None):
+    output = args.out / f"{level}.{phase}.tsv"
+    environment = os.environ | {
+        "LEVEL": level, "BUILD_DIR": str(level_dir), "TECH_DIR": str(args.tech_dir),
+        "PARTITION_DIR": str(args.partition_dir / "abstract"), "CORNER": args.corner,
+        "RC_PHASE": phase, "RC_NETS": str(nets_file), "RC_OUTPUT": str(output),
+    }
+    if spef:
+        environment["RC_SPEF"] = str(spef)
+    if args.estimate_spef:
+        environment["RC_ESTIMATE_SPEF"] = str(args.estimate_spef)
+    log = args.out / f"{level}.{phase}.log"
+    with open(log, "w") as stream:
+        code = subprocess.call(shlex.split(args.pnr) + [str(SCRIPT)], env=environment,
+                               stdout=stream, stderr=subprocess.STDOUT)
+    text = log.read_text()
+    if code != 0 or "nets asked" not in text:
+        print("\n".join(text.splitlines()[-10:]))
+        fail(f"{level} {phase} session did not finish (exit {code}), see {log}")
+    print(f"rc_correlation: {level} {text.split('rc_correlation: ')[-1].strip()}")
+    delays = {}
+    with open(output) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                fail(f"unparsed line in {output}: {line.strip()}")
+            delays[fields[0]] = float(fields[1])
+    return delays
+
+
+def extracted_spef(level, level_dir, run_dir):
+    """The sign-off run's typical extraction for this layout, else the flow's."""
+    run_def = run_dir / "layout/final.def"
+    run_spef = run_dir / "parasitics/typ_1p20V_25C.spef"
+    if run_spef.is_file() and run_def.is_file() and same_layout(run_def, level_dir / "final.def"):
+        return run_spef
+    return need(level_dir / "final.spef")
+
+
+def correlate(args, level, level_dir):
+    need(level_dir / "8_global_route.odb")
+    need(level_dir / "final.odb")
+    if args.spef and args.spef != args.estimate_spef:
+        need(args.spef)
+    spef = args.spef or extracted_spef(level, level_dir, args.signoff_dir / level)
+    print(f"rc_correlation: {level} extracted parasitics from {spef}")
+
+    # Pick the long signal nets and the layer that carries most of each
+    lengths = routed_lengths(need(level_dir / "final.def"))
+    long_nets = {}
+    for name, layers in lengths.items():
+        total = sum(layers.values())
+        if total > MIN_LENGTH_UM:
+            long_nets[name] = max(layers, key=layers.get)
+    print(f"rc_correlation: {level} {len(lengths)} routed signal nets, {len(long_nets)} over {MIN_LENGTH_UM:.0f} um")
+    if not long_nets:
+        fail(f"{level} has no signal net over {MIN_LENGTH_UM:.0f} um")
+    nets_file = args.out / f"{level}.nets.txt"
+    nets_file.write_text("\n".join(long_nets) + "\n")
+
+    # Time the same nets on global routes and on extracted wires
+    estimated = run_phase(args, "estimated", level, level_dir, nets_file)
+    extracted = run_phase(args, "extracted", level, level_dir, nets_file, spef)
+
+    errors = defaultdict(list)
+    unmatched = 0
+    for name, layer in long_nets.items():
+        if name not in estimated or name not in extracted or extracted[name] <= 0.0:
+            unmatched += 1
+            continue
+        errors[layer].append(estimated[name] / extracted[name] - 1.0)
+    matched = sum(len(values) for values in errors.values())
+    print(f"rc_correlation: {level} {matched} nets compared, {unmatched} not found at both stages")
+    if matched < 0.9 * len(long_nets):
+        fail(f"{level}: only {matched} of {len(long_nets)} long nets could be compared")
+    return errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Layer RC correlation of global route against extraction")
+    parser.add_argument("--level", nargs=2, action="append", metavar=("MODULE", "DIR"), required=True)
+    parser.add_argument("--partition-dir", type=Path, required=True)
+    parser.add_argument("--tech-dir", type=Path, required=True)
+    parser.add_argument("--signoff-dir", type=Path, required=True)
+    parser.add_argument("--corner", default="slow_1p08V_125C")
+    parser.add_argument("--spef", type=Path, help="extracted parasitics to use in place of the runs' own")
+    parser.add_argument("--estimate-spef", type=Path, help="also write the global-route estimate here")
+    parser.add_argument("--pnr", required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    rows = []
+    for level, level_dir in args.level:
+        for layer, values in sorted(correlate(args, level, Path(level_dir)).items()):
+            median = statistics.median(values)
+            share = sum(abs(value) <= BAND for value in values) / len(values)
+            ok = abs(median) <= MEDIAN_LIMIT and share >= SHARE_LIMIT
+            rows.append((level, layer, len(values), median, share, ok))
+
+    # Print the table and judge each layer
+    print()
+    print(f"{'level':12} {'layer':10} {'nets':>6} {'median error':>13} {'within 20%':>11}  verdict")
+    for level, layer, count, median, share, ok in rows:
+        print(f"{level:12} {layer:10} {count:6d} {100 * median:12.1f}% {100 * share:10.1f}%  {'pass' if ok else 'FAIL'}")
+    print()
+    missed = [f"{level} {layer}" for level, layer, *_, ok in rows if not ok]
+    if missed:
+        fail(f"median beyond {100 * MEDIAN_LIMIT:.0f}% or under {100 * SHARE_LIMIT:.0f}% of nets within "
+             f"{100 * BAND:.0f}% on {', '.join(missed)}")
+    print(f"rc_correlation: PASS: {len(rows)} layers within targets")
+
+
+if __name__ == "__main__":
+    main()
