@@ -8,10 +8,13 @@ source $tech_dir/layer_adjust.tcl
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, load and fanout (scan enable included)
+# The ties are split again first, which drops those that scan stitching left
+# without a load. repair_design then lets neighbouring loads share a tie, up
+# to the fanout limit.
 buffer_ports
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
 repair_design
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 
 detailed_placement
 optimize_mirroring

@@ -72,23 +72,66 @@ dict for {domain insts} $domains {
 }
 
 # Order each domain as a serpentine over row bands, south to north
-proc serpentine {insts} {
+# The first band runs west to east, or east to west with flip set.
+proc serpentine {insts flip} {
     global band_height core
     set keyed {}
     foreach inst $insts {
         lassign [center_of $inst] x y
         set band [expr {int(($y - [$core yMin]) / $band_height)}]
-        set key [expr {$band % 2 ? -$x : $x}]
+        set key [expr {($band + $flip) % 2 ? -$x : $x}]
         lappend keyed [list $band $key $inst]
     }
     lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
 }
+
+proc serpentines {insts} {
+    set forward [serpentine $insts 0]
+    set flipped [serpentine $insts 1]
+    list $forward $flipped [lreverse $forward] [lreverse $flipped]
+}
+
+proc distance {from to} {
+    lassign [center_of $from] x0 y0
+    lassign [center_of $to] x1 y1
+    expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+# Join the domains where their ends lie closest
+# A serpentine can run four ways. Every way of the first domain is tried,
+# each later domain takes the way that starts nearest the end before it, and
+# the shortest sum of crossings wins.
+set domain_names [lsort [dict keys $domains]]
+set best_length ""
+foreach first [serpentines [dict get $domains [lindex $domain_names 0]]] {
+    set runs [list $first]
+    set length 0
+    foreach domain [lrange $domain_names 1 end] {
+        set tail [lindex $runs end end]
+        set nearest ""
+        foreach run [serpentines [dict get $domains $domain]] {
+            set gap [distance $tail [lindex $run 0]]
+            if {$nearest eq "" || $gap < $nearest_gap} {
+                set nearest $run
+                set nearest_gap $gap
+            }
+        }
+        lappend runs $nearest
+        incr length $nearest_gap
+    }
+    if {$best_length eq "" || $length < $best_length} {
+        set best_runs $runs
+        set best_length $length
+    }
+}
 set ordered {}
-foreach domain [lsort [dict keys $domains]] {
-    foreach inst [serpentine [dict get $domains $domain]] {
+foreach domain $domain_names run $best_runs {
+    foreach inst $run {
         lappend ordered [list $inst $domain]
     }
 }
+puts [format "scan_stitch: %d clock crossings, %.0f um of wire in all" \
+    [expr {[llength $domain_names] - 1}] [expr {double($best_length) / $dbu}]]
 
 # Cut the order into balanced chains
 set chain_count [llength $own_chains]
@@ -171,13 +214,15 @@ foreach chain $chains number $own_chains {
         lassign $item inst domain
         if {$previous_domain ne "" && $domain ne $previous_domain} {
             # A lockup latch holds the last bit of one clock until the next clock's edge
+            # The latch is placed at the next flop. Its D side, from the far
+            # flop, then has the whole cycle, and its Q side the half cycle.
             set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$lockups]
             [$latch findITerm D] connect $previous_net
             [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
-            [$latch findITerm RESET_B] connect [tie_high_net $previous_inst]
+            [$latch findITerm RESET_B] connect [tie_high_net $inst]
             set previous_net [new_net scan_lockup_${lockups}_q]
             [$latch findITerm Q] connect $previous_net
-            place_near $latch $previous_inst
+            place_near $latch $inst
             incr lockups
         }
         set scan_data [$inst findITerm SCD]

@@ -9,3 +9,7 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-25,laurel_hrx,hrx_route_memory_hold_before,9_detail_route,0.307,0.000,-0.053,1,0,275014,427eaf9 dirty
 2026-12-25,laurel_hrx,hrx_route_memory_hold_after,9_detail_route,0.005,0.000,0.033,0,0,288439,427eaf9 dirty
 2026-12-25,laurel_corr,corr_signoff_whole,signoff whole (FAIL: gatesim mutants record),1.071,0.000,0.083,0,0,867174,0d500e6
+2026-12-25,laurel_corr,corr_tie_split,9_detail_route,1.053,0.000,0.032,0,0,863032,8ec3b9a dirty
+2026-12-25,laurel_hrx,hrx_lockup_tie_split,9_detail_route,0.517,0.000,0.057,2,0,275087,8ec3b9a dirty
+2026-12-25,laurel_corr,corr_signoff_fix,signoff partial (7 checks PASS),1.047,0.000,0.039,0,0,863030,8ec3b9a dirty
+2026-12-25,laurel_hrx,hrx_signoff_fix,signoff partial (7 checks PASS),0.472,0.000,0.099,2,0,275090,8ec3b9a dirty

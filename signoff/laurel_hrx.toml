@@ -54,6 +54,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from one clock domain to the next"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "stream_rst_n"]
