@@ -16,9 +16,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Floorplan targets
 set utilization [dict get {laurel_corr 0.53 laurel_hrx 0.52} $level]
 set aspect [dict get {laurel_corr 1.0 laurel_hrx 0.5} $level]
-# Scan flops are counted at their final size, and the clock tree and repairs
-# are expected to add 15% to the standard-cell area.
-set growth 1.15
+# Scan flops are counted at their final size. The clock tree, ties and
+# repairs added 6% to the partition's cell area on its routed runs and 16% to
+# the top's, where the antenna diodes at the partition pins come on top.
+set growth [dict get {laurel_corr 1.09 laurel_hrx 1.22} $level]
 set halo 20.0
 set partition_spacing 40.0
 set core_space 10.0
