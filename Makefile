@@ -178,8 +178,8 @@ $(1)/pictures.done: $(1)/6_detail_place.odb
 	@touch $$@
 endef
 
-CORR_INPUTS := $(TECH_FILES) constraints/laurel_corr_flow.sdc constraints/laurel_corr.sdc
-HRX_INPUTS := $(TECH_FILES) constraints/laurel_hrx_flow.sdc constraints/laurel_hrx.sdc \
+CORR_INPUTS := $(TECH_FILES) flow/layer_rc.tcl constraints/laurel_corr_flow.sdc constraints/laurel_corr.sdc
+HRX_INPUTS := $(TECH_FILES) flow/layer_rc.tcl constraints/laurel_hrx_flow.sdc constraints/laurel_hrx.sdc \
 	$(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
 
 $(eval $(call layout_stages,$(CORR_DIR),laurel_corr,$(CORR_INPUTS),$(CORR_MERGE_LEF),$(CORR_MERGE_GDS)))

@@ -180,6 +180,19 @@ rc-correlation-bad:
 	$(call expect_failure,rc-correlation-bad,$(rc_correlation) --level laurel_corr $(CHECK_CORR_DIR) \
 		--spef $(RC_BAD_DIR)/doubled.spef --out $(RC_BAD_DIR)/doubled,$(RC_BAD_DIR)/doubled.log,rc_correlation: FAIL: median)
 
+# Fit the estimate's layer RC to the extraction of both levels
+# The inputs are copied into RC_FIT_DIR first, and the table is written over
+# flow/layer_rc.tcl, which the flow then reads at every stage.
+RC_FIT_DIR := $(BUILD_ROOT)/rcfit/fit
+RC_TABLE := flow/layer_rc.tcl
+
+.PHONY: fit-layer-rc
+fit-layer-rc:
+	@$(call need_files,fit-layer-rc,$(TECH_DIR)/dont_use.txt $(TECH_LEF))
+	@$(CHECK_PYTHON) flow/fit_layer_rc.py --level laurel_corr $(CHECK_CORR_DIR) --level laurel_hrx $(CHECK_HRX_DIR) \
+		--tech-dir $(TECH_DIR) --signoff-dir $(SIGNOFF_RUNS) --lef $(TECH_LEF) --pnr "$(PNR_RUN)" \
+		--out $(RC_FIT_DIR) --table $(RC_TABLE)
+
 # Slack at global route against sign-off for the saved worst endpoints
 # Without a sign-off run of the layout, each level is timed alone on its
 # extraction, the top with the partition's views.

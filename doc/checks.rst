@@ -101,7 +101,7 @@ partition instances. Otherwise the top's worst drop is taken, which is a safe
 bound.
 
 The RC correlation times the same long nets twice with the flow's own
-settings (``flow/settings.tcl``, the platform's ``setRC.tcl``): once on
+settings (``flow/settings.tcl`` with the fitted ``flow/layer_rc.tcl``): once on
 ``8_global_route.odb`` with ``estimate_parasitics -global_routing``, and once
 on ``final.odb`` with the extracted SPEF. A net's delay is its slowest
 driver-to-load wire arc, and a net belongs to the layer that carries most of
@@ -116,6 +116,27 @@ another layout. Scan enable pins are held constant in both sign-off modes,
 so they are counted but not judged. The global-route hold slack at the
 memories includes the flow's extra 0.07 ns of hold uncertainty, which
 sign-off does not apply.
+
+Fitting the layer RC
+--------------------
+
+Every estimate before extraction takes its layer RC from
+``flow/layer_rc.tcl``, which ``make fit-layer-rc`` writes from a routed pair
+of levels. Run it on the same folders as the checks, once both levels have a
+sign-off run of their layout, and commit the table with the run record. The
+target copies what it reads into ``build/rcfit/fit/inputs`` first, so a layout
+rebuilt meanwhile cannot mix in, and it takes the sign-off extraction only
+where that run read the level's DEF, as the checks do.
+
+The fit takes the long nets of ``make rc-correlation`` and fits half of them,
+chosen by a hash of the name. The capacitance of Metal2 to TopMetal1 is
+fitted to the extracted total of each net, and then the resistance of each
+layer and one value for Via1 to Via4 to the extracted wire delay. A layer
+that carries under 1% of the estimate keeps the value that the technology
+LEF gives it, and so do Metal1 and TopVia1. Each level has its own table.
+The output lists the values beside the LEF's and the median error and share
+within 20% of the fitted and the held-out nets, which ``make
+rc-correlation`` then confirms on the estimate itself.
 
 Faulty inputs
 -------------

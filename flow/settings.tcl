@@ -12,7 +12,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
-set rc_script $platform_dir/setRC.tcl
+
+# Layer RC of the estimates
+# The platform's setRC.tcl is not read. Its table came from other designs, gives
+# TopMetal1 nothing and 2 ohm per via cut, so make fit-layer-rc fits this one
+# to the extraction of both levels.
+set rc_script flow/layer_rc.tcl
 
 # Memories and hardened blocks of each level
 set sram_by_level {

@@ -13,3 +13,5 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-25,laurel_hrx,hrx_lockup_tie_split,9_detail_route,0.517,0.000,0.057,2,0,275087,8ec3b9a dirty
 2026-12-25,laurel_corr,corr_signoff_fix,signoff partial (7 checks PASS),1.047,0.000,0.039,0,0,863030,8ec3b9a dirty
 2026-12-25,laurel_hrx,hrx_signoff_fix,signoff partial (7 checks PASS),0.472,0.000,0.099,2,0,275090,8ec3b9a dirty
+2026-12-25,laurel_corr,rc_fit_layer_table,8_global_route (estimate again with flow/layer_rc.tcl),1.01,,0.06,,,,8ec3b9a dirty
+2026-12-25,laurel_hrx,rc_fit_layer_table,8_global_route (estimate again with flow/layer_rc.tcl),0.12,,0.02,,,,8ec3b9a dirty

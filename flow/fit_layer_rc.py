@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+# Layer RC fit of the global-route estimate
+
+import argparse
+import hashlib
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import zlib
+from pathlib import Path
+
+import numpy as np
+
+from flat_timing import same_layout
+from rc_correlation import BAND, MEDIAN_LIMIT, MIN_LENGTH_UM, SHARE_LIMIT, routed_lengths
+
+SCRIPT = Path(__file__).with_name("fit_layer_rc.tcl")
+TABLE_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+ROUTING_LAYERS = TABLE_LAYERS[1:]
+FITTED_CUTS = ["Via1", "Via2", "Via3", "Via4"]
+TABLE_CUTS = FITTED_CUTS + ["TopVia1"]
+TRIAL_OHM_PER_UM = 0.5
+TRIAL_CUT_OHM = 20.0
+MIN_SUPPORT = 0.01
+SMALL_GROUP = 20
+
+
+def fail(text):
+    print(f"fit_layer_rc: FAIL: {text}")
+    sys.exit(1)
+
+
+def need(path):
+    if not Path(path).is_file():
+        fail(f"cannot run, {path} is missing")
+    return Path(path)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def lef_values(lef):
+    """Resistance (ohm/um) and capacitance (fF/um) of each routing layer, and ohms of each cut, from the LEF."""
+    text = need(lef).read_text()
+    layers = {}
+    cuts = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1", text, re.S | re.M):
+        number = lambda pattern: float(re.search(pattern, body, re.M).group(1))
+        if re.search(r"^\s*TYPE\s+ROUTING", body, re.M):
+            width = number(r"^\s*WIDTH\s+([0-9.eE+-]+)\s*;")
+            sheet = number(r"RESISTANCE\s+RPERSQ\s+([0-9.eE+-]+)")
+            area = number(r"CPERSQDIST\s+([0-9.eE+-]+)")
+            edge = number(r"EDGECAPACITANCE\s+([0-9.eE+-]+)")
+            layers[name] = (sheet / width, 1000.0 * (area * width + 2.0 * edge))
+        elif re.search(r"^\s*TYPE\s+CUT", body, re.M):
+            cuts[name] = number(r"^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;")
+    missing = [name for name in TABLE_LAYERS if name not in layers] + [name for name in TABLE_CUTS if name not in cuts]
+    if missing:
+        fail(f"{lef} lacks {', '.join(missing)}")
+    return layers, cuts
+
+
+def spef_totals(path, wanted=None):
+    """Total capacitance in fF of each net of a SPEF file."""
+    names = {}
+    totals = {}
+    scale = 1.0
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*C_UNIT"):
+                words = line.split()
+                scale = float(words[1]) * {"PF": 1000.0, "FF": 1.0}[words[2].upper()]
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                name = plain(names.get(words[1], words[1]))
+                if wanted is None or name in wanted:
+                    totals[name] = float(words[2]) * scale
+            elif line.startswith("*") and line[1:2].isdigit() and not totals:
+                key, _, name = line.rstrip("\n").partition(" ")
+                names[key] = name
+    if not totals:
+        fail(f"no nets read from {path}")
+    return totals
+
+
+def read_delays(path):
+    delays = {}
+    with open(path) as stream:
+        for line in stream:
+            name, value = line.rstrip("\n").split("\t")
+            delays[name] = float(value)
+    return delays
+
+
+def file_tag(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()[:12]
+
+
+def snapshot(args, level, level_dir):
+    """Copy what the fit reads into the output folder, so that a new layout cannot mix in."""
+    source_dir = Path(level_dir)
+    target = args.out / "inputs" / level
+    target.mkdir(parents=True, exist_ok=True)
+    for name in ("8_global_route.odb", "final.odb", "final.def", "final.spef"):
+        shutil.copy2(need(source_dir / name), target / name)
+    if level == "laurel_corr":
+        shutil.copytree(source_dir / "abstract", target / "abstract", dirs_exist_ok=True)
+
+    # Take the sign-off extraction only where that run read this DEF
+    run_dir = args.signoff_dir / level
+    run_def = run_dir / "layout/final.def"
+    run_spef = run_dir / "parasitics/typ_1p20V_25C.spef"
+    if run_spef.is_file() and run_def.is_file() and same_layout(run_def, target / "final.def"):
+        spef = target / "signoff_typ_1p20V_25C.spef"
+        shutil.copy2(run_spef, spef)
+        origin = f"sign-off extraction {run_spef}"
+    else:
+        spef = target / "final.spef"
+        origin = f"flow extraction {source_dir}/final.spef (sign-off run {run_dir} is of another layout or has none)"
+    print(f"fit_layer_rc: {level} copied from {source_dir} into {target}, against the {origin}")
+    return target, spef, origin, source_dir
+
+
+def run_session(args, level, level_dir, phase, nets_file, extra):
+    prefix = args.out / f"{level}.{phase}"
+    environment = os.environ | {
+        "LEVEL": level, "BUILD_DIR": str(level_dir), "TECH_DIR": str(args.tech_dir),
+        "PARTITION_DIR": str(args.partition_dir), "CORNER": args.corner,
+        "RC_FIT_PHASE": phase, "RC_FIT_NETS": str(nets_file), "RC_FIT_OUT": str(prefix),
+    } | extra
+    log = args.out / f"{level}.{phase}.log"
+    print(f"fit_layer_rc: {level} {phase} session, log in {log}")
+    with open(log, "w") as stream:
+        code = subprocess.call(shlex.split(args.pnr) + [str(SCRIPT)], env=environment,
+                               stdout=stream, stderr=subprocess.STDOUT)
+    if code != 0 or "nets asked" not in log.read_text():
+        print("\n".join(log.read_text().splitlines()[-10:]))
+        fail(f"{level} {phase} session did not finish (exit {code}), see {log}")
+    return prefix
+
+
+def fit_ratios(matrix, weights, start, free):
+    """Values for the columns of matrix that bring each row's sum near 1.
+
+    The fit takes the least weighted absolute log of each row's sum, which centres the median ratio of every
+    group that has weight, and it repeats Gauss-Newton steps on that, reweighted.
+    """
+    values = start.copy()
+    free = [column for column in free if matrix[:, column].any()]
+    for _ in range(100):
+        ratio = np.maximum(matrix @ values, 1e-6)
+        error = np.log(ratio)
+        scale = np.sqrt(weights / np.maximum(np.abs(error), 0.005))
+        slope = matrix[:, free] / ratio[:, None]
+        step, *_ = np.linalg.lstsq(slope * scale[:, None], -error * scale, rcond=None)
+        trial = values[free] + step
+        # A value that would go negative keeps its start value
+        if (trial <= 0.0).any():
+            free = [column for column, value in zip(free, trial) if value > 0.0]
+            values[[column for column in range(len(values)) if column not in free]] = start[
+                [column for column in range(len(values)) if column not in free]]
+            continue
+        values[free] = trial
+    return values
+
+
+def group_weights(rows):
+    counts = {}
+    for row in rows:
+        counts[row["layer"]] = counts.get(row["layer"], 0) + 1
+    return np.array([1.0 / max(counts[row["layer"]], SMALL_GROUP) for row in rows])
+
+
+def supported(matrix, columns):
+    total = matrix.sum()
+    return [column for column in columns if matrix[:, column].sum() >= MIN_SUPPORT * total]
+
+
+def judge(ratios):
+    ratios = np.asarray(ratios)
+    median = float(np.median(ratios)) - 1.0
+    share = float(np.mean(np.abs(ratios - 1.0) <= BAND))
+    return median, share, abs(median) <= MEDIAN_LIMIT and share >= SHARE_LIMIT
+
+
+def fit_level(args, level, level_dir, lef_layers, lef_cuts):
+    level_dir, spef, origin, source_dir = snapshot(args, level, level_dir)
+
+    # Long signal nets, each under the layer that carries most of it
+    lengths = routed_lengths(need(level_dir / "final.def"))
+    layer_of = {}
+    for name, layers in lengths.items():
+        if sum(layers.values()) > MIN_LENGTH_UM:
+            layer_of[name] = max(layers, key=layers.get)
+    if not layer_of:
+        fail(f"{level} has no signal net over {MIN_LENGTH_UM:.0f} um")
+    nets_file = args.out / f"{level}.nets.txt"
+    nets_file.write_text("\n".join(layer_of) + "\n")
+    print(f"fit_layer_rc: {level} {len(layer_of)} signal nets over {MIN_LENGTH_UM:.0f} um")
+
+    # Capacitance of each layer alone, and the extracted totals and delays
+    prefix = run_session(args, level, level_dir, "capacitance", nets_file,
+                         {"RC_FIT_LAYERS": " ".join(f"{layer} 1" for layer in ROUTING_LAYERS)})
+    wanted = {plain(name) for name in layer_of}
+    unit_caps = [spef_totals(f"{prefix}.{layer}.spef", wanted) for layer in ROUTING_LAYERS]
+    extracted_caps = spef_totals(spef, wanted)
+    prefix = run_session(args, level, level_dir, "extracted", nets_file, {"RC_FIT_SPEF": str(spef)})
+    extracted_delays = read_delays(f"{prefix}.extracted.tsv")
+
+    rows = []
+    for name, layer in layer_of.items():
+        key = plain(name)
+        if key not in extracted_caps or extracted_delays.get(name, 0.0) <= 0.0:
+            continue
+        if not all(key in caps for caps in unit_caps) or extracted_caps[key] <= 0.0:
+            continue
+        rows.append({"name": name, "layer": layer, "fit": zlib.crc32(key.encode()) % 2 == 0,
+                     "cap": np.array([caps[key] for caps in unit_caps]) / extracted_caps[key],
+                     "delay": extracted_delays[name]})
+    if len(rows) < 0.9 * len(layer_of):
+        fail(f"{level}: only {len(rows)} of {len(layer_of)} long nets found in both the estimate and {spef}")
+    fit_rows = [row for row in rows if row["fit"]]
+    print(f"fit_layer_rc: {level} {len(rows)} nets matched, {len(fit_rows)} fitted, {len(rows) - len(fit_rows)} held out")
+
+    # Fit capacitance to the extracted totals
+    matrix = np.array([row["cap"] for row in fit_rows])
+    start = np.array([lef_layers[layer][1] for layer in ROUTING_LAYERS])
+    capacitance = fit_ratios(matrix, group_weights(fit_rows), start,
+                             supported(matrix, range(len(ROUTING_LAYERS))))
+    cap_fitted = [layer for layer, value, lef in zip(ROUTING_LAYERS, capacitance, start) if value != lef]
+
+    # Wire delay of each layer's resistance and of the via cuts, over that capacitance
+    trial_caps = " ".join(f"{layer} {value / 1000.0:.6g}" for layer, value in zip(ROUTING_LAYERS, capacitance))
+    trial_caps += f" Metal1 {lef_layers['Metal1'][1] / 1000.0:.6g}"
+    prefix = run_session(args, level, level_dir, "resistance", nets_file, {
+        "RC_FIT_CAPACITANCE": trial_caps,
+        "RC_FIT_LAYERS": " ".join(f"{layer} {TRIAL_OHM_PER_UM / 1000.0:g}" for layer in ROUTING_LAYERS),
+        "RC_FIT_CUTS": " ".join(FITTED_CUTS), "RC_FIT_CUT_TRIAL": f"{TRIAL_CUT_OHM / 1000.0:g}"})
+    responses = [read_delays(f"{prefix}.{layer}.tsv") for layer in ROUTING_LAYERS]
+    responses.append(read_delays(f"{prefix}.cuts.tsv"))
+    trials = [TRIAL_OHM_PER_UM] * len(ROUTING_LAYERS) + [TRIAL_CUT_OHM]
+    rows = [row for row in rows if all(row["name"] in response for response in responses)]
+    for row in rows:
+        row["res"] = np.array([response[row["name"]] / trial for response, trial in zip(responses, trials)]) / row["delay"]
+    fit_rows = [row for row in rows if row["fit"]]
+
+    # Fit resistance to the extracted wire delays
+    matrix = np.array([row["res"] for row in fit_rows])
+    start = np.array([lef_layers[layer][0] for layer in ROUTING_LAYERS] + [lef_cuts["Via1"]])
+    resistance = fit_ratios(matrix, group_weights(fit_rows), start,
+                            supported(matrix, range(len(start))))
+    res_fitted = [name for name, value, lef in zip(ROUTING_LAYERS + ["vias"], resistance, start) if value != lef]
+
+    # Values of the table
+    table = {layer: lef_layers[layer] for layer in TABLE_LAYERS}
+    for index, layer in enumerate(ROUTING_LAYERS):
+        table[layer] = (resistance[index], capacitance[index])
+    cuts = {cut: resistance[-1] for cut in FITTED_CUTS} | {"TopVia1": lef_cuts["TopVia1"]}
+    weight = np.array([row["cap"] * extracted_caps[plain(row["name"])] for row in rows]).sum(axis=0)
+    wire = (float(np.dot(weight, resistance[:-1]) / weight.sum()), float(np.dot(weight, capacitance) / weight.sum()))
+
+    # Foretell the correlation from the responses, which add up as the estimate does
+    results = []
+    for layer in sorted({row["layer"] for row in rows}, key=TABLE_LAYERS.index):
+        for label, chosen in (("fitted", True), ("held out", False), ("all", None)):
+            group = [row for row in rows if row["layer"] == layer and (chosen is None or row["fit"] == chosen)]
+            if not group:
+                continue
+            delay = judge([row["res"] @ resistance for row in group])
+            cap = judge([row["cap"] @ capacitance for row in group])
+            results.append((level, layer, label, len(group), delay, cap))
+    source = {"level": level, "dir": source_dir, "def_tag": file_tag(level_dir / "final.def"), "origin": origin,
+              "cap_fitted": cap_fitted, "res_fitted": res_fitted, "nets": len(rows), "fitted": len(fit_rows)}
+    return table, cuts, wire, results, source
+
+
+def write_table(path, levels, lef):
+    lines = [
+        "# Layer RC of the estimates before extraction",
+        "# Generated by make fit-layer-rc (flow/fit_layer_rc.py); run it again rather than edit this file.",
+    ]
+    for level, (_, _, _, _, source) in levels.items():
+        lines.append(f"# {level}: {source['dir']}/final.def ({source['def_tag']}) against the {source['origin']}")
+    lines += [
+        "# Units are kohm and pF per um, and kohm per via cut. Each level has its own fit, because",
+        "# one table for both left the partition's wire delays 10% to 18% low and the top's up to 22% high.",
+        "",
+        "switch $::level {",
+    ]
+    for level, (table, cuts, wire, _, source) in levels.items():
+        from_lef = [layer for layer in TABLE_LAYERS if layer not in source["cap_fitted"]]
+        lines.append(f"    {level} {{")
+        lines.append(f"        # {source['fitted']} of {source['nets']} nets fitted, "
+                     f"{', '.join(from_lef)} and TopVia1 from {Path(lef).name}")
+        for layer in TABLE_LAYERS:
+            resistance, capacitance = table[layer]
+            lines.append(f"        set_layer_rc -layer {layer} -resistance {resistance / 1000.0:.5E} "
+                         f"-capacitance {capacitance / 1000.0:.5E}")
+        for cut in TABLE_CUTS:
+            lines.append(f"        set_layer_rc -via {cut} -resistance {cuts[cut] / 1000.0:.5E}")
+        lines.append("        # Placement estimates take the mean of the layers, weighted by length")
+        for kind in ("signal", "clock"):
+            lines.append(f"        set_wire_rc -{kind} -resistance {wire[0] / 1000.0:.5E} -capacitance {wire[1] / 1000.0:.5E}")
+        lines.append("    }")
+    lines += ["    default {", "        error \"layer_rc: no fitted table for level $::level\"", "    }", "}"]
+    Path(path).write_text("\n".join(lines) + "\n")
+    print(f"fit_layer_rc: wrote {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Layer RC fit of the global-route estimate")
+    parser.add_argument("--level", nargs=2, action="append", metavar=("MODULE", "DIR"), required=True)
+    parser.add_argument("--tech-dir", type=Path, required=True)
+    parser.add_argument("--signoff-dir", type=Path, required=True)
+    parser.add_argument("--lef", type=Path, required=True, help="technology LEF, for the layers without data")
+    parser.add_argument("--corner", default="slow_1p08V_125C")
+    parser.add_argument("--pnr", required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--table", type=Path, required=True)
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+    levels = dict(args.level)
+    if "laurel_hrx" in levels and "laurel_corr" not in levels:
+        fail("the top needs the partition's level folder for its views")
+
+    lef_layers, lef_cuts = lef_values(args.lef)
+    fitted = {}
+    for level in sorted(levels, key=lambda name: name != "laurel_corr"):
+        args.partition_dir = args.out / "inputs/laurel_corr/abstract"
+        fitted[level] = fit_level(args, level, levels[level], lef_layers, lef_cuts)
+
+    # Print the values beside the LEF's
+    print()
+    print(f"{'level':12} {'layer':10} {'ohm/um':>8} {'LEF':>8} {'fF/um':>8} {'LEF':>8}")
+    for level, (table, cuts, wire, _, _) in fitted.items():
+        for layer in TABLE_LAYERS:
+            print(f"{level:12} {layer:10} {table[layer][0]:8.4f} {lef_layers[layer][0]:8.4f} "
+                  f"{table[layer][1]:8.4f} {lef_layers[layer][1]:8.4f}")
+        for cut in TABLE_CUTS:
+            print(f"{level:12} {cut:10} {cuts[cut]:8.2f} {lef_cuts[cut]:8.2f}")
+
+    # Print the foretold correlation of each layer
+    print()
+    print(f"{'level':12} {'layer':10} {'nets':9} {'count':>6} {'delay median':>13} {'within 20%':>11} "
+          f"{'cap median':>11} {'within 20%':>11}")
+    rows = []
+    for level, (*_, results, _) in fitted.items():
+        for level_name, layer, label, count, delay, cap in results:
+            print(f"{level_name:12} {layer:10} {label:9} {count:6d} {100 * delay[0]:12.1f}% {100 * delay[1]:10.1f}% "
+                  f"{100 * cap[0]:10.1f}% {100 * cap[1]:10.1f}%")
+            rows.append("\t".join([level_name, layer, label, str(count)] + [f"{value:.4f}" for value in delay[:2] + cap[:2]]))
+    (args.out / "foretold.tsv").write_text("\n".join(rows) + "\n")
+    print()
+    write_table(args.table, fitted, args.lef)
+
+
+if __name__ == "__main__":
+    main()
