@@ -7,7 +7,7 @@ import time
 
 import numpy as np
 
-from .core import FRAME, PERIOD, USERS, Model
+from .core import FRAME, LAST_DELAY, PERIOD, USERS, Model
 from .scenario import (SLOTS, Stream, header_word, payload_word, reference_packet,
                        register_packet, sample_word, user_packets)
 from .signals import (Arrival, combined_magnitude, frame_samples, make_codes, peak_magnitude,
@@ -53,11 +53,20 @@ class Despreads:
 
     def __init__(self):
         self.values = {}
+        self.scales = {}
 
     def __call__(self, core, pass_index, user, delay, current, history):
         products = [(y[0] * h[0], y[1] * h[1]) for y, h in zip(current, history)]
         key = (core.epoch_index, core.state.frame, pass_index, delay)
         self.values.setdefault(key, {})[user] = products
+        scale = sum(np.hypot(*y) * np.hypot(*h) for y, h in zip(current, history))
+        self.scales.setdefault(key, {})[user] = scale
+
+    def margins(self, frame, user):
+        """Despread sum over its largest possible value, for each symbol of a user."""
+        return [sum(map(sum, products[user])) / self.scales[key][user]
+                for key, products in sorted(self.values.items())
+                if key[:2] == (frame.epoch, frame.number) and user in products]
 
 
 def merged_bit(products, lane):
@@ -104,6 +113,10 @@ class Case:
             delays = (whole,) if arrival.delay == whole else (whole, whole + 1)
             self.expect(frame, arrival.user, True, delays, arrival.near, arrival.bits,
                         arrival.delay if self.range_tolerance else None)
+
+    def pass_peak(self, frame, pass_index, user, delays):
+        return int(max(self.magnitudes.values[(frame.epoch, frame.number, pass_index, delay)][user]
+                       for delay in delays))
 
     def report(self, model, frame):
         reports = [report for report in model.frames
@@ -694,25 +707,34 @@ def case_sets():
         "dropped. Period 0 of frame 1 has a set without a mark, and sets follow again. A "
         "near reply (delay 40, 3 symbols) and a far one (delay 65) cover the faulty sets "
         "50 to 101, so the values written for them reach the reports.",
-        "Only users 2, 9 and 12 are found. User 4 replies strongly at delay 300 but is "
-        "disabled (its near enable is set, its enable is not), so it is neither tracked "
-        "nor cancelled. User 10 is enabled and replies at delay 150, below its detection "
-        "threshold. Every other user is enabled with a threshold above the correlation "
-        "that the replies leave in its code. The report blocks of these 13 users are zero "
-        "except the user number."])
+        "Only users 2, 9 and 12 are found. User 12 is near-enabled, but its cancellation "
+        "threshold is half as much again as any M in its code, so it is reported from "
+        "pass 2. The page write, with the value 0, is the last register write of every "
+        "partition. User 4 replies strongly at delay 300 but is disabled (its near enable "
+        "is set, its enable is not), so it is neither tracked nor cancelled. User 5 is disabled too and replies "
+        "at delay 230 above its detection threshold. User 10 is enabled and replies at "
+        "delay 150, below its detection threshold. Every other user is enabled with a "
+        "threshold above the correlation that the replies leave in its code. The report "
+        "blocks of these 13 users are zero except the user number.",
+        "Four of the silent users, one in each lane (8, 1, 14 and 7), have thresholds only "
+        "1 to 4 above the largest M / 256 that pass 2 finds in their codes up to their "
+        "search limits. Each threshold is the lowest such value with bit 2 set, so a "
+        "threshold that loses a low bit finds the user. The generator takes these peaks "
+        "from a first run of the model."])
     stream = case.stream
     rng = case.rng
     codes = codes_of(0)
     start = 3
     disabled = Arrival(4, 300, 50.0, 2, [1], 0.4, 1.0)
+    idle = Arrival(5, 230, 5.5, 1, [], -0.7, 4.4)
     weak = Arrival(10, 150, 2.0, 1, [], -0.3, 2.0)
+    restrained = Arrival(12, 190, 5.5, 2, [0], 0.9, 4.0)
     arrivals = [Arrival(2, 40, 48.0, 3, [1, 0], 0.5, 0.7, near=True),
                 Arrival(9, 65, 5.5, 2, [1], -0.4, 2.1),
-                Arrival(12, 190, 5.5, 2, [0], 0.9, 4.0),
-                disabled, weak]
+                restrained, disabled, idle, weak]
     frame = Frame(0, 0, arrivals)
     case.frames.append(frame)
-    for user in (4, 10):
+    for user in (4, 5, 10):
         case.expect(frame, user, found=False)
     case.expect_arrivals(frame)
     standard_start(case)
@@ -722,9 +744,12 @@ def case_sets():
     disabled_peak = peak_magnitude(disabled, codes[4])
     weak_floor = combined_magnitude(signal - burst(weak, codes[10]), codes[10]).max()
     weak_detect = max(2.0 * peak_magnitude(weak, codes[10]), 1.5 * weak_floor)
-    words = user_settings(frame, codes, signal, window=True, enabled=set(range(USERS)) - {4},
-                          detect={4: 0.6 * disabled_peak, 10: weak_detect},
-                          cancel={4: 0.5 * disabled_peak}, near_enabled=(4,))
+    words = user_settings(frame, codes, signal, window=True, enabled=set(range(USERS)) - {4, 5},
+                          detect={4: 0.6 * disabled_peak, 5: 0.65 * peak_magnitude(idle, codes[5]),
+                                  10: weak_detect},
+                          cancel={4: 0.5 * disabled_peak,
+                                  12: 1.5 * combined_magnitude(signal, codes[12]).max()},
+                          near_enabled=(4, 12))
     pairs = register_pairs(words)
     silent = set(range(USERS)) - {arrival.user for arrival in arrivals}
     for user in silent:
@@ -764,10 +789,63 @@ def case_sets():
     # Start frame 1 without a mark
     noise_sets(stream, rng, start + FRAME, 32, mark_first=False)
     stream.end_after(report_end_edge(stream, start))
+
+    # Set thresholds just above the peaks of a first run
+    tight = (8, 1, 14, 7)
+    first = Magnitudes()
+    Model(hooks={"correlation": first}).run(stream.all_events())
+    thresholds = {}
+    for user in tight:
+        limit = LAST_DELAY - 32 * (user % 4)
+        peak = int(max(first.values[(0, 0, 1, delay)][user] for delay in range(limit + 1))) >> 8
+        value = next((value for value in range(peak + 1, peak + 5) if value & 4), None)
+        if value is None:
+            raise ValueError(f"user {user}: no threshold with bit 2 set within 4 of its peak {peak}")
+        thresholds[user] = value
+        rewrite_register(stream, 0x100 + 16 * user, value)
+
+    def just_above(model):
+        problems = []
+        for user, value in thresholds.items():
+            settings = case.report(model, frame).state.users[user]
+            peak = case.pass_peak(frame, 1, user, range(settings.limit + 1)) >> 8
+            print(f"  user {user}: largest pass-2 M/256 up to delay {settings.limit} is {peak}, "
+                  f"threshold {settings.detect >> 8}")
+            if not 0 < value - peak <= 4 or not value & 4 or settings.detect != value << 8:
+                problems.append(f"user {user}: threshold {settings.detect >> 8} is not just above {peak}")
+        return problems
+
+    def below_cancel(model):
+        state = case.report(model, frame).state
+        settings = state.users[12]
+        best = state.trackers[0][12].best_m
+        print(f"  user 12: near enable {settings.near_enable}, pass-1 M/256 {best >> 8} against "
+              f"cancellation threshold {settings.cancel >> 8}, near {state.near[12]}")
+        if not settings.near_enable or state.near[12] or best >= settings.cancel:
+            return ["user 12 is not a near-enabled user below its cancellation threshold"]
+        return []
+
+    def disabled_reply(model):
+        settings = case.report(model, frame).state.users[5]
+        peak = case.pass_peak(frame, 1, 5, range(settings.limit + 1))
+        print(f"  user 5: enable {settings.enable}, pass-2 M/256 {peak >> 8} against detection "
+              f"threshold {settings.detect >> 8}")
+        if settings.enable or peak < settings.detect:
+            return ["user 5 is not a disabled user whose reply reaches its threshold"]
+        return []
+    case.checks += [just_above, below_cancel, disabled_reply]
     case.check_counts(frame, (425, 8, 113, 0))
     case.facts.append("The status words of frame 0 must show 425 sets received, 8 flagged, 113 "
                       "dropped and no packet dropped.")
     return case
+
+
+def rewrite_register(stream, address, value):
+    """Give the last register write to an address another value, at the same edges."""
+    edges = sorted(stream.words)
+    header = max(index for index, edge in enumerate(edges) if stream.words[edge] == header_word(0, address))
+    payload = next(edge for edge in edges[header + 1:] if stream.words[edge] >> 30 == 2)
+    stream.words[payload] = payload_word(value)
 
 
 def register_pairs(words):
@@ -802,7 +880,17 @@ def case_config():
         "While frame 0 runs, periods 150 and 151 rewrite the codes of users 11 and 13 on "
         "page 0, the page in use. User 11 replied at delay 100 with its old code, which "
         "pass 2 no longer sees, so it is not found. User 13 replies at delay 300 with its "
-        "new code and is found."])
+        "new code and is found.",
+        "Near user 6 arrives at delay 446.58, so M crosses its detection threshold at "
+        "delay 446 and rises to 447, the last delay. The arrival is confirmed at the pass "
+        "end with its search window still open and must be reported at 447. Far user 2 "
+        "arrives at delay 446 inside that reply and is confirmed by the lower M of delay "
+        "447, the last update of pass 2. User 12 "
+        "sends 2 symbols at delay 424, beyond its limit of 415, and is not found. Far "
+        "users 8 and 15 send 3 symbols whose carrier phase turns by 85 degrees from one "
+        "symbol to the next, as a Doppler shift would, so each despread sum is at most "
+        "0.15 of its largest value and keeps the sign of the telemetry bit only by that "
+        "margin."])
     stream = case.stream
     rng = case.rng
     page0 = codes_of(0)
@@ -818,11 +906,18 @@ def case_config():
                 Arrival(7, 120, 48.0, 2, [1], -0.6, 2.5, near=True),
                 Arrival(1, 250, 5.5, 1, [], 0.7, 0.4),
                 Arrival(13, 300, 5.5, 1, [], -0.2, 5.0)]
+    closing = Arrival(6, 446.58, 70.0, 1, [], 0.6, 2.9, near=True)
+    last = Arrival(2, 446, 5.5, 1, [], -0.2, 0.8)
+    beyond = Arrival(12, 424, 5.5, 2, [1], -0.4, 1.7)
+    turning = Arrival(8, 330, 6.0, 3, [0, 1], 0.0, 1.22, turn=np.radians(85))
+    late_turning = Arrival(15, 360, 6.0, 3, [1, 0], 0.5, 0.3, turn=np.radians(-85))
+    arrivals += [closing, last, beyond, turning, late_turning]
     w_arrival = Arrival(11, 100, 5.5, 1, [], 0.1, 3.3)
     frame = Frame(0, 0, arrivals + [w_arrival])
     case.frames.append(frame)
-    case.expect_arrivals(frame)
     case.expect(frame, 11, found=False)
+    case.expect(frame, beyond.user, found=False)
+    case.expect_arrivals(frame)
     signal_codes = dict(enumerate(codes))
     signal_codes[11] = page0[11]
     samples = frame_samples(frame.arrivals, signal_codes, rng)
@@ -899,7 +994,34 @@ def case_config():
             if value_now != value:
                 problems.append(f"captured register {address:#05x} is {value_now:#x}, expected {value:#x}")
         return problems
-    case.checks += [counts, settings]
+
+    def open_window(model):
+        tracker = case.report(model, frame).state.trackers[0][closing.user]
+        print(f"  user {closing.user}: pass-1 window opened at delay {tracker.d0}, arrival {tracker.best_t}")
+        if tracker.d0 >= LAST_DELAY or tracker.best_t != LAST_DELAY:
+            return [f"user {closing.user}: not confirmed at delay {LAST_DELAY} with an open window"]
+        return []
+
+    def past_limit(model):
+        settings = case.report(model, frame).state.users[beyond.user]
+        inside = case.pass_peak(frame, 1, beyond.user, range(settings.limit + 1))
+        outside = case.pass_peak(frame, 1, beyond.user, range(settings.limit + 1, LAST_DELAY + 1))
+        print(f"  user {beyond.user}: pass-2 M/256 {inside >> 8} up to its limit {settings.limit} and "
+              f"{outside >> 8} beyond, detection threshold {settings.detect >> 8}")
+        if inside >= settings.detect or outside < settings.detect:
+            return [f"user {beyond.user}: M does not reach its threshold only beyond its limit"]
+        return []
+
+    def slim_margin(model):
+        problems = []
+        for arrival in (turning, late_turning):
+            margins = case.despreads.margins(frame, arrival.user)
+            print(f"  user {arrival.user}: despread sums of " + " ".join(f"{margin:+.3f}" for margin in margins)
+                  + " of their largest values")
+            if len(margins) != arrival.symbols - 1 or max(map(abs, margins)) > 0.15:
+                problems.append(f"user {arrival.user}: despread sums are not all within 0.15 of zero")
+        return problems
+    case.checks += [counts, settings, open_window, past_limit, slim_margin]
     case.facts.append("The status words must show 12 packets dropped: the two cut short and the "
                       "stray word of period 18, and nine in period 20.")
     return case
@@ -957,7 +1079,13 @@ def case_core_reset():
         "After the third reset the payload word before the first edge must again be lost, "
         "and a register write from the first edge is the only one that enables user 14. A "
         "full frame follows. During its report a fourth reset, asserted after word 2 of "
-        "user 15, ends the report there."])
+        "user 15, ends the report there.",
+        "Near user 12 replies at delay 235 with a second symbol 1.3 times as strong as the "
+        "first. Its search window closes before the second symbol, so it is found at 235. "
+        "User 9 is not near-enabled and replies at delay 400 with amplitude 170, so its M "
+        "at the arrival, in word 1 of its report, is above 2^21. It comes after every "
+        "other search window has closed, and each threshold counts only the delays up to "
+        "the end of its user's own window."])
     stream = case.stream
     rng = case.rng
     page0 = codes_of(0)
@@ -1000,6 +1128,9 @@ def case_core_reset():
                 Arrival(1, 30, 5.5, 3, [1, 1], -0.6, 2.2),
                 Arrival(10, 200, 5.5, 2, [0], 0.8, 2.5),
                 Arrival(2, 330, 5.5, 1, [], -1.0, 3.7)]
+    fading = Arrival(12, 235, 46.0, 2, [1], -0.5, 1.9, near=True, levels=[1.0, 1.3])
+    strong = Arrival(9, 400, 170.0, 1, [], 0.3, 0.5)
+    arrivals += [fading, strong]
     load_page(stream, 0, page0, 0, users=[user for user in range(USERS)
                                           if user not in (kept_user, late_user, early_user)])
     frame = Frame(3, 0, arrivals, 0)
@@ -1007,7 +1138,8 @@ def case_core_reset():
     case.expect_arrivals(frame)
     stream.frame(0, frame_samples(arrivals, page0, rng))
     noise_sets(stream, rng, FRAME, 32, mark_first=True)
-    pairs = register_pairs(user_settings(frame, page0, float_signal(arrivals, page0))) + [(0, 0)]
+    words = user_settings(frame, page0, float_signal(arrivals, page0), window=True)
+    pairs = register_pairs(words) + [(0, 0)]
     pairs, controls = without_controls(pairs, [key_user])
     stream.send(0, 40, register_words(pairs))
     release_words(stream, first_core_edge(stream.release), key_user, controls[key_user])
@@ -1031,7 +1163,22 @@ def case_core_reset():
         last = model.cores[3].output[-1]
         print(f"  last report word at edge {last[0]}, reset asserted after edge {cut_edge}")
         return [] if last[0] == cut_edge else [f"last word at edge {last[0]}, not {cut_edge}"]
-    case.checks += [quiet, cut]
+
+    def first_symbol(model):
+        tracker = case.report(model, frame).state.trackers[0][fading.user]
+        later = case.pass_peak(frame, 0, fading.user, [first_delay(fading) + 32])
+        print(f"  user {fading.user}: pass-1 arrival {tracker.best_t} with M/256 {tracker.best_m >> 8}, "
+              f"M/256 {later >> 8} at the second symbol")
+        if tracker.best_t != first_delay(fading) or later < 1.15 * tracker.best_m:
+            return [f"user {fading.user}: no stronger second symbol after the arrival"]
+        return []
+
+    def wide_magnitude(model):
+        report = case.report(model, frame).users[strong.user]
+        print(f"  user {strong.user}: M at the arrival {report.magnitude} ({report.magnitude / (1 << 21):.2f} "
+              f"of 2^21), near {report.near}")
+        return [] if report.magnitude >= 1 << 21 else [f"user {strong.user}: M below 2^21"]
+    case.checks += [quiet, cut, first_symbol, wide_magnitude]
     return case
 
 
@@ -1224,12 +1371,14 @@ CASES = {
                "that turns near, moving users, tap pair (t - 1, t)", "R1, R3, S1, S3, S4, S5, F1"),
     "replies": (case_replies, "replies of one to eight symbols, sidelobe before a strong "
                 "arrival, arrivals between samples, cancellation", "R2, R3, S2, S6"),
-    "sets": (case_sets, "faulty, dropped and early sample sets, silent and disabled users",
-             "R5, R6"),
+    "sets": (case_sets, "faulty, dropped and early sample sets, silent and disabled users, "
+             "thresholds just above the largest M", "R5, R6"),
     "config": (case_config, "configuration at the full rate, malformed packets, codes "
-               "rewritten in use", "R1"),
+               "rewritten in use, an arrival confirmed at delay 447, a reply beyond its limit, "
+               "telemetry under a Doppler shift", "R1, S1"),
     "core_reset": (case_core_reset, "core resets at the three phases, words at the first "
-                   "edge, queued chips, a report cut short", "R4, F2"),
+                   "edge, queued chips, a report cut short, a stronger second symbol, M above "
+                   "2^21", "R2, R4, F2"),
     "both_resets": (case_both_resets, "overlapping and simultaneous resets, stream resets at "
                     "the three phases inside packets and sets, resets with test_mode at 1, four "
                     "lanes of a partition despreading the same delays", "R4"),
@@ -1237,18 +1386,18 @@ CASES = {
 
 REVIEW = [
     ("R1", "frames (delays 440 and 447, pages 0 and 1, late write), config (writes up to cycle "
-           "595 of period 31 used, later ones not)"),
+           "595 of period 31 used, later ones not, near user 6 confirmed at 447)"),
     ("R2", "replies (near users 7 and 6 of 4 and 8 symbols), workload (near users of 2 and 3 "
-           "symbols)"),
+           "symbols), core_reset (near user 12 with a stronger second symbol)"),
     ("R3", "replies (near users at 152.5 and 217.25), frames (0.6 and 0.75), ``make residual``"),
     ("R4", "core_reset, both_resets (also with test_mode at 1)"),
-    ("R5", "sets (13 users not found, disabled user 4), every case through its users not "
+    ("R5", "sets (13 users not found, disabled users 4 and 5), every case through its users not "
            "found, gate-level simulation from random starts"),
     ("R6", "sets (received, flagged and dropped counts), workload (cycle figure)"),
     ("R7", "no case, trial synthesis"),
     ("R8", "no case, floorplan check and global-route congestion map"),
     ("R9", "no case, sign-off early run (sdc)"),
-    ("S1", "frames (user 7 at L = 223, user 10 beyond L)"),
+    ("S1", "frames (user 7 at L = 223, user 10 beyond L), config (user 12 beyond L)"),
     ("S2", "replies (near user 7, window opened by a sidelobe 17 samples early)"),
     ("S3", "frames (near users 0 and 2 at t - 0.4 and t - 0.25, far users 8 and 11 inside)"),
     ("S4", "frames (user 2, pass 2 in frame 0, near in frame 1 at delay 10)"),

@@ -72,12 +72,20 @@ class Arrival:
     phase: float = 0.0
     near: bool = False
     start: int = 0
+    levels: list = field(default_factory=list)
+    turn: float = 0.0
 
     def signs(self):
         signs = [1]
         for bit in self.bits:
             signs.append(-signs[-1] if bit else signs[-1])
         return signs
+
+    def symbol_factors(self):
+        """Sign, relative level and carrier phase of each symbol."""
+        levels = self.levels or [1.0] * len(self.signs())
+        return [sign * level * np.exp(1j * self.turn * index)
+                for index, (sign, level) in enumerate(zip(self.signs(), levels))]
 
 
 def random_bits(rng, symbols):
@@ -94,7 +102,7 @@ def sinc_taps(fraction, half_width=8):
 def burst(arrival, chips, interpolation="linear"):
     """Complex contribution of one reply to every element, before quantization."""
     code = code_array(chips)
-    sequence = np.concatenate([sign * code for sign in arrival.signs()])
+    sequence = np.concatenate([factor * code for factor in arrival.symbol_factors()])
     whole = int(np.floor(arrival.delay))
     fraction = arrival.delay - whole
     line = np.zeros(arrival.start + SAMPLES + 64 + len(sequence), complex)
