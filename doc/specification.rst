@@ -505,9 +505,11 @@ Floorplan
 ---------
 
 Both outlines are derived from the synthesized netlist by the floorplan
-script at every build. The core holds the scan-ready cell area, grown by 15%
-for the clock tree and repairs, plus the macros, at the target utilization.
-The figures below are those of commit 0d500e6.
+script at every build. The core holds the scan-ready cell area, grown for the
+clock tree, ties and repairs, plus the macros, at the target utilization. The
+growth allowed is what the routed runs of each level showed: 9% for the
+partition and 22% for the top, whose antenna diodes at the partition pins
+come on top. The figures below are those of commit 2d306c5.
 
 .. list-table::
    :header-rows: 1
@@ -519,23 +521,23 @@ The figures below are those of commit 0d500e6.
      - aspect
      - core (um)
      - die (um)
+     - routed utilization
    * - ``laurel_corr``
      - 814,295
      - 99,978
      - 53%
      - square
-     - 1398.7 x 1402.4
-     - 1418.9 x 1425.1
+     - 1365.1 x 1368.4
+     - 1385.3 x 1391.0
+     - 51.4%
    * - ``laurel_hrx``
-     - 220,649
-     - 8,725,716 (8 buffers, 4 partitions)
+     - 220,642
+     - 8,345,679 (8 buffers, 4 partitions)
      - 52%
      - 2:1
-     - 5877.1 x 2940.8
-     - 5897.3 x 2963.5
-
-After routing, the partition's cells grew by 6.5% rather than 15%, so its
-core ends at 49.3% utilization and the top at 51.9%.
+     - 5756.6 x 2880.4
+     - 5776.8 x 2903.0
+     - 51.9%
 
 The partition places its 64x64 peak memory along the north edge with its pins
 facing south, the 256x32 reference memory in the south-west corner mirrored
@@ -546,8 +548,9 @@ edge, where the router reaches the pins.
 
 The top places the four partitions in a row along the north edge, 40 um
 apart, pins facing south, and the eight buffer memories in a row along the
-south edge, mirrored so their pins face north, in pairs with gaps between
-them for the scan ports and the grid. The logic band between them runs from
+south edge, mirrored so their pins face north, in pairs two sites apart
+(abutted memories break M1.b) with gaps between the pairs for the scan ports
+and the grid. The logic band between them runs from
 the stream input on the west edge to the report registers on the east edge.
 Signals of the partition stay on Metal1 to Metal5 with its grid on Metal5 and
 TopMetal1. The top routes signals up to TopMetal1 and joins the partitions'

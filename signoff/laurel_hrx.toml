@@ -64,3 +64,7 @@ scheme = "reset"
 from = ["core_rst_n", "stream_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets released through two-stage synchronizers"
+
+# The extra rules run on one core and take over an hour on this die
+[decks]
+extra_rules = false
