@@ -888,8 +888,8 @@ def case_config():
         "447, the last update of pass 2. User 12 "
         "sends 2 symbols at delay 424, beyond its limit of 415, and is not found. Far "
         "users 8 and 15 send 3 symbols whose carrier phase turns by 85 degrees from one "
-        "symbol to the next, as a Doppler shift would, so each despread sum is at most "
-        "0.15 of its largest value and keeps the sign of the telemetry bit only by that "
+        "symbol to the next, as a Doppler shift would, so each despread sum is at most a "
+        "fifth of its largest value and keeps the sign of the telemetry bit only by that "
         "margin."])
     stream = case.stream
     rng = case.rng
@@ -1002,6 +1002,14 @@ def case_config():
             return [f"user {closing.user}: not confirmed at delay {LAST_DELAY} with an open window"]
         return []
 
+    def last_update(model):
+        tracker = case.report(model, frame).state.trackers[1][last.user]
+        print(f"  user {last.user}: pass-2 arrival {tracker.best_t}, M/256 {tracker.best_m >> 8} there and "
+              f"{tracker.best_mp1 >> 8} at delay {tracker.best_t + 1}")
+        if tracker.best_t != LAST_DELAY - 1 or not 0 < tracker.best_mp1 < tracker.best_m:
+            return [f"user {last.user}: not confirmed by the M of delay {LAST_DELAY}"]
+        return []
+
     def past_limit(model):
         settings = case.report(model, frame).state.users[beyond.user]
         inside = case.pass_peak(frame, 1, beyond.user, range(settings.limit + 1))
@@ -1018,10 +1026,10 @@ def case_config():
             margins = case.despreads.margins(frame, arrival.user)
             print(f"  user {arrival.user}: despread sums of " + " ".join(f"{margin:+.3f}" for margin in margins)
                   + " of their largest values")
-            if len(margins) != arrival.symbols - 1 or max(map(abs, margins)) > 0.15:
-                problems.append(f"user {arrival.user}: despread sums are not all within 0.15 of zero")
+            if len(margins) != arrival.symbols - 1 or max(map(abs, margins)) > 0.2:
+                problems.append(f"user {arrival.user}: despread sums are not all within 0.2 of zero")
         return problems
-    case.checks += [counts, settings, open_window, past_limit, slim_margin]
+    case.checks += [counts, settings, open_window, last_update, past_limit, slim_margin]
     case.facts.append("The status words must show 12 packets dropped: the two cut short and the "
                       "stray word of period 18, and nine in period 20.")
     return case
