@@ -88,7 +88,7 @@ if {$level eq "laurel_hrx"} {
     # The four partitions and the eight buffer memories must fit their rows
     set partition_row [expr {[llength $blocks] * $block_width + ([llength $blocks] - 1) * $partition_spacing}]
     # Each of the five gaps around the memory pairs keeps 60 um of channel beside its halos
-    set ram_row [expr {[llength $buffer_rams] * $ram_width + 4 * 2 * $site_width + 5 * (2 * $halo + 60.0)}]
+    set ram_row [expr {[llength $buffer_rams] * $ram_width + 4 * 8 * $site_width + 5 * (2 * $halo + 60.0)}]
     set core_width [tcl::mathfunc::max $core_width [expr {$partition_row + 2 * $halo}] $ram_row]
 }
 set core_width [snap $core_width $site_width]
@@ -146,8 +146,9 @@ if {$level eq "laurel_corr"} {
     }
 
     # Buffer memories in pairs along the south edge, mirrored so their pins face north
-    # Abutted memories break M1.b, since each keeps Metal1 0.06 um from its edge
-    set pair_space [expr {2 * $site_width}]
+    # Memories of a pair stand 3.84 um apart: abutted, their Metal1 breaks
+    # M1.b, and closer than 3.2 um their wells break NBL.c, NBL.d and NW.b1
+    set pair_space [expr {8 * $site_width}]
     set pair_gap [expr {($core_width - [llength $buffer_rams] * $ram_width - 4 * $pair_space) / 5}]
     set x [expr {$core_lx + $pair_gap}]
     set scan_gaps {}
