@@ -24,7 +24,8 @@ proc find_misses {figures} {
     set misses {}
     if {[worst_of max] < 0.0} { lappend misses setup }
     if {[worst_of min] < 0.0} { lappend misses hold }
-    foreach {miss key} {slew slew_violators capacitance capacitance_violators antenna antenna_violations} {
+    foreach {miss key} {slew slew_violators capacitance capacitance_violators fanout fanout_violators
+                        antenna antenna_violations} {
         if {[dict get $figures $key] > 0} { lappend misses $miss }
     }
     return $misses
@@ -143,7 +144,7 @@ if {![llength $misses]} {
     puts "eco: repairing $misses"
     if {[llength [lsearch -all -inline -not $misses antenna]]} {
         begin_edits
-        if {"slew" in $misses || "capacitance" in $misses} {
+        if {"slew" in $misses || "capacitance" in $misses || "fanout" in $misses} {
             repair_design
         }
         if {[worst_of max] < 0.0} {

@@ -47,6 +47,12 @@ if {[llength $partitions]} {
     }
     puts "global_route: $diodes antenna diodes at partition pins"
     global_connect
+
+    # Split the nets that a diode takes over the fanout limit
+    # A diode's pin counts as a load, so a net that the repairs left at 8
+    # loads reaches 9 with it, and no later stage repairs fanout alone.
+    estimate_parasitics -placement
+    repair_design
     detailed_placement
     check_placement
 }
