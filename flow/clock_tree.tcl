@@ -1,7 +1,7 @@
 # Clock tree and timing repair
 
 source flow/settings.tcl
-load_corners $build_dir/6_detail_place.odb
+load_corners $build_dir/6_detail_place.odb placement
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers

@@ -35,7 +35,9 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $build_dir/final_pg.v
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+foreach spef_corner [session_corners] {
+    read_corner_parasitics $spef_corner $build_dir/final.spef
+}
 
 # Report the final layout
 # The reports keep the names of the routed stage, which the run records

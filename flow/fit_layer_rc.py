@@ -15,7 +15,7 @@ from pathlib import Path
 
 import numpy as np
 
-from flat_timing import same_layout
+from flat_timing import CAPACITANCE_SPREAD, same_layout
 from rc_correlation import BAND, MEDIAN_LIMIT, MIN_LENGTH_UM, SHARE_LIMIT, routed_lengths
 
 SCRIPT = Path(__file__).with_name("fit_layer_rc.tcl")
@@ -27,6 +27,46 @@ TRIAL_OHM_PER_UM = 0.5
 TRIAL_CUT_OHM = 20.0
 MIN_SUPPORT = 0.01
 SMALL_GROUP = 20
+
+# Tail of the table: set the values for the session's corners
+TABLE_APPLY = [
+    "# Set the values for the session's corners",
+    "# A session of one corner takes that corner's capacitance. A session of several",
+    "# corners keeps the nominal values for all of them, except that a session that",
+    "# estimates from the placement alone scales the wires of each corner. The router's",
+    "# global-route estimate gave every corner a wrong slack once any value differed",
+    "# between corners, so global-route timing reads each corner's capacitance from a",
+    "# scaled copy of the estimate instead (estimate_global_routes in flow/settings.tcl).",
+    "set table_corners [expr {[info exists ::loaded_corners] ? $::loaded_corners : {}}]",
+    "set table_scale [expr {[llength $table_corners] ? 1.0 : [dict get $::capacitance_scale $::corner]}]",
+    "foreach {table_layer table_ohms table_farads} $table_layers {",
+    "    set_layer_rc -layer $table_layer -resistance $table_ohms -capacitance [expr {$table_farads * $table_scale}]",
+    "}",
+    "foreach {table_cut table_ohms} $table_cuts {",
+    "    set_layer_rc -via $table_cut -resistance $table_ohms",
+    "}",
+    "lassign $table_wire table_ohms table_farads",
+    "foreach table_kind {signal clock} {",
+    "    set_wire_rc -$table_kind -resistance $table_ohms -capacitance [expr {$table_farads * $table_scale}]",
+    "}",
+    "",
+    "# Keep the layers' and the clock nets' capacitance for the global-route timing",
+    "set ::layer_capacitance [dict create]",
+    "foreach {table_layer table_ohms table_farads} $table_layers {",
+    "    dict set ::layer_capacitance $table_layer $table_farads",
+    "}",
+    "set ::clock_layer_capacitance [dict create {*}$table_clock_layers]",
+    "",
+    "if {[llength $table_corners] && [info exists ::placement_estimates] && $::placement_estimates} {",
+    "    foreach table_corner $table_corners {",
+    "        set table_scale [dict get $::capacitance_scale $table_corner]",
+    "        foreach table_kind {signal clock} {",
+    "            set_wire_rc -corner $table_corner -$table_kind -resistance $table_ohms \\",
+    "                -capacitance [expr {$table_farads * $table_scale}]",
+    "        }",
+    "    }",
+    "}",
+]
 
 
 def fail(text):
@@ -279,7 +319,9 @@ def fit_level(args, level, level_dir, lef_layers, lef_cuts):
     # Capacitance of each layer alone, and the extracted delays
     prefix = run_session(args, level, level_dir, "capacitance", nets_file,
                          {"RC_FIT_LAYERS": " ".join(f"{layer} 1" for layer in ROUTING_LAYERS)})
-    unit_caps = [spef_totals(f"{prefix}.{layer}.spef", wanted) for layer in ROUTING_LAYERS]
+    clock_lengths = routed_lengths(level_dir / "final.def", use="CLOCK")
+    clock_wanted = {plain(name) for name in clock_lengths}
+    unit_caps = [spef_totals(f"{prefix}.{layer}.spef", wanted | clock_wanted) for layer in ROUTING_LAYERS]
     prefix = run_session(args, level, level_dir, "extracted", nets_file, {"RC_FIT_SPEF": str(spef)})
     extracted_delays = read_delays(f"{prefix}.extracted.tsv")
 
@@ -304,6 +346,31 @@ def fit_level(args, level, level_dir, lef_layers, lef_cuts):
     capacitance = fit_ratios(matrix, group_weights(fit_rows), start,
                              supported(matrix, range(len(ROUTING_LAYERS))))
     cap_fitted = [layer for layer, value, lef in zip(ROUTING_LAYERS, capacitance, start) if value != lef]
+
+    # Capacitance of the clock nets apart
+    # Clock trunks run alone on sparse upper tracks, with far less coupling
+    # than the signal bundles that set the layers' values.
+    # Each net weighs by its capacitance, so that the long trunks, which
+    # set the latency, count for more than the many short leaf nets.
+    clock_caps = spef_totals(spef, clock_wanted)
+    clock_keys = [key for key in sorted(clock_wanted)
+                  if key in clock_caps and clock_caps[key] > 0.0 and all(key in caps for caps in unit_caps)]
+    if len(clock_keys) < 0.9 * len(clock_wanted):
+        fail(f"{level}: only {len(clock_keys)} of {len(clock_wanted)} clock nets found in both the estimate and {spef}")
+    clock_rows = [np.array([caps[key] for caps in unit_caps]) / clock_caps[key] for key in clock_keys]
+    clock_matrix = np.array(clock_rows)
+    clock_weights = np.array([clock_caps[key] for key in clock_keys])
+    clock_capacitance = fit_ratios(clock_matrix, clock_weights / clock_weights.sum(), capacitance,
+                                   supported(clock_matrix, range(len(ROUTING_LAYERS))))
+    clock_before = judge(clock_matrix @ capacitance)
+    clock_after = judge(clock_matrix @ clock_capacitance)
+    clock_total = (float(clock_weights @ (clock_matrix @ capacitance)) / clock_weights.sum() - 1.0,
+                   float(clock_weights @ (clock_matrix @ clock_capacitance)) / clock_weights.sum() - 1.0)
+    print(f"fit_layer_rc: {level} {len(clock_rows)} clock nets, capacitance in all {100 * clock_total[0]:+.1f}% with "
+          f"the layers' values, {100 * clock_total[1]:+.1f}% with their own")
+    print(f"fit_layer_rc: {level} {len(clock_rows)} clock nets, capacitance median {100 * clock_before[0]:+.1f}% "
+          f"with the layers' values, {100 * clock_after[0]:+.1f}% with their own "
+          f"({100 * clock_before[1]:.1f}% and {100 * clock_after[1]:.1f}% within 20%)")
 
     # Wire delay of each layer's resistance and of the via cuts, over that capacitance
     trial_caps = " ".join(f"{layer} {value / 1000.0:.6g}" for layer, value in zip(ROUTING_LAYERS, capacitance))
@@ -346,6 +413,8 @@ def fit_level(args, level, level_dir, lef_layers, lef_cuts):
             cap = judge([row["cap"] @ capacitance for row in group])
             results.append((level, layer, label, len(group), delay, cap))
     source = {"level": level, "dir": source_dir, "def_tag": file_tag(level_dir / "final.def"), "origin": origin,
+              "clock": dict(zip(ROUTING_LAYERS, clock_capacitance)), "clock_nets": len(clock_rows),
+              "clock_median": (clock_before[0], clock_after[0]), "clock_total": clock_total,
               "cap_fitted": cap_fitted, "res_fitted": res_fitted, "nets": len(rows), "fitted": len(fit_rows)}
     return table, cuts, wire, results, source
 
@@ -360,6 +429,10 @@ def write_table(path, levels, lef):
     lines += [
         "# Units are kohm and pF per um, and kohm per via cut. Each level has its own fit, because",
         "# one table for both left the partition's wire delays 10% to 18% low and the top's up to 22% high.",
+        "# The capacitance is that of the nominal extraction (the typical corner's, C_UNIT 1), which",
+        "# sign-off scales by the SPEF's C_UNIT at the other corners, and each corner gets the same scale here.",
+        "",
+        "set ::capacitance_scale {" + " ".join(f"{corner} {scale:g}" for corner, scale in CAPACITANCE_SPREAD.items()) + "}",
         "",
         "switch $::level {",
     ]
@@ -368,17 +441,27 @@ def write_table(path, levels, lef):
         lines.append(f"    {level} {{")
         lines.append(f"        # {source['fitted']} of {source['nets']} nets fitted, "
                      f"{', '.join(from_lef)} and TopVia1 from {Path(lef).name}")
+        lines.append("        set table_layers {")
         for layer in TABLE_LAYERS:
             resistance, capacitance = table[layer]
-            lines.append(f"        set_layer_rc -layer {layer} -resistance {resistance / 1000.0:.5E} "
-                         f"-capacitance {capacitance / 1000.0:.5E}")
+            lines.append(f"            {layer:9} {resistance / 1000.0:.5E} {capacitance / 1000.0:.5E}")
+        lines.append("        }")
+        lines.append("        set table_cuts {")
         for cut in TABLE_CUTS:
-            lines.append(f"        set_layer_rc -via {cut} -resistance {cuts[cut] / 1000.0:.5E}")
+            lines.append(f"            {cut:7} {cuts[cut] / 1000.0:.5E}")
+        lines.append("        }")
+        lines.append(f"        # {source['clock_nets']} clock nets fitted apart, weighed by capacitance: in all "
+                     f"{100 * source['clock_total'][0]:+.1f}% with the layers' values, {100 * source['clock_total'][1]:+.1f}% "
+                     f"with these (medians {100 * source['clock_median'][0]:+.1f}% and {100 * source['clock_median'][1]:+.1f}%)")
+        lines.append("        set table_clock_layers {")
+        for layer in ROUTING_LAYERS:
+            lines.append(f"            {layer:9} {source['clock'][layer] / 1000.0:.5E}")
+        lines.append("        }")
         lines.append("        # Placement estimates take the mean of the layers, weighted by length")
-        for kind in ("signal", "clock"):
-            lines.append(f"        set_wire_rc -{kind} -resistance {wire[0] / 1000.0:.5E} -capacitance {wire[1] / 1000.0:.5E}")
+        lines.append(f"        set table_wire {{{wire[0] / 1000.0:.5E} {wire[1] / 1000.0:.5E}}}")
         lines.append("    }")
-    lines += ["    default {", "        error \"layer_rc: no fitted table for level $::level\"", "    }", "}"]
+    lines += ["    default {", "        error \"layer_rc: no fitted table for level $::level\"", "    }", "}", ""]
+    lines += TABLE_APPLY
     Path(path).write_text("\n".join(lines) + "\n")
     print(f"fit_layer_rc: wrote {path}")
 

@@ -67,7 +67,7 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas -report_file $report_dir/8_global_route_antenna.rpt
 
 # Judge timing on the global routes
-estimate_parasitics -global_routing
+estimate_global_routes 8_global_route_estimate
 report_stage 8_global_route_routed
 
 # Repair only where a corner misses
@@ -83,7 +83,7 @@ if {$setup_miss || $hold_miss} {
     }
     detailed_placement
     global_route -end_incremental -guide_file $guide_file
-    estimate_parasitics -global_routing
+    estimate_global_routes 8_global_route_estimate
 }
 global_connect
 

@@ -12,7 +12,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from flat_timing import same_layout
+from flat_timing import corner_parasitics, same_layout
 
 SCRIPT = Path(__file__).with_name("rc_correlation.tcl")
 TABLE = Path(__file__).with_name("layer_rc.tcl")
@@ -33,8 +33,8 @@ def need(path):
     return Path(path)
 
 
-def routed_lengths(def_path, vias=False):
-    """{net: {layer: um}} for the routed signal nets of a DEF, and with vias {net: {via: count}} as well."""
+def routed_lengths(def_path, vias=False, use="SIGNAL"):
+    """{net: {layer: um}} for the routed nets of one use (signal nets by default) of a DEF, and with vias {net: {via: count}} as well."""
     units = None
     lengths = {}
     counts = {}
@@ -55,7 +55,7 @@ def routed_lengths(def_path, vias=False):
             if statement and statement[-1] == ";":
                 if statement[0] != "-":
                     fail(f"unparsed net statement in {def_path}: {' '.join(statement[:6])}")
-                name, layers, placed = net_lengths(statement)
+                name, layers, placed = net_lengths(statement, use)
                 if layers is not None:
                     lengths[name] = {layer: value / units for layer, value in layers.items()}
                     counts[name] = placed
@@ -65,8 +65,8 @@ def routed_lengths(def_path, vias=False):
     return (lengths, counts) if vias else lengths
 
 
-def net_lengths(words):
-    """The net's name, its wire length per layer in database units and its vias by name (None for a net that is not a signal)."""
+def net_lengths(words, wanted="SIGNAL"):
+    """The net's name, its wire length per layer in database units and its vias by name (None for a net of another use)."""
     name = words[1]
     use = "SIGNAL"
     layers = defaultdict(float)
@@ -103,7 +103,7 @@ def net_lengths(words):
             at = words.index(")", at) + 1
             continue
         at += 1
-    if use != "SIGNAL":
+    if use != wanted:
         return name, None, None
     return name, layers, placed
 
@@ -138,13 +138,17 @@ def run_phase(args, phase, level, level_dir, nets_file, spef=None):
     return delays
 
 
-def extracted_spef(level, level_dir, run_dir):
-    """The sign-off run's typical extraction for this layout, else the flow's."""
+def extracted_spef(level, level_dir, run_dir, corner, out):
+    """The sign-off run's extraction at the corner for this layout, else the flow's scaled to the corner.
+
+    The estimate takes the corner's capacitance from the layer table's scale, so the extraction is read at
+    the same corner.
+    """
     run_def = run_dir / "layout/final.def"
-    run_spef = run_dir / "parasitics/typ_1p20V_25C.spef"
+    run_spef = run_dir / f"parasitics/{corner}.spef"
     if run_spef.is_file() and run_def.is_file() and same_layout(run_def, level_dir / "final.def"):
         return run_spef
-    return need(level_dir / "final.spef")
+    return corner_parasitics(need(level_dir / "final.spef"), out / level, corner)
 
 
 def table_origin(level, level_dir):
@@ -166,7 +170,7 @@ def correlate(args, level, level_dir):
     need(level_dir / "final.odb")
     if args.spef and args.spef != args.estimate_spef:
         need(args.spef)
-    spef = args.spef or extracted_spef(level, level_dir, args.signoff_dir / level)
+    spef = args.spef or extracted_spef(level, level_dir, args.signoff_dir / level, args.corner, args.out)
     print(f"rc_correlation: {level} extracted parasitics from {spef}")
     print(f"rc_correlation: {level} layer table {table_origin(level, level_dir)}")
 

@@ -100,6 +100,7 @@ proc read_timing_views {corner {scene ""}} {
 # Load a checkpoint with its timing views and constraints
 proc load_checkpoint {checkpoint} {
     global corner flow_sdc rc_script dont_use
+    set ::loaded_corners {}
     read_db $checkpoint
     read_timing_views $corner
     read_sdc $flow_sdc
@@ -122,9 +123,13 @@ proc set_memory_hold_margin {} {
 }
 
 # Load a checkpoint with the setup and the hold corner side by side
+# A session that estimates from the placement alone scales each corner's wires
+# in the layer table; the global-route and routed stages read scaled parasitics.
 set repair_corners {slow_1p08V_125C fast_1p32V_m40C}
-proc load_corners {checkpoint} {
+proc load_corners {checkpoint {estimates routes}} {
     global repair_corners flow_sdc rc_script dont_use
+    set ::loaded_corners $repair_corners
+    set ::placement_estimates [expr {$estimates eq "placement"}]
     define_corners {*}$repair_corners
     read_db $checkpoint
     foreach corner $repair_corners {
@@ -171,12 +176,124 @@ proc count_route_violations {report} {
     return $count
 }
 
+# Read parasitics at one corner's capacitance
+# Sign-off extracts once and scales the capacitance of each corner by the
+# SPEF's C_UNIT, so a corner reads a copy with its own C_UNIT line, at the
+# scale that the layer table gives the placement estimates. In a session of
+# one corner the copy serves every corner.
+proc read_corner_parasitics {spef_corner spef} {
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices -lineanchor {^\*C_UNIT ([0-9.eE+-]+) \w+$} $text span unit_value]} {
+        error "no C_UNIT line in $spef"
+    }
+    set scale [dict get $::capacitance_scale $spef_corner]
+    set unit [expr {[string range $text {*}$unit_value] * $scale}]
+    set copy [file rootname $spef]_c$spef_corner.spef
+    set channel [open $copy w]
+    puts -nonewline $channel [string replace $text {*}$unit_value $unit]
+    close $channel
+    if {[llength $::loaded_corners]} {
+        read_spef -corner $spef_corner $copy
+    } else {
+        read_spef $copy
+    }
+    file delete $copy
+    puts "parasitics: [file tail $spef] at $spef_corner, capacitance x$scale"
+}
+
+# Corners of the session
+proc session_corners {} {
+    return [expr {[llength $::loaded_corners] ? $::loaded_corners : [list $::corner]}]
+}
+
+# Capacitance factor of each clock net on its global routes
+# The layer table fits the clock nets apart, and a net's factor weighs the
+# clock values against the layers' by the length of its guides on each layer.
+proc clock_net_factors {} {
+    set factors [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set layers 0.0
+        set clocks 0.0
+        foreach guide [$net getGuides] {
+            set layer [[$guide getLayer] getName]
+            if {![dict exists $::clock_layer_capacitance $layer]} continue
+            set box [$guide getBox]
+            set length [expr {max([$box dx], [$box dy])}]
+            set layers [expr {$layers + $length * [dict get $::layer_capacitance $layer]}]
+            set clocks [expr {$clocks + $length * [dict get $::clock_layer_capacitance $layer]}]
+        }
+        if {$layers > 0.0} {
+            dict set factors [string map {\\ {}} [$net getName]] [expr {$clocks / $layers}]
+        }
+    }
+    return $factors
+}
+
+# Scale the capacitance of some nets of a SPEF file, each by its own factor
+proc scale_net_capacitance {spef factors} {
+    set channel [open $spef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set keys [dict create]
+    set factor ""
+    set in_caps 0
+    set scaled 0
+    set out {}
+    foreach line $lines {
+        if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+            set name [string map {\\ {}} $name]
+            if {[dict exists $factors $name]} { dict set keys *$index [dict get $factors $name] }
+        } elseif {[regexp {^\*D_NET (\S+) (\S+)$} $line -> key total]} {
+            set factor [expr {[dict exists $keys $key] ? [dict get $keys $key] : ""}]
+            if {$factor ne ""} {
+                set line "*D_NET $key [expr {$total * $factor}]"
+                incr scaled
+            }
+        } elseif {[string match {\*CAP*} $line]} {
+            set in_caps [expr {$factor ne ""}]
+        } elseif {[string match {\**} $line]} {
+            set in_caps 0
+        } elseif {$in_caps && [regexp {^(.*\s)(\S+)$} $line -> head value]} {
+            set line "$head[expr {$value * $factor}]"
+        }
+        lappend out $line
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel [join $out \n]
+    close $channel
+    return $scaled
+}
+
+# Time the global routes at each corner's capacitance
+# The estimate is written with the layers' nominal values, its clock nets
+# take their own fitted capacitance, and each corner reads it back at its
+# scale. The router's own estimate gives the slack of every corner wrongly
+# once any value differs between corners.
+proc estimate_global_routes {name} {
+    global build_dir
+    set spef $build_dir/$name.spef
+    estimate_parasitics -global_routing -spef_file $spef
+    set factors [clock_net_factors]
+    foreach spef_corner [session_corners] {
+        set written [file rootname $spef]_$spef_corner.spef
+        if {![file exists $written]} { set written $spef }
+        set scaled [scale_net_capacitance $written $factors]
+        puts "parasitics: [file tail $written], $scaled clock nets at their own capacitance"
+        read_corner_parasitics $spef_corner $written
+    }
+}
+
 # Extract the routed layout and time it on that extraction
 proc time_extracted {name} {
     global build_dir rcx_rules
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $build_dir/$name.spef
-    read_spef $build_dir/$name.spef
+    foreach spef_corner [session_corners] {
+        read_corner_parasitics $spef_corner $build_dir/$name.spef
+    }
 }
 
 proc save_checkpoint {name} {
