@@ -79,9 +79,12 @@ set_memory_hold_margin
 # Routing and extraction took about 20 ps of hold from the fast corner of the
 # three-lane partition (0.029 ns after the tree, 0.009 ns routed), so hold is
 # repaired with 60 ps in hand.
-repair_design
+repair_design -max_wire_length $long_net_wire
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 10
+
+# Size the long nets that the repairs made
+size_long_nets
 
 # Legalize
 detailed_placement

@@ -70,21 +70,23 @@ check_antennas -report_file $report_dir/8_global_route_antenna.rpt
 estimate_global_routes 8_global_route_estimate
 report_stage 8_global_route_routed
 
-# Repair only where a corner misses
+# Size the long nets on their global routes, and repair where a corner misses
+# The routes give some long nets more wire than the placement did, and the
+# repair after the tree resizes drivers for area, so the long nets are held
+# to their slew target again here.
 set setup_miss [expr {min([worst_slack -max -scene slow_1p08V_125C], [worst_slack -max -scene fast_1p32V_m40C]) < 0.0}]
 set hold_miss [expr {min([worst_slack -min -scene slow_1p08V_125C], [worst_slack -min -scene fast_1p32V_m40C]) < 0.0}]
-if {$setup_miss || $hold_miss} {
-    global_route -start_incremental
-    if {$setup_miss} {
-        repair_timing -setup -setup_margin 0.02
-    }
-    if {$hold_miss} {
-        repair_timing -hold -hold_margin 0.02
-    }
-    detailed_placement
-    global_route -end_incremental -guide_file $guide_file
-    estimate_global_routes 8_global_route_estimate
+global_route -start_incremental
+size_long_nets
+if {$setup_miss} {
+    repair_timing -setup -setup_margin 0.02
 }
+if {$hold_miss} {
+    repair_timing -hold -hold_margin 0.02
+}
+detailed_placement
+global_route -end_incremental -guide_file $guide_file
+estimate_global_routes 8_global_route_estimate
 global_connect
 
 # Worst endpoints for the stage correlation

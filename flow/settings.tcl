@@ -144,6 +144,86 @@ proc load_corners {checkpoint {estimates routes}} {
     set_dont_use $dont_use
 }
 
+# Long nets
+# Repair to the Liberty limits leaves drive-1 cells on nets of a millimetre,
+# whose slow edges the estimates time poorly. A net with more wire than a
+# drive-1 cell takes within the slew target is held to that target at the
+# slow corner: a buffer or inverter that drives it is sized up, and another
+# driver gets a buffer after it, sized the same way. Repair also cuts any wire
+# longer than a drive-4 buffer takes within the target. The specification
+# derives the three figures in its section Long nets.
+set long_net_length 400.0
+set long_net_wire 1200.0
+set long_net_slew 0.5
+
+# Half the perimeter of the box round a net's pins, in um
+proc net_span {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    if {[llength $boxes] < 2} { return 0.0 }
+    set xs [lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2}}]
+    set ys [lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2}}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {($width + $height) / double($dbu)}]
+}
+
+# Timing object of a database instance or pin name
+proc sta_name {name} {
+    return [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+# Hold the long nets to the slew target
+proc size_long_nets {} {
+    global long_net_length long_net_slew dont_use
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set counts {long 0 resized 0 buffered 0 over 0}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        if {[net_span $net] <= $long_net_length} continue
+        set inst [$driver getInst]
+        set pin [get_pins -quiet [sta_name [$inst getName]/[[$driver getMTerm] getName]]]
+        if {[llength $pin] != 1 || [llength [get_property $pin clocks]]} continue
+        dict incr counts long
+        if {[get_property $pin slew_max] <= $long_net_slew} continue
+
+        # Buffer a driver that has no larger size of its own
+        if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind drive]} {
+            set number [dict get $counts buffered]
+            set location [$inst getLocation]
+            set buffer [insert_buffer -net [get_nets [sta_name [$net getName]]] -buffer_cell sg13g2_buf_2 \
+                -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+                -buffer_name long_net_buffer_$number -net_name long_net_$number]
+            set inst [$block findInst [get_full_name $buffer]]
+            set pin [get_pins [sta_name [get_full_name $buffer]]/X]
+            set kind buf
+            set drive 2
+            dict incr counts buffered
+        }
+
+        # Size the driver up until the edge meets the target
+        set sized 0
+        while {[get_property $pin slew_max] > $long_net_slew && $drive < 16} {
+            set larger sg13g2_${kind}_[expr {2 * $drive}]
+            if {$larger in $dont_use} break
+            replace_cell [get_cells [sta_name [$inst getName]]] $larger
+            set drive [expr {2 * $drive}]
+            set sized 1
+        }
+        dict incr counts resized $sized
+        if {[get_property $pin slew_max] > $long_net_slew} { dict incr counts over }
+    }
+    puts [format "long_nets: %d nets over %.0f um, %d drivers sized up, %d buffered, %d still over %.2f ns" \
+        [dict get $counts long] $long_net_length [dict get $counts resized] [dict get $counts buffered] \
+        [dict get $counts over] $long_net_slew]
+}
+
 # Put back the LEF's cut resistance
 # set_layer_rc -via in the layer table writes the cut resistance of the
 # database, which extraction reads as well. Sign-off extracts with the LEF's
