@@ -215,6 +215,18 @@ stage-margins-bad:
 	$(call expect_failure,stage-margins-bad,$(stage_margins) --level laurel_corr $(CHECK_CORR_DIR) \
 		--staged-dir $(STAGE_DIR)/bad --out $(STAGE_DIR)/bad_timing,$(STAGE_DIR)/bad/check.log,stage_margins: FAIL: .* moved more than)
 
+# Long nets' capacitance at each corner, global-route estimate against the
+# sign-off runs' extraction (a report with no bar of its own)
+CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+corner_capacitance = $(CHECK_PYTHON) flow/corner_capacitance.py --label $(1) --def $(2)/final.def \
+	--estimate $(2)/8_global_route_estimate_slow_1p08V_125C.spef --run-def $(SIGNOFF_RUNS)/$(1)/layout/final.def \
+	--extracted $(foreach corner,$(CORNER_NAMES),$(corner)=$(SIGNOFF_RUNS)/$(1)/parasitics/$(corner).spef)
+
+.PHONY: corner-capacitance
+corner-capacitance:
+	@$(call corner_capacitance,laurel_corr,$(CHECK_CORR_DIR))
+	@$(call corner_capacitance,laurel_hrx,$(CHECK_HRX_DIR))
+
 OWN_CHECKS := flat-timing ir-hierarchy rc-correlation stage-margins
 project-checks: $(OWN_CHECKS)
 project-checks-bad: $(OWN_CHECKS:%=%-bad)
@@ -224,7 +236,7 @@ project-checks-bad: $(OWN_CHECKS:%=%-bad)
 # A failed sign-off run or check does not stop the others, so that all
 # results are printed together, and the target fails at the end.
 SIGNOFF_CONFIGS ?= signoff/laurel_corr.toml signoff/laurel_hrx.toml
-SIGNOFF_CHECKS ?= $(OWN_CHECKS) scan-shift xprop tm2-spacing check-floorplan
+SIGNOFF_CHECKS ?= $(OWN_CHECKS) scan-shift xprop tm2-spacing check-floorplan corner-capacitance
 
 .PHONY: signoff signoff-steps
 signoff:
