@@ -55,3 +55,16 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-25,laurel_corr,driver_slew_0p8,11_finish (not kept; slew limit 0.8 ns in the clock tree repair),1.165,0.000,0.052,0,0,,7edec98 dirty
 2026-12-25,laurel_hrx,driver_slew_0p8,11_finish (not kept; slew limit 0.8 ns in the clock tree repair),0.610,0.000,0.057,0,0,,7edec98 dirty
 2026-12-25,laurel_hrx,ci_fresh_clone,make ci at 12 mutant jobs (PASS in 772 s),,,,,,,1904606
+2026-12-25,laurel_corr,corner_capacitance,9_detail_route (each corner's capacitance and long nets at placement and after the tree; global route 0.960 ns),1.033,0.000,0.021,0,,,265a227 dirty
+2026-12-25,laurel_hrx,corner_capacitance,9_detail_route (as above; global route 0.052 ns; 236 endpoints over 0.3 ns on the flow's extraction),0.163,0.000,0.045,0,,,265a227 dirty
+2026-12-25,laurel_corr,clock_fit,9_detail_route (clock nets fitted apart and the table fitted again; global route 0.908 ns),1.037,0.000,0.069,0,,,265a227 dirty
+2026-12-25,laurel_hrx,clock_fit,9_detail_route (as above; global route 0.075 ns; 351 endpoints over 0.3 ns),0.396,0.000,0.029,0,,,265a227 dirty
+2026-12-25,laurel_corr,long_nets_global_route,9_detail_route (long nets also held on the global routes; global route 0.920 ns; 3 endpoints over 0.3 ns),1.046,0.000,0.070,0,,643335,069ec17
+2026-12-25,laurel_hrx,long_nets_global_route,9_detail_route (as above; global route 0.045 ns; 75 endpoints over 0.3 ns),0.251,0.000,0.050,0,,292677,069ec17
+2026-12-25,laurel_corr,long_net_slew_0p35,9_detail_route (not kept; 0.35 ns target; 7 endpoints over 0.3 ns),1.082,0.000,0.068,0,,,069ec17 dirty
+2026-12-25,laurel_hrx,long_net_slew_0p35,9_detail_route (not kept; 0.35 ns target; global route -0.034 ns; 153 endpoints over 0.3 ns),0.030,0.000,0.077,0,,,069ec17 dirty
+2026-12-25,laurel_hrx,ci_fresh_clone,make ci at 12 mutant jobs (PASS in about 800 s),,,,,,,98c3b48
+2026-12-25,laurel_corr,release_1_1_first,sign-off (FAIL on record alone: power 2.6% under 1.0's figure),1.108,0.000,0.078,0,0,643335,98c3b48
+2026-12-25,laurel_hrx,release_1_1_first,sign-off (FAIL on record and levels: wire length 2.2% under 1.0's figure),0.356,0.000,0.049,0,0,292677,98c3b48
+2026-12-25,laurel_corr,release_1_1,sign-off (SIGNOFF PASS with the release bars; fresh clone),1.108,0.000,0.078,0,0,643335,07039f5
+2026-12-25,laurel_hrx,release_1_1,sign-off (SIGNOFF PASS with the release bars; fresh clone),0.356,0.000,0.049,0,0,292677,07039f5
