@@ -37,6 +37,10 @@ flow. ``CHECK_CORR_DIR`` and ``CHECK_HRX_DIR`` choose the level folders
      - slack of the worst endpoints at global route against the routed
        layout and against sign-off
      - 1 to 3 min
+   * - ``make corner-capacitance``
+     - capacitance of each net over 200 um on the global routes against the
+       sign-off run's extraction, at each corner (a report without a bar)
+     - 10 s
    * - ``make signoff``
      - both levels rebuilt to GDS with the partition views, a whole sign-off
        run of each level, then every project check
@@ -85,7 +89,13 @@ capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the
 stage margins scale the flow's extraction in the same way when no sign-off
 run of the layout is at hand.
 
-The RC correlation compares against the typical extraction, which is nominal.
+The RC correlation compares at the slow corner: the estimate takes the layer
+table's slow capacitance (1.12 of nominal) and the extraction is the slow
+one. The capacitance report reads the flow's global-route estimate
+(``8_global_route_estimate_slow_1p08V_125C.spef``, written at nominal values
+with the clock nets at their own) at each corner's factor against the
+sign-off run's extraction of that corner, and stops when that run is of
+another layout.
 
 How each check measures
 -----------------------
@@ -143,7 +153,10 @@ that carries under 1% of the estimate keeps the value that the technology
 LEF gives it, and so do Metal1 and TopVia1. Each level has its own table.
 The output lists the values beside the LEF's and the median error and share
 within 20% of the fitted and the held-out nets, which ``make
-rc-correlation`` then confirms on the estimate itself. The fit first checks
+rc-correlation`` then confirms on the estimate itself. The clock nets are
+fitted apart, per layer, to their extracted totals, each weighed by its
+total, and the output gives their error in all with the layers' values and
+with their own. The fit first checks
 that the extraction's resistance matches the routed wires with the LEF's cut
 resistance, and stops on an extraction that does not, such as one made while
 the fitted cut resistance was still in the database.

@@ -310,8 +310,11 @@ leaves from one, so the top and the partition each get half the core period
 (4.34 ns) on every partition pin, with a minimum of 0. The partition is
 timed with a sg13g2_buf_4 at each input and 10 fF at each output, which
 stands for a top-level flip-flop and up to 200 um of wire across the logic
-band. The partition port protocols are in the block specification (section
-Partition ports).
+band. The top holds each partition output to that load with a buffer at the
+pin, which is sized for the wire beyond it (block specification, section
+Long nets). Keep such a buffer if you place the partition yourself. The
+partition port protocols are in the block specification (section Partition
+ports).
 
 Power
 -----
@@ -352,19 +355,19 @@ partition instances.
      - ``VSS``
    * - partition, worst cell
      - 1.25% (15 mV)
-     - 0.74 mV
-     - 0.64 mV
+     - 0.61 mV
+     - 0.61 mV
    * - top, at the partition pins
      - 1.25% (15 mV)
      - 0.26 mV
-     - 0.29 mV
+     - 0.28 mV
    * - both levels
      - 2.5% (30 mV)
-     - 1.00 mV (0.08%)
-     - 0.92 mV (0.08%)
+     - 0.87 mV (0.07%)
+     - 0.89 mV (0.07%)
 
 The figures come from the project's IR check in the release run of commit
-836550e, which reads both levels' sign-off reports.
+07039f5 (release 1.1), which reads both levels' sign-off reports.
 
 Hand-off views
 --------------
@@ -419,7 +422,10 @@ The files that both levels share go to ``build/views/tech``.
    * - ``dont_use.txt``, ``clock_cells.txt``, ``hold_buffers.txt``
      - cell lists of the technology set-up
    * - ``layer_rc.tcl``
-     - layer RC table of the estimates, as fitted by ``make fit-layer-rc``
+     - layer RC table of the estimates, as fitted by ``make fit-layer-rc``,
+       with the clock nets' own capacitance; source it with ``level`` and
+       ``corner`` set, and it scales the capacitance to that corner as
+       sign-off does
    * - ``stage_margins.txt``
      - report of ``make stage-margins`` on the same layouts
 
@@ -545,7 +551,7 @@ fast model with the slow delays, and the check fails with 501 endpoints off
 by up to 2.73 ns.
 
 The figures below come from ``make views-check`` in the release run of
-commit 836550e, on views that both levels' sign-off runs had judged and
+commit 07039f5 (release 1.1), on views that both levels' sign-off runs had judged and
 passed, so both levels' views are the hand-off. The views column rests on
 the partition's timing model and is an estimate. Every memory has Liberty at
 all three corners, so no figure rests on a typical-only model. The shift
@@ -562,36 +568,36 @@ mode gave the same hold figures and setup slacks of 16.2 ns and more.
    * - func, slow
      - setup
      - 0.356
-     - 0.355
-     - 2
+     - 0.356
+     - 3
    * - func, slow
      - hold
-     - 0.246
-     - 0.246
-     - 3
+     - 0.271
+     - 0.271
+     - 2
    * - func, typical
      - setup
-     - 1.903
-     - 1.903
+     - 1.923
+     - 1.923
      - 2
    * - func, typical
      - hold
-     - 0.125
-     - 0.125
+     - 0.119
+     - 0.119
      - 2
    * - func, fast
      - setup
-     - 2.448
-     - 2.448
+     - 2.455
+     - 2.455
      - 2
    * - func, fast
      - hold
-     - 0.056
-     - 0.056
+     - 0.049
+     - 0.049
      - 2
 
 About 6,000 endpoints of the top were compared in each row. In that run
-``make views`` took 123 s and ``make views-check`` about 170 s, each session
+``make views`` took 97 s and ``make views-check`` about 156 s, each session
 on 4 threads. What was not checked: the top's own Liberty and LEF, which
 nothing here reads, and the GDS against the LEF pins.
 

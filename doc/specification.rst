@@ -681,7 +681,10 @@ cells a partition) lies about 3% above the flat netlist's.
      - 283
      - 153,255
 
-The design is about twice the 79,000 placed cells first planned. Of the
+The design is about twice the 79,000 placed cells first planned. Release
+1.1 places 34,788 cells a partition and 17,245 in the top (156,397 in all),
+of which the long-net rule inserts 228 a partition and 311 in the top
+(section Long nets). Of the
 partition's placed cells, 4,298 are buffers and inverters that layout adds
 for the kit's fanout limit of 8 and for slew, 1,009 are clock-tree buffers and
 823 are ties. The top adds 760 antenna diodes at the partition pins and 1,196
@@ -991,20 +994,39 @@ net, 1.4 mA each, against 64 mA at 4 um. No strap is wider than 5 um, so
 TM2.bR never applies. The static drop limit of 2.5% (30 mV) is shared, 1.25%
 (15 mV) for each level, because a partition's cells see both drops. Sign-off
 measures each level's drop and the project's own check adds them over the
-hierarchy. On the release layout the partition drops 0.74 mV (VDD) and
-0.64 mV (VSS) at its worst cell, the top 0.26 mV and 0.29 mV at the
-partition pins, 1.00 mV (0.08%) over both levels.
+hierarchy. On the release 1.1 layout the partition drops 0.61 mV (VDD and
+VSS) at its worst cell, the top 0.26 mV and 0.28 mV at the partition pins,
+0.89 mV (0.07%) over both levels.
 
 Layer RC and stage margins
 --------------------------
 
 Every estimate before extraction takes its wire resistance and capacitance
 from the layer table ``flow/layer_rc.tcl``, which ``make fit-layer-rc``
-fits on each level's routed layout against its extraction (cuts at the
-LEF's 20 ohm). The table handed over was fitted on the layouts routed at
-commit 3f06ceb and both levels were routed again with it (commit 282d50b).
-Metal1, TopMetal1 and TopVia1 carry too few long nets to fit and keep the
-LEF's values.
+fits on each level's routed layout against its extraction at nominal
+capacitance (the typical corner's SPEF, ``*C_UNIT 1 PF``, cuts at the LEF's
+20 ohm). The table handed over (commit a16edb8) was fitted on layouts that
+the same flow had routed before the clock values existed, and the release
+1.1 layouts were routed with it. Metal1, TopMetal1 and TopVia1
+carry too few long nets to fit and keep the LEF's values.
+
+Sign-off extracts once and scales capacitance by 1.12 at the slow corner and
+0.88 at the fast one, so every estimate takes the same factors. A session
+that times one corner scales the table itself. The clock-tree stage, which
+repairs both corners from the placement, scales each corner's wire values.
+Global-route timing writes its estimate at nominal values and reads it back
+at each corner's factor, as the routed stages read their extraction, because
+the router's global-route estimate gave wrong slack once any value differed
+between corners (see ``tools/README.rst``).
+
+The clock nets are fitted apart. Clock trunks run alone on sparse upper
+tracks, and the top's extract at 0.085 to 0.093 fF/um on Metal5 against the
+0.149 fF/um that signal bundles give the layer, so with the signal values the
+estimate put 15% (partition) and 12% (top) too much capacitance on the clock
+nets and the top's clock latency read about 0.3 ns long at the slow corner.
+The clock values are fitted to each clock net's extracted total, weighed by
+that total, and global-route timing scales each clock net by the layers of
+its guides.
 
 .. list-table:: Layer table as handed over (ohm/um, fF/um, ohm a cut)
    :header-rows: 1
@@ -1012,44 +1034,98 @@ LEF's values.
    * - layer
      - ``laurel_corr`` R
      - ``laurel_corr`` C
+     - ``laurel_corr`` clock C
      - ``laurel_hrx`` R
      - ``laurel_hrx`` C
+     - ``laurel_hrx`` clock C
    * - Metal2
-     - 0.751
-     - 0.178
-     - 0.445
-     - 0.123
+     - 0.618
+     - 0.173
+     - 0.148
+     - 0.455
+     - 0.125
+     - 0.152
    * - Metal3
-     - 0.567
-     - 0.154
-     - 0.532
+     - 0.571
+     - 0.167
+     - 0.142
+     - 0.596
      - 0.157
+     - 0.121
    * - Metal4
-     - 0.745
-     - 0.132
-     - 0.398
+     - 0.589
+     - 0.139
+     - 0.122
+     - 0.447
      - 0.126
+     - 0.120
    * - Metal5
-     - 0.483
-     - 0.144
-     - 0.459
-     - 0.147
+     - 0.442
+     - 0.138
+     - 0.130
+     - 0.558
+     - 0.149
+     - 0.119
    * - Via1 to Via4
-     - 14.5
+     - 15.9
      -
-     - 17.2
+     -
+     - 13.4
+     -
      -
 
 The fitted resistances differ from the extraction's 0.44 ohm/um and 20 ohm a
 cut because the fit puts into them what a layer value cannot otherwise
 carry: coupling, the detailed route's cut count and the shape of its trees.
-With this table, on the layout that it was last routed with, every layer's
-median error lay within 10% (-9.0% to +5.2%), but only 45% to 78% of a
-layer's nets over 200 um lay within 20%, against the 90% that the
-specification asks. Against sign-off's extraction of the release layout the
-medians are -12.8% to +7.3% and the shares 47% to 68%. The three diagnosed attempts and
-their figures are in the run records (Correlation of the global-route
-estimate with sign-off, and Correlation, third attempt).
+The fit foretold every layer's median delay error within 7%, but only 47% to
+84% of a layer's nets over 200 um within 20%, against the 90% that the
+specification asks. The four diagnosed attempts and their figures are in the
+run records (Correlation of the global-route estimate with sign-off,
+Correlation, third attempt, and Release 1.1).
+
+Long nets
+~~~~~~~~~
+
+Repair to the Liberty limits leaves drive-1 cells on long nets, and their
+slow edges are what the estimates time worst. Each net whose pins span more
+than 400 um is therefore held to a 0.5 ns edge at the slow corner: a buffer
+or inverter that drives it is sized up until the edge meets the target, and
+any other driver gets a sg13g2_buf_2 after it, sized the same way. Repair
+also cuts any wire over 1,200 um. The rule runs after placement, after the
+clock-tree repair (whose setup repair resizes cells for area) and on the
+global routes.
+
+The figures follow from the slow corner's Liberty and the layer table. A
+buffer of drive N adds about 6.3/N ns of output edge per pF (sg13g2_buf_1
+gives 0.69 ns at 108 fF and sg13g2_buf_4 0.69 ns at 432 fF), and a placed
+wire carries 0.149 fF/um at nominal, 0.167 fF/um at the slow corner.
+
+.. list-table:: Long-net figures
+   :header-rows: 1
+
+   * - figure
+     - value
+     - derivation
+   * - slew target
+     - 0.5 ns
+     - the limit at which a trial on release 1.0 removed every endpoint that
+       lost more than 0.3 ns from global route to sign-off
+   * - long net
+     - over 400 um
+     - a drive-1 cell meets 0.5 ns at 79 fF; less about 5 fF of loads, that
+       is 440 um of wire
+   * - longest wire
+     - 1,200 um
+     - a sg13g2_buf_4 with eight loads (224 fF) gives 0.37 ns, and the
+       wire's own RC (0.9 rcL², 0.558 ohm/um) adds 0.12 ns
+
+In the top each partition output gets a buffer at its pin, so that the pin
+drives the load that the partition's constraints give it (10 fF, a top-level
+flip-flop and 200 um of wire) and the buffer is sized for the top's wire by
+the rule. The partition's constraints are unchanged.
+
+Margins
+~~~~~~~
 
 The flow keeps these margins at each stage. They are set where the estimate
 is known to be optimistic and are not relaxed after routing.
@@ -1078,13 +1154,16 @@ is known to be optimistic and are not relaxed after routing.
      - 0.02
      - only where a corner misses
 
-From global route to sign-off on the release layout, the worst 200
-endpoints of the partition moved by -0.01 to +0.04 ns on average and the
-top's by +0.11 ns (slow) and +0.17 ns (fast): the estimate is slightly
-pessimistic on the top. 42 endpoints moved more than 0.3 ns, 38 of them
-gaining slack. The four that lost it are the top's rebuilt-sum registers fed
-from the partitions' ``rb_*`` pins (up to 0.85 ns, keeping +0.344 ns) and
-one hold endpoint. None that kept 0.3 ns at global route fails sign-off.
+In release 1.1 the long nets' capacitance on the global routes lies within
+3% of sign-off's at every corner (medians +1.2% partition, +2.6% top), where
+the single capacitance of 1.0 read 9% to 10% low at the slow corner and 15%
+to 16% high at the fast one. From global route to sign-off no endpoint moves
+more than 0.3 ns at the fast corner and none loses more than 0.3 ns, but 232
+endpoints at the slow corner gain more than that, mostly the top's
+buffer-memory data and reset pins: the estimate at the slow corner is
+pessimistic on the top's clock latency and long band nets. None that kept
+0.3 ns at global route fails sign-off. The run records (Correlation, fourth
+attempt, and Release 1.1) give what each change moved.
 
 Clocking and reset
 ------------------
