@@ -331,6 +331,7 @@ include tests/formal/formal.mk
 include ci.mk
 include signoff.mk
 include views.mk
+include eco/eco1.mk
 include tools/unit_sizes.mk
 
 

@@ -290,11 +290,36 @@ on the last word. No report is sent for a frame before frame 0.
      - 539, 591
      - [31:16] sets dropped, [15:0] configuration packets dropped
 
-The counts run from core reset and wrap at 16 bits. Status 0 carries the
-counts of everything taken up to cycle 587 of period 539, and status 1 up to
-cycle 588. When a user is not found,
-every field of its block is zero except u. A near user is reported from pass
-1 and every other user from pass 2.
+Status 0 carries the counts of everything taken up to cycle 587 of period
+539, and status 1 up to cycle 588. These two cycles are the cuts of the
+counts. What the counts cover depends on the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - counts
+   * - release 1.2 (ECO 1 on release 1.1)
+     - each count covers the events taken after the previous report's cut of
+       that count, up to its own cut, and stops at 65,535
+   * - release 1.1 and earlier
+     - each count runs from core reset and wraps at 16 bits
+
+In release 1.2 an event taken in a cut cycle belongs to that report, and one
+taken in the cycle after it to the next report, so no event is lost or
+counted twice. The first report after core reset counts from the reset,
+including the sets before the first mark. A set is counted when it closes,
+in cycle 511 of its period, so a set count changes only there. A configuration
+packet drop is counted in the cycle that its word is taken, and a stream reset
+that closes an open packet counts its drop in the cycle that the core sees the
+stream side in reset. Up to two drops can fall in one cycle (a header that
+closes an open packet and is itself of a reserved kind), and a count that
+would pass 65,535 stops there. In a steady stream a set count stays at or
+below 512 a report, so only the packet count can reach its stop within one
+report interval (every payload word outside a packet is a drop).
+
+When a user is not found, every field of its block is zero except u. A near
+user is reported from pass 1 and every other user from pass 2.
 
 Resets
 ------
