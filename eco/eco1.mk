@@ -27,3 +27,67 @@ $(ECO1_DIR)/source.done: $(ECO1_DIR)/source.stamp
 
 .PHONY: eco1-source
 eco1-source: $(ECO1_DIR)/source.done
+
+# Synthesis of the patched RTL
+# Sign-off proves the ECO's netlist equal to this one, and the ECO layout
+# script takes nothing from it.
+$(ECO1_DIR)/files.f: designs/laurel_hrx_eco1.json $(ECO1_DIR)/source.done
+	@flow/file_list.py $< $@
+	@touch $@
+
+$(ECO1_DIR)/synth.stamp: $(ECO1_DIR)/files.f $(TECH_FILES) $(PARTITION_SLOW_LIB) FORCE
+	@$(STAMP) $@ $(ECO1_DIR)/files.f $$(grep -v '^+' $(ECO1_DIR)/files.f) $(SYNTH_SCRIPT) tools/tools.mk \
+		$(wildcard constraints/laurel_hrx*.sdc) $(TECH_DIR)/dont_use.txt $(PARTITION_SLOW_LIB)
+
+$(ECO1_DIR)/synth.v: $(ECO1_DIR)/synth.stamp
+	@echo "synthesis: laurel_hrx with ECO 1"
+	$(call run_synthesis,laurel_hrx,$(ECO1_DIR),$(HRX_LIBS),laurel_corr,core_rst_n stream_rst_n,constraints/laurel_hrx_flow.sdc)
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_DIR)/synth.v
+
+# ECO on the routed top before fill
+# The start is the timing ECO's output of the frozen flow, and the finishing
+# stage then fills, checks and writes the views in the ECO's own folder.
+ECO1_HRX_DIR := $(ECO1_DIR)/hrx
+ECO1_START := $(HRX_DIR)/10_eco.odb
+eco1_layout_env = LEVEL=laurel_hrx BUILD_DIR=$(ECO1_HRX_DIR) TECH_DIR=$(TECH_DIR) PARTITION_DIR=$(PARTITION_DIR)
+
+$(ECO1_HRX_DIR)/10_eco.stamp: $(ECO1_START) FORCE
+	@$(STAMP) $@ flow/eco1.tcl flow/settings.tcl $(ECO1_START) $(HRX_INPUTS)
+
+$(ECO1_HRX_DIR)/10_eco.odb: $(ECO1_HRX_DIR)/10_eco.stamp
+	@echo "layout: laurel_hrx ECO 1"
+	@mkdir -p $(ECO1_HRX_DIR)/logs
+	@$(eco1_layout_env) ECO_START=$(ECO1_START) $(PNR_RUN) flow/eco1.tcl > $(ECO1_HRX_DIR)/logs/10_eco.log 2>&1 \
+		|| { tail -30 $(ECO1_HRX_DIR)/logs/10_eco.log; exit 1; }
+	@grep "^eco1:" $(ECO1_HRX_DIR)/logs/10_eco.log
+
+$(ECO1_HRX_DIR)/11_finish.stamp: $(ECO1_HRX_DIR)/10_eco.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl flow/settings.tcl $(ECO1_HRX_DIR)/10_eco.odb $(HRX_INPUTS)
+
+$(ECO1_HRX_DIR)/11_finish.odb: $(ECO1_HRX_DIR)/11_finish.stamp
+	@echo "layout: laurel_hrx ECO 1 finish"
+	@$(eco1_layout_env) $(PNR_RUN) flow/finish.tcl > $(ECO1_HRX_DIR)/logs/11_finish.log 2>&1 \
+		|| { tail -30 $(ECO1_HRX_DIR)/logs/11_finish.log; exit 1; }
+
+$(ECO1_HRX_DIR)/final.def $(ECO1_HRX_DIR)/final.odb $(ECO1_HRX_DIR)/final.v $(ECO1_HRX_DIR)/final_pg.v \
+		$(ECO1_HRX_DIR)/final.spef &: $(ECO1_HRX_DIR)/11_finish.odb
+	@test -f $@
+
+$(ECO1_HRX_DIR)/final_gds.stamp: $(ECO1_HRX_DIR)/final.def $(HRX_MERGE_LEF) $(HRX_MERGE_GDS) FORCE
+	@$(STAMP) $@ flow/gds_merge.py $(ECO1_HRX_DIR)/final.def $(LAYER_MAP) $(HRX_MERGE_LEF) $(HRX_MERGE_GDS)
+
+$(ECO1_HRX_DIR)/final.gds: $(ECO1_HRX_DIR)/final_gds.stamp
+	@echo "gds: laurel_hrx ECO 1"
+	@$(KLAYOUT) -r flow/gds_merge.py -rd def=$(ECO1_HRX_DIR)/final.def -rd out=$@ -rd map=$(LAYER_MAP) \
+		-rd lefs="$(HRX_MERGE_LEF)" -rd cells="$(HRX_MERGE_GDS)" > $(ECO1_HRX_DIR)/logs/gds_merge.log 2>&1 \
+		|| { tail -20 $(ECO1_HRX_DIR)/logs/gds_merge.log; exit 1; }
+	@grep "gds_merge:" $(ECO1_HRX_DIR)/logs/gds_merge.log | tail -2
+
+.PRECIOUS: $(ECO1_HRX_DIR)/%.odb $(ECO1_HRX_DIR)/%.stamp $(ECO1_HRX_DIR)/final.%
+
+.PHONY: eco1-layout eco1-gds eco1
+eco1-layout: $(ECO1_HRX_DIR)/10_eco.odb
+eco1-gds: $(ECO1_HRX_DIR)/final.gds
+eco1: $(ECO1_DIR)/synth.v $(ECO1_HRX_DIR)/final.gds

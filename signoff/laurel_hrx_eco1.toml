@@ -71,5 +71,14 @@ reason = "asynchronous resets released through two-stage synchronizers"
 extra_rules = false
 
 [frozen]
-start = "build/hrx/10_eco.odb"
+start = "build/hrx/10_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# ECO 1's own bounds, from the estimate in the specification (section ECO 1)
+[[goal]]
+figure = "cells_added"
+max = 140
+
+[[goal]]
+figure = "nets_rerouted"
+max = 350
