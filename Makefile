@@ -330,8 +330,8 @@ include tb/sim.mk
 include tests/formal/formal.mk
 include ci.mk
 include signoff.mk
-include views.mk
 include eco/eco1.mk
+include views.mk
 include tools/unit_sizes.mk
 
 

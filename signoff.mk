@@ -265,15 +265,20 @@ signoff-steps:
 # Top-level DRC with the kit's extra rules, on a copy of the routed top
 # The copy holds the layout still for the hours that the run takes. The
 # partition's GDS is judged by its own sign-off run, whose report goes along.
+# The top is ECO 1's, the one that is handed off.
 EXTRA_DRC_DIR := $(BUILD_ROOT)/extra_drc
+EXTRA_DRC_HRX_DIR ?= $(ECO1_HRX_DIR)
+EXTRA_DRC_SYNTH ?= $(ECO1_DIR)/synth.v
 
 .PHONY: extra-rules-drc
 extra-rules-drc:
-	@$(call need_files,extra-rules-drc,$(HRX_DIR)/final.gds $(HRX_DIR)/final.def $(HRX_DIR)/synth.v \
+	@$(call need_files,extra-rules-drc,$(EXTRA_DRC_HRX_DIR)/final.gds $(EXTRA_DRC_HRX_DIR)/final.def $(EXTRA_DRC_SYNTH) \
 		$(CORR_DIR)/final.gds $(PARTITION_VIEWS) $(SIGNOFF_RUNS)/laurel_corr/report.json)
 	@rm -rf $(EXTRA_DRC_DIR)
 	@mkdir -p $(EXTRA_DRC_DIR)/hrx $(EXTRA_DRC_DIR)/corr $(EXTRA_DRC_DIR)/abstract
-	@cp $(HRX_DIR)/final.gds $(HRX_DIR)/final.def $(HRX_DIR)/synth.v $(EXTRA_DRC_DIR)/hrx/
+	@cp $(EXTRA_DRC_HRX_DIR)/final.gds $(EXTRA_DRC_HRX_DIR)/final.def $(EXTRA_DRC_DIR)/hrx/
+	@cp $(EXTRA_DRC_SYNTH) $(EXTRA_DRC_DIR)/hrx/synth.v
 	@cp $(CORR_DIR)/final.gds $(SIGNOFF_RUNS)/laurel_corr/report.json $(EXTRA_DRC_DIR)/corr/
 	@cp $(PARTITION_VIEWS) $(EXTRA_DRC_DIR)/abstract/
+	@sha256sum $(EXTRA_DRC_DIR)/hrx/final.def $(EXTRA_DRC_DIR)/hrx/final.gds $(EXTRA_DRC_DIR)/corr/final.gds
 	signoff run signoff/laurel_hrx_extra_rules.toml -j 1 --only drc --out $(EXTRA_DRC_DIR)/run

@@ -4,8 +4,12 @@ VIEWS_DIR := $(BUILD_ROOT)/views
 VIEWS_OPENROAD := openroad -no_splash -no_init -threads 4 -exit
 comma := ,
 space := $(subst ,, )
-VIEWS_LEVELS := --level laurel_corr $(CHECK_CORR_DIR) $(subst $(space),$(comma),$(CORR_SRAMS)) \
-	--level laurel_hrx $(CHECK_HRX_DIR) $(subst $(space),$(comma),$(HRX_SRAMS))
+
+# The top's views are ECO 1's, and its sign-off run is that of the ECO
+VIEWS_HRX_DIR ?= $(ECO1_HRX_DIR)
+VIEWS_HRX_RUN ?= laurel_hrx_eco1
+VIEWS_LEVELS = --level laurel_corr $(CHECK_CORR_DIR) $(subst $(space),$(comma),$(CORR_SRAMS)) \
+	--level laurel_hrx $(VIEWS_HRX_DIR) $(subst $(space),$(comma),$(HRX_SRAMS)) --run laurel_hrx $(VIEWS_HRX_RUN)
 
 # Stage margins as built, kept with their verdict
 # The check fails while its misses stand in signoff/pending, so its report is
@@ -31,7 +35,7 @@ $(STAGE_REPORT): $(STAGE_DIR)/report.stamp
 # Views of both levels from their routed layouts and sign-off runs
 VIEWS_INPUTS := flow/views.py flow/views_antenna.py flow/views_extract.tcl flow/views_sdc.tcl \
 	flow/abstract.tcl flow/settings.tcl flow/layer_rc.tcl $(TECH_FILES) $(PARTITION_LEF) \
-	$(foreach level,$(CHECK_CORR_DIR) $(CHECK_HRX_DIR),$(addprefix $(level)/,final.def final.gds final.v final_pg.v final.odb)) \
+	$(foreach level,$(CHECK_CORR_DIR) $(VIEWS_HRX_DIR),$(addprefix $(level)/,final.def final.gds final.v final_pg.v final.odb)) \
 	$(wildcard $(SIGNOFF_RUNS)/laurel_*/report.json) $(wildcard constraints/*.sdc)
 
 $(VIEWS_DIR)/views.stamp: FORCE

@@ -86,7 +86,7 @@ class Level(Rows):
         self.name, self.folder, self.srams, self.partition = name, Path(folder), srams, partition
         self.out = args.out / name
         self.work = args.out / "work" / name
-        self.run = args.signoff_dir / name
+        self.run = args.signoff_dir / dict(args.run or []).get(name, name)
         self.rows = []
 
     def libs(self, corner, partition_views):
@@ -277,6 +277,8 @@ def main():
     parser.add_argument("--partition", default="laurel_corr")
     parser.add_argument("--partition-lef", type=Path, required=True, help="the partition LEF the top was laid out with")
     parser.add_argument("--signoff-dir", type=Path, required=True)
+    parser.add_argument("--run", nargs=2, action="append", metavar=("MODULE", "RUN"),
+                        help="the sign-off run of a level, where it is not named after the module")
     parser.add_argument("--tech-dir", type=Path, required=True)
     parser.add_argument("--layer-rc", type=Path, required=True)
     parser.add_argument("--stage-report", type=Path, required=True)

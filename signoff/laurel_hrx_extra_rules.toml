@@ -1,8 +1,8 @@
 # Top-level DRC with the kit's extra rules, on a copy of the routed top
-# The copy (make extra-rules-copy) keeps a layout fixed while the run takes
+# The copy (make extra-rules-drc) keeps a layout fixed while the run takes
 # hours, so later builds cannot change it under the run.
 include = "signoff/laurel_hrx.limits.toml"
-design = "designs/laurel_hrx.json"
+design = "designs/laurel_hrx_eco1.json"
 related_clocks = [["core_clk", "stream_clk"]]
 patience = 8
 
