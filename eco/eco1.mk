@@ -91,3 +91,16 @@ $(ECO1_HRX_DIR)/final.gds: $(ECO1_HRX_DIR)/final_gds.stamp
 eco1-layout: $(ECO1_HRX_DIR)/10_eco.odb
 eco1-gds: $(ECO1_HRX_DIR)/final.gds
 eco1: $(ECO1_DIR)/synth.v $(ECO1_HRX_DIR)/final.gds
+
+# Picture of the ECO's cells and changed nets on the top, and of their area
+ECO1_PICTURE_AREA := 2350 750 3250 1150
+
+$(ECO1_HRX_DIR)/eco1_cells.png: $(ECO1_HRX_DIR)/10_eco.odb flow/eco1_picture.tcl
+	@$(eco1_layout_env) PICTURE_DEF=$(ECO1_HRX_DIR)/10_eco.def PICTURE_NETS=$(ECO1_HRX_DIR)/reports/eco1_nets.txt \
+		PICTURE_OUT=$@ PICTURE_AREA="$(ECO1_PICTURE_AREA)" $(CHECKER) flow/eco1_picture.tcl \
+		> $(ECO1_HRX_DIR)/logs/picture.log 2>&1 || { tail -10 $(ECO1_HRX_DIR)/logs/picture.log; exit 1; }
+	@convert $(ECO1_HRX_DIR)/eco1_cells_die.png $(ECO1_HRX_DIR)/eco1_cells_area.png -resize 600x -append -colors 256 $@
+	@grep "^picture:" $(ECO1_HRX_DIR)/logs/picture.log
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_HRX_DIR)/eco1_cells.png
