@@ -328,9 +328,9 @@ clean-layout:
 include model/model.mk
 include tb/sim.mk
 include tests/formal/formal.mk
+include eco/eco1.mk
 include ci.mk
 include signoff.mk
-include eco/eco1.mk
 include views.mk
 include tools/unit_sizes.mk
 

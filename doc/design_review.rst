@@ -235,3 +235,68 @@ reviewed in the same way.
        and the final views as a stage of their own (``11_finish``).
      - ``make eco-demo`` (``runs/eco_repair.rst``)
 
+
+Review of ECO 1
+---------------
+
+The plan's section on release 1.2 (status counts per report, as ECO 1) was
+reviewed by working cases through the change and its ECO rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A clear local to the counts, at the frame mark, empties frame n's
+       counts about 80 periods before report n reads them, so each report
+       shows about 80 sets instead of 512.
+     - high
+     - The cut of each count is the formatter's capture of its status word.
+       The two capture strobes are decoded from the schedule's cycle,
+       period, ``framed`` and ``has_previous`` and reach the counts as
+       single-cycle paths, with their repeaters counted in the ECO's goals.
+     - ``counts`` (events in and after each cut cycle), the count check of
+       every run, sign-off's slack and goals on ``laurel_hrx_eco1``
+   * - E2
+     - Four 16-bit counts do not fit one status word, and a reader fitting
+       them into one would stop the set counts at 255, below the 512 of a
+       normal report interval.
+     - medium
+     - The two status words keep their released layout, each count 16 bits
+       and each stopping at 65,535 (interface specification, Reports).
+     - ``workload`` on the patched testbench (600 core cycles a set)
+   * - E3
+     - Replacing the counts' next-state logic removes start cells, and
+       upsizing a locked start cell overlaps its neighbour, so the
+       legalizer moves it. A new register or clock gate changes the clock
+       tree.
+     - medium
+     - New gates in front of the existing logic, repairs on new cells only,
+       start cells locked while the new ones are legalized, no register or
+       clock gate added, so the frozen table needs no exception.
+     - sign-off's frozen check (cells added, removed, resized, moved and
+       nets rerouted)
+   * - E4
+     - The set counts reach 65,535 only after 65,536 periods without a mark
+       (about 39 million cycles), too long for a bench run. The packet
+       count reaches it within one interval, since every stray payload
+       word is a drop.
+     - medium
+     - The packet count's stop is run in the testbench, and the set counts'
+       stop is proved on the patched RTL.
+     - ``counts`` (packet count), ``make eco1-proofs``
+   * - E5
+     - With only the ECO's sign-off run on the ECO top, flat timing, scan
+       shift, the four-state run, TM2.bR, the summed IR drop and the
+       utilization band would be measured on the release 1.1 top, not on
+       the one handed off.
+     - medium
+     - ``make signoff`` runs those checks on the ECO top, and the
+       correlation checks on the base layouts of the same build, as the
+       specification says.
+     - the release 1.2 run (``runs/release_1_2.rst``)
