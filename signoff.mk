@@ -5,6 +5,7 @@ include tools/simulation.mk
 CHECK_DIR := $(BUILD_ROOT)/checks
 CHECK_CORR_DIR ?= $(CORR_DIR)
 CHECK_HRX_DIR ?= $(HRX_DIR)
+CHECK_HRX_RUN ?= laurel_hrx
 CHECK_PYTHON := $(or $(PYTHON_EXE),python3)
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
@@ -124,7 +125,7 @@ endef
 FLAT_DIR := $(CHECK_DIR)/flat
 FLAT_BAD_DIR := $(CHECK_DIR)/flat_bad
 flat_timing = $(CHECK_PYTHON) flow/flat_timing.py --top-dir $(CHECK_HRX_DIR) --partition-dir $(CHECK_CORR_DIR) \
-	--signoff-dir $(SIGNOFF_RUNS) --srams $(CORR_SRAMS) $(HRX_SRAMS) --sta "$(STA_RUN)"
+	--signoff-dir $(SIGNOFF_RUNS) --top-run $(CHECK_HRX_RUN) --srams $(CORR_SRAMS) $(HRX_SRAMS) --sta "$(STA_RUN)"
 
 .PHONY: flat-timing flat-timing-bad
 flat-timing:
@@ -146,7 +147,7 @@ ir_hierarchy = $(CHECK_PYTHON) flow/ir_hierarchy.py --instances $(PARTITION_COPI
 
 .PHONY: ir-hierarchy ir-hierarchy-bad
 ir-hierarchy:
-	@$(ir_hierarchy) --top-run $(SIGNOFF_RUNS)/laurel_hrx --partition-run $(SIGNOFF_RUNS)/laurel_corr
+	@$(ir_hierarchy) --top-run $(SIGNOFF_RUNS)/$(CHECK_HRX_RUN) --partition-run $(SIGNOFF_RUNS)/laurel_corr
 
 # Reports in which the partition drops 1.6% on VDD and the top 1.0%
 ir-hierarchy-bad:

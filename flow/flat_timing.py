@@ -133,6 +133,7 @@ def main():
     parser.add_argument("--top-dir", type=Path, required=True)
     parser.add_argument("--partition-dir", type=Path, required=True)
     parser.add_argument("--signoff-dir", type=Path, required=True)
+    parser.add_argument("--top-run", help="sign-off run of the top in --signoff-dir, by default the top's name")
     parser.add_argument("--srams", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow_1p08V_125C", "fast_1p32V_m40C"])
@@ -140,6 +141,7 @@ def main():
     parser.add_argument("--sta", default="sta -no_init -no_splash -threads 4 -exit")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
+    top_run = args.signoff_dir / (args.top_run or args.top)
 
     args.out.mkdir(parents=True, exist_ok=True)
     for stale in args.out.glob("*"):
@@ -157,7 +159,7 @@ def main():
     results = {}
     for corner in args.corners:
         libs = liberty_files(corner, args.srams)
-        top_v, top_spef, top_note = level_views(args.top_dir, args.signoff_dir / args.top, corner)
+        top_v, top_spef, top_note = level_views(args.top_dir, top_run, corner)
         part_v, part_spef, part_note = level_views(args.partition_dir, args.signoff_dir / args.partition, corner)
         # Without a sign-off run, time the flow's extraction at the capacitance sign-off would use
         if top_spef == args.top_dir / "final.spef":
