@@ -15,6 +15,7 @@ need_files = for file in $(2); do test -f $$file || { echo "$(1): $$file is miss
 # Shift patterns through every chain of both levels
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_BENCH := tb/scan_shift_tb.sv
+CHECK_HRX_SCAN_LOG ?= $(CHECK_HRX_DIR)/logs/5_scan_stitch.log
 
 SCAN_CORR_RUN = $(SCAN_BENCH) $(CHECK_CORR_DIR)/final.v $(SIM_KIT_FILES) -f $(SCAN_DIR)/laurel_corr.args
 SCAN_HRX_RUN = -DSCAN_TOP $(SCAN_BENCH) $(CHECK_HRX_DIR)/final.v $(CHECK_CORR_DIR)/final.v $(SIM_KIT_FILES) \
@@ -25,14 +26,14 @@ SCAN_BAD_RUN = $(SCAN_BENCH) $(SCAN_DIR)/bad/laurel_corr.v $(SIM_KIT_FILES) -f $
 scan-shift:
 	@mkdir -p $(SCAN_DIR)
 	@$(call need_files,scan-shift,$(CHECK_CORR_DIR)/final.v $(CHECK_HRX_DIR)/final.v \
-		$(CHECK_CORR_DIR)/logs/5_scan_stitch.log $(CHECK_HRX_DIR)/logs/5_scan_stitch.log $(SIM_KIT_FILES))
+		$(CHECK_CORR_DIR)/logs/5_scan_stitch.log $(CHECK_HRX_SCAN_LOG) $(SIM_KIT_FILES))
 	@echo "scan-shift: laurel_corr chains from $(CHECK_CORR_DIR)"
 	@flow/scan_chains.py $(CHECK_CORR_DIR)/final.v --module laurel_corr --chains 2 \
 		--log $(CHECK_CORR_DIR)/logs/5_scan_stitch.log --plusargs $(SCAN_DIR)/laurel_corr.args
 	$(call run_four_state,scan-shift laurel_corr,scan_shift_tb,$(SCAN_CORR_RUN),$(SCAN_DIR)/laurel_corr.log,scan_shift,PASS)
-	@echo "scan-shift: laurel_hrx chains from $(CHECK_HRX_DIR), with the partition's netlist"
+	@echo "scan-shift: laurel_hrx chains from $(CHECK_HRX_DIR) and $(CHECK_HRX_SCAN_LOG), with the partition's netlist"
 	@flow/scan_chains.py $(CHECK_HRX_DIR)/final.v --module laurel_hrx --chains 10 \
-		--log $(CHECK_HRX_DIR)/logs/5_scan_stitch.log --plusargs $(SCAN_DIR)/laurel_hrx.args \
+		--log $(CHECK_HRX_SCAN_LOG) --plusargs $(SCAN_DIR)/laurel_hrx.args \
 		--partition $(CHECK_CORR_DIR)/final.v --partition-log $(CHECK_CORR_DIR)/logs/5_scan_stitch.log
 	$(call run_four_state,scan-shift laurel_hrx,scan_shift_tb,$(SCAN_HRX_RUN),$(SCAN_DIR)/laurel_hrx.log,scan_shift,PASS)
 
@@ -46,32 +47,50 @@ scan-shift-bad:
 	$(call run_four_state,scan-shift-bad,scan_shift_tb,$(SCAN_BAD_RUN),$(SCAN_DIR)/bad/laurel_corr.log,scan_shift,FAIL)
 
 # Look for unknown control outputs after reset, in the top-level testbench
+# The RTL, testbench and case folders can be those of a patched copy. The
+# file lists name rtl/ paths, which are moved into XPROP_RTL_DIR.
 XPROP_DIR := $(CHECK_DIR)/xprop
 XPROP_TEST ?= core_reset
-XPROP_BENCH := tb/laurel_hrx_tb.sv tb/xprop_monitor.sv -DFUNCTIONAL
-XPROP_PLUSARGS := +test=$(XPROP_TEST) +period_ns=$(SIM_PERIOD_NS)
+XPROP_RTL_DIR ?= rtl
+XPROP_TB_DIR ?= tb
+XPROP_CASES ?= tests/cases
+XPROP_RTL_LISTS = $(patsubst rtl/%,$(XPROP_RTL_DIR)/%,$(SIM_RTL_LISTS))
+XPROP_RTL = $(patsubst rtl/%,$(XPROP_RTL_DIR)/%,$(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' $(XPROP_RTL_LISTS) \
+	2>/dev/null | awk '!seen[$$0]++'))
+XPROP_BENCH = $(XPROP_TB_DIR)/laurel_hrx_tb.sv $(XPROP_TB_DIR)/xprop_monitor.sv -DFUNCTIONAL
+XPROP_PLUSARGS = +test=$(XPROP_TEST) +period_ns=$(SIM_PERIOD_NS) \
+	$(if $(filter-out tests/cases tests/cases/,$(XPROP_CASES)),+cases=$(XPROP_CASES)/)
 XPROP_BAD_RTL := $(XPROP_DIR)/bad/laurel_hrx_schedule.sv
 
-XPROP_RTL_RUN = $(XPROP_BENCH) $(SIM_RTL) $(SIM_KIT_FILES) $(XPROP_PLUSARGS)
-XPROP_NETLIST_RUN = $(XPROP_BENCH) $(filter-out rtl/corr/%,$(SIM_RTL)) $(CHECK_CORR_DIR)/synth.v \
+XPROP_RTL_RUN = $(XPROP_BENCH) $(XPROP_RTL) $(SIM_KIT_FILES) $(XPROP_PLUSARGS)
+XPROP_NETLIST_RUN = $(XPROP_BENCH) $(filter-out $(XPROP_RTL_DIR)/corr/%,$(XPROP_RTL)) $(CHECK_CORR_DIR)/synth.v \
 	$(SIM_KIT_FILES) $(XPROP_PLUSARGS)
-XPROP_BAD_RUN = $(XPROP_BENCH) $(patsubst rtl/top/laurel_hrx_schedule.sv,$(XPROP_BAD_RTL),$(SIM_RTL)) \
+XPROP_BAD_RUN = $(XPROP_BENCH) $(patsubst $(XPROP_RTL_DIR)/top/laurel_hrx_schedule.sv,$(XPROP_BAD_RTL),$(XPROP_RTL)) \
 	$(SIM_KIT_FILES) $(XPROP_PLUSARGS)
+
+# Cases away from tests/cases need a testbench that reads +cases
+xprop_cases = $(call need_files,$(1),$(XPROP_RTL_LISTS) $(XPROP_CASES)/$(XPROP_TEST)/events.hex \
+	$(XPROP_CASES)/$(XPROP_TEST)/expect.hex $(filter %.sv,$(XPROP_BENCH))); \
+	if [ -n "$(filter +cases=%,$(XPROP_PLUSARGS))" ] && ! grep -q '"cases=' $(XPROP_TB_DIR)/laurel_hrx_tb.sv; then \
+		echo "$(1): $(XPROP_TB_DIR)/laurel_hrx_tb.sv does not read +cases, so it cannot take $(XPROP_CASES)"; exit 1; \
+	fi; \
+	echo "$(1): RTL from $(XPROP_RTL_DIR), testbench from $(XPROP_TB_DIR), cases from $(XPROP_CASES)"
 
 .PHONY: xprop xprop-bad
 xprop:
 	@mkdir -p $(XPROP_DIR)
-	@$(call need_files,xprop,$(SIM_RTL_LISTS) tests/cases/$(XPROP_TEST)/events.hex $(CHECK_CORR_DIR)/synth.v \
-		$(SIM_KIT_FILES))
+	@$(call xprop_cases,xprop)
+	@$(call need_files,xprop,$(CHECK_CORR_DIR)/synth.v $(SIM_KIT_FILES))
 	$(call run_four_state,xprop RTL,laurel_hrx_tb,$(XPROP_RTL_RUN),$(XPROP_DIR)/rtl.log,xprop,PASS)
 	$(call run_four_state,xprop laurel_corr netlist,laurel_hrx_tb,$(XPROP_NETLIST_RUN),$(XPROP_DIR)/corr_netlist.log,xprop,PASS)
 
 # Drop the reset of the schedule's has_previous flag
 xprop-bad:
 	@mkdir -p $(dir $(XPROP_BAD_RTL))
-	@$(call need_files,xprop-bad,$(SIM_RTL_LISTS) tests/cases/$(XPROP_TEST)/events.hex $(SIM_KIT_FILES))
-	@sed -e "/has_previous <= 1'b0;/d" rtl/top/laurel_hrx_schedule.sv > $(XPROP_BAD_RTL)
-	@! cmp -s rtl/top/laurel_hrx_schedule.sv $(XPROP_BAD_RTL) || { echo "xprop-bad: no reset line to remove"; exit 1; }
+	@$(call xprop_cases,xprop-bad)
+	@$(call need_files,xprop-bad,$(SIM_KIT_FILES))
+	@sed -e "/has_previous <= 1'b0;/d" $(XPROP_RTL_DIR)/top/laurel_hrx_schedule.sv > $(XPROP_BAD_RTL)
+	@! cmp -s $(XPROP_RTL_DIR)/top/laurel_hrx_schedule.sv $(XPROP_BAD_RTL) || { echo "xprop-bad: no reset line to remove"; exit 1; }
 	$(call run_four_state,xprop-bad,laurel_hrx_tb,$(XPROP_BAD_RUN),$(XPROP_DIR)/bad/rtl.log,xprop,FAIL)
 
 # Check TopMetal2 spacing beside wide lines (TM2.bR) on the top, and that the partition has none
