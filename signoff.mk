@@ -247,6 +247,32 @@ corner-capacitance:
 	@$(call corner_capacitance,laurel_corr,$(CHECK_CORR_DIR))
 	@$(call corner_capacitance,laurel_hrx,$(CHECK_HRX_DIR))
 
+# Floorplan check of the top on the DEF named, without starting the flow
+# A routed DEF also holds the clock tree, hold buffers, diodes and fill. The
+# check leaves fill and decap out of the utilization, and every other item
+# reads the same on the placed and the routed DEF.
+FLOORPLAN_DIR := $(CHECK_DIR)/floorplan
+CHECK_HRX_DEF ?= $(CHECK_HRX_DIR)/6_detail_place.def
+check_floorplan_top = LEVEL=laurel_hrx BUILD_DIR=$(CHECK_HRX_DIR) TECH_DIR=$(TECH_DIR) \
+	PARTITION_DIR=$(CHECK_CORR_DIR)/abstract CHECK_DEF=$(1) $(CHECKER) flow/check_floorplan.tcl
+
+.PHONY: check-floorplan-top check-floorplan-top-bad
+check-floorplan-top:
+	@mkdir -p $(FLOORPLAN_DIR)
+	@$(call need_files,check-floorplan-top,$(CHECK_HRX_DEF) $(CHECK_CORR_DIR)/abstract/laurel_corr.lef)
+	@echo "check-floorplan-top: laurel_hrx $(CHECK_HRX_DEF), log in $(FLOORPLAN_DIR)/laurel_hrx.log"
+	@$(call check_floorplan_top,$(CHECK_HRX_DEF)) > $(FLOORPLAN_DIR)/laurel_hrx.log 2>&1; status=$$?; \
+	grep check_floorplan $(FLOORPLAN_DIR)/laurel_hrx.log; \
+	[ $$status -eq 0 ] && grep -q '^check_floorplan: all checks passed' $(FLOORPLAN_DIR)/laurel_hrx.log \
+		|| { echo "check-floorplan-top: FAIL, exit $$status"; exit 1; }
+
+# Move the second partition off the grid by a third of a site
+check-floorplan-top-bad:
+	@mkdir -p $(FLOORPLAN_DIR)/bad
+	@$(call need_files,check-floorplan-top-bad,$(CHECK_HRX_DEF))
+	@flow/floorplan_fault.py $(CHECK_HRX_DEF) $(FLOORPLAN_DIR)/bad/partition_off_grid.def partition_off_grid
+	$(call expect_failure,check-floorplan-top-bad,$(call check_floorplan_top,$(FLOORPLAN_DIR)/bad/partition_off_grid.def),$(FLOORPLAN_DIR)/bad/check.log,check_floorplan: FAIL: partition u_corr1 origin)
+
 OWN_CHECKS := flat-timing ir-hierarchy rc-correlation stage-margins
 project-checks: $(OWN_CHECKS)
 project-checks-bad: $(OWN_CHECKS:%=%-bad)
