@@ -267,11 +267,14 @@ check-floorplan-top:
 		|| { echo "check-floorplan-top: FAIL, exit $$status"; exit 1; }
 
 # Move the second partition off the grid by a third of a site
+FLOORPLAN_BAD_DEF := $(FLOORPLAN_DIR)/bad/partition_off_grid.def
+
 check-floorplan-top-bad:
 	@mkdir -p $(FLOORPLAN_DIR)/bad
 	@$(call need_files,check-floorplan-top-bad,$(CHECK_HRX_DEF))
-	@flow/floorplan_fault.py $(CHECK_HRX_DEF) $(FLOORPLAN_DIR)/bad/partition_off_grid.def partition_off_grid
-	$(call expect_failure,check-floorplan-top-bad,$(call check_floorplan_top,$(FLOORPLAN_DIR)/bad/partition_off_grid.def),$(FLOORPLAN_DIR)/bad/check.log,check_floorplan: FAIL: partition u_corr1 origin)
+	@flow/floorplan_fault.py $(CHECK_HRX_DEF) $(FLOORPLAN_BAD_DEF) partition_off_grid
+	$(call expect_failure,check-floorplan-top-bad, \
+		$(call check_floorplan_top,$(FLOORPLAN_BAD_DEF)),$(FLOORPLAN_DIR)/bad/check.log,check_floorplan: FAIL: partition u_corr1 origin)
 
 OWN_CHECKS := flat-timing ir-hierarchy rc-correlation stage-margins
 project-checks: $(OWN_CHECKS)
