@@ -329,6 +329,7 @@ include model/model.mk
 include tb/sim.mk
 include tests/formal/formal.mk
 include eco/eco1.mk
+include eco/eco1_checks.mk
 include ci.mk
 include signoff.mk
 include views.mk

@@ -280,16 +280,21 @@ OWN_CHECKS := flat-timing ir-hierarchy rc-correlation stage-margins
 project-checks: $(OWN_CHECKS)
 project-checks-bad: $(OWN_CHECKS:%=%-bad)
 
-# Whole sign-off: both levels from the RTL to GDS, sign-off of each level in
-# turn, then every project check
+# Whole sign-off: both levels from the RTL to GDS, then ECO 1 on the top,
+# sign-off of the partition, the base top and the ECO top in turn, then the
+# project checks
+# The checks that judge a layout or netlist of the top read the ECO top,
+# which is handed off. The correlation checks judge the flow's global-route
+# estimate, which the ECO does not use, so they read the base layouts.
 # A failed sign-off run or check does not stop the others, so that all
 # results are printed together, and the target fails at the end.
-SIGNOFF_CONFIGS ?= signoff/laurel_corr.toml signoff/laurel_hrx.toml
-SIGNOFF_CHECKS ?= $(OWN_CHECKS) scan-shift xprop tm2-spacing check-floorplan corner-capacitance
+SIGNOFF_CONFIGS ?= signoff/laurel_corr.toml signoff/laurel_hrx.toml signoff/laurel_hrx_eco1.toml
+SIGNOFF_CHECKS ?= rc-correlation stage-margins corner-capacitance check-floorplan eco1-proofs eco1-checks
 
 .PHONY: signoff signoff-steps
 signoff:
 	$(MAKE) --no-print-directory route gds corr-views
+	$(MAKE) --no-print-directory eco1
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
