@@ -80,7 +80,8 @@
       "+test=sets +cases=build/eco1/tests/cases/",
       "+test=config +cases=build/eco1/tests/cases/",
       "+test=core_reset +cases=build/eco1/tests/cases/",
-      "+test=both_resets +cases=build/eco1/tests/cases/"
+      "+test=both_resets +cases=build/eco1/tests/cases/",
+      "+test=counts +cases=build/eco1/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",
