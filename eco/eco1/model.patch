@@ -150,7 +150,7 @@ index 1431e6e..6b20bae 100644
              self.report_words.append((base + STATUS_CYCLE + 1, True, None))
  
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 8ae1824..3e55e89 100644
+index 8ae1824..2afb9ea 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -1,6 +1,7 @@
@@ -184,7 +184,7 @@ index 8ae1824..3e55e89 100644
      return case
  
  
-@@ -1437,6 +1439,192 @@ def case_both_resets():
+@@ -1437,6 +1439,191 @@ def case_both_resets():
      return case
  
  
@@ -254,8 +254,8 @@ index 8ae1824..3e55e89 100644
 +        "cycle 589, the cycle after the cut, which belongs to the next report.",
 +        "From period 20 the configuration slots carry 65,534 stray payload words, then a "
 +        "register header and a reserved header (kind 2), which drops the open packet and "
-+        "itself in one cycle and takes the count from 65,534 past 65,535, and then five "
-+        "more stray words. So the packet count of the first report stops at 65,535 and "
++        "itself in one cycle and takes the count from 65,534 past 65,535, and then four "
++        "more reserved headers, each dropped once. So the packet count of the first report stops at 65,535 and "
 +        "hides the drop of cycle 588, whose place the next report shows: a drop moved "
 +        "into the next report, or one in cycle 589 lost or moved back, changes its count.",
 +        "Around the second cut (period 1057) a stray payload word is dropped in cycle "
@@ -305,8 +305,7 @@ index 8ae1824..3e55e89 100644
 +            sets.put(stream, period, mark=True, mark_element=3)
 +    strays = COUNT_LIMIT - 1
 +    stream.send(20, 0, [payload_word(index) for index in range(strays)]
-+                + [header_word(0, 0x100), header_word(2, 0x33)]
-+                + [payload_word(index) for index in range(5)])
++                + [header_word(0, 0x100)] + [header_word(2, 0x33 + index) for index in range(5)])
 +
 +    # Both kinds of drop next to the first cut
 +    base = cut_a * PERIOD
@@ -377,7 +376,7 @@ index 8ae1824..3e55e89 100644
  CASES = {
      "workload": (case_workload, "sustained traffic, all 12 users found in every frame, the "
                   "cycle figure", "R2, R6"),
-@@ -1457,6 +1645,10 @@ CASES = {
+@@ -1457,6 +1644,10 @@ CASES = {
                      "their way to the memory, stream resets at the three phases inside packets "
                      "and sets, resets with test_mode at 1, two lanes of a partition despreading "
                      "the same delays in each pass", "R4"),
@@ -388,7 +387,7 @@ index 8ae1824..3e55e89 100644
  }
  
  REVIEW = [
-@@ -1468,7 +1660,8 @@ REVIEW = [
+@@ -1468,7 +1659,8 @@ REVIEW = [
      ("R4", "core_reset, both_resets (also with test_mode at 1)"),
      ("R5", "sets (9 users not found, disabled users 4 and 5), every case through its users not "
             "found, gate-level simulation from random starts"),
@@ -398,7 +397,7 @@ index 8ae1824..3e55e89 100644
      ("R7", "no case, trial synthesis"),
      ("R8", "no case, floorplan check and global-route congestion map"),
      ("R9", "no case, sign-off early run (sdc)"),
-@@ -1579,8 +1772,8 @@ def write_index():
+@@ -1579,8 +1771,8 @@ def write_index():
          lines += [f"   * - ``{name}``", f"     - {-(-words // FRAME_WORDS)}", f"     - {edges / PERIOD:.0f}",
                    f"     - {edges}", f"     - {summary}", f"     - {rows}"]
      lines += ["", *wrap_text(f"The cases take {total} core cycles in all. The frames column counts "
@@ -409,3 +408,72 @@ index 8ae1824..3e55e89 100644
      lines += wrap_text("The folder ``eco`` holds no bench case but the tighter layout constraints "
                         "of ``make eco-demo``, written by hand.") + [""]
      lines += ["Review coverage", "---------------", ""]
+diff --git a/model/selfcheck.py b/model/selfcheck.py
+index cf886c7..923db22 100644
+--- a/model/selfcheck.py
++++ b/model/selfcheck.py
+@@ -207,6 +207,64 @@ def check_set_counts(bad):
+     return counts == (5, 2, 1, 3), f"received, flagged, dropped sets, dropped packets {counts}"
+ 
+ 
++def cut_stream(late, strays=0):
++    """Frame 0 to its report, with a packet drop in the cut cycle of status 1 and one after it.
++
++    Words are taken in cycles that are 0 modulo 3. Set 539 is flagged and set 540
++    dropped, on either side of the cuts. With late set, the drops come 3 cycles later.
++    """
++    stream = Stream(release=13)
++    zeros = np.zeros(8, int)
++    for period in range(541):
++        if period == 539:
++            for element in range(7):
++                stream.put(period, 10 + element, sample_word(element, 0, 0))
++        elif period != 540:
++            stream.sample_set(period, (zeros, zeros), mark=period in (0, FRAME))
++    if strays:
++        stream.send(20, 0, [payload_word(index) for index in range(strays)]
++                    + [header_word(0, 0x100)] + [header_word(2, 0)] * 4)
++    base = 539 * PERIOD + 3 * int(late)
++    stream.put_edge(stream.cycle_edge(base + 585), header_word(0, 0x100))
++    stream.put_edge(stream.cycle_edge(base + 588), header_word(0, 0x101))
++    stream.stream_reset(stream.cycle_end_edge(base + 588), 12)
++    stream.end_after(stream.cycle_end_edge(540 * PERIOD + 599))
++    model = Model()
++    model.run(stream.all_events())
++    return model
++
++
++@check
++def check_count_cuts(bad):
++    """A drop in the cut cycle is reported, one in the cycle after it and the sets after the cut are not."""
++    core = cut_stream(bad).cores[0]
++    reported = core.frames[0].status if core.frames else None
++    running = (core.received, core.flagged, core.dropped_sets, core.dropped_packets)
++    good = reported == (539, 1, 0, 1) and running == (0, 0, 1, 1)
++    return good, f"reported {reported}, counted after the cuts {running}"
++
++
++@check
++def check_count_limit(bad):
++    """A packet count passes 65,535 by a double drop at 65,534 and stops there."""
++    strays = 65534 - 6 if bad else 65534
++    core = cut_stream(False, strays).cores[0]
++    reported = core.frames[0].status[3] if core.frames else None
++    return reported == 0xFFFF, f"{strays} stray payload words, then a double drop: {reported} reported"
++
++
++@check
++def check_cut_guard(bad):
++    """The model's check of its cuts is silent on its own counts and flags a count off by one."""
++    core = cut_stream(False).cores[0]
++    if bad:
++        name, start, end, value = core.cuts[-1]
++        core.cuts[-1] = (name, start, end, value + 1)
++    core.guards = []
++    core.check_cuts()
++    return not core.guards, f"{len(core.cuts)} cuts, guards {core.guards}"
++
++
+ @check
+ def check_absent_users(bad):
+     """A register write and a reference packet for users past the last one are dropped and counted."""
