@@ -1,3 +1,42 @@
+diff --git a/model/README.rst b/model/README.rst
+index 7de00a4..f9e0781 100644
+--- a/model/README.rst
++++ b/model/README.rst
+@@ -104,6 +104,20 @@ period, and configuration in the other stream cycles. Codes are loaded one
+ reference packet a period in periods 0 to 11 and the registers in period 0,
+ before period 32 of frame 0.
+ 
++Status counts
++-------------
++
++The model follows release 1.2 of the Laurel-HRX interface specification
++(Reports). Each count covers the events taken after the previous report's cut
++of that count, up to its own cut, and stops at 65,535. The cut of status 0
++comes after every event taken in cycle 587 of period 539 of the frame, and
++that of status 1 after cycle 588, so an event taken in a cut cycle belongs to
++that report and one taken in the cycle after it to the next. The first report
++after a core reset counts from the reset. At the end of each run the model
++counts every reported count again from the cycles of its events alone, and a
++count that differs is a model guard, which makes the generator refuse the
++case.
++
+ Each case is checked when it is written: every reply must be reported at its
+ delay, with its near mark and telemetry bits, and the cases that count sets or
+ packets must show the counts that their README gives. Where a case plants a
+@@ -136,13 +150,6 @@ add frames.
+ Limits of the model
+ -------------------
+ 
+-The model takes both status words from the counts as they stand at the start
+-of cycle 590 of period 539, whereas the interface specification counts
+-everything taken up to cycle 587 for status 0 and up to cycle 588 for status
+-1. The generator refuses a case with a counted event within 12 cycles before
+-or 4 cycles after the status words, so the two readings give the same words
+-in every case.
+-
+ The RTL memories start undefined, so every case writes all 32 chips of all
+ 12 users of a page before any pass reads it. The model flags a pass or
+ rebuild read of chips that were never written, and the generator refuses
 diff --git a/model/core.py b/model/core.py
 index 1431e6e..6b20bae 100644
 --- a/model/core.py

@@ -1,3 +1,86 @@
+diff --git a/tb/README.rst b/tb/README.rst
+index 53657d5..a47bf24 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -3,8 +3,8 @@ Top-level testbench
+ 
+ ``laurel_hrx_tb`` runs ``laurel_hrx`` through one case of the reference model
+ and checks every report word against the words the model expects. The case is
+-read from ``tests/cases/<name>/events.hex`` (stream words, resets and the end
+-of the run) and ``expect.hex`` (report words with their edges), in the vector
++read from ``<cases>/<name>/events.hex`` (stream words, resets and the end
++of the run), with ``<cases>`` given by ``+cases`` and ``tests/cases/`` by default, and ``expect.hex`` (report words with their edges), in the vector
+ format that the model writes. The testbench also checks the report layout of
+ the Laurel-HRX interface specification on its own, so a fault that the model
+ shares with the design is still caught where the layout gives it away.
+@@ -42,7 +42,9 @@ plusargs:
+    * - plusarg
+      - use
+    * - ``+test=NAME``
+-     - case directory under ``tests/cases/`` (required)
++     - case directory under the case folder (required)
++   * - ``+cases=FOLDER/``
++     - case folder, with its trailing slash; ``tests/cases/`` when absent
+    * - ``+period_ns=P``
+      - ``core_clk`` period in ns, 8.680 when absent
+ 
+@@ -56,7 +58,8 @@ Vector files
+ Each line of ``events.hex`` and ``expect.hex`` is an 80-bit hex number with
+ the entry type in [79:72], a core edge in [71:40] and an argument in [31:0].
+ Events come in edge order, and expected words in strictly increasing edge
+-order.
++order. Each file holds at most 131,072 entries; the ``counts`` case needs
++78,540 events for its 65,540 dropped packets.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -155,9 +158,11 @@ expected list.
+        is not near, its range lies between -128 and 447 x 256 + 128, and the
+        unused upper bits of words 1 and 5 are zero
+    * - status
+-     - received, flagged and dropped sets grow by 512 together from one frame
+-       to the next, and the first frame after core reset counts no more sets
+-       than periods have passed
++     - each count covers one report interval (release 1.2): in a report that
++       follows another of the same core run the received, flagged and dropped
++       sets add up to 512, and the first report after core reset counts no
++       more sets than periods have passed; each of the four counts that
++       differs from the model's is named with both values
+ 
+ A core reset ends the frame being reported, so the checks start again with
+ the next frame 0.
+@@ -223,12 +228,17 @@ Each run is one ``+test`` plusarg, and sign-off adds ``+period_ns`` last.
+        inside packets and sample sets, a core reset and a stream reset with
+        ``test_mode`` at 1, and two lanes of a partition despreading the same
+        delays in each pass
++   * - ``counts``
++     - the status counts of release 1.2: packet drops in and after the cut
++       cycle of status 1, sets of each kind on either side of a cut, a core
++       reset in a cut cycle and one in mid-interval, stream resets next to
++       both cuts, a late first mark, and the packet count stopping at 65,535
+ 
+ For the ``workload`` run the testbench also counts the sample sets it sends.
+ It prints ``FIGURE cycles_per_sample_set N``, with N the number of core edges
+ from the first to the last set sent divided by one less than the sets
+-processed (received and flagged in the last status words), and fails when the
+-sets sent and the sets processed differ.
++processed (received and flagged, summed over the status words of every
++report), and fails when the sets sent and the sets processed differ.
+ 
+ Run time
+ --------
+@@ -269,6 +279,11 @@ so compare figures only between runs made alike.
+        machine (load average 11)
+      - 28.4
+ 
++With ECO 1 the bench also runs ``counts`` (960,931 cycles), so the eight runs
++take 3,855,661 cycles. Its ``--only lock,design,bench,coverage -j 4`` run of
++the patched copy gave 36.2 s, with 8.6 s for ``counts``: close enough to 40 s
++that a loaded machine can pass it.
++
+ Continuous integration
+ ----------------------
+ 
 diff --git a/tb/laurel_hrx_tb.sv b/tb/laurel_hrx_tb.sv
 index 1d044bc..a7075dd 100644
 --- a/tb/laurel_hrx_tb.sv
