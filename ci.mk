@@ -98,7 +98,7 @@ hrx-early: $(HRX_DIR)/synth.v
 
 # CI steps in order
 .PHONY: ci ci-bench ci-partition ci-model ci-proofs ci-flow ci-equiv ci-early ci-floorplan
-.PHONY: ci-mutants ci-partition-mutants ci-eco1-bench ci-eco1-mutants
+.PHONY: ci-mutants ci-partition-mutants ci-eco1-bench
 ci-bench:
 	$(SIGNOFF) signoff/laurel_hrx.toml --only lock,design,bench,coverage --out $(CI_DIR)/signoff/laurel_hrx.bench
 
@@ -108,12 +108,11 @@ ci-partition:
 ci-mutants:
 	signoff run -j $(CI_MUTANT_JOBS) signoff/laurel_hrx.toml --only mutants --out $(CI_DIR)/signoff/laurel_hrx.mutants
 
-# ECO 1's bench, coverage and mutants on the patched copy
+# ECO 1's bench and coverage on the patched copy
+# Its mutants take about 15 minutes on 8 cores, which would take CI well past
+# 20 minutes, so they run in the ECO's whole sign-off run in make signoff.
 ci-eco1-bench: $(ECO1_DIR)/source.done
 	$(SIGNOFF) signoff/laurel_hrx_eco1.toml --only lock,design,bench,coverage --out $(CI_DIR)/signoff/laurel_hrx_eco1.bench
-
-ci-eco1-mutants: $(ECO1_DIR)/source.done
-	signoff run -j $(CI_MUTANT_JOBS) signoff/laurel_hrx_eco1.toml --only mutants --out $(CI_DIR)/signoff/laurel_hrx_eco1.mutants
 
 ci-partition-mutants:
 	signoff run -j $(CI_MUTANT_JOBS) signoff/laurel_corr.toml --only mutants --out $(CI_DIR)/signoff/laurel_corr.mutants
@@ -131,7 +130,7 @@ ci-early: corr-early hrx-early
 ci-floorplan: corr-check check-floorplan-bad
 
 CI_STEPS ?= ci-bench ci-partition ci-eco1-bench ci-model ci-proofs ci-flow ci-equiv ci-early ci-floorplan \
-	ci-mutants ci-partition-mutants ci-eco1-mutants
+	ci-mutants ci-partition-mutants
 
 # Run the steps one at a time, stop at the first failure and print their times
 ci:

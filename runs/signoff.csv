@@ -26,3 +26,17 @@ laurel_hrx,setup_slack_ns,0.356276
 laurel_hrx,synth_cells,10034
 laurel_hrx,timed_endpoints,12012
 laurel_hrx,wire_length_um,2.28429e+06
+laurel_hrx_eco1,bench_cycles_per_sample_set,600
+laurel_hrx_eco1,cell_area_um2,294120
+laurel_hrx_eco1,core_area_um2,1.29665e+07
+laurel_hrx_eco1,die_area_um2,1.31337e+07
+laurel_hrx_eco1,excepted_endpoints,1322
+laurel_hrx_eco1,exceptions,5
+laurel_hrx_eco1,hold_slack_ns,0.048896
+laurel_hrx_eco1,max_delays_ns,48.68
+laurel_hrx_eco1,period_ns,8.68
+laurel_hrx_eco1,power_mw,56.5041
+laurel_hrx_eco1,setup_slack_ns,0.35762
+laurel_hrx_eco1,synth_cells,10133
+laurel_hrx_eco1,timed_endpoints,12012
+laurel_hrx_eco1,wire_length_um,2.29075e+06
