@@ -119,7 +119,7 @@ ci-partition-mutants:
 
 ci-model: model-check model-check-bad
 
-ci-proofs: mutant-proofs mutant-proofs-bad
+ci-proofs: mutant-proofs mutant-proofs-bad eco1-proofs eco1-proofs-bad
 
 ci-flow: $(CORR_STITCHED).odb corr-placed-check corr-placed-check-bad
 
