@@ -75,8 +75,8 @@ index 53657d5..a47bf24 100644
  
 +With ECO 1 the bench also runs ``counts`` (960,931 cycles), so the eight runs
 +take 3,855,661 cycles. Its ``--only lock,design,bench,coverage -j 4`` run of
-+the patched copy gave 36.2 s, with 8.6 s for ``counts``: close enough to 40 s
-+that a loaded machine can pass it.
++the patched copy gave 36.2 s, with 8.6 s for ``counts``. A loaded machine
++takes longer: a whole sign-off run on 8 jobs took 42 s, over the 40 s budget.
 +
  Continuous integration
  ----------------------
