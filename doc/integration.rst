@@ -366,8 +366,9 @@ partition instances.
      - 0.87 mV (0.07%)
      - 0.89 mV (0.07%)
 
-The figures come from the project's IR check in the release run of commit
-07039f5 (release 1.1), which reads both levels' sign-off reports.
+The figures come from the project's IR check in the release runs of commits
+07039f5 (release 1.1) and 71c428c (release 1.2, on the ECO top), which read
+both levels' sign-off reports and gave the same drops.
 
 Hand-off views
 --------------
@@ -556,8 +557,9 @@ fast model with the slow delays, and the check fails with 501 endpoints off
 by up to 2.73 ns.
 
 The figures below come from ``make views-check`` in the release run of
-commit 07039f5 (release 1.1), on views that both levels' sign-off runs had judged and
-passed, so both levels' views are the hand-off. The views column rests on
+commit 71c428c (release 1.2), on views that the sign-off runs of the
+partition and the ECO top had judged and passed, so both levels' views are
+the hand-off. The views column rests on
 the partition's timing model and is an estimate. Every memory has Liberty at
 all three corners, so no figure rests on a typical-only model. The shift
 mode gave the same hold figures and setup slacks of 16.2 ns and more.
@@ -572,8 +574,8 @@ mode gave the same hold figures and setup slacks of 16.2 ns and more.
      - largest endpoint difference (ps)
    * - func, slow
      - setup
-     - 0.356
-     - 0.356
+     - 0.358
+     - 0.358
      - 3
    * - func, slow
      - hold
@@ -602,7 +604,7 @@ mode gave the same hold figures and setup slacks of 16.2 ns and more.
      - 2
 
 About 6,000 endpoints of the top were compared in each row. In that run
-``make views`` took 97 s and ``make views-check`` about 156 s, each session
+``make views`` took 113 s and ``make views-check`` about 174 s, each session
 on 4 threads. What was not checked: the top's own Liberty and LEF, which
 nothing here reads, and the GDS against the LEF pins.
 

@@ -73,3 +73,6 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-25,laurel_hrx_eco1,eco1_signoff,sign-off (SIGNOFF PASS; figures recorded),0.358,0.000,0.049,0,0,294120,e5d4a2a
 2026-12-25,laurel_hrx_eco1,eco1_checks,project checks on the ECO top (10 of 10 pass; flat setup 0.358 hold 0.049),0.358,0.000,0.049,,,,e5d4a2a
 2026-12-25,laurel_hrx,ci_fresh_clone_eco1,make ci at 12 mutant jobs with ECO 1's bench (PASS in 823 s),,,,,,,537d253
+2026-12-25,laurel_corr,release_1_2,sign-off (SIGNOFF PASS with the release bars; fresh clone),1.108,0.000,0.078,0,0,643335,71c428c
+2026-12-25,laurel_hrx,release_1_2,sign-off of the base top (SIGNOFF PASS with the release bars; fresh clone),0.356,0.000,0.049,0,0,292677,71c428c
+2026-12-25,laurel_hrx_eco1,release_1_2,sign-off of the ECO top (SIGNOFF PASS with the release bars; fresh clone; 128 cells added),0.358,0.000,0.049,0,0,294120,71c428c
