@@ -135,6 +135,12 @@ against 25.8 s for the base top's seven, and passed with no note. Its
 coverage was 99.6% of lines and 98.9% of branches, and its mutants 27 of 30
 and 16 of 20 in control logic, the survivors being those of release 1.1.
 
+The rows of ``laurel_hrx_eco1`` in ``runs/signoff.csv`` were recorded by the
+first whole sign-off run of the ECO top (``runs/eco1.rst``), on the same
+layout and patched copy. The release run's record check compared against
+them and passed, and its 14 recorded figures equal them to every recorded
+digit, so the rows stand for the release.
+
 1.1 against 1.2
 ---------------
 
