@@ -233,7 +233,9 @@ reviewed in the same way.
      - medium
      - A timing ECO stage (``10_eco``) on the routed database, then fill
        and the final views as a stage of their own (``11_finish``).
-     - ``make eco-demo`` (``runs/eco_repair.rst``)
+     - ``make eco-demo`` (``runs/eco_repair.rst``); ECO 1, which starts
+       from the routed top before fill and runs the finishing stage again
+       (``runs/eco1.rst``)
 
 
 Review of ECO 1
