@@ -184,8 +184,22 @@ Extra-rules DRC of the ECO top
 ``make extra-rules-drc`` copied the ECO top of the first ECO runs (DEF
 SHA-256 ``db5e889a7b7fc258...``, the release's) and the partition's GDS at
 22:04 and ran sign-off's DRC with the kit's extra rules on one thread beside
-the release run. It was still running when this record was written, and
-its result is added here when it ends.
+the release run. Sign-off held the GDS to the database and started the
+kit's ``sg13g2_maximal.drc`` in KLayout on the flat top at 22:04.
+
+The extra rules ran to the end at 01:49, after 13,501 s (3 hours 45
+minutes) on one thread, with 7.1 GB of memory at the peak. All 292 rules of
+the run gave no marker, and its report (``extra.lyrdb``) holds 272 rule
+categories and no item, as on release 1.0. From the deck's log::
+
+    Rule LBE.f: 0 error(s)
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 13501.46 seconds
+
+The same sign-off run then went on to the well and front-end decks, which
+were still running when this record was written, so the run's own verdict
+is not recorded here. Those decks belong to the kit's main rules, which
+passed on this layout in the release run (``drc``, 3 of 3 items).
 
 What was not run
 ----------------
