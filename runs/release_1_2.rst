@@ -196,10 +196,16 @@ categories and no item, as on release 1.0. From the deck's log::
     Number of DRC errors for maximum rule set: 0
     KLayout DRC run for maximum ruleSet completed in 13501.46 seconds
 
-The same sign-off run then went on to the well and front-end decks, which
-were still running when this record was written, so the run's own verdict
-is not recorded here. Those decks belong to the kit's main rules, which
-passed on this layout in the release run (``drc``, 3 of 3 items).
+The same sign-off run then ran the well and front-end decks, and ended at
+02:03 after 14,567 s with its drc check passed (the partition and the
+buffer SRAMs are black boxes there, the partition having passed its own
+run, and density is left out)::
+
+    PASS  drc          3 of 3 items passed, 14567 s
+    SIGNOFF PARTIAL laurel_hrx_extra_rules (not signed off): 1 passed; not run: lock, design, ...
+
+PARTIAL only says that ``--only drc`` left the other checks out, which the
+release run passed on the same layout.
 
 What was not run
 ----------------
