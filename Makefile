@@ -241,26 +241,6 @@ define expect_floorplan_failure
 	@echo "check-floorplan-bad: $(3) fails: $$(grep -m 1 'check_floorplan: FAIL: .*$(4)' $(2)/bad/$(3).log | cut -c24-140)"
 endef
 
-# ECO demonstration on a copy of the routed partition, judged at a shorter
-# clock and a wider hold uncertainty so that it misses setup and hold
-ECO_DEMO_DIR := $(BUILD_ROOT)/eco_demo
-ECO_DEMO_SDC := tests/cases/eco/laurel_corr_tight.sdc
-
-.PHONY: eco-demo
-eco-demo: $(CORR_DIR)/9_detail_route.odb $(ECO_DEMO_SDC)
-	@rm -rf $(ECO_DEMO_DIR)
-	@mkdir -p $(ECO_DEMO_DIR)/logs $(ECO_DEMO_DIR)/reports
-	@cp $< $(ECO_DEMO_DIR)/
-	@cp $(CORR_DIR)/reports/9_detail_route_drc.rpt $(ECO_DEMO_DIR)/reports/
-	@for stage in 10_eco 11_finish; do \
-		echo "eco-demo: laurel_corr $$stage"; \
-		LEVEL=laurel_corr BUILD_DIR=$(ECO_DEMO_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_SDC=$(ECO_DEMO_SDC) \
-			$(PNR_RUN) flow/$${stage#*_}.tcl > $(ECO_DEMO_DIR)/logs/$$stage.log 2>&1 \
-			|| { tail -30 $(ECO_DEMO_DIR)/logs/$$stage.log; exit 1; }; \
-	done
-	@cat $(ECO_DEMO_DIR)/reports/10_eco_figures.rpt
-	@grep "finish:" $(ECO_DEMO_DIR)/logs/11_finish.log
-
 # Layout checks of sign-off on a routed level, without the decks and the
 # function, logic and power checks
 SIGNOFF_LAYOUT_CHECKS := slack,electrical,placement,routing,antenna,macros,grid
@@ -328,8 +308,6 @@ clean-layout:
 include model/model.mk
 include tb/sim.mk
 include tests/formal/formal.mk
-include eco/eco1.mk
-include eco/eco1_checks.mk
 include ci.mk
 include signoff.mk
 include views.mk
@@ -351,7 +329,6 @@ help:
 	@echo "  place route gds timing check-floorplan pictures   both levels"
 	@echo "  check-floorplan-bad  shows that the check fails a moved pin, a shifted strap and a grown die"
 	@echo "  check-floorplan-bad-top  shows that it fails a partition off the top's grid"
-	@echo "  eco-demo             ECO stage on a copy of the routed partition under tighter constraints"
 	@echo "  views                hand-off views of both levels into $(VIEWS_DIR)"
 	@echo "  views-sdc-check views-check   checks of the views; each has a -bad twin"
 	@echo "  clean-layout"

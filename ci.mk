@@ -98,7 +98,7 @@ hrx-early: $(HRX_DIR)/synth.v
 
 # CI steps in order
 .PHONY: ci ci-bench ci-partition ci-model ci-proofs ci-flow ci-equiv ci-early ci-floorplan
-.PHONY: ci-mutants ci-partition-mutants ci-eco1-bench
+.PHONY: ci-mutants ci-partition-mutants
 ci-bench:
 	$(SIGNOFF) signoff/laurel_hrx.toml --only lock,design,bench,coverage --out $(CI_DIR)/signoff/laurel_hrx.bench
 
@@ -108,18 +108,54 @@ ci-partition:
 ci-mutants:
 	signoff run -j $(CI_MUTANT_JOBS) signoff/laurel_hrx.toml --only mutants --out $(CI_DIR)/signoff/laurel_hrx.mutants
 
-# ECO 1's bench and coverage on the patched copy
-# Its mutants take about 15 minutes on 8 cores, which would take CI well past
-# 20 minutes, so they run in the ECO's whole sign-off run in make signoff.
-ci-eco1-bench: $(ECO1_DIR)/source.done
-	$(SIGNOFF) signoff/laurel_hrx_eco1.toml --only lock,design,bench,coverage --out $(CI_DIR)/signoff/laurel_hrx_eco1.bench
-
 ci-partition-mutants:
 	signoff run -j $(CI_MUTANT_JOBS) signoff/laurel_corr.toml --only mutants --out $(CI_DIR)/signoff/laurel_corr.mutants
 
-ci-model: model-check model-check-bad
+# Test cases written again from the model
+# The model writes into a scratch copy of itself, so the committed cases are
+# compared, not overwritten.
+CASES_CHECK_DIR := $(BUILD_ROOT)/cases_check
+CASES_FRESH := $(CASES_CHECK_DIR)/fresh/tests/cases
 
-ci-proofs: mutant-proofs mutant-proofs-bad eco1-proofs eco1-proofs-bad
+# Compare a case folder with the fresh one
+# $(1) check name, $(2) folder, $(3) log
+cases_compare = if diff -r -x __pycache__ $(2) $(CASES_FRESH) > $(3) 2>&1; then \
+		echo "$(1): $(2) equals the cases that the model writes"; \
+	else \
+		echo "$(1): $(2) differs from the cases that the model writes, in $$(grep -c '^diff\|^Only' $(3)) files:"; \
+		grep '^diff\|^Only' $(3) | head -10; exit 1; \
+	fi
+
+.PHONY: cases-fresh cases-check cases-check-bad
+cases-fresh:
+	@rm -rf $(CASES_CHECK_DIR)/fresh
+	@mkdir -p $(CASES_CHECK_DIR)/fresh/tests/cases
+	@cp -r model $(CASES_CHECK_DIR)/fresh/
+	@echo "cases-check: writing every case from the model into $(CASES_FRESH)"
+	@cd $(CASES_CHECK_DIR)/fresh && $(MODEL_PYTHON) -m model.gen_cases > ../gen_cases.log 2>&1 \
+		|| { tail -20 $(CASES_CHECK_DIR)/gen_cases.log; exit 1; }
+	@grep "^cases:" $(CASES_CHECK_DIR)/gen_cases.log
+
+cases-check: cases-fresh
+	@$(call cases_compare,cases-check,tests/cases,$(CASES_CHECK_DIR)/diff.txt)
+
+# Change one expected word of the workload in a copy of the cases
+cases-check-bad: cases-fresh
+	@rm -rf $(CASES_CHECK_DIR)/changed
+	@cp -r tests/cases $(CASES_CHECK_DIR)/changed
+	@sed -i '2s/^\(.\{19\}\)./\1x/' $(CASES_CHECK_DIR)/changed/workload/expect.hex
+	@! cmp -s tests/cases/workload/expect.hex $(CASES_CHECK_DIR)/changed/workload/expect.hex \
+		|| { echo "cases-check-bad: the copy did not change"; exit 1; }
+	@if ( $(call cases_compare,cases-check-bad,$(CASES_CHECK_DIR)/changed,$(CASES_CHECK_DIR)/bad_diff.txt) ); then \
+		echo "cases-check-bad: a changed case was not found"; exit 1; \
+	fi
+	@grep -q 'changed/workload/expect.hex' $(CASES_CHECK_DIR)/bad_diff.txt \
+		|| { echo "cases-check-bad: the comparison failed for another reason"; exit 1; }
+	@echo "cases-check-bad: the changed case fails the comparison, as it must"
+
+ci-model: model-check model-check-bad cases-check cases-check-bad
+
+ci-proofs: mutant-proofs mutant-proofs-bad count-proofs count-proofs-bad
 
 ci-flow: $(CORR_STITCHED).odb corr-placed-check corr-placed-check-bad
 
@@ -129,7 +165,7 @@ ci-early: corr-early hrx-early
 
 ci-floorplan: corr-check check-floorplan-bad
 
-CI_STEPS ?= ci-bench ci-partition ci-eco1-bench ci-model ci-proofs ci-flow ci-equiv ci-early ci-floorplan \
+CI_STEPS ?= ci-bench ci-partition ci-model ci-proofs ci-flow ci-equiv ci-early ci-floorplan \
 	ci-mutants ci-partition-mutants
 
 # Run the steps one at a time, stop at the first failure and print their times

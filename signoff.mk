@@ -252,7 +252,7 @@ corner-capacitance:
 # check leaves fill and decap out of the utilization, and every other item
 # reads the same on the placed and the routed DEF.
 FLOORPLAN_DIR := $(CHECK_DIR)/floorplan
-CHECK_HRX_DEF ?= $(CHECK_HRX_DIR)/6_detail_place.def
+CHECK_HRX_DEF ?= $(CHECK_HRX_DIR)/final.def
 check_floorplan_top = LEVEL=laurel_hrx BUILD_DIR=$(CHECK_HRX_DIR) TECH_DIR=$(TECH_DIR) \
 	PARTITION_DIR=$(CHECK_CORR_DIR)/abstract CHECK_DEF=$(1) $(CHECKER) flow/check_floorplan.tcl
 
@@ -280,21 +280,17 @@ OWN_CHECKS := flat-timing ir-hierarchy rc-correlation stage-margins
 project-checks: $(OWN_CHECKS)
 project-checks-bad: $(OWN_CHECKS:%=%-bad)
 
-# Whole sign-off: both levels from the RTL to GDS, then ECO 1 on the top,
-# sign-off of the partition, the base top and the ECO top in turn, then the
-# project checks
-# The checks that judge a layout or netlist of the top read the ECO top,
-# which is handed off. The correlation checks judge the flow's global-route
-# estimate, which the ECO does not use, so they read the base layouts.
+# Whole sign-off: both levels from the RTL to GDS, sign-off of each level in
+# turn, then every project check
 # A failed sign-off run or check does not stop the others, so that all
 # results are printed together, and the target fails at the end.
-SIGNOFF_CONFIGS ?= signoff/laurel_corr.toml signoff/laurel_hrx.toml signoff/laurel_hrx_eco1.toml
-SIGNOFF_CHECKS ?= rc-correlation stage-margins corner-capacitance check-floorplan eco1-proofs eco1-checks
+SIGNOFF_CONFIGS ?= signoff/laurel_corr.toml signoff/laurel_hrx.toml
+SIGNOFF_CHECKS ?= $(OWN_CHECKS) scan-shift xprop tm2-spacing check-floorplan check-floorplan-top corner-capacitance \
+	count-proofs
 
 .PHONY: signoff signoff-steps
 signoff:
 	$(MAKE) --no-print-directory route gds corr-views
-	$(MAKE) --no-print-directory eco1
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
@@ -319,10 +315,9 @@ signoff-steps:
 # Top-level DRC with the kit's extra rules, on a copy of the routed top
 # The copy holds the layout still for the hours that the run takes. The
 # partition's GDS is judged by its own sign-off run, whose report goes along.
-# The top is ECO 1's, the one that is handed off.
 EXTRA_DRC_DIR := $(BUILD_ROOT)/extra_drc
-EXTRA_DRC_HRX_DIR ?= $(ECO1_HRX_DIR)
-EXTRA_DRC_SYNTH ?= $(ECO1_DIR)/synth.v
+EXTRA_DRC_HRX_DIR ?= $(HRX_DIR)
+EXTRA_DRC_SYNTH ?= $(HRX_DIR)/synth.v
 
 .PHONY: extra-rules-drc
 extra-rules-drc:

@@ -80,7 +80,8 @@
       "+test=sets",
       "+test=config",
       "+test=core_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=counts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,8 +33,7 @@ if {$level eq "laurel_hrx"} {
 }
 
 # Constraints
-# LAYOUT_SDC names other constraints for a trial run off the make flow, such
-# as the ECO demonstration.
+# LAYOUT_SDC names other constraints for a trial run off the make flow.
 set flow_sdc constraints/${level}_flow.sdc
 if {[info exists ::env(LAYOUT_SDC)]} { set flow_sdc $::env(LAYOUT_SDC) }
 

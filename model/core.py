@@ -31,6 +31,13 @@ IDLE, REGISTER, REFERENCE, RESERVED, DISCARD = range(5)
 HEADER_CYCLE = 570
 USER_CYCLE = 580
 STATUS_CYCLE = 590
+
+# Cuts of the status counts: status 0 counts what is taken up to cycle 587 of
+# the last readout period and status 1 up to cycle 588. A count covers the
+# events after the previous report's cut of that count and stops at 65,535.
+STATUS_CUTS = ((587, ("received", "flagged")), (588, ("dropped_sets", "dropped_packets")))
+COUNT_LIMIT = 0xFFFF
+COUNT_NAMES = ("received", "flagged", "dropped_sets", "dropped_packets")
 USER_WORDS = 6
 FRAME_WORDS = 1 + USER_WORDS * USERS + 2
 
@@ -196,9 +203,13 @@ class Core:
         self.drain_size = 0
 
         # Clear counts and frame timing
+        # A count runs from core reset to the first cut, then from cut to cut.
         self.received = self.flagged = self.dropped_sets = self.dropped_packets = 0
-        self.count_cycles = []
-        self.status_cycles = []
+        self.count_events = []
+        self.last_cut = {name: -1 for name in COUNT_NAMES}
+        self.reported = {name: 0 for name in COUNT_NAMES}
+        self.cuts = []
+        self.cut_events = []
         self.status = (0, 0)
         self.set_words = []
         self.framed = False
@@ -216,6 +227,7 @@ class Core:
         while period * PERIOD <= last_cycle:
             base = period * PERIOD
             self.report_words = []
+            self.cut_events = []
             self.pending_rebuild = None
             self.period_work(period)
 
@@ -230,6 +242,9 @@ class Core:
             events.append((base + 520, 1, "batch", None))
             for cycle, last, data in self.report_words:
                 events.append((cycle, 0, "report", (last, data)))
+            # A cut comes after every event of its cycle
+            for cycle, names in self.cut_events:
+                events.append((cycle, 5, "cut", names))
             events.sort(key=lambda item: (item[0], item[1]))
 
             index = 0
@@ -251,31 +266,52 @@ class Core:
                     self.pop_word(cycle)
                 elif kind == "report":
                     self.emit(cycle, *payload)
+                elif kind == "cut":
+                    self.cut(cycle, payload)
             self.drain_size = 0
             if "period" in self.hooks:
                 self.hooks["period"](self, period)
             period += 1
-        self.check_status_timing()
+        self.check_cuts()
         return self.output
 
     def emit(self, cycle, last, data):
         if data is None and not last:
-            self.status = (((self.received & 0xFFFF) << 16) | (self.flagged & 0xFFFF),
-                           ((self.dropped_sets & 0xFFFF) << 16) | (self.dropped_packets & 0xFFFF))
-            self.status_cycles.append(cycle)
-            self.frames[-1].status = (self.received, self.flagged, self.dropped_sets, self.dropped_packets)
+            counts = tuple(self.reported[name] for name in COUNT_NAMES)
+            self.status = ((counts[0] << 16) | counts[1], (counts[2] << 16) | counts[3])
+            self.frames[-1].status = counts
         if data is None:
             data = self.status[1] if last else self.status[0]
         if last:
             self.frames[-1].complete = True
         self.output.append((self.epoch.edge_of_cycle(cycle), last, data))
 
-    def check_status_timing(self):
-        """Flag a count that changes next to a status word."""
-        for cycle in self.status_cycles:
-            close = [c for c in self.count_cycles if cycle - 12 <= c <= cycle + 4]
-            if close:
-                self.guards.append(f"count change at cycle {close[0]} next to the status words at {cycle}")
+    # Count events and cut the counts
+    def count(self, name, cycle):
+        """Count one event taken in this cycle; a count stops at 65,535."""
+        setattr(self, name, min(getattr(self, name) + 1, COUNT_LIMIT))
+        self.count_events.append((cycle, name))
+
+    def cut(self, cycle, names):
+        """Hand the counts to the status words and restart them after this cycle."""
+        for name in names:
+            self.reported[name] = getattr(self, name)
+            self.cuts.append((name, self.last_cut[name], cycle, self.reported[name]))
+            self.last_cut[name] = cycle
+            setattr(self, name, 0)
+
+    def check_cuts(self):
+        """Flag a reported count that differs from the events taken between its cuts.
+
+        The running counts follow the order of the events within a cycle; this check
+        counts again by cycle number alone, so an event in a cut cycle must belong to
+        that report and one in the cycle after it to the next.
+        """
+        for name, start, end, value in self.cuts:
+            events = sum(1 for cycle, kind in self.count_events if kind == name and start < cycle <= end)
+            if value != min(events, COUNT_LIMIT):
+                self.guards.append(f"{name} count {value} at the cut in cycle {end}, but "
+                                   f"{events} events from cycle {start + 1}")
 
     # Decode stream words
     def take_word(self, cycle, data):
@@ -288,8 +324,7 @@ class Core:
             self.take_payload(cycle, data)
 
     def count_packet(self, cycle):
-        self.dropped_packets += 1
-        self.count_cycles.append(cycle)
+        self.count("dropped_packets", cycle)
 
     def take_header(self, cycle, data):
         if self.decoder in (REGISTER, REFERENCE):
@@ -426,14 +461,8 @@ class Core:
             outcome = "received" if order_good and mark_good else "flagged"
             for element, _, real, imag in words:
                 values[element] = (real, imag)
-        if outcome == "received":
-            self.received += 1
-        elif outcome == "flagged":
-            self.flagged += 1
-        elif outcome == "dropped":
-            self.dropped_sets += 1
         if outcome != "none":
-            self.count_cycles.append(cycle)
+            self.count({"dropped": "dropped_sets"}.get(outcome, outcome), cycle)
         address = (period - self.first_period) % FRAME if self.framed else period % FRAME
         self.memories.buffer[:, address] = values
         self.sets.append((period, outcome, self.frame_position(period)))
@@ -710,6 +739,8 @@ class Core:
             self.report_words.append((base + USER_CYCLE + index, False, word))
         self.frames[-1].users.append(report)
         if user == USERS - 1:
+            for cut_cycle, names in STATUS_CUTS:
+                self.cut_events.append((base + cut_cycle, names))
             self.report_words.append((base + STATUS_CYCLE, False, None))
             self.report_words.append((base + STATUS_CYCLE + 1, True, None))
 

@@ -207,6 +207,64 @@ def check_set_counts(bad):
     return counts == (5, 2, 1, 3), f"received, flagged, dropped sets, dropped packets {counts}"
 
 
+def cut_stream(late, strays=0):
+    """Frame 0 to its report, with a packet drop in the cut cycle of status 1 and one after it.
+
+    Words are taken in cycles that are 0 modulo 3. Set 539 is flagged and set 540
+    dropped, on either side of the cuts. With late set, the drops come 3 cycles later.
+    """
+    stream = Stream(release=13)
+    zeros = np.zeros(8, int)
+    for period in range(541):
+        if period == 539:
+            for element in range(7):
+                stream.put(period, 10 + element, sample_word(element, 0, 0))
+        elif period != 540:
+            stream.sample_set(period, (zeros, zeros), mark=period in (0, FRAME))
+    if strays:
+        stream.send(20, 0, [payload_word(index) for index in range(strays)]
+                    + [header_word(0, 0x100)] + [header_word(2, 0)] * 4)
+    base = 539 * PERIOD + 3 * int(late)
+    stream.put_edge(stream.cycle_edge(base + 585), header_word(0, 0x100))
+    stream.put_edge(stream.cycle_edge(base + 588), header_word(0, 0x101))
+    stream.stream_reset(stream.cycle_end_edge(base + 588), 12)
+    stream.end_after(stream.cycle_end_edge(540 * PERIOD + 599))
+    model = Model()
+    model.run(stream.all_events())
+    return model
+
+
+@check
+def check_count_cuts(bad):
+    """A drop in the cut cycle is reported, one in the cycle after it and the sets after the cut are not."""
+    core = cut_stream(bad).cores[0]
+    reported = core.frames[0].status if core.frames else None
+    running = (core.received, core.flagged, core.dropped_sets, core.dropped_packets)
+    good = reported == (539, 1, 0, 1) and running == (0, 0, 1, 1)
+    return good, f"reported {reported}, counted after the cuts {running}"
+
+
+@check
+def check_count_limit(bad):
+    """A packet count passes 65,535 by a double drop at 65,534 and stops there."""
+    strays = 65534 - 6 if bad else 65534
+    core = cut_stream(False, strays).cores[0]
+    reported = core.frames[0].status[3] if core.frames else None
+    return reported == 0xFFFF, f"{strays} stray payload words, then a double drop: {reported} reported"
+
+
+@check
+def check_cut_guard(bad):
+    """The model's check of its cuts is silent on its own counts and flags a count off by one."""
+    core = cut_stream(False).cores[0]
+    if bad:
+        name, start, end, value = core.cuts[-1]
+        core.cuts[-1] = (name, start, end, value + 1)
+    core.guards = []
+    core.check_cuts()
+    return not core.guards, f"{len(core.cuts)} cuts, guards {core.guards}"
+
+
 @check
 def check_absent_users(bad):
     """A register write and a reference packet for users past the last one are dropped and counted."""

@@ -2,7 +2,7 @@
 # The copy (make extra-rules-drc) keeps a layout fixed while the run takes
 # hours, so later builds cannot change it under the run.
 include = "signoff/laurel_hrx.limits.toml"
-design = "designs/laurel_hrx_eco1.json"
+design = "designs/laurel_hrx.json"
 related_clocks = [["core_clk", "stream_clk"]]
 patience = 8
 

@@ -52,6 +52,8 @@ module laurel_hrx #(
   logic [15:0] sets_flagged;
   logic [15:0] sets_dropped;
   logic [15:0] packets_dropped;
+  logic        status0_cut;
+  logic        status1_cut;
 
   // Configuration
   logic        queue_full;
@@ -149,6 +151,7 @@ module laurel_hrx #(
     .take_valid      (take_valid),
     .take_word       (take_word),
     .stream_closed   (stream_closed),
+    .status1_cut     (status1_cut),
     .queue_full      (queue_full),
     .queue_push      (queue_push),
     .queue_entry     (queue_entry),
@@ -199,6 +202,8 @@ module laurel_hrx #(
     .framed     (framed),
     .take_valid (take_valid),
     .take_word  (take_word),
+    .status0_cut (status0_cut),
+    .status1_cut (status1_cut),
     .framing    (framing),
     .received   (sets_received),
     .flagged    (sets_flagged),
@@ -438,7 +443,9 @@ module laurel_hrx #(
     .phases          (phases),
     .report_valid    (report_valid),
     .report_last     (report_last),
-    .report_data     (report_data)
+    .report_data     (report_data),
+    .status0_cut     (status0_cut),
+    .status1_cut     (status1_cut)
   );
 
   // The top's own chains are stitched in layout

@@ -10,6 +10,7 @@ module laurel_hrx_config_decoder #(
   input  logic [31:0] take_word,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        stream_closed,
+  input  logic        status1_cut,
   input  logic        queue_full,
   output logic        queue_push,
   output logic [26:0] queue_entry,
@@ -60,6 +61,7 @@ module laurel_hrx_config_decoder #(
   logic        write_now;
   logic        push_now;
   logic [1:0]  drops_now;
+  logic [16:0] drops_sum;
 
   logic [3:0]  hold_select;
   logic [5:0]  hold_addr;
@@ -165,12 +167,20 @@ module laurel_hrx_config_decoder #(
   assign queue_push = push_now;
   assign queue_entry = {reference_page, reference_user, reference_index, take_word[15:0]};
 
-  // Count dropped packets
+  // Count dropped packets of each report interval
+  // The cut restarts the count with the drops of its own cycle, and a full
+  // count holds at 65,535.
+  assign drops_sum = {1'b0, packets_dropped} + {15'd0, drops_now};
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       packets_dropped <= '0;
+    end else if (status1_cut) begin
+      packets_dropped <= {14'd0, drops_now};
+    end else if (drops_sum[16]) begin
+      packets_dropped <= '1;
     end else begin
-      packets_dropped <= packets_dropped + {14'd0, drops_now};
+      packets_dropped <= drops_sum[15:0];
     end
   end
 

@@ -21,7 +21,9 @@ module laurel_hrx_report #(
   input  logic [6:0][15:0] phases,
   output logic             report_valid,
   output logic             report_last,
-  output logic [31:0]      report_data
+  output logic [31:0]      report_data,
+  output logic             status0_cut,
+  output logic             status1_cut
 );
 
   // Each word is registered one cycle ahead of the cycle it is due in.
@@ -55,6 +57,10 @@ module laurel_hrx_report #(
   assign status_now = readout_on && period == LastUserPeriod && cycle == StatusCycle;
   assign last_now = readout_on && period == LastUserPeriod && cycle == LastCycle;
   assign word_now = header_now || user_now || status_now || last_now;
+
+  // Cut the counts where their status word captures them
+  assign status0_cut = status_now;
+  assign status1_cut = last_now;
 
   // Assemble the user block
   // Every field of a user that was not found reads zero except its number.

@@ -10,6 +10,8 @@ module laurel_hrx_sample_sets (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] take_word,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        status0_cut,
+  input  logic        status1_cut,
   output logic        framing,
   output logic [15:0] received,
   output logic [15:0] flagged,
@@ -91,20 +93,29 @@ module laurel_hrx_sample_sets (
     end
   end
 
-  // Count the outcomes
+  // Count the outcomes of each report interval
+  // A cut restarts a count with the outcome of its own cycle, and a full
+  // count holds at 65,535.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       received <= '0;
       flagged <= '0;
       dropped <= '0;
     end else begin
-      if (received_now) begin
-        received <= received + 16'd1;
+      if (status0_cut) begin
+        received <= {15'd0, received_now};
+        flagged <= {15'd0, flagged_now};
+      end else begin
+        if (received_now && received != 16'hffff) begin
+          received <= received + 16'd1;
+        end
+        if (flagged_now && flagged != 16'hffff) begin
+          flagged <= flagged + 16'd1;
+        end
       end
-      if (flagged_now) begin
-        flagged <= flagged + 16'd1;
-      end
-      if (dropped_now) begin
+      if (status1_cut) begin
+        dropped <= {15'd0, dropped_now};
+      end else if (dropped_now && dropped != 16'hffff) begin
         dropped <= dropped + 16'd1;
       end
     end

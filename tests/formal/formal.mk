@@ -1,4 +1,4 @@
-# Proofs on mutant survivors of the top level
+# Proofs on mutant survivors of the top level, and of the status counts
 
 FORMAL_DIR ?= $(BUILD_ROOT)/formal
 MUTANT_PROOFS := queue_reset queue_entry_clock divider_zero
@@ -27,3 +27,46 @@ mutant-proofs:
 # Each proof without its port rule must find the mutant
 mutant-proofs-bad:
 	$(call run_proofs,bad,FAIL)
+
+# Proofs of the status counts' cut and hold
+# The bad task reads a faulty copy of each counting block in which a full
+# count wraps, so that it must fail on the hold at 65,535.
+COUNT_PROOFS := sample_sets packets_dropped
+COUNT_FAULTY_DIR := $(FORMAL_DIR)/count_faulty
+
+# Run one task of each count proof into its own folder
+# $(1) task, $(2) verdict it must give, $(3) assertion that must fail, if any
+define run_count_proofs
+	@mkdir -p $(FORMAL_DIR)
+	@failed=0; \
+	for proof in $(COUNT_PROOFS); do \
+		start=$$(date +%s); \
+		log=$(FORMAL_DIR)/$${proof}_$(1).log; \
+		(cd tests/formal && COUNT_FAULTY_DIR=$(abspath $(COUNT_FAULTY_DIR)) \
+			sby -f -d $(abspath $(FORMAL_DIR))/$${proof}_$(1) $$proof.sby $(1)) > $$log 2>&1; \
+		verdict=$$(grep -o 'DONE ([A-Z]*' $$log | cut -c7-); \
+		failing=$$(grep -m 1 -o 'basecase: .*Assert failed in [^ ]* [^ ]*' $$log | sed 's/.* //'); \
+		[ "$$verdict" = $(2) ] || failed=$$((failed + 1)); \
+		[ -z "$(3)" ] || [ "$${failing##*.}" = "$(3)" ] || failed=$$((failed + 1)); \
+		printf '%-16s %-5s %-7s %4d s  %s\n' $$proof $(1) "$${verdict:-ERROR}" $$(( $$(date +%s) - start )) "$$failing"; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "count $(1): not every proof gave $(2)$(if $(3), at $(3)), logs in $(FORMAL_DIR)"; exit 1; }
+endef
+
+.PHONY: count-proofs count-proofs-bad
+count-proofs:
+	$(call run_count_proofs,proof,PASS,)
+
+# Remove the hold of every count, each edit checked to have matched
+count-proofs-bad:
+	@mkdir -p $(COUNT_FAULTY_DIR)
+	@sed -e "s/ && \(received\|flagged\|dropped\) != 16'hffff//" rtl/top/laurel_hrx_sample_sets.sv \
+		> $(COUNT_FAULTY_DIR)/laurel_hrx_sample_sets.sv
+	@sed -e "s/packets_dropped <= '1;/packets_dropped <= drops_sum[15:0];/" rtl/top/laurel_hrx_config_decoder.sv \
+		> $(COUNT_FAULTY_DIR)/laurel_hrx_config_decoder.sv
+	@for file in laurel_hrx_sample_sets.sv laurel_hrx_config_decoder.sv; do \
+		! cmp -s rtl/top/$$file $(COUNT_FAULTY_DIR)/$$file || { echo "count-proofs-bad: no hold to remove in $$file"; exit 1; }; \
+	done
+	@[ $$(diff rtl/top/laurel_hrx_sample_sets.sv $(COUNT_FAULTY_DIR)/laurel_hrx_sample_sets.sv | grep -c '^>') -eq 3 ] \
+		|| { echo "count-proofs-bad: not all three set counts lost their hold"; exit 1; }
+	$(call run_count_proofs,bad,FAIL,full_hold)

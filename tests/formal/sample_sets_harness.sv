@@ -8,25 +8,14 @@ module sample_sets_harness (
   input logic        framed,
   input logic        take_valid,
   input logic [31:0] take_word,
-  input logic        any_status0_cut,
-  input logic        any_status1_cut
+  input logic        status0_cut,
+  input logic        status1_cut
 );
 
-  logic        status0_cut;
-  logic        status1_cut;
   logic        framing;
   logic [15:0] received;
   logic [15:0] flagged;
   logic [15:0] dropped;
-
-  // Hold the cuts low for the frozen block, which has no cut
-`ifdef FROZEN
-  assign status0_cut = 1'b0;
-  assign status1_cut = 1'b0;
-`else
-  assign status0_cut = any_status0_cut;
-  assign status1_cut = any_status1_cut;
-`endif
 
   laurel_hrx_sample_sets u_sets (
     .clk         (clk),
@@ -36,10 +25,8 @@ module sample_sets_harness (
     .framed      (framed),
     .take_valid  (take_valid),
     .take_word   (take_word),
-`ifndef FROZEN
     .status0_cut (status0_cut),
     .status1_cut (status1_cut),
-`endif
     .framing     (framing),
     .received    (received),
     .flagged     (flagged),

@@ -7,10 +7,9 @@ module packets_dropped_harness (
   input logic [31:0] take_word,
   input logic        stream_closed,
   input logic        queue_full,
-  input logic        any_status1_cut
+  input logic        status1_cut
 );
 
-  logic        status1_cut;
   logic        queue_push;
   logic [26:0] queue_entry;
   logic [3:0]  cfg_valid;
@@ -18,22 +17,13 @@ module packets_dropped_harness (
   logic [15:0] cfg_data;
   logic [15:0] packets_dropped;
 
-  // Hold the cut low for the frozen decoder, which has no cut
-`ifdef FROZEN
-  assign status1_cut = 1'b0;
-`else
-  assign status1_cut = any_status1_cut;
-`endif
-
   laurel_hrx_config_decoder u_decoder (
     .clk             (clk),
     .reset_n         (reset_n),
     .take_valid      (take_valid),
     .take_word       (take_word),
     .stream_closed   (stream_closed),
-`ifndef FROZEN
     .status1_cut     (status1_cut),
-`endif
     .queue_full      (queue_full),
     .queue_push      (queue_push),
     .queue_entry     (queue_entry),
