@@ -350,25 +350,14 @@ formal proof was run.
        be a weakness of the cases.
      - No partition output differs in any of the seven runs.
 
-ECO 1
------
-
-Release 1.2 changes the status counts of the top by ECO 1, which is made on
-the routed top of release 1.1. Its views are in ``build/eco1/hrx`` under the
-file names of ``build/hrx``, its resynthesized netlist is
-``build/eco1/synth.v`` and its sign-off run is
-``build/signoff/laurel_hrx_eco1``. The partition is unchanged. The targets
-below are in ``eco/eco1_checks.mk``.
-
-Proofs of the counts
-~~~~~~~~~~~~~~~~~~~~
+Status counts
+-------------
 
 A set count can reach its stop only before the first report, after 65,536
 sample periods without a frame mark, which is too long for the bench.
-``make eco1-proofs`` proves on the patched copy in ``build/eco1/rtl``, with
-SymbiYosys by k-induction on z3, that each of the three set counts and the
-dropped packet count follows the rules below at every clock edge. Both proofs
-take about a second.
+``make count-proofs`` proves with SymbiYosys, by k-induction on z3, that each
+of the three set counts and the dropped packet count follows the rules below
+at every clock edge. Both proofs take about a second.
 
 .. list-table::
    :header-rows: 1
@@ -389,68 +378,51 @@ Every input of the block is free, and the counts start from any value, so a
 full count is one step from the start. The harness takes the outcomes from
 the block's own strobes (``received_now``, ``flagged_now``, ``dropped_now``
 and ``drops_now``), so the proofs cover the counting and not the
-classification, which the bench covers. ``make eco1-proofs-bad`` runs the
-same proofs on the frozen RTL, with the cuts held at 0 because it has none,
-and passes only when each proof fails at the hold of a full count. The files
-are in ``eco/eco1/formal`` and the runs in ``build/eco1/formal``.
+classification, which the bench covers. ``make count-proofs-bad`` writes
+copies of the two blocks in which a full count wraps (``build/formal/count_faulty``)
+and passes only when each proof fails at the hold. The files are in
+``tests/formal`` and the runs in ``build/formal``.
 
-Project checks on the ECO top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Test cases
+----------
 
-``make eco1-checks`` runs ``scan-shift``, ``xprop``, ``tm2-spacing``,
-``flat-timing``, ``ir-hierarchy`` and ``check-floorplan-top`` on the ECO top,
-then the faulty twins that read its sources or views, and lists every result
-in ``build/eco1/checks/results.txt``. It goes on after a failure and fails at
-the end, and takes about 7 min, most of it flat timing. Each check can also be run alone with the variables below, whose
-defaults give the base top.
+The reference model writes the bench's cases (``make cases``). ``make
+cases-check`` copies the model into ``build/cases_check/fresh``, writes every
+case there and fails on any difference from ``tests/cases``, so a committed
+case always equals what the model gives. ``make cases-check-bad`` changes one
+expected word of ``workload`` in a copy of the cases and passes only when
+the comparison finds it. CI runs both.
+
+Checks on other views
+---------------------
+
+Each layout check can run on views other than the build's with the variables
+below.
 
 .. list-table::
    :header-rows: 1
 
    * - Variable
      - Default
-     - ECO 1
    * - ``CHECK_HRX_DIR``
      - ``build/hrx``
-     - ``build/eco1/hrx``
    * - ``CHECK_HRX_RUN``
      - ``laurel_hrx``
-     - ``laurel_hrx_eco1``
    * - ``CHECK_HRX_SCAN_LOG``
      - ``logs/5_scan_stitch.log`` in ``CHECK_HRX_DIR``
-     - ``build/hrx/logs/5_scan_stitch.log``
    * - ``CHECK_HRX_DEF``
-     - ``6_detail_place.def`` in ``CHECK_HRX_DIR``
-     - ``build/eco1/hrx/final.def``
+     - ``final.def`` in ``CHECK_HRX_DIR``
    * - ``XPROP_RTL_DIR``
      - ``rtl``
-     - ``build/eco1/rtl``
    * - ``XPROP_TB_DIR``
      - ``tb``
-     - ``build/eco1/tb``
    * - ``XPROP_CASES``
      - ``tests/cases``
-     - ``build/eco1/tests/cases``
    * - ``CHECK_DIR``
      - ``build/checks``
-     - ``build/eco1/checks``
 
-The ECO adds no register, so its scan chains are those of the base top.
-``scan-shift`` traces them in the ECO's netlist and takes their lengths from
-the base top's stitching log. Cases away from ``tests/cases`` reach the
-testbench as ``+cases``, and ``xprop`` stops when the testbench does not read
-that plusarg.
-
-There is no placed DEF of the ECO, so ``check-floorplan-top`` reads its final
-DEF, which also holds the clock tree, hold buffers, antenna diodes and fill.
-The check leaves fill and decap out of the utilization. On release 1.1 every
-item of the check reads the same on the placed and the final DEF, except
-utilization, which is 52.0% placed and 52.1% final, within the band of 49% to
-54%.
-
-The twins ``xprop-bad``, ``tm2-spacing-bad``, ``flat-timing-bad`` and
-``check-floorplan-top-bad`` run on the ECO's sources and views. The twins
-``scan-shift-bad``, ``ir-hierarchy-bad`` and ``check-floorplan-bad`` read
-only the partition or written reports, so they apply to ECO 1 as they are.
-To run the checks on other views, set ``ECO1_HRX_DIR``, ``ECO1_RUN``,
-``ECO1_TB_DIR``, ``ECO1_CASES`` and ``ECO1_CHECK_DIR``.
+``check-floorplan-top`` reads the final DEF, which also holds the clock tree,
+hold buffers, antenna diodes and fill. The check leaves fill and decap out of
+the utilization. On release 1.1 every item of the check read the same on the
+placed and the final DEF, except utilization, which was 52.0% placed and
+52.1% final, within the band of 49% to 54%.

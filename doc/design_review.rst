@@ -233,8 +233,10 @@ reviewed in the same way.
      - medium
      - A timing ECO stage (``10_eco``) on the routed database, then fill
        and the final views as a stage of their own (``11_finish``).
-     - ``make eco-demo`` (``runs/eco_repair.rst``); ECO 1, which starts
-       from the routed top before fill and runs the finishing stage again
+     - the timing ECO stage of every build, and its trial on a copy of the
+       partition under tighter constraints in release 1.1
+       (``runs/eco_repair.rst``); ECO 1 in release 1.2, which started from
+       the routed top before fill and ran the finishing stage again
        (``runs/eco1.rst``)
 
 
@@ -242,7 +244,10 @@ Review of ECO 1
 ---------------
 
 The plan's section on release 1.2 (status counts per report, as ECO 1) was
-reviewed by working cases through the change and its ECO rules.
+reviewed by working cases through the change and its ECO rules. Release 1.3
+folds the change into the RTL, model and testbench, so the bench's runs and
+the count proofs now cover these rows on the mainline, and the ECO's own
+checks (E3, E5) stand for release 1.2 only.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +268,8 @@ reviewed by working cases through the change and its ECO rules.
        period, ``framed`` and ``has_previous`` and reach the counts as
        single-cycle paths, with their repeaters counted in the ECO's goals.
      - ``counts`` (events in and after each cut cycle), the count check of
-       every run, sign-off's slack and goals on ``laurel_hrx_eco1``
+       every run; in release 1.2 also sign-off's slack and goals on
+       ``laurel_hrx_eco1``
    * - E2
      - Four 16-bit counts do not fit one status word, and a reader fitting
        them into one would stop the set counts at 255, below the 512 of a
@@ -271,7 +277,7 @@ reviewed by working cases through the change and its ECO rules.
      - medium
      - The two status words keep their released layout, each count 16 bits
        and each stopping at 65,535 (interface specification, Reports).
-     - ``workload`` on the patched testbench (600 core cycles a set)
+     - ``workload`` (600 core cycles a set)
    * - E3
      - Replacing the counts' next-state logic removes start cells, and
        upsizing a locked start cell overlaps its neighbour, so the
@@ -290,8 +296,9 @@ reviewed by working cases through the change and its ECO rules.
        word is a drop.
      - medium
      - The packet count's stop is run in the testbench, and the set counts'
-       stop is proved on the patched RTL.
-     - ``counts`` (packet count), ``make eco1-proofs``
+       stop is proved on the RTL.
+     - ``counts`` (packet count), ``make count-proofs`` (``make
+       eco1-proofs`` on the patched copy in release 1.2)
    * - E5
      - With only the ECO's sign-off run on the ECO top, flat timing, scan
        shift, the four-state run, TM2.bR, the summed IR drop and the

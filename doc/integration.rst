@@ -376,12 +376,11 @@ Hand-off views
 ``make views`` gathers the views that you need to place the block, or one of
 its partitions, in a larger design. It reads each level's routed layout and
 its sign-off run, and writes one folder a level under ``build/views``:
-``laurel_corr`` for the partition and ``laurel_hrx`` for the top. From
-release 1.2 the top's views are those of ECO 1, read from ``build/eco1/hrx``
-with the sign-off run ``build/signoff/laurel_hrx_eco1``, and the partition's
-come from ``build/corr`` with ``build/signoff/laurel_corr``. ECO 1 changes
-only the status counts, so the top's pins, outline, placement of the
-release 1.1 cells and clock tree are those of release 1.1. The files of a level are listed below, where ``LEVEL`` is the
+``laurel_corr`` for the partition and ``laurel_hrx`` for the top, from
+``build/corr`` and ``build/hrx`` with the sign-off runs
+``build/signoff/laurel_corr`` and ``build/signoff/laurel_hrx``. (In release
+1.2 the top's views were those of ECO 1, from ``build/eco1/hrx``.) The
+files of a level are listed below, where ``LEVEL`` is the
 module and ``CORNER`` is one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``.
 
@@ -515,9 +514,8 @@ write timing models from.
 Reproducing the views
 ~~~~~~~~~~~~~~~~~~~~~
 
-You need both levels routed (``make route gds corr-views``), ECO 1 built
-(``make eco1``) and sign-off runs of the partition and the ECO top in
-``build/signoff``. Then run:
+You need both levels routed (``make route gds corr-views``) and sign-off
+runs of both levels in ``build/signoff``. Then run:
 
 .. code-block:: sh
 

@@ -1360,14 +1360,14 @@ to the number of gates, and the bench must stay within the sign-off budget
 of 40 s. Weigh a new gate against the bench time (run record Partition clock
 gating).
 
-ECO 1: status counts per report
--------------------------------
+Status counts per report
+------------------------
 
-Release 1.2 changes what the four status counts cover (interface
-specification, section Reports). Each count now covers one report interval
-and stops at 65,535. The change is made as ECO 1 on release 1.1 (commit
-07039f5), because the partitions and the top's layout are released. The
-partition is unchanged and keeps its release 1.1 run.
+The four status counts cover one report interval each and stop at 65,535
+(interface specification, section Reports). Release 1.2 made this change as
+ECO 1 on the routed top of release 1.1 (commit 71c428c builds it). From
+release 1.3 on it is part of the RTL, the reference model and the testbench,
+and both levels are built from them.
 
 Function
 ~~~~~~~~
@@ -1401,102 +1401,17 @@ interface's), so a set count never has an event in its cut cycle. Core reset
 clears every count, and no cut comes before the first report, so the first
 report counts from the reset.
 
-RTL, model and testbench
-~~~~~~~~~~~~~~~~~~~~~~~~
+Verification
+~~~~~~~~~~~~
 
-The frozen RTL, model, testbench and cases stay as they are, so that make
-still builds release 1.1. The changes are a patch set in ``eco/eco1/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - patch
-     - changes
-   * - ``rtl.patch``
-     - the report formatter exports the two capture strobes
-       (``status0_cut``, ``status1_cut``), and the sample-set unit and the
-       configuration decoder cut and hold their counts
-   * - ``model.patch``
-     - the reference model's counts, and the cases that exercise the cuts
-       and the stops
-   * - ``tb.patch``
-     - the testbench reads its cases from the folder that ``+cases=`` names
-       and checks each report's counts
-
-``make eco1-source`` copies ``rtl/``, ``tb/``, ``model/`` and
-``tests/cases/`` into ``build/eco1``, applies the patches in name order and
-writes the cases again from the patched model. The design description of
-the patched top is ``designs/laurel_hrx_eco1.json``, which names the copy.
-
-Gates of the ECO
-~~~~~~~~~~~~~~~~
-
-The layout change is ``flow/eco1.tcl``, a stage on the top's routed database
-before fill (``build/hrx/10_eco.odb``, the output of the frozen flow's timing
-ECO). It finds the count registers, their next-state nets and the schedule's
-registers by name and puts new gates in front of the existing logic, so no
-start cell is removed or moved and no register is added. Each bit of a count
-takes ``(next | keep) & !cut`` through one A21O, where next is the existing
-next-state net and keep is set when the count is full and its cut is not
-due. The two low bits of the packet count take the drops of the cut cycle at
-the cut, recovered from the low bits of the existing sum and the count.
-
-.. list-table:: ECO 1 logic, derived before the first ECO run
-   :header-rows: 1
-
-   * - part
-     - cells
-     - contents
-   * - cut decode, beside the schedule registers
-     - 11
-     - 3 NAND for the ones of period 27 and cycles 588 to 591, 2 OR4 for
-       the zeros, NOR4 and NOR2 to combine, 2 NOR2B for cycles 589 and 590,
-       2 AND3 for the two cuts
-   * - each set count (3 counts)
-     - 24
-     - 4 NAND4 and an OR4 for full, a NOR2 for keep, 2 inverters of the cut
-       (eight bits each), 16 A21O
-   * - packet count
-     - 30
-     - 3 NAND4, a NAND3 and an OR4 for bits 15 to 1 set, a NOR3 for keep
-       (also with bit 15 of the sum clear), 3 XOR2 and a NOR2B for the
-       drops of the cycle, 2 OR2 and 2 MUX2 for bits 0 and 1, 2 inverters
-       and 14 A21O for bits 2 to 15
-   * - total
-     - 113
-     -
-
-The estimate of the repairs was made from the start layout: the schedule
-registers whose outputs already had eight loads (``cycle[3]``, ``cycle[5]``,
-``cycle[6]``, ``period[5]``) get a fanout buffer each, the two cut nets run
-about 500 um from the schedule to the counts and get a repeater each under
-the long-net rule, and up to 5 antenna diodes were allowed for. That gives
-124 cells, and the sign-off goal ``cells_added`` is set at 140. The nets
-that the ECO reroutes are its 113 new nets, the 149 existing nets whose pins
-change (64 next-state nets, 64 count outputs that feed the full detects and
-the drop recovery, 21 schedule outputs) and about 15 nets of repairs, 277 in
-all. The detailed router also moves wires beside the new ones, so the goal
-``nets_rerouted`` is set at 350.
-
-The first ECO run found two repairs that the estimate missed: the four keep
-nets drive 16 gates each and got two fanout buffers each, and ``cycle[1]``
-feeds both cycle decodes and passed eight loads too. It added 13 fanout
-buffers, 2 repeaters and no diode, 128 cells in all, and sign-off counted
-309 rerouted nets. The run record ECO 1 has the figures.
-
-Build and sign-off
-~~~~~~~~~~~~~~~~~~
-
-``make eco1`` builds the patched copy, its synthesis (``build/eco1/synth.v``)
-and the ECO layout in ``build/eco1/hrx``: the ECO stage, then the frozen
-finishing stage (fill, checks, netlists and parasitics) and the GDS merge.
-Sign-off of the ECO is ``signoff/laurel_hrx_eco1.toml`` (name
-``laurel_hrx_eco1``). It includes the top's locked limits, reads the patched
-copy, proves the ECO netlist equal to the resynthesized patched RTL, and its
-``[frozen]`` table starts from the released routed top before fill and keeps
-the ports, pins, pin order, outline, placement and clock tree. ``make
-signoff`` runs sign-off of the partition, the base top and the ECO top, and
-the project checks that judge a layout or netlist on the ECO top. The
-layer-RC and stage-margin correlation judge the flow's global-route
-estimate, which the ECO does not use, so they are run on the base layouts of
-the same build.
+The bench's run ``counts`` (960,931 cycles) puts drops in and after each cut
+cycle, sets of each kind on both sides of a cut, a core reset in a cut cycle
+and one in mid-interval, stream resets that drop an open packet next to both
+cuts, a late first mark with five sets before it, and enough payload words
+outside packets to stop the packet count at 65,535 within one interval. The
+set counts reach 65,535 only after 65,536 periods without a mark, which no
+bench run reaches, so their stop is proved instead. ``make count-proofs``
+proves by k-induction on the sample-set unit and the configuration decoder
+that each count restarts at its cut, steps by the outcome of its cycle and
+holds when full, and ``make count-proofs-bad`` fails the same proofs at the
+hold on copies in which a full count wraps.
