@@ -309,3 +309,68 @@ checks (E3, E5) stand for release 1.2 only.
        correlation checks on the base layouts of the same build, as the
        specification says.
      - the release 1.2 run (``runs/release_1_2.rst``)
+
+
+Review of the power recovery
+----------------------------
+
+The plan's section on release 1.3 (workload power recovery, on a respin
+that folds in ECO 1) was reviewed by working cases through the gated
+schedule, the power goals and the locked judge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - In cycle 511 pass 2 reads buffer 7 at tap 31, and the word reaches the
+       lane multipliers up to five cycles later, while the same cycles carry
+       the cancellation's read at the buffer pins and the rebuild products.
+       Gating lanes, pipelines and broadcast in cycles 512 to 599 drops up
+       to four taps of each pass-2 sum, and 88/600 overstates the saving.
+     - high
+     - Each group is gated only in the cycles in which no reader uses it,
+       derived from the schedule group by group (specification, section
+       Power, tables of gates and the cycles in which they open). A gated
+       register holds the ungated value in every cycle that a reader uses
+       it. The lanes keep their existing gate, which opens through the
+       pipeline's tail.
+     - the locked bench on the RTL and on the netlists (every run), ``make
+       gating-compare`` (ports and memory pins against the base RTL, cycle
+       by cycle)
+   * - P2
+     - A user disabled in period 500 of frame n is still on in the copy
+       that pass 2 uses for frame n's late delays in periods 512 to 527, so
+       a lane gate that follows the live enable or the mark loses a far
+       arrival.
+     - high
+     - No lane is gated by a user enable in release 1.3 (the workload
+       enables every user, so it would save nothing). The lanes load by
+       the pass flags that the broadcast carries for each pass.
+     - ``make gating-compare`` with a user disabled across a frame
+       boundary and one disabled between the two lags
+   * - P3
+     - Goals set as each level's figure less its estimated savings add up
+       to 49.5 mW, which passes at 12.4% below release 1.2, and sign-off
+       counts one partition copy four times although gating can make the
+       copies differ.
+     - medium
+     - The top's goal is 48.0 mW, the partition's goal is its derived share
+       (9.58 mW), and ``make power-sum`` measures the four copies and the
+       top's own cells and fails above 48.0 mW.
+     - the release 1.3 run, ``make power-sum-bad``
+   * - P4
+     - With only the testbench locked, a change to the model rewrites both
+       the stimulus and the expected words, so the base and the release
+       could be measured on different activity.
+     - medium
+     - The testbench and the model are both locked as release 1.2 has
+       them, and CI writes the cases again from the model and fails on any
+       difference from the committed ones.
+     - the lock check in CI, ``make cases-check`` and ``make
+       cases-check-bad``

@@ -545,7 +545,9 @@ carried it. The order of the period is the one given above.
    * - 570 to 575
      - rebuild chip reads for the next period's sample
    * - 598 to 599 and 0 to 509
-     - pass reads of the reference memory
+     - pass reads of the reference memory, each only when its pass is on in
+       that period (from release 1.3), except the reads at the end of a
+       period, which serve the first taps of the next period and always go
    * - 596 of period 31
      - capture of the frame's settings and clear of its state
 
@@ -1211,7 +1213,9 @@ Every group of partition registers that loads on exactly the same enable has
 a clock gate of its own, so its registers need no enable multiplexer at D.
 Groups of about a word (31 bits) and wider have gates. No gate's enable
 depends on a register of its own group. The partition has 40 + 6 x ``LANES``
-gates, 58 with three lanes.
+gates for these groups, 58 with three lanes, and release 1.3 adds ten gates
+for narrower groups that load rarely (section Power), 68 in all. The top has
+73 gates.
 
 .. list-table:: Clock gates of the partition
    :header-rows: 1
@@ -1316,9 +1320,10 @@ gates, 58 with three lanes.
 
 Narrower groups keep their enable as a multiplexer, under a wider gate or
 as plain enable flip-flops, because gates for them would add dozens of
-gates a partition to save the last 558 multiplexers.
+gates a partition to save the last 526 multiplexers (558 before release
+1.3).
 
-.. list-table:: Partition registers that keep an enable multiplexer, three lanes
+.. list-table:: Partition registers that keep an enable multiplexer, three lanes, release 1.2
    :header-rows: 1
 
    * - registers
@@ -1338,9 +1343,6 @@ gates a partition to save the last 558 multiplexers.
      - reference capture, solver result halves, telemetry bits and smaller
        registers
 
-The reference capture register stays a plain enable flip-flop, because it
-is enabled in most cycles of every period and a gate would save little.
-
 Two groups load together only because the RTL was arranged for it. The
 tracker keeps the sum before the previous one at every update, which is
 M(t - 1) of a pending candidate t, since a pending candidate is confirmed or
@@ -1359,6 +1361,234 @@ Every gate adds run time to the top-level testbench, roughly in proportion
 to the number of gates, and the bench must stay within the sign-off budget
 of 40 s. Weigh a new gate against the bench time (run record Partition clock
 gating).
+
+Power
+-----
+
+The block draws its workload power mostly in clock networks and memories.
+Power is judged on the testbench's ``workload`` run at the typical corner,
+with the activity of the final netlist and the extracted parasitics, which
+is sign-off's power check. The top's figure counts each partition copy at
+the figure of ``u_corr0``. The limit for the whole receiver is 48.0 mW, 15%
+below the 56.50 mW of release 1.2.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The base of release 1.3 (release 1.2's function built from the RTL, run
+record Base of release 1.3) gives the groups below. ``make
+power-breakdown`` writes them from sign-off's power report of each level and
+the level's netlist.
+
+.. list-table:: Workload power of the base, mW
+   :header-rows: 1
+
+   * - group
+     - partition
+     - top's own cells
+   * - clock tree buffers
+     - 2.014
+     - 2.957
+   * - clock gates
+     - 0.106
+     - 0.093
+   * - register clock pins
+     - 2.716
+     - 2.796
+   * - registers, data and output
+     - 1.678
+     - 0.700
+   * - combinational logic
+     - 1.965
+     - 1.663
+   * - SRAMs
+     - 2.687
+     - 3.463
+   * - leakage
+     - 0.008
+     - 0.006
+   * - total
+     - 11.174
+     - 11.679
+
+In the base, a register on the free clock costs about 4.6 uW in its clock
+pin and in the leaf of the tree that drives it, even when its output never
+changes. A register behind a closed gate costs about 0.08 uW, and a gate
+(``sg13g2_slgcp_1``) about 1.8 uW. The partition has 397 registers on the
+free clock (2.01 mW), of which 286 change in fewer than 1% of cycles. The
+top has 629 (3.20 mW), of which 436 are nearly idle. The tree ahead of any
+gate takes 1.53 mW in the partition and 2.89 mW in the top, and shrinks as
+registers move behind gates. Each read of the reference memory costs 26 pJ
+at the typical corner, and the base reads it in every pass cycle, also in
+periods in which the pass is off.
+
+Gated cycles
+~~~~~~~~~~~~
+
+No cycle of the period is idle as a whole. The cycles after the passes
+carry the pipeline's tail (a buffer read of cycle 511 reaches the lane
+multipliers up to five cycles later), the cancellation's read-modify-write
+at the buffer pins and the rebuild products in the lanes. A group is
+therefore gated only in the cycles in which no reader uses it, derived for
+each group from the schedule. A gated register must hold, in every cycle in
+which any reader uses it, the value that the ungated register held. The
+partition's lanes keep their gate ``u_front_gate``, open for the lane loads
+of both passes, the products and the accumulations (cycles 0 to 516 when
+both passes are on), which covers the tail.
+
+.. list-table:: New gates of the partition and the cycles in which they open
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - opens for
+     - cycles open in 600
+   * - ``u_interface_gate``
+     - interface fields of configuration, reference writes and peak
+       requests (63)
+     - a valid at the pins, and the registered valid one cycle later
+     - 2 a write or request, about 13 in readout periods
+   * - ``u_schedule.u_sample_gate``
+     - lane sample (24)
+     - a lane load in the next cycle, decoded from the pins
+     - 512 with both passes on
+   * - ``u_reference.u_capture_gate``
+     - chip word (24)
+     - a reference read
+     - 512 with both passes on
+   * - ``u_schedule.u_tag_gate``
+     - element and pass tags of lane stages 2 to 6 (18)
+     - the end-of-element strobes
+     - 80
+   * - ``u_schedule.u_slot_gate``
+     - slot index (5, new)
+     - a slot load in the next cycle
+     - 48
+   * - ``u_decision_gate``
+     - compare and action registers of every tracker (60)
+     - compare or update of either pass
+     - 4 (261, 262, 517, 518)
+   * - ``u_despreader.u_state_gate``
+     - despreader bits, symbol and state (38)
+     - element 0 done, magnitude done, product, decision or frame start
+     - 19, up to about 130 while despreading
+   * - ``u_rebuild.u_state_gate``
+     - rebuild state and product index (20)
+     - frame start, check, plan or amplitude data
+     - 26
+   * - ``u_peak.u_entry_gate``
+     - peak entry address and flags (8)
+     - a slot load
+     - 48
+   * - ``u_solver.u_stage_gate``
+     - solve stage entries, sets and write data (56)
+     - an operand load or solve stages 0 to 2
+     - 4 a solve, none in most periods
+
+.. list-table:: New gates of the top and the cycles in which they open
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - opens for
+     - cycles open in 600
+   * - ``u_broadcast.u_sample_gate``
+     - broadcast samples (96)
+     - a capture at the buffer pins in the cycle before, or a tap that moves
+       to the next element
+     - about 454 on the workload
+   * - ``u_broadcast.u_period_gate``, ``u_lead_gate``
+     - broadcast period and pass flags (44), their lead copies (11)
+     - the wrap of the lead count
+     - 1 each
+   * - ``g_element[e].u_slice.u_command_gate`` (8)
+     - address and write bits of buffer e (11 each)
+     - a command for the buffer, and the cycle after an access
+     - 72
+   * - ``u_range_bearing`` status, preceding, magnitude and window gates (4)
+     - holding registers of the interpolation and phase window (75)
+     - their load cycles in readout periods
+     - 1 to 122 in 12 of 512 periods
+   * - ``u_schedule.u_period_gate``
+     - period, frame and their flags (27)
+     - cycles 512 and 599
+     - 2
+   * - ``u_sets_gate``
+     - the sample-set unit (56)
+     - a sample word taken, cycle 512 or a status cut
+     - 9
+   * - ``u_decoder_gate``
+     - the configuration decoder (93)
+     - a configuration word taken in this or the three cycles before, a
+       stream close or a status cut
+     - none in steady operation
+   * - ``u_reference_queue`` pointer, batch and chip gates (3)
+     - queue pointers, batch size and chip fields (31)
+     - a push or pop, cycle 521, a chip taken
+     - 0 to 1 in steady operation
+   * - ``u_stream_input.u_word_gate``
+     - stream data word (32, on ``stream_clk``)
+     - a valid stream word
+     - 8 of 200 stream cycles
+
+The decoder's gate stays open for three cycles after each configuration
+word, because the decoder holds a register write for ``HoldCycles`` before
+its slot. If ``BroadcastLag`` or ``HoldCycles`` change, the history in
+``u_word_take`` must grow with them. The broadcast registers feed partition
+ports, which the partitions register in every cycle, so the broadcast sample
+may hold only while its input cannot change.
+
+Other changes
+~~~~~~~~~~~~~
+
+The partition reads the reference memory for a pass tap only when that pass
+is on in the period. The pass flags change only with ``bc_cycle`` = 0
+(section Partition ports), so the flags of the period hold for the lane
+cycle that a read serves. The reads at the end of a period, which serve the
+first taps of the next period, always go. The lane magnitude input is held at
+zero between element ends, as the bank input already was, so that the
+gated magnitude registers see no toggling D. The buffer slices keep their
+write bits low between accesses and hold their address, and the reference
+queue's chip fields and the report data hold their inputs between loads.
+
+Gating by user enable was not made. The workload enables every user, so it
+would save nothing on the judged figure.
+
+Estimates and goals
+~~~~~~~~~~~~~~~~~~~
+
+Each gate's saving was estimated before its first layout as n x 4.5 uW x
+(1 - open cycles / 600) less 1.8 uW for the gate, for n registers. The
+estimate leaves out the free tree, which shrinks too. The skipped reference
+reads were estimated from the pass flags of the workload (each pass off in
+14.8% of periods) as 0.38 mW.
+
+.. list-table:: Estimated savings, mW
+   :header-rows: 1
+
+   * - change
+     - partition
+     - top's own cells
+   * - new gates
+     - 1.17
+     - 1.99
+   * - reference reads of a pass that is off
+     - 0.38
+     -
+   * - total
+     - 1.55
+     - 1.99
+   * - estimated figure
+     - 9.62
+     - 9.69
+
+The top's configuration sets a goal of 48.0 mW on its power figure. The
+partition's configuration sets 9.58 mW, the share of each copy when the top's
+own cells take their estimated 9.69 mW of the 48.0 mW. Because sign-off
+measures one copy and gating makes the copies' activity differ, ``make
+power-sum`` measures the workload power of each of the four copies and of
+the top's own cells on the routed netlists and fails above 48.0 mW (checks
+guide, section Summed power).
 
 Status counts per report
 ------------------------

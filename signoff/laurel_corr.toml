@@ -43,3 +43,9 @@ reason = "scan flip-flops and chains are inserted after the floorplan"
 what = "unread_input"
 names = ["test_mode"]
 reason = "declared with the scan ports for the top's scan interface; the partition takes the top's synchronized reset and has no synchronizer to bypass"
+
+# Workload power of one copy: its share of the receiver's 48.0 mW when the
+# top's own cells take their estimated 9.69 mW (specification, section Power)
+[[goal]]
+figure = "power_mw"
+max = 9.58

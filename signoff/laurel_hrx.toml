@@ -68,3 +68,9 @@ reason = "asynchronous resets released through two-stage synchronizers"
 # The extra rules run on one core and take over an hour on this die
 [decks]
 extra_rules = false
+
+# Workload power of the receiver, every partition copy counted (specification,
+# section Power)
+[[goal]]
+figure = "power_mw"
+max = 48.0
