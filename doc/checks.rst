@@ -426,3 +426,22 @@ hold buffers, antenna diodes and fill. The check leaves fill and decap out of
 the utilization. On release 1.1 every item of the check read the same on the
 placed and the final DEF, except utilization, which was 52.0% placed and
 52.1% final, within the band of 49% to 54%.
+
+Gating against the base
+-----------------------
+
+``make gating-compare`` runs the RTL and the ungated base of release 1.3
+(commit fe3495f, copied from git with every module renamed) side by side in
+one testbench and stops at the first core edge at which they disagree on a
+report output, a port of any partition copy, or the enable, write, address,
+write data or read data of any memory (``tests/compare/README.rst`` gives
+when each is compared). It runs the eight committed cases and eight stimuli
+that ``tests/compare/stimulus.py`` derives from them: a user disabled in
+period 500 of a frame and one disabled between the pass-1 and pass-2 lags,
+and core and stream resets, alone and together, asserted in the cycles after
+the passes with a stream word at each edge after the release. A reference
+read that the base makes for a pass that is off is the one difference
+allowed. The 16 runs take about 2.5 min on four jobs. ``make
+gating-compare-bad`` runs the same on a copy in which the partition's
+interface gate no longer opens for a peak request, and passes only when a
+run finds a difference.
