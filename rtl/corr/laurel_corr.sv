@@ -79,8 +79,7 @@ module laurel_corr #(
   logic [2:0]  solve_element;
   logic [1:0]  solve_operand_lane;
   logic [2:0]  solve_operand_element;
-  logic [1:0]  term_lane;
-  logic [2:0]  term_element;
+  logic [4:0]  next_term_index;
   logic        rebuild_output;
   logic [2:0]  rebuild_output_element;
   logic        rebuild_plan;
@@ -112,6 +111,8 @@ module laurel_corr #(
   logic                        front_clk;
   logic                        magnitude_clk;
   logic                        sum_clk;
+  logic                        interface_clk;
+  logic                        decision_clk;
 
   // Trackers
   logic [LANES-1:0]       has_best1;
@@ -160,11 +161,23 @@ module laurel_corr #(
   // Chains are stitched in layout
   assign scan_out = '0;
 
+  // Gate the interface fields, the chip write data and the readout request
+  // The valids at the pins open the gate for the edge that registers them,
+  // and the registered valids for the edge that loads the next stage.
+  laurel_clock_gate u_interface_gate (
+    .clk         (core_clk),
+    .enable      (cfg_valid || cfg_ref_valid || pk_req || reference_valid || peak_request),
+    .test_enable (scan_en),
+    .gated_clk   (interface_clk)
+  );
+
   laurel_corr_schedule #(
     .LANES (LANES)
   ) u_schedule (
     .clk                    (core_clk),
     .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
+    .interface_clk          (interface_clk),
     .bc_sample              (bc_sample),
     .bc_cycle               (bc_cycle),
     .bc_period              (bc_period),
@@ -218,8 +231,7 @@ module laurel_corr #(
     .solve_element          (solve_element),
     .solve_operand_lane     (solve_operand_lane),
     .solve_operand_element  (solve_operand_element),
-    .term_lane              (term_lane),
-    .term_element           (term_element),
+    .next_term_index        (next_term_index),
     .rebuild_output         (rebuild_output),
     .rebuild_output_element (rebuild_output_element),
     .rebuild_plan           (rebuild_plan),
@@ -254,6 +266,7 @@ module laurel_corr #(
     .LANES (LANES)
   ) u_reference (
     .clk                (core_clk),
+    .interface_clk      (interface_clk),
     .rst_n              (core_rst_n),
     .page               (page),
     .pass_read          (pass_read),
@@ -289,6 +302,15 @@ module laurel_corr #(
     .gated_clk   (sum_clk)
   );
 
+  // Gate the compare and action registers of all trackers together
+  // Each register keeps its own enable under the gate.
+  laurel_clock_gate u_decision_gate (
+    .clk         (core_clk),
+    .enable      ((compare != '0) || (update != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [8:0] limit;
 
@@ -317,6 +339,7 @@ module laurel_corr #(
       .PASS2 (1'b0)
     ) u_tracker1 (
       .clk              (core_clk),
+      .decision_clk     (decision_clk),
       .rst_n            (core_rst_n),
       .scan_en          (scan_en),
       .frame_start      (frame_start),
@@ -348,6 +371,7 @@ module laurel_corr #(
       .PASS2 (1'b1)
     ) u_tracker2 (
       .clk              (core_clk),
+      .decision_clk     (decision_clk),
       .rst_n            (core_rst_n),
       .scan_en          (scan_en),
       .frame_start      (frame_start),
@@ -482,8 +506,7 @@ module laurel_corr #(
     .amplitude_read     (amplitude_read),
     .amplitude_lane     (amplitude_lane),
     .amplitude_element  (amplitude_element),
-    .term_lane          (term_lane),
-    .term_element_index (term_element),
+    .next_term_index    (next_term_index),
     .amplitude_request  (amplitude_request),
     .amplitude_address  (amplitude_address),
     .amplitude_data     (peak_data),
@@ -528,6 +551,7 @@ module laurel_corr #(
     .LANES (LANES)
   ) u_readout (
     .clk              (core_clk),
+    .interface_clk    (interface_clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .request          (peak_request),

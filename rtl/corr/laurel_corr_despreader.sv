@@ -68,11 +68,23 @@ module laurel_corr_despreader #(
   logic [35:0]                 next_total;
   logic                        decide;
   logic [1:0]                  decide_lane;
+  logic                        choose;
+  logic                        state_clk;
 
   // Choose the users to despread at this delay
   // Latch the choice when element 0 completes, because the pass-1 update falls
   // inside the window of element 7 and can mark a user near before pass 2.
-  assign delay = element_done_pass2 ? pass2_delay : pass1_delay;
+  assign delay  = element_done_pass2 ? pass2_delay : pass1_delay;
+  assign choose = element_done && (element_done_index == 3'd0);
+
+  // Gate the choice, element, lane and bit registers on any of their loads
+  // Each register keeps its own enable under the gate.
+  laurel_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (choose || magnitude_done || product_valid || decide || frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
 
   for (genvar l = 0; l < LANES; l++) begin : g_choose
     logic [8:0] offset;
@@ -84,16 +96,16 @@ module laurel_corr_despreader #(
     assign tracked = element_done_pass2 ? (has_best2[l] && !pending2[l] && !near[l]) : (has_best1[l] && !pending1[l] && near[l]);
     assign due     = tracked && (offset[4:0] == 5'd0) && (offset[8:5] != 4'd0) && (offset[8:5] <= {1'b0, symbols_less_one[l]});
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         active[l] <= 1'b0;
-      end else if (element_done && (element_done_index == 3'd0)) begin
+      end else if (choose) begin
         active[l] <= due;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (element_done && (element_done_index == 3'd0)) begin
+    always_ff @(posedge state_clk) begin
+      if (choose) begin
         symbol[l] <= offset[7:5];
       end
     end
@@ -113,7 +125,7 @@ module laurel_corr_despreader #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (magnitude_done) begin
       element <= magnitude_index;
     end
@@ -182,7 +194,7 @@ module laurel_corr_despreader #(
     assign accumulator[l] = total;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (product_valid) begin
       decide_lane <= product_lane;
     end
@@ -194,7 +206,7 @@ module laurel_corr_despreader #(
   for (genvar l = 0; l < LANES; l++) begin : g_bits
     logic [6:0] lane_bits;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_bits <= '0;
       end else if (frame_start) begin

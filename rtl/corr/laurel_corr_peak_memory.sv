@@ -60,6 +60,7 @@ module laurel_corr_peak_memory #(
   logic [5:0]  entry_address;
   logic        entry_full;
   logic        entry_high;
+  logic        entry_clk;
   logic        symbol_request;
   logic [2:0]  symbol_valid;
   logic        symbol_take;
@@ -133,12 +134,17 @@ module laurel_corr_peak_memory #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_load) begin
-      entry_address <= {slot_pass2, slot_lane, slot_element};
-      entry_full    <= !slot_pass2 && candidate1[slot_lane_limited];
-      entry_high    <= !slot_pass2 && !candidate1[slot_lane_limited];
-    end
+  laurel_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_address <= {slot_pass2, slot_lane, slot_element};
+    entry_full    <= !slot_pass2 && candidate1[slot_lane_limited];
+    entry_high    <= !slot_pass2 && !candidate1[slot_lane_limited];
   end
 
   // Share the single port

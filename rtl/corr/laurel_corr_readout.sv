@@ -4,6 +4,7 @@ module laurel_corr_readout #(
   parameter int LANES = 3
 ) (
   input  logic                   clk,
+  input  logic                   interface_clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
 
@@ -77,7 +78,8 @@ module laurel_corr_readout #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Hold the request on the interface clock, which opens for every request
+  always_ff @(posedge interface_clk) begin
     if (request) begin
       first_memory <= !select[3];
       first_lane   <= lane;

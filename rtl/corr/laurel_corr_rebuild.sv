@@ -34,8 +34,7 @@ module laurel_corr_rebuild #(
   input  logic                  amplitude_read,
   input  logic [1:0]            amplitude_lane,
   input  logic [2:0]            amplitude_element,
-  input  logic [1:0]            term_lane,
-  input  logic [2:0]            term_element_index,
+  input  logic [4:0]            next_term_index,
   output logic                  amplitude_request,
   output logic [5:0]            amplitude_address,
   input  logic [63:0]           amplitude_data,
@@ -71,6 +70,9 @@ module laurel_corr_rebuild #(
   logic                               term_valid;
   logic                               term_first;
   logic [2:0]                         term_element;
+  logic [4:0]                         term_index;
+  logic [1:0]                         term_lane;
+  logic [2:0]                         term_element_index;
   logic signed [13:0]                 term_i;
   logic signed [13:0]                 term_q;
   logic [15:0]                        current_set;
@@ -95,6 +97,7 @@ module laurel_corr_rebuild #(
   logic signed [12:0]                 current_q;
   logic signed [12:0]                 previous_i;
   logic signed [12:0]                 previous_q;
+  logic                               state_clk;
   logic                               plan_clk;
   logic                               chip_clk;
   logic                               term_clk;
@@ -105,6 +108,16 @@ module laurel_corr_rebuild #(
   logic [15:0]                        next_q;
   logic [7:0][15:0]                   sums_i;
   logic [7:0][15:0]                   sums_q;
+
+  // Gate the rebuild state and the product index on any of their loads
+  // The state keeps the enable of each register under this gate. The index
+  // is read only while amplitude_valid[1] is set, one edge after it loads.
+  laurel_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (frame_start || check || plan || amplitude_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
 
   // Gate the plan, chip, term and output registers, each on its own load
   laurel_clock_gate u_plan_gate (
@@ -145,7 +158,7 @@ module laurel_corr_rebuild #(
 
     assign solve_offset = $signed({1'b0, pass1_delay}) - $signed({1'b0, best_delay[l]}) - 10'sd1 + $signed({9'd0, pair_minus[l]});
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         symbol_solve[l] <= 1'b0;
         symbol_set[l]   <= 1'b0;
@@ -156,7 +169,7 @@ module laurel_corr_rebuild #(
     end
 
     // Start a rebuild at a near confirmation
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         active[l] <= 1'b0;
       end else if (frame_start) begin
@@ -173,7 +186,7 @@ module laurel_corr_rebuild #(
     assign use_previous_next    = active[l] && !sample_offset_before[9] && (sample_offset_before[8:5] <= {1'b0, symbols_less_one[l]});
 
     // A restart leaves the samples before it as they are
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         use_current[l]  <= 1'b0;
         use_previous[l] <= 1'b0;
@@ -231,6 +244,18 @@ module laurel_corr_rebuild #(
       amplitude_valid <= {amplitude_valid[0], amplitude_read};
     end
   end
+
+  // Register the index of the products, which selects wide operands
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_index <= '0;
+    end else begin
+      term_index <= next_term_index;
+    end
+  end
+
+  assign term_lane          = term_index[4:3];
+  assign term_element_index = term_index[2:0];
 
   // Multiply amplitudes by chips
   always_ff @(posedge clk or negedge rst_n) begin

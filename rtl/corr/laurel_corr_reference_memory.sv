@@ -4,6 +4,7 @@ module laurel_corr_reference_memory #(
   parameter int LANES = 3
 ) (
   input  logic                 clk,
+  input  logic                 interface_clk,
   input  logic                 rst_n,
   input  logic [2:0]           page,
 
@@ -58,7 +59,8 @@ module laurel_corr_reference_memory #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Hold the write data on the interface clock, which opens for every write
+  always_ff @(posedge interface_clk) begin
     if (write) begin
       request_data <= write_data;
       request_lane <= write_lane;

@@ -7,6 +7,8 @@ module laurel_corr_schedule
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        interface_clk,
 
   // Partition ports
   input  logic [23:0] bc_sample,
@@ -70,8 +72,7 @@ module laurel_corr_schedule
   output logic [2:0]  solve_element,
   output logic [1:0]  solve_operand_lane,
   output logic [2:0]  solve_operand_element,
-  output logic [1:0]  term_lane,
-  output logic [2:0]  term_element,
+  output logic [4:0]  next_term_index,
 
   // Rebuild and reference memory map
   output logic        rebuild_output,
@@ -137,8 +138,8 @@ module laurel_corr_schedule
   logic [4:0] amplitude_index;
   logic [4:0] solve_step;
   logic [4:0] solve_operand_step;
-  logic [4:0] term_index;
-  logic [4:0] next_term_index;
+  logic       product_load;
+  logic       tag_clk;
 
   // Register every input at the pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,7 +163,13 @@ module laurel_corr_schedule
   end
 
   always_ff @(posedge clk) begin
-    sample            <= bc_sample;
+    sample <= bc_sample;
+  end
+
+  // Take the interface fields on the gated clock
+  // Every reader uses a field only under its registered valid, and the gate
+  // opens at the edge that registers that valid.
+  always_ff @(posedge interface_clk) begin
     config_address    <= cfg_addr;
     config_data       <= cfg_data;
     reference_lane    <= cfg_ref_lane;
@@ -177,42 +184,60 @@ module laurel_corr_schedule
   assign lane_enable = lane_load || product_valid || accumulate_valid;
 
   // Tag the lane pipeline, stages 2 to 6
+  assign product_load = lane_load && (cycle[4:0] == 5'd31);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid      <= 1'b0;
-      product_first      <= 1'b0;
-      product_done       <= 1'b0;
+      product_valid    <= 1'b0;
+      product_first    <= 1'b0;
+      product_done     <= 1'b0;
+      accumulate_valid <= 1'b0;
+      accumulate_first <= 1'b0;
+      accumulate_done  <= 1'b0;
+      element_done     <= 1'b0;
+      magnitude_done   <= 1'b0;
+      sum_load         <= 1'b0;
+    end else begin
+      product_valid    <= lane_load;
+      product_first    <= lane_load && (cycle[4:0] == 5'd0);
+      product_done     <= product_load;
+      accumulate_valid <= product_valid;
+      accumulate_first <= product_first;
+      accumulate_done  <= product_done;
+      element_done     <= accumulate_done;
+      magnitude_done   <= element_done;
+      sum_load         <= magnitude_done;
+    end
+  end
+
+  // Move the element tags only with the end of an element
+  // Each tag is read only in the cycle after the strobe that travels with
+  // it, and the gate opens at every edge that registers such a strobe.
+  laurel_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (product_load || product_done || accumulate_done || element_done || magnitude_done),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_element    <= '0;
       product_pass2      <= 1'b0;
-      accumulate_valid   <= 1'b0;
-      accumulate_first   <= 1'b0;
-      accumulate_done    <= 1'b0;
       accumulate_element <= '0;
       accumulate_pass2   <= 1'b0;
-      element_done       <= 1'b0;
       element_done_index <= '0;
       element_done_pass2 <= 1'b0;
-      magnitude_done     <= 1'b0;
       magnitude_index    <= '0;
-      sum_load           <= 1'b0;
       sum_element        <= '0;
     end else begin
-      product_valid      <= lane_load;
-      product_first      <= lane_load && (cycle[4:0] == 5'd0);
-      product_done       <= lane_load && (cycle[4:0] == 5'd31);
       product_element    <= cycle[7:5];
       product_pass2      <= cycle[8];
-      accumulate_valid   <= product_valid;
-      accumulate_first   <= product_first;
-      accumulate_done    <= product_done;
       accumulate_element <= product_element;
       accumulate_pass2   <= product_pass2;
-      element_done       <= accumulate_done;
       element_done_index <= accumulate_element;
       element_done_pass2 <= accumulate_pass2;
-      magnitude_done     <= element_done;
       magnitude_index    <= element_done_index;
-      sum_load           <= magnitude_done;
       sum_element        <= magnitude_index;
     end
   end
@@ -253,7 +278,6 @@ module laurel_corr_schedule
       chip_read      <= 1'b0;
       pass_read      <= 1'b0;
       frame_start    <= 1'b0;
-      term_index     <= '0;
     end else begin
       compare[0]     <= pass1_on && (next_cycle == 10'(PASS1_COMPARE));
       compare[1]     <= pass2_on && (next_cycle == 10'(PASS2_COMPARE));
@@ -268,14 +292,11 @@ module laurel_corr_schedule
       chip_read      <= (chip_offset < 10'(CHIP_SPAN));
       pass_read      <= (ahead_cycle < 10'(SLOT_FIRST_CYCLE));
       frame_start    <= (next_cycle == 10'(FRAME_START_CYCLE)) && (period == 9'(FRAME_START_PERIOD));
-      term_index     <= next_term_index;
     end
   end
 
-  // Register the index of the rebuild products, which select wide operands
+  // Index the rebuild products of the coming cycle
   assign next_term_index = next_cycle[4:0] - 5'(AMPLITUDE_FIRST + TERM_LAG);
-  assign term_lane       = term_index[4:3];
-  assign term_element    = term_index[2:0];
 
   // Index the windows from the present cycle, the slots in steps of two
   assign slot_step              = cycle[5:1] - (slot_pass2 ? 5'(PASS2_SLOT_FIRST / 2) : 5'(PASS1_SLOT_FIRST / 2));

@@ -28,6 +28,7 @@ module laurel_corr_solver #(
   logic [1:0]         operand_lane_limited;
   logic               coefficient_clk;
   logic               product_clk;
+  logic               stage_clk;
   logic signed [15:0] gain_value;
   logic signed [15:0] cross_i_value;
   logic signed [15:0] cross_q_value;
@@ -60,7 +61,17 @@ module laurel_corr_solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the entry tags and the result while a solve is in flight
+  // The write data keeps its own enable, because the gate also opens for
+  // the load and the first product stage of a solve.
+  laurel_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (operand_load || (stage_valid[2:0] != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     stage_entry[0] <= {operand_lane, operand_element};
     stage_entry[1] <= stage_entry[0];
     stage_entry[2] <= stage_entry[1];
@@ -117,7 +128,7 @@ module laurel_corr_solver #(
   assign amplitude_i = saturate(18'(total_i >>> 16));
   assign amplitude_q = saturate(18'(total_q >>> 16));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (stage_valid[1] || stage_valid[2]) begin
       if (product_swap) begin
         write_data[15:0] <= {amplitude_i, amplitude_q};

@@ -4,6 +4,7 @@ module laurel_corr_tracker #(
   parameter bit PASS2 = 1'b0
 ) (
   input  logic        clk,
+  input  logic        decision_clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        frame_start,
@@ -58,7 +59,7 @@ module laurel_corr_tracker #(
   logic        closing;
 
   // Compare the new sum with the state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     if (compare) begin
       above_detect   <= (sum[23:8] >= detect_threshold);
       above_previous <= (sum > sum_previous);
@@ -154,7 +155,7 @@ module laurel_corr_tracker #(
     assign near       = 1'b0;
     assign pair_minus = 1'b0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge decision_clk or negedge rst_n) begin
       if (!rst_n) begin
         candidate_write <= 1'b0;
       end else if (update) begin
@@ -173,7 +174,7 @@ module laurel_corr_tracker #(
     logic confirm_minus;
     logic near_next;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge decision_clk) begin
       if (compare) begin
         above_cancel <= (sum[23:8] >= cancel_threshold);
         before_above <= (sum_before_previous > sum);
@@ -206,7 +207,7 @@ module laurel_corr_tracker #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge decision_clk or negedge rst_n) begin
       if (!rst_n) begin
         candidate_write <= 1'b0;
         confirm_write   <= 1'b0;
