@@ -135,11 +135,14 @@ module laurel_corr_schedule
   logic       accumulate_pass2;
   logic [2:0] sum_element;
   logic [4:0] slot_step;
+  logic [4:0] next_slot_step;
+  logic       slot_clk;
   logic [4:0] amplitude_index;
   logic [4:0] solve_step;
   logic [4:0] solve_operand_step;
   logic       product_load;
   logic       tag_clk;
+  logic       sample_clk;
 
   // Register every input at the pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,7 +165,17 @@ module laurel_corr_schedule
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Take the sample only for the lane loads of the coming cycle
+  // The enable decodes the pins exactly as lane_load decodes their
+  // registered copies one cycle later.
+  laurel_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (!bc_cycle[9] && (bc_cycle[8] ? bc_pass2_on : bc_pass1_on)),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     sample <= bc_sample;
   end
 
@@ -298,8 +311,28 @@ module laurel_corr_schedule
   // Index the rebuild products of the coming cycle
   assign next_term_index = next_cycle[4:0] - 5'(AMPLITUDE_FIRST + TERM_LAG);
 
-  // Index the windows from the present cycle, the slots in steps of two
-  assign slot_step              = cycle[5:1] - (slot_pass2 ? 5'(PASS2_SLOT_FIRST / 2) : 5'(PASS1_SLOT_FIRST / 2));
+  // Register the slot index with the slot strobe, in steps of two
+  // The index selects the bank read and the coefficient multiplexers, so it
+  // is held between slots. It decodes bc_cycle, the pin copy of the next
+  // cycle value.
+  assign next_slot_step = bc_cycle[5:1] - (pass2_slot_hit ? 5'(PASS2_SLOT_FIRST / 2) : 5'(PASS1_SLOT_FIRST / 2));
+
+  laurel_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (pass1_slot_hit || pass2_slot_hit),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_step <= '0;
+    end else begin
+      slot_step <= next_slot_step;
+    end
+  end
+
+  // Index the other windows from the present cycle
   assign slot_lane              = slot_step[1:0];
   assign slot_element           = slot_step[4:2];
   assign amplitude_index        = cycle[4:0] - 5'(AMPLITUDE_FIRST);
