@@ -323,6 +323,7 @@ module laurel_corr #(
       .front_clk        (front_clk),
       .magnitude_clk    (magnitude_clk),
       .accumulate_first (accumulate_first),
+      .element_done     (element_done),
       .sample           (sample),
       .chip             (chip_word[l]),
       .stored           (stored[l]),

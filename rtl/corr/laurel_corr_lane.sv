@@ -4,6 +4,7 @@ module laurel_corr_lane (
   input  logic        front_clk,
   input  logic        magnitude_clk,
   input  logic        accumulate_first,
+  input  logic        element_done,
   input  logic [23:0] sample,
   input  logic [7:0]  chip,
   output logic [31:0] stored,
@@ -22,6 +23,8 @@ module laurel_corr_lane (
   logic signed [16:0] product_q;
   logic signed [21:0] accumulator_i;
   logic signed [21:0] accumulator_q;
+  logic signed [21:0] done_i;
+  logic signed [21:0] done_q;
   logic [20:0]        negated_i;
   logic [20:0]        negated_q;
   logic [20:0]        absolute_i;
@@ -57,12 +60,16 @@ module laurel_corr_lane (
   assign stored = {accumulator_i[21:6], accumulator_q[21:6]};
 
   // Take magnitudes of the element value, which never exceed 2^20
-  assign negated_i = -accumulator_i[20:0];
-  assign negated_q = -accumulator_q[20:0];
+  // The value is held at zero between element ends, so that the negation
+  // and the gated absolute registers stay still while the accumulators run.
+  assign done_i    = element_done ? accumulator_i : 22'sd0;
+  assign done_q    = element_done ? accumulator_q : 22'sd0;
+  assign negated_i = -done_i[20:0];
+  assign negated_q = -done_q[20:0];
 
   always_ff @(posedge magnitude_clk) begin
-    absolute_i <= accumulator_i[21] ? negated_i : accumulator_i[20:0];
-    absolute_q <= accumulator_q[21] ? negated_q : accumulator_q[20:0];
+    absolute_i <= done_i[21] ? negated_i : done_i[20:0];
+    absolute_q <= done_q[21] ? negated_q : done_q[20:0];
   end
 
   assign larger  = (absolute_i >= absolute_q) ? absolute_i : absolute_q;
