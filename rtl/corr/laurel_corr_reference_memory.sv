@@ -6,7 +6,6 @@ module laurel_corr_reference_memory #(
   input  logic                 clk,
   input  logic                 interface_clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
   input  logic [2:0]           page,
 
   // Correlation reads, three cycles ahead of the lanes
@@ -34,7 +33,6 @@ module laurel_corr_reference_memory #(
   logic [LANES-1:0]      request_bytes;
   logic [LANES-1:0][7:0] request_mask;
   logic                  read_done;
-  logic                  capture_clk;
   // Bytes above the last lane are never written or read
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]           macro_data;
@@ -95,15 +93,10 @@ module laurel_corr_reference_memory #(
     end
   end
 
-  laurel_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (read_done),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    chip_word <= macro_data[8*LANES-1:0];
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      chip_word <= macro_data[8*LANES-1:0];
+    end
   end
 
   // A chip write is never expected while the lanes read
