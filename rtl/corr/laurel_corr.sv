@@ -268,6 +268,7 @@ module laurel_corr #(
     .clk                (core_clk),
     .interface_clk      (interface_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .page               (page),
     .pass_read          (pass_read),
     .pass_read_chip     (pass_read_chip),

@@ -6,6 +6,7 @@ module laurel_corr_reference_memory #(
   input  logic                 clk,
   input  logic                 interface_clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [2:0]           page,
 
   // Correlation reads, three cycles ahead of the lanes
@@ -33,6 +34,7 @@ module laurel_corr_reference_memory #(
   logic [LANES-1:0]      request_bytes;
   logic [LANES-1:0][7:0] request_mask;
   logic                  read_done;
+  logic                  capture_clk;
   // Bytes above the last lane are never written or read
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]           macro_data;
@@ -93,10 +95,15 @@ module laurel_corr_reference_memory #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      chip_word <= macro_data[8*LANES-1:0];
-    end
+  laurel_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    chip_word <= macro_data[8*LANES-1:0];
   end
 
   // A chip write is never expected while the lanes read

@@ -142,6 +142,7 @@ module laurel_corr_schedule
   logic [4:0] solve_operand_step;
   logic       product_load;
   logic       tag_clk;
+  logic       sample_clk;
 
   // Register every input at the pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,7 +165,17 @@ module laurel_corr_schedule
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Take the sample only for the lane loads of the coming cycle
+  // The enable decodes the pins exactly as lane_load decodes their
+  // registered copies one cycle later.
+  laurel_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (!bc_cycle[9] && (bc_cycle[8] ? bc_pass2_on : bc_pass1_on)),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     sample <= bc_sample;
   end
 
