@@ -74,6 +74,7 @@ module laurel_hrx #(
   logic [7:0]       command_write;
   logic [7:0]       command_write_back;
   logic [7:0][23:0] capture;
+  logic [7:0]       capture_load;
   logic             pair_valid;
   logic [2:0]       pair_element;
   logic [17:0]      total_i;
@@ -244,7 +245,8 @@ module laurel_hrx #(
       .command_write_back (command_write_back[element]),
       .total_i            (total_i),
       .total_q            (total_q),
-      .capture            (capture[element])
+      .capture            (capture[element]),
+      .capture_load       (capture_load[element])
     );
   end
 
@@ -266,17 +268,19 @@ module laurel_hrx #(
   laurel_hrx_broadcast #(
     .PARTITIONS (Partitions)
   ) u_broadcast (
-    .clk         (core_clk),
-    .reset_n     (core_reset_n),
-    .capture     (capture),
-    .period      (period),
-    .pass1_on    (pass1_on),
-    .pass2_on    (pass2_on),
-    .bc_sample   (bc_sample),
-    .bc_cycle    (bc_cycle),
-    .bc_period   (bc_period),
-    .bc_pass1_on (bc_pass1_on),
-    .bc_pass2_on (bc_pass2_on)
+    .clk          (core_clk),
+    .reset_n      (core_reset_n),
+    .scan_en      (scan_en),
+    .capture      (capture),
+    .capture_load (capture_load),
+    .period       (period),
+    .pass1_on     (pass1_on),
+    .pass2_on     (pass2_on),
+    .bc_sample    (bc_sample),
+    .bc_cycle     (bc_cycle),
+    .bc_period    (bc_period),
+    .bc_pass1_on  (bc_pass1_on),
+    .bc_pass2_on  (bc_pass2_on)
   );
 
   // Partitions

@@ -16,13 +16,15 @@ module laurel_hrx_buffer_slice #(
   input  logic        command_write_back,
   input  logic [17:0] total_i,
   input  logic [17:0] total_q,
-  output logic [23:0] capture
+  output logic [23:0] capture,
+  output logic        capture_load
 );
 
   logic        staging_load;
   logic        staging_clk;
   logic [23:0] staging;
 
+  logic        command_clk;
   logic [8:0]  address;
   logic        enable;
   logic        write;
@@ -64,17 +66,33 @@ module laurel_hrx_buffer_slice #(
   // Register the memory command at the pins
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      address <= '0;
       enable <= 1'b0;
-      write <= 1'b0;
-      write_back <= 1'b0;
       read_issued <= 1'b0;
     end else begin
-      address <= command_address;
       enable <= command_enable;
+      read_issued <= enable && !write;
+    end
+  end
+
+  // Load the address and the write controls only for an access
+  // The memory and the write data select read them only while enable is
+  // set, and read_issued masks the write bit with enable.
+  laurel_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_enable),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      address <= '0;
+      write <= 1'b0;
+      write_back <= 1'b0;
+    end else begin
+      address <= command_address;
       write <= command_write;
       write_back <= command_write_back;
-      read_issued <= enable && !write;
     end
   end
 
@@ -115,5 +133,7 @@ module laurel_hrx_buffer_slice #(
   always_ff @(posedge capture_clk) begin
     capture <= read_data[23:0];
   end
+
+  assign capture_load = read_issued;
 
 endmodule
