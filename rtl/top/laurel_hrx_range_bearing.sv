@@ -46,6 +46,7 @@ module laurel_hrx_range_bearing #(
   // stored in cycle 567.
   localparam logic [9:0] PhaseStart = 10'd446;
   localparam logic [6:0] PhaseLast = 7'd120;
+  localparam logic [9:0] PhaseEnd = PhaseStart + 10'(PhaseLast) + 10'd1;
 
   logic [1:0]  partition;
   logic [1:0]  lane;
@@ -61,10 +62,14 @@ module laurel_hrx_range_bearing #(
   logic        chain_clk;
   logic [6:0][31:0] chain;
 
+  logic        status_clk;
+  logic        preceding_clk;
+  logic        magnitude_clk;
   logic [8:0]  best_t;
   logic [23:0] preceding;
   logic [8:0]  fraction;
 
+  logic        window_clk;
   logic        phase_window;
   logic [6:0]  phase_count;
   logic [2:0]  slot;
@@ -137,11 +142,18 @@ module laurel_hrx_range_bearing #(
   end
 
   // Keep the status word and the magnitudes
-  always_ff @(posedge clk or negedge reset_n) begin
+  laurel_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (readout_on && cycle == StatusCycle),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge reset_n) begin
     if (!reset_n) begin
       status_flags <= '0;
       best_t <= '0;
-    end else if (readout_on && cycle == StatusCycle) begin
+    end else begin
       status_flags <= response[31:22];
       best_t <= response[8:0];
     end
@@ -149,13 +161,26 @@ module laurel_hrx_range_bearing #(
 
   assign found = status_flags[9];
 
-  always_ff @(posedge clk) begin
-    if (readout_on && cycle == PrecedingCycle) begin
-      preceding <= response[23:0];
-    end
-    if (readout_on && cycle == PeakCycle) begin
-      magnitude <= response[23:0];
-    end
+  laurel_clock_gate u_preceding_gate (
+    .clk         (clk),
+    .enable      (readout_on && cycle == PrecedingCycle),
+    .test_enable (scan_en),
+    .gated_clk   (preceding_clk)
+  );
+
+  always_ff @(posedge preceding_clk) begin
+    preceding <= response[23:0];
+  end
+
+  laurel_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (readout_on && cycle == PeakCycle),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    magnitude <= response[23:0];
   end
 
   // Interpolate the delay
@@ -175,8 +200,16 @@ module laurel_hrx_range_bearing #(
 
   // Step through the phase slots
   // A local counter drives the multiplier and CORDIC controls, so they do
-  // not hang on the cycle counter's compare.
-  always_ff @(posedge clk or negedge reset_n) begin
+  // not hang on the cycle counter's compare. Its gate spans the window from
+  // the start to the edge that closes it, 122 cycles.
+  laurel_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (readout_on && cycle >= PhaseStart && cycle <= PhaseEnd),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge reset_n) begin
     if (!reset_n) begin
       phase_window <= 1'b0;
       phase_count <= '0;
