@@ -184,6 +184,7 @@ module laurel_hrx #(
   ) u_schedule (
     .clk          (core_clk),
     .reset_n      (core_reset_n),
+    .scan_en      (scan_en),
     .framing      (framing),
     .cycle        (cycle),
     .period       (period),

@@ -5,6 +5,7 @@ module laurel_hrx_schedule #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        framing,
   output logic [9:0]  cycle,
   output logic [8:0]  period,
@@ -22,6 +23,7 @@ module laurel_hrx_schedule #(
   localparam logic [8:0] LastPeriod = 9'(PERIODS_PER_FRAME - 1);
 
   logic period_end;
+  logic period_clk;
   logic has_previous;
 
   assign period_end = (cycle == LastCycle);
@@ -40,7 +42,16 @@ module laurel_hrx_schedule #(
   // Count periods and frames
   // Before the first mark the period counter runs freely and gives the
   // buffer address. The set that carries the first mark restarts it at 0.
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The gate opens only at a mark or at the end of a period, so a load
+  // without the mark is the step at the period end.
+  laurel_clock_gate u_period_gate (
+    .clk         (clk),
+    .enable      (framing || period_end),
+    .test_enable (scan_en),
+    .gated_clk   (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge reset_n) begin
     if (!reset_n) begin
       period <= '0;
       framed <= 1'b0;
@@ -50,7 +61,7 @@ module laurel_hrx_schedule #(
       period <= '0;
       framed <= 1'b1;
       frame <= '0;
-    end else if (period_end) begin
+    end else begin
       period <= period + 9'd1;
       if (framed && period == LastPeriod) begin
         frame <= frame + 16'd1;
