@@ -20,8 +20,11 @@ module laurel_hrx #(
   output logic [9:0]  scan_out
 );
 
+  import laurel_pkg::*;
+
   localparam int Partitions = 4;
   localparam int Users = Partitions * LANES;
+  localparam logic [9:0] SetCloseCycle = 10'(SLOT_FIRST_CYCLE);
 
   // Resets
   logic core_reset_n;
@@ -33,8 +36,10 @@ module laurel_hrx #(
   logic        stream_toggle;
   logic        stream_in_reset;
   logic        take_valid;
+  logic        take_recent;
   logic [31:0] take_word;
   logic        stream_closed;
+  logic        sample_word;
 
   // Schedule
   logic [9:0]  cycle;
@@ -48,6 +53,7 @@ module laurel_hrx #(
   logic        framing;
 
   // Counts
+  logic        sets_clk;
   logic [15:0] sets_received;
   logic [15:0] sets_flagged;
   logic [15:0] sets_dropped;
@@ -56,6 +62,7 @@ module laurel_hrx #(
   logic        status1_cut;
 
   // Configuration
+  logic        decoder_clk;
   logic        queue_full;
   logic        queue_push;
   logic [26:0] queue_entry;
@@ -139,15 +146,27 @@ module laurel_hrx #(
     .stream_in_reset (stream_in_reset),
     .core_ready      (core_ready),
     .take_valid      (take_valid),
+    .take_recent     (take_recent),
     .take_word       (take_word),
     .stream_closed   (stream_closed)
   );
 
+  assign sample_word = take_valid && !take_word[31];
+
   // Configuration
+  // The decoder changes state only on a taken word, a stream reset or a cut,
+  // and its write pipeline runs for three cycles after the word.
+  laurel_clock_gate u_decoder_gate (
+    .clk         (core_clk),
+    .enable      (take_valid || take_recent || stream_closed || status1_cut),
+    .test_enable (scan_en),
+    .gated_clk   (decoder_clk)
+  );
+
   laurel_hrx_config_decoder #(
     .LANES (LANES)
   ) u_config_decoder (
-    .clk             (core_clk),
+    .clk             (decoder_clk),
     .reset_n         (core_reset_n),
     .take_valid      (take_valid),
     .take_word       (take_word),
@@ -196,8 +215,16 @@ module laurel_hrx #(
     .readout_on   (readout_on)
   );
 
+  // Clock the set tracking only for a sample, the close of a set or a cut
+  laurel_clock_gate u_sets_gate (
+    .clk         (core_clk),
+    .enable      (sample_word || cycle == SetCloseCycle || status0_cut || status1_cut),
+    .test_enable (scan_en),
+    .gated_clk   (sets_clk)
+  );
+
   laurel_hrx_sample_sets u_sample_sets (
-    .clk        (core_clk),
+    .clk        (sets_clk),
     .reset_n    (core_reset_n),
     .cycle      (cycle),
     .period     (period),
@@ -236,7 +263,7 @@ module laurel_hrx #(
       .clk                (core_clk),
       .reset_n            (core_reset_n),
       .scan_en            (scan_en),
-      .sample_valid       (take_valid && !take_word[31]),
+      .sample_valid       (sample_word),
       .sample_element     (take_word[26:24]),
       .sample_value       (take_word[23:0]),
       .staging_clear      (staging_clear),

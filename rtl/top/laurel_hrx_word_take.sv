@@ -9,13 +9,15 @@ module laurel_hrx_word_take (
   input  logic        stream_in_reset,
   output logic        core_ready,
   output logic        take_valid,
+  output logic        take_recent,
   output logic [31:0] take_word,
   output logic        stream_closed
 );
 
-  logic toggle_seen;
-  logic take;
-  logic word_clk;
+  logic       toggle_seen;
+  logic       take;
+  logic [2:0] take_history;
+  logic       word_clk;
 
   // Open the stream side one edge after reset
   always_ff @(posedge clk or negedge reset_n) begin
@@ -40,6 +42,17 @@ module laurel_hrx_word_take (
       stream_closed <= stream_in_reset;
     end
   end
+
+  // Remember the takes of the last three cycles
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      take_history <= '0;
+    end else begin
+      take_history <= {take_history[1:0], take_valid};
+    end
+  end
+
+  assign take_recent = |take_history;
 
   // Hold the taken word
   laurel_clock_gate u_word_gate (
