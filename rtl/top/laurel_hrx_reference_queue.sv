@@ -34,6 +34,8 @@ module laurel_hrx_reference_queue #(
   logic [3:0]  read_pointer;
   logic [4:0]  count;
   logic [4:0]  batch;
+  logic        batch_now;
+  logic        pointer_clk;
 
   logic        pop_window;
   logic [4:0]  pop_offset;
@@ -41,6 +43,7 @@ module laurel_hrx_reference_queue #(
   logic        chip_window;
   logic [4:0]  chip;
   logic        chip_now;
+  logic        chip_clk;
   logic        drain_clk;
   logic [26:0] drained;
   logic [2:0]  drained_page;
@@ -78,7 +81,16 @@ module laurel_hrx_reference_queue #(
   assign chip_now = chip_window && ({1'b0, chip[4:1]} < batch);
 
   // Keep the pointers and the batch size
-  always_ff @(posedge clk or negedge reset_n) begin
+  assign batch_now = (cycle == BatchCycle);
+
+  laurel_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (push || pop || batch_now),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -92,7 +104,7 @@ module laurel_hrx_reference_queue #(
         read_pointer <= read_pointer + 4'd1;
       end
       count <= count + {4'd0, push} - {4'd0, pop};
-      if (cycle == BatchCycle) begin
+      if (batch_now) begin
         batch <= count;
       end
     end
@@ -126,12 +138,17 @@ module laurel_hrx_reference_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chip_now) begin
-      cfg_ref_lane <= 2'(drained_user % 4'(LANES));
-      cfg_ref_addr <= {drained_page, drained_index, chip[0]};
-      cfg_ref_data <= chip[0] ? drained_chips[15:8] : drained_chips[7:0];
-    end
+  laurel_clock_gate u_chip_gate (
+    .clk         (clk),
+    .enable      (chip_now),
+    .test_enable (scan_en),
+    .gated_clk   (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk) begin
+    cfg_ref_lane <= 2'(drained_user % 4'(LANES));
+    cfg_ref_addr <= {drained_page, drained_index, chip[0]};
+    cfg_ref_data <= chip[0] ? drained_chips[15:8] : drained_chips[7:0];
   end
 
 endmodule
