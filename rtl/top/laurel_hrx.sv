@@ -129,6 +129,7 @@ module laurel_hrx #(
   laurel_hrx_stream_input u_stream_input (
     .stream_clk     (stream_clk),
     .stream_reset_n (stream_reset_n),
+    .scan_en        (scan_en),
     .core_ready     (core_ready),
     .stream_valid   (stream_valid),
     .stream_data    (stream_data),

@@ -3,6 +3,7 @@
 module laurel_hrx_stream_input (
   input  logic        stream_clk,
   input  logic        stream_reset_n,
+  input  logic        scan_en,
   input  logic        core_ready,
   input  logic        stream_valid,
   input  logic [31:0] stream_data,
@@ -11,10 +12,21 @@ module laurel_hrx_stream_input (
   output logic        in_reset
 );
 
-  // Sample the data port on every edge
-  // The core reads this register only in the cycle after the toggle changes,
-  // so it needs no reset and no enable.
-  always_ff @(posedge stream_clk) begin
+  logic word_clk;
+
+  // Sample the data port on every valid edge
+  // The core reads this register only in the cycle after the toggle flips,
+  // and the toggle flips only at a valid edge, so it needs no reset and no
+  // load at other edges. A reset that clears the toggle blocks the take
+  // until the core has followed it.
+  laurel_clock_gate u_word_gate (
+    .clk         (stream_clk),
+    .enable      (stream_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word <= stream_data;
   end
 
