@@ -36,10 +36,11 @@ module laurel_hrx #(
   logic        stream_toggle;
   logic        stream_in_reset;
   logic        take_valid;
-  logic        take_recent;
+  logic        config_recent;
   logic [31:0] take_word;
   logic        stream_closed;
   logic        sample_word;
+  logic        config_word;
 
   // Schedule
   logic [9:0]  cycle;
@@ -147,19 +148,20 @@ module laurel_hrx #(
     .stream_in_reset (stream_in_reset),
     .core_ready      (core_ready),
     .take_valid      (take_valid),
-    .take_recent     (take_recent),
+    .config_recent   (config_recent),
     .take_word       (take_word),
     .stream_closed   (stream_closed)
   );
 
   assign sample_word = take_valid && !take_word[31];
+  assign config_word = take_valid && take_word[31];
 
   // Configuration
-  // The decoder changes state only on a taken word, a stream reset or a cut,
-  // and its write pipeline runs for three cycles after the word.
+  // The decoder changes state only on a configuration word, a stream reset
+  // or a cut, and its write pipeline runs for three cycles after the word.
   laurel_clock_gate u_decoder_gate (
     .clk         (core_clk),
-    .enable      (take_valid || take_recent || stream_closed || status1_cut),
+    .enable      (config_word || config_recent || stream_closed || status1_cut),
     .test_enable (scan_en),
     .gated_clk   (decoder_clk)
   );

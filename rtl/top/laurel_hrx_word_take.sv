@@ -9,14 +9,14 @@ module laurel_hrx_word_take (
   input  logic        stream_in_reset,
   output logic        core_ready,
   output logic        take_valid,
-  output logic        take_recent,
+  output logic        config_recent,
   output logic [31:0] take_word,
   output logic        stream_closed
 );
 
   logic       toggle_seen;
   logic       take;
-  logic [2:0] take_history;
+  logic [2:0] config_history;
   logic       word_clk;
 
   // Open the stream side one edge after reset
@@ -43,16 +43,16 @@ module laurel_hrx_word_take (
     end
   end
 
-  // Remember the takes of the last three cycles
+  // Remember the configuration words of the last three cycles
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      take_history <= '0;
+      config_history <= '0;
     end else begin
-      take_history <= {take_history[1:0], take_valid};
+      config_history <= {config_history[1:0], take_valid && take_word[31]};
     end
   end
 
-  assign take_recent = |take_history;
+  assign config_recent = |config_history;
 
   // Hold the taken word
   laurel_clock_gate u_word_gate (
