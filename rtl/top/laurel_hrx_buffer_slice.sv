@@ -74,12 +74,14 @@ module laurel_hrx_buffer_slice #(
     end
   end
 
-  // Load the address and the write controls only for an access
+  // Load the address and the write controls only around an access
   // The memory and the write data select read them only while enable is
-  // set, and read_issued masks the write bit with enable.
+  // set. The gate also opens in the cycle after an access, so that the write
+  // bits fall back to zero as before. An idle macro draws more clock power
+  // with its write enable high.
   laurel_clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (command_enable),
+    .enable      (command_enable || enable),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
