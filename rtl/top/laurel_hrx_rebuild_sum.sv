@@ -28,10 +28,8 @@ module laurel_hrx_rebuild_sum (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       pair_valid <= 1'b0;
-      pair_element <= '0;
     end else begin
       pair_valid <= agree;
-      pair_element <= rb_element[0];
     end
   end
 
@@ -42,6 +40,16 @@ module laurel_hrx_rebuild_sum (
     .test_enable (scan_en),
     .gated_clk   (pair_clk)
   );
+
+  // Keep the element with its sums
+  // The buffer control reads the element only while pair_valid is set.
+  always_ff @(posedge pair_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pair_element <= '0;
+    end else begin
+      pair_element <= rb_element[0];
+    end
+  end
 
   always_ff @(posedge pair_clk) begin
     west_i <= {rb_i[0][15], rb_i[0]} + {rb_i[1][15], rb_i[1]};
