@@ -25,6 +25,7 @@ module laurel_hrx_buffer_slice #(
   logic [23:0] staging;
 
   logic        command_clk;
+  logic [8:0]  access_address;
   logic [8:0]  address;
   logic        enable;
   logic        write;
@@ -86,13 +87,17 @@ module laurel_hrx_buffer_slice #(
     .gated_clk   (command_clk)
   );
 
+  // Hold the shared address bus at zero for the other slices' accesses, so
+  // that the closed flops' master latches do not follow it.
+  assign access_address = command_enable ? command_address : '0;
+
   always_ff @(posedge command_clk or negedge reset_n) begin
     if (!reset_n) begin
       address <= '0;
       write <= 1'b0;
       write_back <= 1'b0;
     end else begin
-      address <= command_address;
+      address <= access_address;
       write <= command_write;
       write_back <= command_write_back;
     end

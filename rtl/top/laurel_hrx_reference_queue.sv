@@ -43,6 +43,7 @@ module laurel_hrx_reference_queue #(
   logic        chip_window;
   logic [4:0]  chip;
   logic        chip_now;
+  logic        chip_high;
   logic        chip_clk;
   logic        drain_clk;
   logic [26:0] drained;
@@ -79,6 +80,11 @@ module laurel_hrx_reference_queue #(
   assign chip_window = (cycle >= ChipFirst) && (cycle <= ChipLast);
   assign chip = 5'(cycle - ChipFirst);
   assign chip_now = chip_window && ({1'b0, chip[4:1]} < batch);
+
+  // Hold the byte select still outside the chip writes
+  // The chip fields are gated, and a closed flop's master latch would
+  // otherwise follow a select that flips in every cycle.
+  assign chip_high = chip_now && chip[0];
 
   // Keep the pointers and the batch size
   assign batch_now = (cycle == BatchCycle);
@@ -147,8 +153,8 @@ module laurel_hrx_reference_queue #(
 
   always_ff @(posedge chip_clk) begin
     cfg_ref_lane <= 2'(drained_user % 4'(LANES));
-    cfg_ref_addr <= {drained_page, drained_index, chip[0]};
-    cfg_ref_data <= chip[0] ? drained_chips[15:8] : drained_chips[7:0];
+    cfg_ref_addr <= {drained_page, drained_index, chip_high};
+    cfg_ref_data <= chip_high ? drained_chips[15:8] : drained_chips[7:0];
   end
 
 endmodule

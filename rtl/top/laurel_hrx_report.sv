@@ -78,10 +78,14 @@ module laurel_hrx_report #(
   end
 
   // Pick the word of the cycle
+  // The word is zero between report words, so that the gated data register
+  // does not see the user word select move in every cycle.
   always_comb begin
-    word = user_data;
+    word = '0;
     if (header_now) begin
       word = {reported_frame, 8'(USERS), 8'(WordsPerUser)};
+    end else if (user_now) begin
+      word = user_data;
     end else if (status_now) begin
       word = {received, flagged};
     end else if (last_now) begin
