@@ -21,6 +21,7 @@ module laurel_hrx_schedule #(
 
   localparam logic [9:0] LastCycle = 10'(CYCLES_PER_PERIOD - 1);
   localparam logic [8:0] LastPeriod = 9'(PERIODS_PER_FRAME - 1);
+  localparam logic [9:0] CloseCycle = 10'(SLOT_FIRST_CYCLE);
 
   logic period_end;
   logic period_clk;
@@ -42,11 +43,11 @@ module laurel_hrx_schedule #(
   // Count periods and frames
   // Before the first mark the period counter runs freely and gives the
   // buffer address. The set that carries the first mark restarts it at 0.
-  // The gate opens only at a mark or at the end of a period, so a load
-  // without the mark is the step at the period end.
+  // The gate opens at every set close instead of at the mark, because the
+  // mark's decode reads framed.
   laurel_clock_gate u_period_gate (
     .clk         (clk),
-    .enable      (framing || period_end),
+    .enable      (cycle == CloseCycle || period_end),
     .test_enable (scan_en),
     .gated_clk   (period_clk)
   );
@@ -61,7 +62,7 @@ module laurel_hrx_schedule #(
       period <= '0;
       framed <= 1'b1;
       frame <= '0;
-    end else begin
+    end else if (period_end) begin
       period <= period + 9'd1;
       if (framed && period == LastPeriod) begin
         frame <= frame + 16'd1;
