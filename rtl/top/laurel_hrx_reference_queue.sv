@@ -35,6 +35,7 @@ module laurel_hrx_reference_queue #(
   logic [4:0]  count;
   logic [4:0]  batch;
   logic        batch_now;
+  logic        batch_clk;
   logic        pointer_clk;
 
   logic        pop_window;
@@ -87,11 +88,20 @@ module laurel_hrx_reference_queue #(
   assign chip_high = chip_now && chip[0];
 
   // Keep the pointers and the batch size
-  assign batch_now = (cycle == BatchCycle);
+  // The count stays on the free clock, because the push that moves it
+  // depends on it through full. The pointer gate reads batch through pop,
+  // so batch has a gate of its own.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      count <= '0;
+    end else begin
+      count <= count + {4'd0, push} - {4'd0, pop};
+    end
+  end
 
   laurel_clock_gate u_pointer_gate (
     .clk         (clk),
-    .enable      (push || pop || batch_now),
+    .enable      (push || pop),
     .test_enable (scan_en),
     .gated_clk   (pointer_clk)
   );
@@ -100,8 +110,6 @@ module laurel_hrx_reference_queue #(
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
-      batch <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 4'd1;
@@ -109,10 +117,23 @@ module laurel_hrx_reference_queue #(
       if (pop) begin
         read_pointer <= read_pointer + 4'd1;
       end
-      count <= count + {4'd0, push} - {4'd0, pop};
-      if (batch_now) begin
-        batch <= count;
-      end
+    end
+  end
+
+  assign batch_now = (cycle == BatchCycle);
+
+  laurel_clock_gate u_batch_gate (
+    .clk         (clk),
+    .enable      (batch_now),
+    .test_enable (scan_en),
+    .gated_clk   (batch_clk)
+  );
+
+  always_ff @(posedge batch_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      batch <= '0;
+    end else begin
+      batch <= count;
     end
   end
 
