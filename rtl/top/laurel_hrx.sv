@@ -20,8 +20,11 @@ module laurel_hrx #(
   output logic [9:0]  scan_out
 );
 
+  import laurel_pkg::*;
+
   localparam int Partitions = 4;
   localparam int Users = Partitions * LANES;
+  localparam logic [9:0] SetCloseCycle = 10'(SLOT_FIRST_CYCLE);
 
   // Resets
   logic core_reset_n;
@@ -33,8 +36,11 @@ module laurel_hrx #(
   logic        stream_toggle;
   logic        stream_in_reset;
   logic        take_valid;
+  logic        config_recent;
   logic [31:0] take_word;
   logic        stream_closed;
+  logic        sample_word;
+  logic        config_word;
 
   // Schedule
   logic [9:0]  cycle;
@@ -48,6 +54,7 @@ module laurel_hrx #(
   logic        framing;
 
   // Counts
+  logic        sets_clk;
   logic [15:0] sets_received;
   logic [15:0] sets_flagged;
   logic [15:0] sets_dropped;
@@ -56,6 +63,7 @@ module laurel_hrx #(
   logic        status1_cut;
 
   // Configuration
+  logic        decoder_clk;
   logic        queue_full;
   logic        queue_push;
   logic [26:0] queue_entry;
@@ -74,6 +82,7 @@ module laurel_hrx #(
   logic [7:0]       command_write;
   logic [7:0]       command_write_back;
   logic [7:0][23:0] capture;
+  logic [7:0]       capture_load;
   logic             pair_valid;
   logic [2:0]       pair_element;
   logic [17:0]      total_i;
@@ -121,6 +130,7 @@ module laurel_hrx #(
   laurel_hrx_stream_input u_stream_input (
     .stream_clk     (stream_clk),
     .stream_reset_n (stream_reset_n),
+    .scan_en        (scan_en),
     .core_ready     (core_ready),
     .stream_valid   (stream_valid),
     .stream_data    (stream_data),
@@ -138,15 +148,28 @@ module laurel_hrx #(
     .stream_in_reset (stream_in_reset),
     .core_ready      (core_ready),
     .take_valid      (take_valid),
+    .config_recent   (config_recent),
     .take_word       (take_word),
     .stream_closed   (stream_closed)
   );
 
+  assign sample_word = take_valid && !take_word[31];
+  assign config_word = take_valid && take_word[31];
+
   // Configuration
+  // The decoder changes state only on a configuration word, a stream reset
+  // or a cut, and its write pipeline runs for three cycles after the word.
+  laurel_clock_gate u_decoder_gate (
+    .clk         (core_clk),
+    .enable      (config_word || config_recent || stream_closed || status1_cut),
+    .test_enable (scan_en),
+    .gated_clk   (decoder_clk)
+  );
+
   laurel_hrx_config_decoder #(
     .LANES (LANES)
   ) u_config_decoder (
-    .clk             (core_clk),
+    .clk             (decoder_clk),
     .reset_n         (core_reset_n),
     .take_valid      (take_valid),
     .take_word       (take_word),
@@ -183,6 +206,7 @@ module laurel_hrx #(
   ) u_schedule (
     .clk          (core_clk),
     .reset_n      (core_reset_n),
+    .scan_en      (scan_en),
     .framing      (framing),
     .cycle        (cycle),
     .period       (period),
@@ -194,8 +218,16 @@ module laurel_hrx #(
     .readout_on   (readout_on)
   );
 
+  // Clock the set tracking only for a sample, the close of a set or a cut
+  laurel_clock_gate u_sets_gate (
+    .clk         (core_clk),
+    .enable      (sample_word || cycle == SetCloseCycle || status0_cut || status1_cut),
+    .test_enable (scan_en),
+    .gated_clk   (sets_clk)
+  );
+
   laurel_hrx_sample_sets u_sample_sets (
-    .clk        (core_clk),
+    .clk        (sets_clk),
     .reset_n    (core_reset_n),
     .cycle      (cycle),
     .period     (period),
@@ -234,7 +266,7 @@ module laurel_hrx #(
       .clk                (core_clk),
       .reset_n            (core_reset_n),
       .scan_en            (scan_en),
-      .sample_valid       (take_valid && !take_word[31]),
+      .sample_valid       (sample_word),
       .sample_element     (take_word[26:24]),
       .sample_value       (take_word[23:0]),
       .staging_clear      (staging_clear),
@@ -244,7 +276,8 @@ module laurel_hrx #(
       .command_write_back (command_write_back[element]),
       .total_i            (total_i),
       .total_q            (total_q),
-      .capture            (capture[element])
+      .capture            (capture[element]),
+      .capture_load       (capture_load[element])
     );
   end
 
@@ -266,17 +299,19 @@ module laurel_hrx #(
   laurel_hrx_broadcast #(
     .PARTITIONS (Partitions)
   ) u_broadcast (
-    .clk         (core_clk),
-    .reset_n     (core_reset_n),
-    .capture     (capture),
-    .period      (period),
-    .pass1_on    (pass1_on),
-    .pass2_on    (pass2_on),
-    .bc_sample   (bc_sample),
-    .bc_cycle    (bc_cycle),
-    .bc_period   (bc_period),
-    .bc_pass1_on (bc_pass1_on),
-    .bc_pass2_on (bc_pass2_on)
+    .clk          (core_clk),
+    .reset_n      (core_reset_n),
+    .scan_en      (scan_en),
+    .capture      (capture),
+    .capture_load (capture_load),
+    .period       (period),
+    .pass1_on     (pass1_on),
+    .pass2_on     (pass2_on),
+    .bc_sample    (bc_sample),
+    .bc_cycle     (bc_cycle),
+    .bc_period    (bc_period),
+    .bc_pass1_on  (bc_pass1_on),
+    .bc_pass2_on  (bc_pass2_on)
   );
 
   // Partitions

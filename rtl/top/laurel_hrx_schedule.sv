@@ -5,6 +5,7 @@ module laurel_hrx_schedule #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        framing,
   output logic [9:0]  cycle,
   output logic [8:0]  period,
@@ -20,8 +21,10 @@ module laurel_hrx_schedule #(
 
   localparam logic [9:0] LastCycle = 10'(CYCLES_PER_PERIOD - 1);
   localparam logic [8:0] LastPeriod = 9'(PERIODS_PER_FRAME - 1);
+  localparam logic [9:0] CloseCycle = 10'(SLOT_FIRST_CYCLE);
 
   logic period_end;
+  logic period_clk;
   logic has_previous;
 
   assign period_end = (cycle == LastCycle);
@@ -40,7 +43,16 @@ module laurel_hrx_schedule #(
   // Count periods and frames
   // Before the first mark the period counter runs freely and gives the
   // buffer address. The set that carries the first mark restarts it at 0.
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The gate opens at every set close instead of at the mark, because the
+  // mark's decode reads framed.
+  laurel_clock_gate u_period_gate (
+    .clk         (clk),
+    .enable      (cycle == CloseCycle || period_end),
+    .test_enable (scan_en),
+    .gated_clk   (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge reset_n) begin
     if (!reset_n) begin
       period <= '0;
       framed <= 1'b0;
