@@ -159,6 +159,8 @@ module laurel_hrx #(
   // Configuration
   // The decoder changes state only on a configuration word, a stream reset
   // or a cut, and its write pipeline runs for three cycles after the word.
+  // The take history must cover HoldCycles of the decoder plus one, so it
+  // must grow with any change of the decoder's broadcast lag.
   laurel_clock_gate u_decoder_gate (
     .clk         (core_clk),
     .enable      (config_word || config_recent || stream_closed || status1_cut),
