@@ -116,6 +116,8 @@ module laurel_corr_schedule
   logic       lane_load;
   logic [9:0] next_cycle;
   logic [9:0] ahead_cycle;
+  logic       ahead_wraps;
+  logic       ahead_pass_on;
   logic [9:0] pass1_slot_offset;
   logic [9:0] pass2_slot_offset;
   logic [9:0] amplitude_offset;
@@ -267,7 +269,8 @@ module laurel_corr_schedule
   // the two-bit lane field keeps its slot, and the slots of codes above the
   // last lane are skipped.
   assign next_cycle        = (cycle == 10'(LAST_CYCLE)) ? 10'd0 : cycle + 10'd1;
-  assign ahead_cycle       = (cycle >= 10'(CYCLES_PER_PERIOD - READ_AHEAD)) ? cycle - 10'(CYCLES_PER_PERIOD - READ_AHEAD) : cycle + 10'(READ_AHEAD);
+  assign ahead_wraps       = (cycle >= 10'(CYCLES_PER_PERIOD - READ_AHEAD));
+  assign ahead_cycle       = ahead_wraps ? cycle - 10'(CYCLES_PER_PERIOD - READ_AHEAD) : cycle + 10'(READ_AHEAD);
   assign pass1_slot_offset = next_cycle - 10'(PASS1_SLOT_FIRST);
   assign pass2_slot_offset = next_cycle - 10'(PASS2_SLOT_FIRST);
   assign amplitude_offset  = next_cycle - 10'(AMPLITUDE_FIRST);
@@ -303,10 +306,16 @@ module laurel_corr_schedule
       rebuild_output <= (output_offset < 10'd8);
       rebuild_plan   <= (next_cycle == 10'(PLAN_CYCLE));
       chip_read      <= (chip_offset < 10'(CHIP_SPAN));
-      pass_read      <= (ahead_cycle < 10'(SLOT_FIRST_CYCLE));
+      pass_read      <= (ahead_cycle < 10'(SLOT_FIRST_CYCLE)) && ahead_pass_on;
       frame_start    <= (next_cycle == 10'(FRAME_START_CYCLE)) && (period == 9'(FRAME_START_PERIOD));
     end
   end
+
+  // Skip the chip reads of a pass that is off
+  // The pass flags change only with bc_cycle = 0, so the flags of this
+  // period hold for the lane cycle that a read serves. The reads that serve
+  // the next period's first taps cannot know its flags and always go.
+  assign ahead_pass_on = ahead_wraps || (ahead_cycle[8] ? pass2_on : pass1_on);
 
   // Index the rebuild products of the coming cycle
   assign next_term_index = next_cycle[4:0] - 5'(AMPLITUDE_FIRST + TERM_LAG);
