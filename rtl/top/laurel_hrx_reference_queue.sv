@@ -34,6 +34,9 @@ module laurel_hrx_reference_queue #(
   logic [3:0]  read_pointer;
   logic [4:0]  count;
   logic [4:0]  batch;
+  logic        batch_now;
+  logic        batch_clk;
+  logic        pointer_clk;
 
   logic        pop_window;
   logic [4:0]  pop_offset;
@@ -41,6 +44,8 @@ module laurel_hrx_reference_queue #(
   logic        chip_window;
   logic [4:0]  chip;
   logic        chip_now;
+  logic        chip_high;
+  logic        chip_clk;
   logic        drain_clk;
   logic [26:0] drained;
   logic [2:0]  drained_page;
@@ -77,13 +82,34 @@ module laurel_hrx_reference_queue #(
   assign chip = 5'(cycle - ChipFirst);
   assign chip_now = chip_window && ({1'b0, chip[4:1]} < batch);
 
+  // Hold the byte select still outside the chip writes
+  // The chip fields are gated, and a closed flop's master latch would
+  // otherwise follow a select that flips in every cycle.
+  assign chip_high = chip_now && chip[0];
+
   // Keep the pointers and the batch size
+  // The count stays on the free clock, because the push that moves it
+  // depends on it through full. The pointer gate reads batch through pop,
+  // so batch has a gate of its own.
   always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      count <= '0;
+    end else begin
+      count <= count + {4'd0, push} - {4'd0, pop};
+    end
+  end
+
+  laurel_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (push || pop),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
-      batch <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 4'd1;
@@ -91,10 +117,23 @@ module laurel_hrx_reference_queue #(
       if (pop) begin
         read_pointer <= read_pointer + 4'd1;
       end
-      count <= count + {4'd0, push} - {4'd0, pop};
-      if (cycle == BatchCycle) begin
-        batch <= count;
-      end
+    end
+  end
+
+  assign batch_now = (cycle == BatchCycle);
+
+  laurel_clock_gate u_batch_gate (
+    .clk         (clk),
+    .enable      (batch_now),
+    .test_enable (scan_en),
+    .gated_clk   (batch_clk)
+  );
+
+  always_ff @(posedge batch_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      batch <= '0;
+    end else begin
+      batch <= count;
     end
   end
 
@@ -126,12 +165,17 @@ module laurel_hrx_reference_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chip_now) begin
-      cfg_ref_lane <= 2'(drained_user % 4'(LANES));
-      cfg_ref_addr <= {drained_page, drained_index, chip[0]};
-      cfg_ref_data <= chip[0] ? drained_chips[15:8] : drained_chips[7:0];
-    end
+  laurel_clock_gate u_chip_gate (
+    .clk         (clk),
+    .enable      (chip_now),
+    .test_enable (scan_en),
+    .gated_clk   (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk) begin
+    cfg_ref_lane <= 2'(drained_user % 4'(LANES));
+    cfg_ref_addr <= {drained_page, drained_index, chip_high};
+    cfg_ref_data <= chip_high ? drained_chips[15:8] : drained_chips[7:0];
   end
 
 endmodule
