@@ -31,3 +31,33 @@ power-breakdown-compare:
 		$(CHECK_PYTHON) flow/power_breakdown.py compare --base $(POWER_BASE_DIR)/breakdown_$$level.json \
 			--new $(POWER_DIR)/breakdown_$$level.json --out $(POWER_DIR)/compare_$$level.rst || exit 1; \
 	done
+
+# Workload power of the four partition copies and the top's own cells, summed
+# The specification's limit on the workload power of the whole receiver
+POWER_LIMIT_MW := 48.0
+POWER_SUM_DIR := $(POWER_DIR)/sum
+POWER_BENCH ?= $(SIM_BENCH)
+POWER_CASES_ROOT ?= .
+power_sum = $(CHECK_PYTHON) flow/power_sum.py
+
+# Two-state build of the gate-level workload with SAIF of the netlists' nets
+# The trace declarations compile in seconds at -O0 and take minutes a file
+# at -O1, so the slow files are built without optimisation.
+POWER_SIM_BUILD := verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL --trace-saif --trace-underscore \
+	--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
+	--output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS 'OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O1'
+
+.PHONY: power-sum power-sum-bad
+power-sum:
+	@$(power_sum) measure --top-dir $(CHECK_HRX_DIR) --partition-dir $(CHECK_CORR_DIR) --signoff-dir $(POWER_RUNS) \
+		--top-run $(CHECK_HRX_RUN) --partitions $(PARTITION_COPIES) --bench $(POWER_BENCH) \
+		--cases-root $(POWER_CASES_ROOT) --period-ns $(SIM_PERIOD_NS) \
+		--corr-srams $(CORR_SRAMS) --top-srams $(HRX_SRAMS) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+		--sim-build "$(POWER_SIM_BUILD)" --openroad "$(POWER_OPENROAD)" --limit-mw $(POWER_LIMIT_MW) --out $(POWER_SUM_DIR)
+
+# Treble u_corr2 in the measured table, then sum and judge only
+power-sum-bad:
+	@$(CHECK_PYTHON) flow/power_fault.py instance $(POWER_SUM_DIR)/instances.tsv $(POWER_SUM_DIR)/bad/instances.tsv \
+		--instance u_corr2 --scale 3
+	$(call expect_failure,power-sum-bad,$(power_sum) sum --table $(POWER_SUM_DIR)/bad/instances.tsv \
+		--limit-mw $(POWER_LIMIT_MW),$(POWER_SUM_DIR)/bad/check.log,FAIL: the summed workload power)
