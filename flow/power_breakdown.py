@@ -295,7 +295,10 @@ def breakdown(args):
     for name, kind in classes.items():
         if kind == "partition":
             units[name] = name
-        elif kind in ("register", "gate", "sram"):
+        elif kind == "gate":
+            # A gate cell sits in its wrapper (u_sum_gate.u_cell), which is no unit
+            units[name] = unit_of(name.rsplit(".", 1)[0]) if "." in name else "(top level)"
+        elif kind in ("register", "sram"):
             units[name] = unit_of(name)
 
     # Split each register into its clock pin and the rest
