@@ -294,7 +294,7 @@ def breakdown(args):
     units = {}
     for name, kind in classes.items():
         if kind == "partition":
-            units[name] = name
+            units[name] = f"{name} pins"
         elif kind == "gate":
             # A gate cell sits in its wrapper (u_sum_gate.u_cell), which is no unit
             units[name] = unit_of(name.rsplit(".", 1)[0]) if "." in name else "(top level)"
@@ -530,7 +530,8 @@ def write_rst(result, report, instances_path, rows, activity_path, clock_rate, a
                 "``instances.tsv`` is counted under its unit.")
     text.append("")
     text.append("A logic cell belongs to the unit of the nearest registers that its output reaches through logic "
-                "alone, where clock gates and SRAMs count as registers and a partition's pins as the partition. "
+                "alone, where clock gates and SRAMs count as registers and the pins of a partition as a unit "
+                "of their own (``u_corr0 pins``). "
                 "When several are equally near, the unit with the most fan-out cells at that depth wins, and "
                 "then the first by name. A cell whose output reaches no register takes the unit of the nearest "
                 "registers behind it in the same way, and a cell with neither is listed as ``(no register)``.")
