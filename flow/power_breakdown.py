@@ -172,6 +172,9 @@ def holds_own_output(netlist, liberty, name, classes):
     if classes[mux] != "logic":
         return None
     mux_cell = liberty[netlist.cells[mux][0]]
+    # An inverter from Q to D toggles the register and holds nothing
+    if len(mux_cell.inputs()) < 2:
+        return None
     if outputs & set(netlist.pin_nets(mux, mux_cell.inputs())):
         return mux_cell.name
     return None
@@ -502,8 +505,8 @@ def write_rst(result, report, instances_path, rows, activity_path, clock_rate, a
     # Kinds
     text += ["Registers by kind", "-----------------", ""]
     text.append("A register is gated when its clock pin hangs behind a clock gate, through tree buffers only. "
-                "It has an enable multiplexer when the cell that drives its D pin takes the register's own Q, "
-                "directly or through buffers. The clock rate is the mean toggle rate at the clock pins "
+                "It has an enable multiplexer when the cell that drives its D pin has more than one input and "
+                "takes the register's own Q, directly or through buffers. The clock rate is the mean toggle rate at the clock pins "
                 f"against the fastest input port ({clock_rate / 2e6:.1f} MHz).")
     text.append("")
     lines = []
