@@ -312,6 +312,7 @@ include ci.mk
 include signoff.mk
 include views.mk
 include tools/unit_sizes.mk
+include tests/compare/compare.mk
 
 
 # ---------------------------------------------------------------------------
