@@ -108,16 +108,16 @@ class Case:
         path.write_text("".join(f"{kind:02x}{edge:08x}00{argument:08x}\n" for kind, edge, argument in merged))
 
 
-def disable_user(case, user, period):
+def disable_user(case, user, period, frame=0):
     """Clear the enable bit of one user with a payload taken in cycle 100 of a period"""
     address = CONTROL + 16 * user
-    start = case.edge(period, 100) - 1
+    start = case.edge(period, 100, frame) - 1
     control = case.registers(start).get(address, 0)
     if not control & ENABLE:
         raise ValueError(f"{case.name}: user {user} is not enabled in period {period}")
     payload = case.register_write(start, address, control & ~ENABLE)
-    taken = payload + 1 - case.edge(period, 0)
-    return f"user {user} disabled by a payload taken in period {period} cycle {taken} of frame 0"
+    taken = payload + 1 - case.edge(period, 0, frame)
+    return f"user {user} disabled by a payload taken in period {period} cycle {taken} of frame {frame}"
 
 
 def aligned_length(case, assert_edge):
@@ -176,8 +176,8 @@ def stream_resets(case, places):
 STIMULI = [
     ("user_off_p500_workload", "workload", lambda case: disable_user(case, 1, 500)),
     ("user_off_p500_frames", "frames", lambda case: disable_user(case, 9, 500)),
-    ("user_off_p56_workload", "workload", lambda case: disable_user(case, 3, 56)),
-    ("user_off_p56_frames", "frames", lambda case: disable_user(case, 3, 56)),
+    ("user_off_p56_workload", "workload", lambda case: disable_user(case, 3, 56, 1)),
+    ("user_off_p56_frames", "frames", lambda case: disable_user(case, 3, 56, 1)),
     ("core_reset_tail_workload", "workload", lambda case: core_reset(case, 100, 512, False)),
     ("core_reset_tail_frames", "frames", lambda case: core_reset(case, 100, 520, False)),
     ("stream_reset_tail_workload", "workload",
