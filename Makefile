@@ -313,6 +313,7 @@ include signoff.mk
 include views.mk
 include tools/unit_sizes.mk
 include power.mk
+include tests/compare/compare.mk
 
 
 # ---------------------------------------------------------------------------
