@@ -1,7 +1,8 @@
-# Proofs on mutant survivors of the top level, and of the status counts
+# Proofs on mutant survivors of the top level and the partition, and of the
+# status counts
 
 FORMAL_DIR ?= $(BUILD_ROOT)/formal
-MUTANT_PROOFS := queue_reset queue_entry_clock divider_zero
+MUTANT_PROOFS := queue_reset queue_entry_clock divider_zero tracker_update decoder_gate
 
 # Run one task of each proof, each into its own folder
 # $(1) task, $(2) verdict it must give
@@ -21,12 +22,25 @@ define run_proofs
 endef
 
 .PHONY: mutant-proofs mutant-proofs-bad
-mutant-proofs:
+mutant-proofs: gate-enables
 	$(call run_proofs,proof,PASS)
 
-# Each proof without its port rule must find the mutant
-mutant-proofs-bad:
+# Each proof without its port rule, its read cycles or a gate term must fail
+mutant-proofs-bad: gate-enables
 	$(call run_proofs,bad,FAIL)
+
+# Check that the gate enables copied into the harnesses are still the RTL's
+DECISION_GATE_RTL ?= rtl/corr/laurel_corr.sv
+DECODER_GATE_RTL ?= rtl/top/laurel_hrx.sv
+
+.PHONY: gate-enables
+gate-enables:
+	@grep -qF ".enable      ((compare != '0) || (update != '0))," $(DECISION_GATE_RTL) \
+		|| { echo "gate-enables: u_decision_gate in $(DECISION_GATE_RTL) differs from tracker_harness.sv"; exit 1; }
+	@grep -qF ".enable      (config_word || config_recent || stream_closed || status1_cut)," $(DECODER_GATE_RTL) \
+		&& grep -qF "assign config_word = take_valid && take_word[31];" $(DECODER_GATE_RTL) \
+		|| { echo "gate-enables: u_decoder_gate in $(DECODER_GATE_RTL) differs from decoder_harness.sv"; exit 1; }
+	@echo "gate-enables: the harnesses match $(DECISION_GATE_RTL) and $(DECODER_GATE_RTL)"
 
 # Proofs of the status counts' cut and hold
 # The bad task reads a faulty copy of each counting block in which a full
