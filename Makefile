@@ -333,4 +333,7 @@ help:
 	@echo "  check-floorplan-bad-top  shows that it fails a partition off the top's grid"
 	@echo "  views                hand-off views of both levels into $(VIEWS_DIR)"
 	@echo "  views-sdc-check views-check   checks of the views; each has a -bad twin"
+	@echo "  power-breakdown      each level's sign-off power by group into build/power"
+	@echo "  power-sum            workload power of the four partition copies and the top's own cells"
+	@echo "  gating-compare       the RTL against the ungated base, cycle by cycle at every port"
 	@echo "  clean-layout"

@@ -286,7 +286,7 @@ project-checks-bad: $(OWN_CHECKS:%=%-bad)
 # results are printed together, and the target fails at the end.
 SIGNOFF_CONFIGS ?= signoff/laurel_corr.toml signoff/laurel_hrx.toml
 SIGNOFF_CHECKS ?= $(OWN_CHECKS) scan-shift xprop tm2-spacing check-floorplan check-floorplan-top corner-capacitance \
-	count-proofs
+	count-proofs gating-compare power-sum
 
 .PHONY: signoff signoff-steps
 signoff:

@@ -6,7 +6,8 @@ is judged alone, and the top ``laurel_hrx`` is judged with its four copies
 ``u_corr0`` to ``u_corr3`` as the partition's Liberty view, so no sign-off
 run sees a path that crosses the partition edge, the IR drop of both levels
 together, or how well the flow's estimates before extraction foretold the
-result. Four project checks cover these, and each fails when it cannot run.
+result, nor the workload power of the four partition copies. Project checks
+cover these, and each fails when it cannot run.
 
 Running the checks
 ------------------
@@ -445,3 +446,135 @@ allowed. The 16 runs take about 2.5 min on four jobs. ``make
 gating-compare-bad`` runs the same on a copy in which the partition's
 interface gate no longer opens for a peak request, and passes only when a
 run finds a difference.
+
+Power of the hierarchy
+----------------------
+
+Sign-off measures the workload power of the partition at ``dut.u_corr0``
+alone, and counts every copy of the partition in the top at that figure.
+Clock gating and the data of each lane can make the four copies differ, so
+``make power-sum`` measures each copy and the top's own cells from one
+gate-level run, and ``make power-breakdown`` shows where each level's
+sign-off figure goes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Time
+   * - ``make power-sum``
+     - workload power of ``u_corr0`` to ``u_corr3`` and of the top's own
+       cells, summed and held against the limit
+     - about 9 min (3 min build, 4.5 min run)
+   * - ``make power-sum-bad``
+     - the summing step alone on the measured table with ``u_corr2``
+       trebled, which must fail
+     - 1 s
+   * - ``make power-breakdown``
+     - each level's sign-off power split into clock, register, logic, SRAM
+       and leakage groups, in ``build/power/breakdown_NAME.rst``
+     - 30 s
+   * - ``make power-breakdown-bad``
+     - the partition's breakdown against a report whose ``power_mw`` is 5%
+       above its instances, which must fail
+     - 20 s
+   * - ``make power-breakdown-compare``
+     - the breakdowns set group by group against those in
+       ``POWER_BASE_DIR`` (``build/power/base`` by default)
+     - 1 s
+
+Both checks read the sign-off runs in ``POWER_RUNS``
+(``build/signoff`` by default) and the levels in ``CHECK_CORR_DIR`` and
+``CHECK_HRX_DIR``. ``POWER_BENCH`` and ``POWER_CASES_ROOT`` give the
+testbench and the folder that holds ``tests/cases``, which must be those of
+the netlists' release, because the report words of the cases change with
+the RTL.
+
+Summed power
+~~~~~~~~~~~~
+
+The check fails when the sum is above 48.0 mW (``POWER_LIMIT_MW``), when the
+SAIF sets fewer than 95% of the signal pins of any instance, when the
+gate-level workload does not end with ``BENCH PASS``, or when the run's core
+clock is more than 1% off the signed-off 8.68 ns.
+
+The testbench's workload runs in Verilator on the routed netlists, the top's
+``final.v`` with the partition's ``final.v`` in all four slots, at the
+signed-off period. The cell models are written from the typical Liberty by
+Yosys ``read_liberty``, except the clock gate ``sg13g2_slgcp_1``, which
+``read_liberty`` leaves out and whose latch and AND gate are written by hand.
+The SRAMs use the kit's behavioural models. Every state starts at 0, as in
+sign-off's own run. Only the nets of the two netlists are traced, and
+``flow/power_saif_pins.py`` then gives each cell pin its net's counts in one
+SAIF file per instance, which is exact for a run without cell delays. The
+top's netlist is renamed and run inside a wrapper of the top's name, so its
+scope in the SAIF is ``dut/u_netlist``.
+
+Each instance is measured in its own OpenSTA session in ``openroad``, with
+the typical Liberty of the cells and SRAMs, the level's layout and typical
+extraction, the port loads and drivers of the functional SDC and
+``read_saif -scope`` at that instance. The top's session reads the
+partition's abstract Liberty, in which the partition has no power. The
+layout and extraction are sign-off's ``layout/final.odb`` and
+``parasitics/typ_1p20V_25C.spef`` when that run read the level's DEF, and
+the flow's ``final.def`` and ``final.spef`` otherwise.
+
+Note that the sessions define no clock and read copies of the SRAM and
+partition Liberty files whose clock-to-output arcs are combinational. The
+timer passes activity on only from pins that are not clocks, and never
+across a clock-to-output arc of a cell without a register model, so with
+the clocks of the SDC or the kit's arcs the memories' read data, the
+partition outputs and the logic behind them take no activity. With the full
+SDC, 7% of the top's pins lost their activity in this way. The port loads
+and drivers come from the SDC resolved on the level in a session of their
+own (``build/power/sum/sessions/NAME_ports.sdc``).
+
+When sign-off runs of both layouts are at hand, the output sets the
+measured ``u_corr0`` against the partition's ``power_mw``, and the top's own
+cells against the top's ``power_mw`` less four times the partition's, and
+the check fails on a difference above 3%.
+
+Breakdown of sign-off's power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown reads ``power/instances.tsv``, ``activity/activity.tcl`` and
+``report.json`` of each level's run and traces clocks and enables in the
+level's netlist. Every group except leakage is the internal and switching
+power of its instances, so the groups add up to the run's ``power_mw``, and
+the breakdown fails on a difference above 1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+   * - clock tree buffers
+     - cells named ``clkbuf_*`` or ``clkload*``
+   * - clock gates
+     - ``sg13g2_slgcp_1``
+   * - register clock pins
+     - each register's power with every pin but the clock stopped
+   * - registers by unit
+     - the rest of each register's power
+   * - combinational logic by unit
+     - logic cells, each with the unit of the registers it feeds
+   * - SRAM
+     - each memory instance
+   * - partitions (top only)
+     - four times the partition's own ``power_mw``
+   * - leakage
+     - every instance
+
+The clock-pin share comes from an OpenSTA session on the run's own inputs,
+which reports the registers once with the run's activity and once with the
+toggle rate of every pin but the clock at zero and its duty kept. A unit is
+the first hierarchical name, with ``g_lane[l]`` and ``g_element[e]`` kept. A
+logic cell belongs to the unit of the nearest registers that its output
+reaches through logic, where clock gates and SRAMs count as registers and
+the pins of a partition as a unit of their own (``u_corr0 pins``), and the
+unit with the most fan-out cells at that depth wins a tie. A cell whose
+output reaches no register takes the unit of the nearest registers behind
+it. A register is gated when its clock pin hangs behind a clock gate through
+buffers only, and it has an enable multiplexer when the cell that drives its
+D pin has more than one input and takes the register's own Q.
