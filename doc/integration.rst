@@ -319,7 +319,10 @@ ports).
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. The memories'
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. On the
+workload at the typical corner, release 1.3 draws 43.3 mW: 8.6 mW in each
+partition copy and 9.0 mW in the top's own cells and buffer SRAMs
+(specification, section Power). The memories'
 ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and ``VSS!`` to ``VSS``
 inside the block.
 
@@ -355,20 +358,20 @@ partition instances.
      - ``VSS``
    * - partition, worst cell
      - 1.25% (15 mV)
-     - 0.61 mV
-     - 0.61 mV
+     - 0.59 mV
+     - 0.58 mV
    * - top, at the partition pins
      - 1.25% (15 mV)
-     - 0.26 mV
-     - 0.28 mV
+     - 0.19 mV
+     - 0.21 mV
    * - both levels
      - 2.5% (30 mV)
-     - 0.87 mV (0.07%)
-     - 0.89 mV (0.07%)
+     - 0.78 mV (0.06%)
+     - 0.80 mV (0.07%)
 
-The figures come from the project's IR check in the release runs of commits
-07039f5 (release 1.1) and 71c428c (release 1.2, on the ECO top), which read
-both levels' sign-off reports and gave the same drops.
+The figures come from the project's IR check in the release run of commit
+a0d1021 (release 1.3), which reads both levels' sign-off reports. Releases
+1.1 and 1.2 drew more power and dropped 0.87 and 0.89 mV.
 
 Hand-off views
 --------------

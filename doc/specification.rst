@@ -686,8 +686,10 @@ cells a partition) lies about 3% above the flat netlist's.
 The design is about twice the 79,000 placed cells first planned. Release
 1.1 places 34,788 cells a partition and 17,245 in the top (156,397 in all),
 of which the long-net rule inserts 228 a partition and 311 in the top
-(section Long nets). ECO 1 adds 128 cells to the top (17,373, 156,525 in
-all in release 1.2). Of the
+(section Long nets). ECO 1 added 128 cells to the top (17,373, 156,525 in
+all in release 1.2). Release 1.3, with its clock gates, places 34,713 cells a
+partition and 16,516 in the top (155,368 in all), because the gated groups
+lose their enable multiplexers. Of the release 1.1
 partition's placed cells, 4,298 are buffers and inverters that layout adds
 for the kit's fanout limit of 8 and for slew, 1,009 are clock-tree buffers and
 823 are ties. The top adds 760 antenna diodes at the partition pins and 1,196
