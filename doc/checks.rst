@@ -351,6 +351,38 @@ formal proof was run.
        be a weakness of the cases.
      - No partition output differs in any of the seven runs.
 
+Survivors in the enable logic of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates of release 1.3 moved the draws. Two survivors lie in the new
+enable logic, and ``make mutant-proofs`` answers each with a proof by abc
+pdr, whose bad task must fail. ``gate-enables`` runs first and stops both
+targets when an enable in the RTL no longer matches the copy in a harness.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - proof
+     - bad task
+   * - ``update`` stuck at 1 for ``candidate_write`` of a pass-1 tracker
+       (``laurel_corr_tracker.sv``), which then also loads at compare edges
+       under ``u_decision_gate``
+     - ``tracker_update``: two trackers under one decision gate, driven by
+       the real partition schedule with the pass flags changing only at
+       cycle 0, give equal outputs, and ``candidate_write`` is equal in
+       every pass-1 slot, the only cycles that the peak memory reads it
+       (10 s)
+     - compares ``candidate_write`` in every cycle and fails right after the
+       edge that ends cycle 517
+   * - ``config_history[0]`` stuck at 1 (``laurel_hrx_word_take.sv``),
+       which holds the decoder's gate open in every cycle
+     - ``decoder_gate``: the configuration decoder behind its gate and the
+       same decoder clocked in every cycle give equal outputs in every
+       cycle (4 s)
+     - a history one cycle short fails when ``cfg_valid`` stays high a cycle
+       too long
+
 Status counts
 -------------
 
