@@ -2,7 +2,7 @@
 # status counts
 
 FORMAL_DIR ?= $(BUILD_ROOT)/formal
-MUTANT_PROOFS := queue_reset queue_entry_clock divider_zero tracker_update decoder_gate
+MUTANT_PROOFS := queue_reset queue_entry_clock divider_zero tracker_update decoder_gate slot_index
 
 # Run one task of each proof, each into its own folder
 # $(1) task, $(2) verdict it must give
