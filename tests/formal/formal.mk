@@ -5,11 +5,11 @@ FORMAL_DIR ?= $(BUILD_ROOT)/formal
 MUTANT_PROOFS := queue_reset queue_entry_clock divider_zero tracker_update decoder_gate slot_index
 
 # Run one task of each proof, each into its own folder
-# $(1) task, $(2) verdict it must give
+# $(1) task, $(2) verdict it must give, $(3) proofs if not MUTANT_PROOFS
 define run_proofs
 	@mkdir -p $(FORMAL_DIR)
 	@failed=0; \
-	for proof in $(MUTANT_PROOFS); do \
+	for proof in $(or $(3),$(MUTANT_PROOFS)); do \
 		start=$$(date +%s); \
 		log=$(FORMAL_DIR)/$${proof}_$(1).log; \
 		(cd tests/formal && sby -f -d $(abspath $(FORMAL_DIR))/$${proof}_$(1) $$proof.sby $(1)) > $$log 2>&1; \
@@ -18,7 +18,7 @@ define run_proofs
 		printf '%-18s %-5s %-7s %4d s  %s\n' $$proof $(1) "$${verdict:-ERROR}" $$(( $$(date +%s) - start )) \
 			"$$(grep -m 1 -o 'failed assertion .* at [^ ]*' $$log | sed 's/.* at //')"; \
 	done; \
-	[ $$failed -eq 0 ] || { echo "$(1): $$failed of $(words $(MUTANT_PROOFS)) proofs did not give $(2), logs in $(FORMAL_DIR)"; exit 1; }
+	[ $$failed -eq 0 ] || { echo "$(1): $$failed of $(words $(or $(3),$(MUTANT_PROOFS))) proofs did not give $(2), logs in $(FORMAL_DIR)"; exit 1; }
 endef
 
 .PHONY: mutant-proofs mutant-proofs-bad
@@ -29,6 +29,15 @@ mutant-proofs: gate-enables
 mutant-proofs-bad: gate-enables
 	$(call run_proofs,bad,FAIL)
 
+# Show the survivors that a partition output can see
+# Each run must fail, because the mutant changes a tracker output. These are
+# weaknesses of the cases, not proofs.
+MUTANT_WEAKNESSES := tracker_limit
+
+.PHONY: mutant-weaknesses
+mutant-weaknesses: gate-enables
+	$(call run_proofs,bad,FAIL,$(MUTANT_WEAKNESSES))
+
 # Check that the gate enables copied into the harnesses are still the RTL's
 DECISION_GATE_RTL ?= rtl/corr/laurel_corr.sv
 DECODER_GATE_RTL ?= rtl/top/laurel_hrx.sv
@@ -36,7 +45,7 @@ DECODER_GATE_RTL ?= rtl/top/laurel_hrx.sv
 .PHONY: gate-enables
 gate-enables:
 	@grep -qF ".enable      ((compare != '0) || (update != '0))," $(DECISION_GATE_RTL) \
-		|| { echo "gate-enables: u_decision_gate in $(DECISION_GATE_RTL) differs from tracker_harness.sv"; exit 1; }
+		|| { echo "gate-enables: u_decision_gate in $(DECISION_GATE_RTL) differs from tracker_harness.sv and limit_harness.sv"; exit 1; }
 	@grep -qF ".enable      (config_word || config_recent || stream_closed || status1_cut)," $(DECODER_GATE_RTL) \
 		&& grep -qF "assign config_word = take_valid && take_word[31];" $(DECODER_GATE_RTL) \
 		|| { echo "gate-enables: u_decoder_gate in $(DECODER_GATE_RTL) differs from decoder_harness.sv"; exit 1; }
