@@ -382,6 +382,24 @@ targets when an enable in the RTL no longer matches the copy in a harness.
        cycle (4 s)
      - a history one cycle short fails when ``cfg_valid`` stays high a cycle
        too long
+   * - ``pass2_slot_hit`` stuck at 1 in the enable of the slot index's gate
+       (``laurel_corr_schedule.sv``), which then loads in more cycles
+     - ``slot_index``: two schedules under the same period rules give equal
+       outputs in every cycle, and equal slot lanes and elements whenever
+       ``slot_load`` is set, which qualifies every reader (3 s)
+     - compares the slot index in every cycle and fails at once
+
+The release run's draw left one more survivor there that no proof can
+answer: ``compare`` inverted as the condition of ``within_limit`` in a
+pass-2 tracker (``laurel_corr_tracker.sv``). Under the decision gate the
+register then loads at the update edges, so in a period whose pass 1 is off
+it holds the previous period's limit compare. A user whose search limit is
+415 (two symbols) with a rising pass-2 sum at delay 416 in period 496 is then
+taken as a candidate and confirmed, and a status readout of that lane would
+show a peak where the design reports none. ``make mutant-weaknesses`` runs
+that case as a bounded check (``tracker_limit``) and passes only when it
+fails, at step 29. No committed case has such a user, so this is a weakness
+of the cases, listed as open.
 
 Status counts
 -------------
