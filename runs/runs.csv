@@ -79,3 +79,5 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-26,laurel_hrx_eco1,extra_rules_drc_1_2,DRC with the kit's extra rules on the ECO top (drc PASS 3 of 3 in 14567 s; 0 markers from 292 extra rules),,,,,0,,71c428c
 2026-12-26,laurel_corr,base_1_3,sign-off (SIGNOFF PASS; release 1.2's function from the RTL; power 11.174 mW),1.108,0.000,0.078,0,0,643335,fe3495f
 2026-12-26,laurel_hrx,base_1_3,sign-off (SIGNOFF PASS; release 1.2's function from the RTL; power 56.374 mW),0.192,0.000,0.076,0,0,292396,fe3495f
+2026-12-26,laurel_corr,release_1_3,sign-off (SIGNOFF PASS with the release bars; fresh clone; power 8.579 mW),1.177,0.000,0.057,0,0,644794,a0d1021
+2026-12-26,laurel_hrx,release_1_3,sign-off (SIGNOFF PASS with the release bars; fresh clone; power 43.275 mW; summed 43.416 mW),0.330,0.000,0.091,0,0,289362,a0d1021
