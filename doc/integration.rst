@@ -558,12 +558,12 @@ fast model with the slow delays, and the check fails with 501 endpoints off
 by up to 2.73 ns.
 
 The figures below come from ``make views-check`` in the release run of
-commit 71c428c (release 1.2), on views that the sign-off runs of the
-partition and the ECO top had judged and passed, so both levels' views are
-the hand-off. The views column rests on
-the partition's timing model and is an estimate. Every memory has Liberty at
-all three corners, so no figure rests on a typical-only model. The shift
-mode gave the same hold figures and setup slacks of 16.2 ns and more.
+commit a0d1021 (release 1.3), on views that the sign-off runs of both levels
+had judged and passed, so both levels' views are the hand-off. The views
+column rests on the partition's timing model and is an estimate. Every
+memory has Liberty at all three corners, so no figure rests on a
+typical-only model. The shift mode gave the same hold figures and setup
+slacks of 16.2 ns and more.
 
 .. list-table::
    :header-rows: 1
@@ -575,37 +575,36 @@ mode gave the same hold figures and setup slacks of 16.2 ns and more.
      - largest endpoint difference (ps)
    * - func, slow
      - setup
-     - 0.358
-     - 0.358
-     - 3
+     - 0.330
+     - 0.330
+     - 4
    * - func, slow
      - hold
-     - 0.271
-     - 0.271
+     - 0.295
+     - 0.295
      - 2
    * - func, typical
      - setup
-     - 1.923
-     - 1.923
-     - 2
+     - 1.943
+     - 1.943
+     - 4
    * - func, typical
      - hold
-     - 0.119
-     - 0.119
-     - 2
+     - 0.169
+     - 0.169
+     - 1
    * - func, fast
      - setup
-     - 2.455
-     - 2.455
-     - 2
+     - 2.477
+     - 2.477
+     - 4
    * - func, fast
      - hold
-     - 0.049
-     - 0.049
+     - 0.091
+     - 0.091
      - 2
 
-About 6,000 endpoints of the top were compared in each row. In that run
-``make views`` took 113 s and ``make views-check`` about 174 s, each session
+About 6,000 endpoints of the top were compared in each row, each session
 on 4 threads. What was not checked: the top's own Liberty and LEF, which
 nothing here reads, and the GDS against the LEF pins.
 

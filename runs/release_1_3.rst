@@ -283,4 +283,7 @@ Views
 -----
 
 ``make views`` wrote the views of both levels from the release layouts, and
-``make views-sdc-check`` passed.
+``make views-sdc-check`` and ``make views-check`` passed. The views check
+timed the top flat and with the partition's model in both modes at the three
+corners, and every endpoint agreed within 4 ps (setup +0.330 ns at the slow
+corner, hold +0.091 ns at the fast corner, about 6,040 endpoints a row).
