@@ -32,11 +32,22 @@ mutant-proofs-bad: gate-enables
 # Show the survivors that a partition output can see
 # Each run must fail, because the mutant changes a tracker output. These are
 # weaknesses of the cases, not proofs.
-MUTANT_WEAKNESSES := tracker_limit
+MUTANT_WEAKNESSES := tracker_limit tracker_previous
 
 .PHONY: mutant-weaknesses
 mutant-weaknesses: gate-enables
 	$(call run_proofs,bad,FAIL,$(MUTANT_WEAKNESSES))
+
+# Run the weaknesses that have a clean task without their mutant
+# Each must pass to the depth of its bad task, so that the failure there
+# comes from the mutant and not from the harness.
+WEAKNESS_CLEAN_RUNS := tracker_previous
+
+.PHONY: mutant-weaknesses-clean
+mutant-weaknesses-clean: gate-enables
+	$(call run_proofs,clean,PASS,$(WEAKNESS_CLEAN_RUNS))
+
+mutant-weaknesses: mutant-weaknesses-clean
 
 # Check that the gate enables copied into the harnesses are still the RTL's
 DECISION_GATE_RTL ?= rtl/corr/laurel_corr.sv
