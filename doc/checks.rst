@@ -401,6 +401,17 @@ that case as a bounded check (``tracker_limit``) and passes only when it
 fails, at step 29. No committed case has such a user, so this is a weakness
 of the cases, listed as open.
 
+A second survivor of the partition's draw, ``above_previous`` of a pass-1
+tracker stuck at 1, lies in unchanged logic whose clock moved behind the
+decision gate, and it too can be seen: with a candidate pending at delay t,
+a lower sum at t + 1 that is still above the detect threshold makes the
+design confirm t, while the mutant moves the candidate on, so the lane's
+status readout and its pass-1 peak entries differ. ``tracker_previous``
+shows it (failing at step 27, after the update that ends cycle 262), and
+its clean twin, the same run without the mutant, passes. No committed case
+has such a falling peak on a near lane, so this too is a weakness of the
+cases.
+
 Status counts
 -------------
 

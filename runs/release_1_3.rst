@@ -276,8 +276,11 @@ fourth, the limit compare of a pass-2 tracker under the decision gate, can
 change a status readout in a case that no committed case has, and
 ``make mutant-weaknesses`` shows it (checks guide, Mutant survivors). The
 partition's survivor 95 (``above_previous`` of a pass-1 tracker stuck at 1)
-is in unchanged logic whose clock moved behind the decision gate, and was
-not analysed. The other survivors are release 1.2's.
+is in unchanged logic whose clock moved behind the decision gate. A bounded
+check after the release run showed that it changes the tracker's outputs
+when a pending candidate's next sum falls but stays above the threshold,
+which no committed case does, and ``make mutant-weaknesses`` runs it too.
+The other survivors are release 1.2's.
 
 Views
 -----
