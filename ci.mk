@@ -155,7 +155,7 @@ cases-check-bad: cases-fresh
 
 ci-model: model-check model-check-bad cases-check cases-check-bad
 
-ci-proofs: mutant-proofs mutant-proofs-bad count-proofs count-proofs-bad
+ci-proofs: mutant-proofs mutant-proofs-bad mutant-weaknesses count-proofs count-proofs-bad
 
 ci-flow: $(CORR_STITCHED).odb corr-placed-check corr-placed-check-bad
 
