@@ -290,3 +290,14 @@ Views
 timed the top flat and with the partition's model in both modes at the three
 corners, and every endpoint agreed within 4 ps (setup +0.330 ns at the slow
 corner, hold +0.091 ns at the fast corner, about 6,040 endpoints a row).
+
+Extra-rules DRC
+---------------
+
+``make extra-rules-drc`` started at 04:43 on the combined build's copy of the
+top (DEF SHA-256 ``6dc75c99d4f521d0...``, the release layout) and was still
+in the kit's maximal deck, on one thread, at 08:32, when the session that ran
+it ended and stopped it. Release 1.2's run of the same deck took 3 h 45 min,
+so no verdict of release 1.3's top with the extra rules is recorded. The
+release run's own drc check of both levels (the kit's decks without the
+extra rules) passed.
