@@ -18,7 +18,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SLOW_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-STAGES := 1_floorplan 2_scan_swap 3_power_grid 4_global_place 5_scan_stitch 6_detail_place \
+STAGES := 1_floorplan 2_scan_swap 3_power_grid 4_global_place 4_spare_cells 5_scan_stitch 6_detail_place \
 	7_clock_tree 8_global_route 9_detail_route 10_eco 11_finish
 STAMP := flow/stamp.sh
 CHECKER := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
@@ -106,8 +106,10 @@ $(1)/3_power_grid.stamp: $(1)/2_scan_swap.odb FORCE
 	@$$(STAMP) $$@ flow/power_grid.tcl flow/settings.tcl $(1)/2_scan_swap.odb $(3)
 $(1)/4_global_place.stamp: $(1)/3_power_grid.odb FORCE
 	@$$(STAMP) $$@ flow/global_place.tcl flow/settings.tcl $(1)/3_power_grid.odb $(3)
-$(1)/5_scan_stitch.stamp: $(1)/4_global_place.odb FORCE
-	@$$(STAMP) $$@ flow/scan_stitch.tcl flow/settings.tcl $(1)/4_global_place.odb $(3)
+$(1)/4_spare_cells.stamp: $(1)/4_global_place.odb FORCE
+	@$$(STAMP) $$@ flow/spare_cells.tcl flow/settings.tcl $(1)/4_global_place.odb $(3)
+$(1)/5_scan_stitch.stamp: $(1)/4_spare_cells.odb FORCE
+	@$$(STAMP) $$@ flow/scan_stitch.tcl flow/settings.tcl $(1)/4_spare_cells.odb $(3)
 $(1)/6_detail_place.stamp: $(1)/5_scan_stitch.odb FORCE
 	@$$(STAMP) $$@ flow/detail_place.tcl flow/settings.tcl $(1)/5_scan_stitch.odb $(3)
 $(1)/7_clock_tree.stamp: $(1)/6_detail_place.odb FORCE

@@ -1,7 +1,7 @@
 # Scan chain stitching by placement
 
 source flow/settings.tcl
-load_checkpoint $build_dir/4_global_place.odb
+load_checkpoint $build_dir/4_spare_cells.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
