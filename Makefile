@@ -308,6 +308,7 @@ clean-layout:
 include model/model.mk
 include tb/sim.mk
 include tests/formal/formal.mk
+include eco/eco2.mk
 include ci.mk
 include signoff.mk
 include views.mk
@@ -337,3 +338,7 @@ help:
 	@echo "  power-sum            workload power of the four partition copies and the top's own cells"
 	@echo "  gating-compare       the RTL against the ungated base, cycle by cycle at every port"
 	@echo "  clean-layout"
+	@echo "ECO 2 targets:"
+	@echo "  eco2-source          patched copy of rtl, tb, model, cases and interface in build/eco2"
+	@echo "  eco2-synth           synthesis of the patched RTL into build/eco2/synth.v"
+	@echo "  eco2-model-check     self-checks of the patched model; eco2-model-check-bad on bad inputs"
