@@ -59,3 +59,8 @@ $(ECO2_DIR)/synth.v: $(ECO2_DIR)/synth.stamp
 
 .PHONY: eco2-synth
 eco2-synth: $(ECO2_DIR)/synth.v
+
+# Bench of the copy, as sign-off runs it
+.PHONY: eco2-bench
+eco2-bench: $(ECO2_DIR)/source.done
+	signoff run signoff/laurel_hrx_eco2.toml -j 4 --only design,bench --out $(BUILD_ROOT)/signoff_eco2_bench
