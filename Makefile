@@ -342,4 +342,5 @@ help:
 	@echo "  eco2-source          patched copy of rtl, tb, model, cases and interface in build/eco2"
 	@echo "  eco2-synth           synthesis of the patched RTL into build/eco2/synth.v"
 	@echo "  eco2-model-check     self-checks of the patched model; eco2-model-check-bad on bad inputs"
-	@echo "  eco2-bench           sign-off's bench on the copy into build/signoff_eco2_bench"
+	@echo "  eco2-bench           sign-off's bench on the copy; eco2-bench-bad runs its cases on faulty RTL"
+	@echo "  eco2-proof           drop count of the patched decoder against the base; eco2-proof-bad on faulty twins"
