@@ -1592,6 +1592,62 @@ power-sum`` measures the workload power of each of the four copies and of
 the top's own cells on the routed netlists and fails above 48.0 mW (checks
 guide, section Summed power).
 
+ECO 2
+-----
+
+Release 1.4 changes the configuration decoder of the top by a metal-only
+ECO from spare cells on the routed top of release 1.3. The RTL, the model
+and the testbench stay frozen, and the change is the patch set in
+``eco/eco2``, which ``make eco2-source`` applies to a copy in ``build/eco2``
+(checks guide, section ECO 2).
+
+A 12-user part shares the host software of the 16-user part, which also
+writes the settings of users 12 to 15. In release 1.3 every such write is a
+counted packet drop, which hides real faults of the link in the status
+words. With ECO 2 a register write to an address from 0x1C0 to 0x1FF and a
+reference packet whose header names user 12 to 15 are discarded as before
+but are not counted as dropped (interface specification, section
+Configuration packets). Every other packet outcome, the cuts and stops of
+the counts, the reports and every other port are as in release 1.3 in every
+cycle. An incomplete packet for users 12 to 15, closed by a header or a
+stream reset, and every payload word outside a packet still count, because
+they show a fault of the link.
+
+Release 1.3 counts a reference header that names user 12 to 15 in the
+header's own cycle, as a reserved kind, so the patch masks that drop with
+gates on the header word alone, and with 12 users a header then counts
+only for kinds 2 and 3. A register write is counted when its payload word is
+taken, and the decoder keeps only the address class of the header, so the
+patch adds one register:
+
+.. list-table:: Register added by ECO 2
+   :header-rows: 1
+
+   * - register
+     - clock and reset
+     - loaded
+     - value
+   * - ``u_config_decoder.address_absent``
+     - ``core_clk`` ahead of the decoder's gate, core reset to 0
+     - at every header, held by a multiplexer in every other cycle
+     - 1 for a register header (kind 0) whose address bits [11:6] are
+       000111, 0 for any other header
+
+The register masks only the drop of a register packet's payload word, which
+is counted when none of ``address_page``, ``address_user`` and
+``address_absent`` is set. Because the register is loaded at every header
+and read only in an open register packet, a reference packet for user 5 that
+the next header cuts short after a write to user 13 still counts. A register
+loaded only at register headers and applied to every drop would hide that
+drop. The register runs on the free clock, as the spare scan flip-flop that
+builds it does, so the top passes ``core_clk`` to the decoder as
+``free_clk``.
+
+The bench of the copy runs the nine cases that the patched model writes, of
+which ``absent_users`` holds the orderings of packets for users 12 to 15 next
+to drops that count, and a proof sets the patched decoder against the base
+decoder. Both are described in the checks guide (section ECO 2).
+
 Status counts per report
 ------------------------
 
