@@ -311,6 +311,7 @@ include model/model.mk
 include tb/sim.mk
 include tests/formal/formal.mk
 include eco/eco2.mk
+include eco/eco2_layout.mk
 include ci.mk
 include signoff.mk
 include views.mk

@@ -374,3 +374,77 @@ schedule, the power goals and the locked judge.
        difference from the committed ones.
      - the lock check in CI, ``make cases-check`` and ``make
        cases-check-bad``
+
+
+Review of the spare cells and ECO 2
+-----------------------------------
+
+The plan's section on release 1.4 (spare cells, and ECO 2 as a metal-only
+change) was reviewed by working packets through the decoder before and
+after ECO 2, the spares through the flow, and the metal-only checks. Its
+rows are numbered apart from the earlier review's S rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With the new register loaded only at register headers and applied to
+       every drop, a host writes user 13's registers and then a reference
+       packet for user 5 is closed early by the next header, and that real
+       drop is masked. Payload words outside a packet after a user-13 write
+       would be masked too.
+     - high
+     - The reference header for users 12 to 15 is masked by gates on the
+       header word in its own cycle. The register is loaded at every header
+       (1 only for a register header at 0x1C0 to 0x1FF) and masks only the
+       drop of a register packet's payload word. Incomplete packets and
+       words outside a packet still count, and the interface states where
+       each kind's drop is counted.
+     - the ECO's case ``absent_users`` on the patched copy (each ordering),
+       ``make eco2-proof`` and ``make eco2-proof-bad``, ``make
+       eco2-plan-bad`` (a register that loads only at absent-user headers)
+   * - S2
+     - The partition core holds about 644,000 um2 of cells at 53%. Spares of
+       1% to 2% add 0.5 to 0.9 points, and a utilization figure that left
+       them out would pass a level above its band.
+     - medium
+     - The floorplan check counts every placed cell, spares included, and
+       the spare count keeps each level in its band. The placed-cell figure
+       against the planned size gives the spares apart.
+     - ``make check-floorplan`` and ``make check-floorplan-top`` on the
+       base of release 1.4
+   * - S3
+     - ``[frozen]`` compares databases, but masks are made from the merged
+       GDS, so a merge or stream-out difference on a base layer or on
+       Metal5 and up would not be seen.
+     - medium
+     - The block's only fill is filler cells in the rows (no metal fill).
+       A layer-by-layer comparison of the base GDS with the ECO GDS fails
+       on any difference outside Metal1 to Metal4 and Via1 to Via3.
+     - ``make eco2-layers`` and ``make eco2-layers-bad``, in the release
+       1.4 run
+   * - S4
+     - make signoff rebuilds the base. If a tool update moves one cell, the
+       ECO still passes ``[frozen]`` against the rebuild while its masks no
+       longer fit the released base layers.
+     - medium
+     - Checksums of the released base's routed DEF and of each layer of
+       its GDS are committed, and make signoff stops before the ECO when
+       the rebuilt base differs.
+     - ``make base-check`` in the release 1.4 run, ``make base-check-bad``
+   * - S5
+     - The locked cases of release 1.3 expect a drop for every packet to
+       users 12 to 15, which the ECO build no longer counts, so the ECO's
+       bench would fail on them, or a rewrite of the cases would fail CI's
+       comparison.
+     - medium
+     - The patched model writes the ECO's cases into the ECO's copy, and
+       the ECO's bench runs on those. The locked cases judge the base.
+     - the ECO's sign-off bench (``laurel_hrx_eco2``) in the release 1.4
+       run

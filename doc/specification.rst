@@ -1170,6 +1170,132 @@ pessimistic on the top's clock latency and long band nets. None that kept
 0.3 ns at global route fails sign-off. The run records (Correlation, fourth
 attempt, and Release 1.1) give what each change moved.
 
+Spare cells
+-----------
+
+A fault found after masks is cheapest to mend on the metal layers alone, so
+both levels carry spare cells in their base layers from release 1.4 on. The
+spares stand in clusters, each with the mix below. It covers the cells that
+ECO 1 added (two-input gates, inverters, AND-OR-invert and OR-AND-invert
+gates, exclusive-OR, multiplexer and buffer) and the design's own scan
+flip-flop with reset. The stage ``4_spare_cells`` places them after global
+placement and before scan stitching.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+   * - sg13g2_nand2_1
+     - 2
+     - 14.5
+   * - sg13g2_nor2_1
+     - 2
+     - 14.5
+   * - sg13g2_inv_1
+     - 2
+     - 10.9
+   * - sg13g2_a21oi_1
+     - 1
+     - 9.1
+   * - sg13g2_o21ai_1
+     - 1
+     - 9.1
+   * - sg13g2_xor2_1
+     - 1
+     - 14.5
+   * - sg13g2_mux2_1
+     - 1
+     - 18.1
+   * - sg13g2_buf_1
+     - 1
+     - 7.3
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - 127.0
+   * - sg13g2_tielo
+     - 1
+     - 7.3
+   * - in all
+     - 14
+     - 232.2
+
+Reach
+~~~~~
+
+An ECO's new nets are neither buffered nor sized, so a spare gate of drive 1
+must drive them alone. Such a gate meets the 0.5 ns slew target of the slow
+corner with 440 um of wire (section Long nets). A register and its nearest
+cluster are therefore kept within 350 um of each other, counted along the
+routing grid between the cells' origins. That leaves 90 um (20%) for the
+router's detours and the pins' own load, and it bounds the wire that a
+spare adds to a path at about 0.35 ns at the slow corner.
+
+Cluster sites stand on a lattice at multiples of the reach from the core's
+lower-left corner, on the points whose two indices have an even sum (columns
+700 um apart, rows 350 um apart, every other row shifted by 350 um). The
+points within 350 um of a site along the grid form a square turned by 45
+degrees, and these squares tile the core, so every point of the core is in
+reach of a site. A site is kept only where it is the nearest for some
+register. Each control unit gets one more cluster for every hundred of its
+registers, at least one, each at the centre of an equal share of the unit's
+registers taken from west to east. A site inside a memory's or partition's
+20 um halo moves to the nearest free edge of that halo, which can put a
+register beyond the reach (392 um at most on the top).
+
+.. list-table:: Spares of each level (release 1.4 base)
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - lattice sites kept
+     - 10
+     - 21
+   * - control-unit clusters
+     - trackers 9 (912 registers), configuration 5 (516), readout 1 (75)
+     - configuration decoder 1 (93), sample sets 1 (56), report 1 (34)
+   * - clusters
+     - 25
+     - 24
+   * - spare cells
+     - 350
+     - 336
+   * - spare area
+     - 5,806 um2
+     - 5,574 um2
+   * - share of the placed cells
+     - 0.96% of the cells, 0.91% of their area
+     - 2.1% of the cells, 2.0% of their area
+   * - farthest register from a cluster
+     - 350 um
+     - 392 um
+
+The top's share is higher because its registers are spread along the whole
+5 mm logic band (the eight buffer slices beside their memories), which needs
+a site every 700 um in three rows. The shares are taken at the stage, against
+the cells placed by then.
+
+Connections
+~~~~~~~~~~~
+
+Every gate input of a cluster is tied low through the cluster's one
+sg13g2_tielo, and every gate output is left open. The gates and the tie
+cell are marked dont_touch, so that repair neither sizes nor removes them
+and the tie is not split. The flip-flops are not marked, because the
+clock-tree builder stops at a dont_touch sink. Each flip-flop is a sink of
+the free core clock from the base on, with RESET_B on the core reset,
+SCE on ``scan_en`` and D tied low, and scan stitching puts it on a chain.
+An ECO that uses a spare flip-flop therefore adds no sink to the tree, and
+the flip-flop stays scan-tested. The chains are 2,867 and 2,868 flip-flops
+long in the partition (2,842 and 2,843 in release 1.3) and 1,173 each in
+the top (1,149).
+
+Spares are placed cells, so the floorplan check counts them in the
+utilization (design review of release 1.4, S2). The placed-cell figures in
+the run records give the spares apart.
+
 Clocking and reset
 ------------------
 

@@ -76,13 +76,9 @@ extra_rules = false
 figure = "power_mw"
 max = 48.0
 
-# ---------------------------------------------------------------------------
-# ECO 2 layout
-# The start is the base top's routed layout, and only Via4 and the layers
-# above it may change. nets_rerouted is a placeholder until the layout
-# estimate sets it.
-# ---------------------------------------------------------------------------
-
+# ECO 2 on the base top's routed layout
+# Only Metal1 to Metal4 and the vias between them may change: cells, fill,
+# the clock tree, Via4 and every layer above it are held.
 [frozen]
 start = "build/hrx/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
@@ -104,6 +100,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The change's own estimate (specification, section ECO 2): its 25 nets and
+# the nets below Metal5 that cross one of the 15 cells whose pins change
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 100
