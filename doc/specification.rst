@@ -1722,7 +1722,7 @@ ECO 2
 -----
 
 Release 1.4 changes the configuration decoder of the top by a metal-only
-ECO from spare cells on the routed top of release 1.3. The RTL, the model
+ECO from spare cells on the routed top of the release 1.4 base. The RTL, the model
 and the testbench stay frozen, and the change is the patch set in
 ``eco/eco2``, which ``make eco2-source`` applies to a copy in ``build/eco2``
 (checks guide, section ECO 2).
@@ -1773,6 +1773,52 @@ The bench of the copy runs the nine cases that the patched model writes, of
 which ``absent_users`` holds the orderings of packets for users 12 to 15 next
 to drops that count, and a proof sets the patched decoder against the base
 decoder. Both are described in the checks guide (section ECO 2).
+
+Layout of ECO 2
+~~~~~~~~~~~~~~~
+
+The ECO starts from the base top's final database after fill, and no cell
+is added, removed, moved or resized. ``flow/eco2_plan.py`` finds the nets
+that the change taps on the frozen netlist: registers by name, and every
+other net by its function on 1,024 random register values. It then applies
+the planned connections to a copy of the netlist and compares every
+register input with the patched synthesis on the same values. It stops on
+any difference, and ``make eco2-plan-bad`` shows it failing on a register
+that loads only at the headers of users 12 to 15.
+
+The change takes twelve cells of the two clusters nearest the decoder's
+registers.
+
+.. list-table:: Spare cells used by ECO 2
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - address bits 11 to 6 and kind 0 of a header
+     - 2 NOR2, 3 NAND2, 1 NOR2 and an inverter
+   * - ``address_absent`` and its hold
+     - one scan flip-flop and the MUX2 (select on the header strobe)
+   * - payload drop of a register packet
+     - a NOR2 and an inverter on the OR of ``address_page`` and
+       ``address_user``, into the pin of the gate that forms that drop
+   * - reserved-header drop
+     - an inverter of ``take_word[29]``, into the two pins that took the
+       reserved-header term
+
+``flow/eco2.tcl`` makes the connections and removes the wiring of each net
+whose pins change. Every other net is then held: ``flow/eco2_hold.py`` turns
+its wiring into special wiring, which the router keeps fixed, except for the
+nets that stay below Metal5 and cross one of the fifteen changed cells (2 um
+round each), whose lower wiring is routed again so that the router can
+reach the pins. ``flow/eco2_route.tcl`` routes the changed and freed nets on
+Metal1 to Metal4 in a scratch session, and their wiring is spliced back
+into the base's DEF. Via4 and every layer above it are never written.
+
+The change's own estimate bounds the rerouted nets at 100. The change has
+25 nets (11 new, 10 that gain or lose a pin and the four cluster ties), and
+each of the fifteen changed cells is crossed by about four nets below
+Metal5 within 2 um. On the release 1.4 base the ECO routed 25 changed and
+58 freed nets again, and sign-off's frozen check counted 82 nets rerouted.
 
 Status counts per report
 ------------------------
