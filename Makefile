@@ -312,6 +312,7 @@ include tb/sim.mk
 include tests/formal/formal.mk
 include eco/eco2.mk
 include eco/eco2_layout.mk
+include eco/eco2_checks.mk
 include ci.mk
 include signoff.mk
 include views.mk
