@@ -314,6 +314,7 @@ include views.mk
 include tools/unit_sizes.mk
 include power.mk
 include tests/compare/compare.mk
+include freeze.mk
 
 
 # ---------------------------------------------------------------------------
@@ -336,4 +337,6 @@ help:
 	@echo "  power-breakdown      each level's sign-off power by group into build/power"
 	@echo "  power-sum            workload power of the four partition copies and the top's own cells"
 	@echo "  gating-compare       the RTL against the ungated base, cycle by cycle at every port"
+	@echo "  eco2-layers          the ECO's GDS against the base, only Metal1 to Metal4 and Via1 to Via3 may differ"
+	@echo "  eco2-layers-bad      shows that it fails a Metal5 shape, a moved Via4 and a moved cell"
 	@echo "  clean-layout"
