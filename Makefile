@@ -339,4 +339,6 @@ help:
 	@echo "  gating-compare       the RTL against the ungated base, cycle by cycle at every port"
 	@echo "  eco2-layers          the ECO's GDS against the base, only Metal1 to Metal4 and Via1 to Via3 may differ"
 	@echo "  eco2-layers-bad      shows that it fails a Metal5 shape, a moved Via4 and a moved cell"
+	@echo "  base-freeze          writes the base's DEF checksum and GDS layer digests into $(BASE_FROZEN)"
+	@echo "  base-check base-check-bad   checks the base against that file, and shows that a changed checksum fails"
 	@echo "  clean-layout"
