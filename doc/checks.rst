@@ -187,6 +187,15 @@ Faulty inputs
    * - ``check-floorplan-bad-top``
      - the placed top with ``u_corr1`` moved a third of a site off the
        top's grid
+   * - ``eco2-layers-bad``
+     - copies of the base's GDS with a 2 um square added on Metal5, with the
+       lowest Via4 of the grid moved 0.48 um east, and with the lowest cell
+       that has a signal pin moved 0.48 um east, each of which must fail,
+       after a copy with a 0.2 um by 1 um piece added on Metal2, which must
+       pass
+   * - ``base-check-bad``
+     - a copy of the frozen file with the first digit of the Via4 digest
+       changed
 
 Mutant survivors
 ----------------
@@ -639,3 +648,227 @@ output reaches no register takes the unit of the nearest registers behind
 it. A register is gated when its clock pin hangs behind a clock gate through
 buffers only, and it has an enable multiplexer when the cell that drives its
 D pin has more than one input and takes the register's own Q.
+
+Frozen base of the top
+----------------------
+
+Release 1.4 freezes the routed top (``laurel_hrx``) as a base and then
+changes it by a metal-only ECO, which may change Metal1 to Metal4 and the
+vias between them (Via1 to Via3) and nothing else. The masks are made from
+the merged GDS that ``flow/gds_merge.py`` writes from the DEF and the GDS of
+the cells, the SRAMs and the partition, so the base is held by two checks.
+``make base-check`` compares the base as built with the checksums committed
+when it was frozen, and ``make eco2-layers`` compares the ECO's GDS with the
+base's, layer by layer. Both read the files where they stand, never start
+the flow, and exit non-zero on any difference, a missing or unreadable input
+or a line that they cannot read. Logs go to ``build/checks/freeze``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Time
+   * - ``make base-freeze``
+     - writes the SHA-256 of ``final.def`` and the digests of ``final.gds``
+       in ``BASE_HRX_DIR`` into ``BASE_FROZEN``
+     - 20 s
+   * - ``make base-check``
+     - recomputes the same figures and compares them with ``BASE_FROZEN``
+     - 20 s
+   * - ``make eco2-layers``
+     - ``final.gds`` in ``ECO2_HRX_DIR`` against ``final.gds`` in
+       ``BASE_HRX_DIR``
+     - 30 to 40 s, more when many shapes differ
+   * - ``make base-check-bad``
+     - ``base-check`` on a copy of the frozen file with one changed digest
+     - 20 s
+   * - ``make eco2-layers-bad``
+     - ``eco2-layers`` on four changed copies of the base
+     - 3 min
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``BASE_HRX_DIR``
+     - ``build/hrx``
+   * - ``ECO2_HRX_DIR``
+     - ``build/eco2/hrx``
+   * - ``BASE_FROZEN``
+     - ``flow/frozen/base_1_4.sha256``
+   * - ``BASE_FREEZE_NOTE``
+     - the text on the ``Layout`` line of the frozen file
+
+GDS layer digests
+~~~~~~~~~~~~~~~~~
+
+``flow/gds_layers.py`` runs in the Python that ``PYTHON_EXE`` names, which
+has KLayout's ``klayout.db`` module. It gives each layer and datatype of a
+GDS file a SHA-256 over the cells in name order, where each cell's shapes on
+that layer are written as text and sorted, so the order in which the shapes
+were written does not count. A rectangle reads the same as a box or as a
+four-point boundary. Other polygons, paths and texts (string, position,
+orientation and size) are taken as written, and shapes are not merged, so
+the same area drawn as other shapes is a difference. A second digest covers
+the hierarchy: the name of every cell and, for each instance, its cell, its
+placement and the instance name that the DEF reader stores with it. The
+digest alone is written by ``flow/gds_layers.py --layers LYP digest GDS``.
+
+The router's vias are cells of their own in the merged GDS (for example
+``VIA_Via2_YX``, or ``VIA_via4_5_2200_440_1_5_410_410`` in the power grid).
+A leaf cell whose shapes all lie on the metal and via layers, Metal1 to
+TopMetal2, is taken as a via. Its instances are counted as shapes of the
+cell that places them, on each layer of the via, and the via cells are left
+out of the hierarchy digest. A moved Via4 therefore shows as its cuts on
+Via4 and its pads on Metal4 and Metal5, and a Via2 that the ECO adds shows on
+Metal2, Via2 and Metal3 only. Every standard cell and fill cell of the kit
+has front-end layers, and so has every contact cell of the SRAMs, so these
+stay in the hierarchy. On release 1.3's top, 184 of the 494 cells are vias
+(86 of the router in the top and the partition, 98 inside the SRAMs), and
+the check compares 310 cells with 521,436 instances and 2,785,403 shapes,
+with the vias counted as shapes, on 39 layers.
+
+``eco2-layers`` takes the layer numbers that may change from the kit's
+KLayout layer properties (``sg13g2.lyp``). It fails when the kit does not
+name every layer of the first two rows below, or gives one number to a layer
+that may change and to one that may not. Every datatype of those numbers
+(drawing, pin, text, res and any other) may differ. The output has a row for
+each layer with the shapes of both files and those removed and added, and
+names the cells changed on the ECO's layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - In release 1.3's top
+     - ECO
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 (8, 19, 10, 29, 30,
+       49, 50)
+     - 8/0, 8/2, 8/25, 8/29, 19/0, 10/0, 10/2, 10/25, 10/29, 29/0, 30/0,
+       30/2, 30/25, 30/29, 49/0, 50/0, 50/2, 50/25
+     - may change
+   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 (66, 67, 125,
+       126, 133, 134)
+     - 66/0, 67/0, 125/0, 126/0, 126/2, 126/25, 133/0, 134/0, 134/2,
+       134/25
+     - must be equal
+   * - front end and marker layers
+     - Activ 1/0, GatPoly 5/0, Cont 6/0, pSD 14/0, DigiBnd 16/0, SRAM 25/0,
+       NWell 31/0, TEXT 63/0, Recog.diode 99/31, prBoundary 189/4, and
+       235/4, which the kit does not name
+     - must be equal
+   * - hierarchy
+     - cells, instances and their placements
+     - must be equal
+
+The check fails on each layer outside the first row whose digests differ,
+naming the layer, the shapes removed and added, the cells that hold them and
+a few of the shapes, and on every cell that is found in one file only or
+whose instances differ. It does not check DRC, LVS, connectivity or timing.
+Changes on the ECO's layers pass in any cell, including the partition and
+the kit's cells, and the output lists those cells so that you can see a
+change outside ``laurel_hrx``. The DEF is not compared.
+
+Frozen checksums
+~~~~~~~~~~~~~~~~
+
+``flow/frozen/base_1_4.sha256`` holds a ``form`` line with the version of
+the digests' text form, the size and SHA-256 of ``final.def``, the hierarchy
+digest with the cell and instance counts, and one line for each GDS layer
+with its kit name, shape count and digest. ``make base-freeze`` writes it
+with ``flow/base_freeze.py`` and names itself and the layout in its header,
+and the file is never edited by hand. A change to the text form of shapes
+or instances must raise ``DIGEST_FORM`` in ``flow/gds_layers.py``, and the
+base must then be frozen again, because the check fails on a file of
+another form.
+
+The DEF is hashed as written. It holds no date or tool version, and rebuilt
+layouts have given the same SHA-256 before, in release 1.1 and in release
+1.3, whose top DEF (``6dc75c99d4f521d0...``) was the same in the release run
+and in an earlier build. The GDS holds the time of writing in its library
+header and in the header of every cell. The GDS of the release run and that
+of the earlier build of the same DEF differ in 2,970 bytes, all in these 495
+records, and so have other SHA-256 sums (``683b1728dc7d57a8...`` and
+``c9b6319306a8e036...``), while every layer digest and the hierarchy digest
+of the two are equal. The GDS is therefore frozen by its digests, not by its
+bytes.
+
+``base-check`` fails, naming each item, when the DEF's SHA-256, the
+hierarchy digest or a layer digest differs, or when a layer is in only one of
+the file and the layout. It also fails when the frozen file is missing, has
+no ``form``, ``def``, ``hierarchy`` or ``layer`` line, or has a line that it
+cannot read, and when the DEF or GDS is missing, empty or unreadable. Run it
+before any stage that reads the base. It cannot say which shapes differ,
+since the file holds digests only. To find them, run ``make eco2-layers``
+with ``ECO2_HRX_DIR`` set to the rebuilt base and ``BASE_HRX_DIR`` to a copy
+of the frozen one.
+
+The committed file is of release 1.3's routed top (commit a0d1021), which
+stands in for the base until release 1.4's base is built. Then run ``make
+base-freeze BASE_FREEZE_NOTE="..."`` on that build and commit the file with
+the run record.
+
+Runs on release 1.3's top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs below are of commit 38c7df7 on the routed top of release 1.3,
+copied into ``build/hrx``, with ``PYTHON_EXE`` set to a Python 3.11 with
+KLayout 0.30.12. A comparison takes 30 to 40 s, 15 to 19 s to read and
+digest each file, and up to 1 GB of memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time (s)
+   * - ``make base-freeze``
+     - wrote the DEF's checksum and the digests of the hierarchy and 39
+       layers
+     - 17
+   * - ``make base-check``
+     - PASS, and PASS again with ``BASE_HRX_DIR`` set to the earlier build,
+       whose GDS bytes differ
+     - 17
+   * - ``make base-check-bad``
+     - ``layer Via4.drawing 66/0: SHA-256 differs (301798 shapes frozen,
+       301798 shapes now)``
+     - 17
+   * - ``make base-check BASE_HRX_DIR=...``, a DEF copy with one fill cell
+       moved 0.48 um
+     - ``final.def: SHA-256 differs``
+     - 17
+   * - ``make eco2-layers ECO2_HRX_DIR=...``, the earlier build
+     - PASS, 39 layers equal
+     - 31
+   * - ``make eco2-layers``, without an ECO build
+     - ``build/eco2/hrx/final.gds is missing``
+     - 0
+   * - ``make eco2-layers-bad``
+     - all four copies as expected, below
+     - 162
+
+The copies of ``eco2-layers-bad`` gave these verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Verdict
+   * - 0.2 um by 1 um on Metal2 at the die's centre
+     - PASS, 38 layers equal and Metal2.drawing 10/0 changed (1 shape
+       added), in ``laurel_hrx``
+   * - 2 um square on Metal5 at the die's centre
+     - ``FAIL: layer Metal5.drawing 67/0: 1 shape differs (0 removed, 1
+       added) in laurel_hrx``
+   * - ``VIA_via4_5_2200_440_1_5_410_410`` at (23.68, 11.34) um moved 0.48
+       um east
+     - ``FAIL: layer Via4.drawing 66/0: 10 shapes differ (5 removed, 5
+       added)`` and ``FAIL: layer Metal5.drawing 67/0: 2 shapes differ``,
+       with Metal4.drawing changed and allowed
+   * - ``sg13g2_buf_2`` (``input6734``) at (1353.60, 11.34) um moved 0.48 um
+       east
+     - ``FAIL: hierarchy: cell laurel_hrx: 2 instances differ (1 removed, 1
+       added)``
