@@ -319,6 +319,7 @@ include views.mk
 include tools/unit_sizes.mk
 include power.mk
 include tests/compare/compare.mk
+include freeze.mk
 
 
 # ---------------------------------------------------------------------------
@@ -341,6 +342,10 @@ help:
 	@echo "  power-breakdown      each level's sign-off power by group into build/power"
 	@echo "  power-sum            workload power of the four partition copies and the top's own cells"
 	@echo "  gating-compare       the RTL against the ungated base, cycle by cycle at every port"
+	@echo "  eco2-layers          the ECO's GDS against the base, only Metal1 to Metal4 and Via1 to Via3 may differ"
+	@echo "  eco2-layers-bad      shows that it fails a Metal5 shape, a moved Via4 and a moved cell"
+	@echo "  base-freeze          writes the base's DEF checksum and GDS layer digests into $(BASE_FROZEN)"
+	@echo "  base-check base-check-bad   checks the base against that file, and shows that a changed checksum fails"
 	@echo "  clean-layout"
 	@echo "ECO 2 targets:"
 	@echo "  eco2-source          patched copy of rtl, tb, model, cases and interface in build/eco2"
