@@ -1773,8 +1773,6 @@ def write_index():
     lines += ["", *wrap_text(f"The cases take {total} core cycles in all. The frames column counts "
                              "the frames reported, of which the last one of ``core_reset`` and the "
                              "first one of ``counts`` are cut short by a reset."), ""]
-    lines += wrap_text("The folder ``eco`` holds no bench case but the tighter layout constraints "
-                       "of ``make eco-demo``, written by hand.") + [""]
     lines += ["Review coverage", "---------------", ""]
     lines += wrap_text("The rows of the design review and the cases that cover them.") + [""]
     lines += [".. list-table::", "   :header-rows: 1", "", "   * - row", "     - covered by"]
