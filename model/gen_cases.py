@@ -1624,6 +1624,98 @@ def case_counts():
     return case
 
 
+def replay_tracker(values, limit, detect, rising=True, late_limit=False):
+    """Best delay that a tracker takes from M of every delay, or None.
+
+    With rising cleared, a candidate need not rise above the M before it. With
+    late_limit set, the limit compare of each delay is the one of the delay before.
+    """
+    opened = has_best = pending = False
+    first = best_t = pending_t = 0
+    best_m = pending_m = previous = 0
+    within_before = True
+    for delay, value in enumerate(values):
+        within = delay <= limit
+        if late_limit:
+            within, within_before = within_before, within
+        eligible = within and (not opened or delay <= first + 31)
+        candidate = (eligible and value >= detect and (value > previous or not rising)
+                     and (not has_best or value > best_m))
+        if pending and not candidate:
+            has_best, best_t, best_m, pending = True, pending_t, pending_m, False
+        if candidate:
+            if not opened:
+                opened, first = True, delay
+            pending, pending_t, pending_m = True, delay, value
+        previous = value
+    if pending:
+        has_best, best_t = True, pending_t
+    return best_t if has_best else None
+
+
+def case_trackers():
+    case = Case("trackers", 1212, [
+        "One frame with two replies, each on lane 2 of its partition and placed where a "
+        "tracker that loses part of its compare reports another peak. These are the two "
+        "tracker survivors of the mutant check (checks guide, Mutant survivors).",
+        "Near user 8 (partition 2) arrives at delay 200.42, so its pass-1 M at delay 201 "
+        "is lower than at 200 but still above the detection threshold. The arrival must be "
+        "confirmed at 200 as soon as M falls. A pass-1 tracker that takes a lower M as a "
+        "new candidate moves on to 201.",
+        "Far user 5 (partition 1) sends 2 symbols, so its search limit is 415, and replies "
+        "at delay 416. Its pass-2 M first reaches the detection threshold at 416, rising, "
+        "in period 496 of the frame, where pass 1 is off. The user must not be found. A "
+        "pass-2 tracker that takes the limit compare of the delay before confirms it at "
+        "416.",
+        "The generator replays the M of each user through a tracker with and without the "
+        "change and checks that the peak moves."])
+    codes = codes_of(0)
+    falling = Arrival(8, 200.42, 48.0, 2, [1], 0.4, 1.4, near=True)
+    beyond = Arrival(5, 416, 5.5, 2, [0], -0.5, 2.0)
+    frame = single_frame(case, [falling, beyond], window=True)
+    case.expect(frame, falling.user, True, (200,), True, falling.bits)
+    case.expect(frame, beyond.user, found=False)
+    finish_single(case)
+
+    def lower_next(model):
+        settings = case.report(model, frame).state.users[falling.user]
+        values = [case.magnitudes.values[(frame.epoch, frame.number, 0, delay)][falling.user]
+                  for delay in range(LAST_DELAY + 1)]
+        arrival = first_delay(falling)
+        kept = replay_tracker(values, settings.limit, settings.detect)
+        moved = replay_tracker(values, settings.limit, settings.detect, rising=False)
+        print(f"  user {falling.user}: pass-1 M/256 {values[arrival] >> 8} at delay {arrival} and "
+              f"{values[arrival + 1] >> 8} at {arrival + 1}, detection threshold {settings.detect >> 8}, "
+              f"peak at {kept}, at {moved} if a lower M is a candidate")
+        problems = []
+        if not settings.detect <= values[arrival + 1] < values[arrival]:
+            problems.append(f"user {falling.user}: M of delay {arrival + 1} is not lower and above the threshold")
+        if kept != arrival or moved == kept:
+            problems.append(f"user {falling.user}: a lower M taken as a candidate does not move the peak")
+        return problems
+
+    def rising_beyond(model):
+        settings = case.report(model, frame).state.users[beyond.user]
+        values = [case.magnitudes.values[(frame.epoch, frame.number, 1, delay)][beyond.user]
+                  for delay in range(LAST_DELAY + 1)]
+        inside = max(values[:settings.limit + 1])
+        kept = replay_tracker(values, settings.limit, settings.detect)
+        late = replay_tracker(values, settings.limit, settings.detect, late_limit=True)
+        next_delay = settings.limit + 1
+        print(f"  user {beyond.user}: pass-2 M/256 {inside >> 8} up to its limit {settings.limit}, "
+              f"{values[next_delay - 1] >> 8} and {values[next_delay] >> 8} at delays {next_delay - 1} and "
+              f"{next_delay}, detection threshold {settings.detect >> 8}, peak at {kept}, at {late} if "
+              f"the limit compare comes one delay late")
+        problems = []
+        if inside >= settings.detect or not values[next_delay] >= max(settings.detect, values[next_delay - 1] + 1):
+            problems.append(f"user {beyond.user}: M does not first reach its threshold rising at {next_delay}")
+        if kept is not None or late != next_delay:
+            problems.append(f"user {beyond.user}: a late limit compare does not give a peak at {next_delay}")
+        return problems
+    case.checks += [lower_next, rising_beyond]
+    return case
+
+
 CASES = {
     "workload": (case_workload, "sustained traffic, all 12 users found in every frame, the "
                  "cycle figure", "R2, R6"),
@@ -1648,6 +1740,8 @@ CASES = {
                "cycles, a core reset in mid-interval and one in a cut cycle, a stream reset "
                "next to each cut, a late first mark, the packet count stopping at 65,535",
                "R4, R6"),
+    "trackers": (case_trackers, "a lower M above the threshold right after a near arrival, a "
+                 "far reply rising one delay beyond its search limit", "S1, S2"),
 }
 
 REVIEW = [
@@ -1664,8 +1758,10 @@ REVIEW = [
     ("R7", "no case, trial synthesis"),
     ("R8", "no case, floorplan check and global-route congestion map"),
     ("R9", "no case, sign-off early run (sdc)"),
-    ("S1", "frames (user 7 at L = 223, user 10 beyond L), config (user 0 beyond L)"),
-    ("S2", "replies (near user 7, window opened by a sidelobe 17 samples early)"),
+    ("S1", "frames (user 7 at L = 223, user 10 beyond L), config (user 0 beyond L), trackers "
+           "(user 5 rising at L + 1)"),
+    ("S2", "replies (near user 7, window opened by a sidelobe 17 samples early), trackers (near "
+           "user 8 confirmed at the first fall of M)"),
     ("S3", "frames (near users 0 and 2 at t - 0.4 and t - 0.25, far users 8 and 11 inside)"),
     ("S4", "frames (user 2, pass 2 in frame 0, near in frame 1 at delay 10)"),
     ("S5", "frames (telemetry of user 2 in both frames)"),
