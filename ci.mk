@@ -153,7 +153,57 @@ cases-check-bad: cases-fresh
 		|| { echo "cases-check-bad: the comparison failed for another reason"; exit 1; }
 	@echo "cases-check-bad: the changed case fails the comparison, as it must"
 
-ci-model: model-check model-check-bad cases-check cases-check-bad
+# Tracker mutants that the trackers case must catch
+# Each copy gives the tracker a MUTANT parameter and sets it in lane 2, the
+# lane of both survivors. The partition is one module, so the change acts in
+# all four partitions, as in the partition's draw, while the top's draw changed
+# u_corr1 alone. The copy without a change must pass, so that a failure comes
+# from the mutant and not from the copy.
+CASE_MUTANTS_DIR := $(BUILD_ROOT)/case_mutants
+
+MUTANT_PARAMETER := -e "s/^  parameter bit PASS2 = 1'b0$$/  parameter bit PASS2  = 1'b0,\n  parameter bit MUTANT = 1'b0/"
+TRACKER_EDIT_above_previous := $(MUTANT_PARAMETER) \
+	-e "s/above_detect && above_previous && /above_detect \&\& (above_previous || MUTANT) \&\& /"
+TRACKER_EDIT_late_limit := $(MUTANT_PARAMETER) \
+	-e "/^      within_limit   <= (delay <= limit);$$/d" \
+	-e "/^  \/\/ Decide the update$$/i\  always_ff @(posedge decision_clk) if (MUTANT ? !compare : compare) within_limit <= (delay <= limit);\n"
+CORR_EDIT_above_previous := -e "s/\.PASS2 (1'b0)/.PASS2 (1'b0), .MUTANT (l == 2)/"
+CORR_EDIT_late_limit := -e "s/\.PASS2 (1'b1)/.PASS2 (1'b1), .MUTANT (l == 2)/"
+
+# Copy the RTL with one mutant, or none, and run the trackers case on it
+# $(1) mutant or none, $(2) verdict the bench must give, $(3) user whose
+# report must differ
+define case_mutant_run
+	@rm -rf $(CASE_MUTANTS_DIR)/$(1)
+	@mkdir -p $(CASE_MUTANTS_DIR)/$(1)
+	@cp -r rtl $(CASE_MUTANTS_DIR)/$(1)/rtl
+	@for list in corr top; do \
+		sed -e 's#^rtl/#$(CASE_MUTANTS_DIR)/$(1)/rtl/#' rtl/$$list/files.f > $(CASE_MUTANTS_DIR)/$(1)/$$list.f; \
+	done
+	$(if $(TRACKER_EDIT_$(1)),@sed $(TRACKER_EDIT_$(1)) rtl/corr/laurel_corr_tracker.sv \
+		> $(CASE_MUTANTS_DIR)/$(1)/rtl/corr/laurel_corr_tracker.sv)
+	$(if $(CORR_EDIT_$(1)),@sed $(CORR_EDIT_$(1)) rtl/corr/laurel_corr.sv > $(CASE_MUTANTS_DIR)/$(1)/rtl/corr/laurel_corr.sv)
+	@[ $$(grep -c MUTANT $(CASE_MUTANTS_DIR)/$(1)/rtl/corr/laurel_corr_tracker.sv) -eq $(if $(TRACKER_EDIT_$(1)),2,0) ] \
+		&& [ $$(grep -c 'MUTANT (l == 2)' $(CASE_MUTANTS_DIR)/$(1)/rtl/corr/laurel_corr.sv) -eq $(if $(CORR_EDIT_$(1)),1,0) ] \
+		|| { echo "case-mutants: the edits of $(1) did not match the RTL"; exit 1; }
+	@echo "case-mutants: running trackers on the RTL with mutant $(1)"
+	@$(MAKE) --no-print-directory sim TEST=trackers SIM_JOBS=4 SIM_DIR=$(CASE_MUTANTS_DIR)/$(1)/sim \
+		SIM_RTL_LISTS="$(CASE_MUTANTS_DIR)/$(1)/corr.f $(CASE_MUTANTS_DIR)/$(1)/top.f" \
+		> $(CASE_MUTANTS_DIR)/$(1)/run.log 2>&1; \
+	verdict=$$(grep -o '^BENCH [A-Z]*' $(CASE_MUTANTS_DIR)/$(1)/sim/trackers.log 2>/dev/null | tail -1 | cut -c7-); \
+	echo "case-mutants: $(1) gives $${verdict:-no verdict}: $$(grep -m 1 '^MISMATCH' $(CASE_MUTANTS_DIR)/$(1)/sim/trackers.log 2>/dev/null | cut -c1-140)"; \
+	[ "$$verdict" = $(2) ] || { echo "case-mutants: $(1) must give $(2), log in $(CASE_MUTANTS_DIR)/$(1)"; tail -5 $(CASE_MUTANTS_DIR)/$(1)/run.log; exit 1; }
+	$(if $(3),@grep -q '^MISMATCH .*: user $(3) word' $(CASE_MUTANTS_DIR)/$(1)/sim/trackers.log \
+		|| { echo "case-mutants: $(1) does not change the report of user $(3)"; exit 1; })
+endef
+
+.PHONY: case-mutants
+case-mutants:
+	$(call case_mutant_run,none,PASS)
+	$(call case_mutant_run,above_previous,FAIL,8)
+	$(call case_mutant_run,late_limit,FAIL,5)
+
+ci-model: model-check model-check-bad cases-check cases-check-bad case-mutants
 
 ci-proofs: mutant-proofs mutant-proofs-bad mutant-weaknesses count-proofs count-proofs-bad
 
@@ -184,3 +234,4 @@ ci:
 	echo "ci: step times"; cat $(CI_DIR)/steps.txt; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+

@@ -68,7 +68,8 @@
       "+test=sets",
       "+test=config",
       "+test=core_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=trackers"
     ],
     "instance": "dut.u_corr0"
   },

@@ -81,7 +81,8 @@
       "+test=config",
       "+test=core_reset",
       "+test=both_resets",
-      "+test=counts"
+      "+test=counts",
+      "+test=trackers"
     ]
   },
   "spec": "doc/specification.rst",
