@@ -61,3 +61,17 @@ power-sum-bad:
 		--instance u_corr2 --scale 3
 	$(call expect_failure,power-sum-bad,$(power_sum) sum --table $(POWER_SUM_DIR)/bad/instances.tsv \
 		--limit-mw $(POWER_LIMIT_MW),$(POWER_SUM_DIR)/bad/check.log,FAIL: the summed workload power)
+
+# Partition flip-flops that keep an enable multiplexer, by group
+ENABLE_NETLIST ?= $(CHECK_CORR_DIR)/synth.v
+
+.PHONY: enable-flops enable-flops-bad
+enable-flops:
+	@$(CHECK_PYTHON) flow/enable_flops.py $(ENABLE_NETLIST)
+
+# Strip the cell suffix from one flip-flop, which leaves its enable unknown
+enable-flops-bad:
+	@mkdir -p $(POWER_DIR)/bad
+	@sed -e '0,/\$$_DFFE_[A-Z0-9]*_ /s// /' $(ENABLE_NETLIST) > $(POWER_DIR)/bad/enable_synth.v
+	@! cmp -s $(ENABLE_NETLIST) $(POWER_DIR)/bad/enable_synth.v || { echo "enable-flops-bad: no suffix to strip"; exit 1; }
+	$(call expect_failure,enable-flops-bad,$(CHECK_PYTHON) flow/enable_flops.py $(POWER_DIR)/bad/enable_synth.v,$(POWER_DIR)/bad/enable_flops.log,lack the cell suffix)

@@ -544,6 +544,15 @@ sign-off figure goes.
      - the breakdowns set group by group against those in
        ``POWER_BASE_DIR`` (``build/power/base`` by default)
      - 1 s
+   * - ``make enable-flops``
+     - the partition's flip-flops that keep an enable multiplexer, by group,
+       from ``ENABLE_NETLIST`` (``build/corr/synth.v`` by default), which
+       fails when a flip-flop name lacks the generic cell of synthesis
+     - 1 s
+   * - ``make enable-flops-bad``
+     - the same on a copy with the suffix of one flip-flop removed, which
+       must fail
+     - 1 s
 
 Both checks read the sign-off runs in ``POWER_RUNS``
 (``build/signoff`` by default) and the levels in ``CHECK_CORR_DIR`` and

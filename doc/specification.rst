@@ -1322,10 +1322,16 @@ for narrower groups that load rarely (section Power), 68 in all. The top has
 
 Narrower groups keep their enable as a multiplexer, under a wider gate or
 as plain enable flip-flops, because gates for them would add dozens of
-gates a partition to save the last 526 multiplexers (558 before release
-1.3).
+gates a partition to save the last 526 multiplexers. The table counts them
+in the synthesized netlist of the release 1.3 run (commit a0d1021), whose
+flip-flop names carry the generic cell that synthesis mapped, with ``make
+enable-flops`` and ``ENABLE_NETLIST`` set to that run's
+``build/corr/synth.v``. The routed netlist gives the same counts. Release
+1.2 had 558, and the chip word (24) and the peak entry address and flags (8)
+lost their multiplexers to ``u_reference.u_capture_gate`` and
+``u_peak.u_entry_gate``.
 
-.. list-table:: Partition registers that keep an enable multiplexer, three lanes, release 1.2
+.. list-table:: Partition registers that keep an enable multiplexer, three lanes, release 1.3
    :header-rows: 1
 
    * - registers
@@ -1340,10 +1346,14 @@ gates a partition to save the last 526 multiplexers (558 before release
    * - rebuild chips
      - 48
      - 8 bits a chip index
-   * - plain enable flip-flops
-     - 198
-     - reference capture, solver result halves, telemetry bits and smaller
-       registers
+   * - tracker compare and action flags
+     - 60
+     - each loads at either the compare or the update of its pass, under
+       ``u_decision_gate``, which opens for both
+   * - other enable flip-flops
+     - 106
+     - solver write data (32), telemetry bits (21), the despreader, rebuild
+       and readout state, and the reference write request
 
 Two groups load together only because the RTL was arranged for it. The
 tracker keeps the sum before the previous one at every update, which is
