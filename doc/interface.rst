@@ -299,15 +299,18 @@ counts. What the counts cover depends on the build:
 
    * - build
      - counts
-   * - release 1.2 (ECO 1 on release 1.1)
+   * - release 1.3 (ECO 1 folded into the RTL, with clock gating) and its
+       ungated base (commit fe3495f)
      - each count covers the events taken after the previous report's cut of
        that count, up to its own cut, and stops at 65,535
+   * - release 1.2 (ECO 1 on release 1.1)
+     - the same as release 1.3, made by the ECO on the routed top
    * - release 1.1 and earlier
      - each count runs from core reset and wraps at 16 bits
 
-In release 1.2 an event taken in a cut cycle belongs to that report, and one
-taken in the cycle after it to the next report, so no event is lost or
-counted twice. The first report after core reset counts from the reset,
+From release 1.2 on, an event taken in a cut cycle belongs to that report,
+and one taken in the cycle after it to the next report, so no event is lost
+or counted twice. The first report after core reset counts from the reset,
 including the sets before the first mark. A set is counted when it closes,
 in cycle 511 of its period, so a set count changes only there. A configuration
 packet drop is counted in the cycle that its word is taken, and a stream reset
