@@ -191,7 +191,8 @@ define case_mutant_run
 		SIM_RTL_LISTS="$(CASE_MUTANTS_DIR)/$(1)/corr.f $(CASE_MUTANTS_DIR)/$(1)/top.f" \
 		> $(CASE_MUTANTS_DIR)/$(1)/run.log 2>&1; \
 	verdict=$$(grep -o '^BENCH [A-Z]*' $(CASE_MUTANTS_DIR)/$(1)/sim/trackers.log 2>/dev/null | tail -1 | cut -c7-); \
-	echo "case-mutants: $(1) gives $${verdict:-no verdict}: $$(grep -m 1 '^MISMATCH' $(CASE_MUTANTS_DIR)/$(1)/sim/trackers.log 2>/dev/null | cut -c1-140)"; \
+	first=$$(grep -m 1 '^MISMATCH' $(CASE_MUTANTS_DIR)/$(1)/sim/trackers.log 2>/dev/null | cut -c1-140); \
+	echo "case-mutants: $(1) gives $${verdict:-no verdict}$${first:+, first $$first}"; \
 	[ "$$verdict" = $(2) ] || { echo "case-mutants: $(1) must give $(2), log in $(CASE_MUTANTS_DIR)/$(1)"; tail -5 $(CASE_MUTANTS_DIR)/$(1)/run.log; exit 1; }
 	$(if $(3),@grep -q '^MISMATCH .*: user $(3) word' $(CASE_MUTANTS_DIR)/$(1)/sim/trackers.log \
 		|| { echo "case-mutants: $(1) does not change the report of user $(3)"; exit 1; })

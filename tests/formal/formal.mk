@@ -31,7 +31,7 @@ mutant-proofs-bad: gate-enables
 
 # Show the survivors that a partition output can see
 # Each run must fail, because the mutant changes a tracker output. These are
-# weaknesses of the cases, not proofs.
+# not proofs. The trackers case shows the same two mutants at the ports.
 MUTANT_WEAKNESSES := tracker_limit tracker_previous
 
 .PHONY: mutant-weaknesses
