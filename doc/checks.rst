@@ -191,8 +191,9 @@ Faulty inputs
 Mutant survivors
 ----------------
 
-The mutant check of sign-off runs the seven bench runs on mutants drawn from
-the RTL. Each survivor of the draws of commit b95df35 is answered below,
+The mutant check of sign-off runs every bench run of the level's design
+description on mutants drawn from the RTL, nine in the top and eight in the
+partition since the ``trackers`` case. Each survivor of the draws of commit b95df35 is answered below,
 either by a better case or as a weakness that the ports cannot show. The
 draws depend only on the RTL, which is frozen, so the release run of commit
 836550e drew the same mutants: the top's draw caught 27 of 30 and 16 of 20
@@ -398,8 +399,9 @@ it holds the previous period's limit compare. A user whose search limit is
 taken as a candidate and confirmed, and a status readout of that lane would
 show a peak where the design reports none. ``make mutant-weaknesses`` runs
 that case as a bounded check (``tracker_limit``) and passes only when it
-fails, at step 29. No committed case has such a user, so this is a weakness
-of the cases, listed as open.
+fails, at step 29. The case ``trackers`` has such a user: user 5, on lane 2
+of ``u_corr1``, replies at delay 416 with two symbols, so the mutant reports
+it found at 416 where the design reports it not found.
 
 A second survivor of the partition's draw, ``above_previous`` of a pass-1
 tracker stuck at 1, lies in unchanged logic whose clock moved behind the
@@ -408,9 +410,24 @@ a lower sum at t + 1 that is still above the detect threshold makes the
 design confirm t, while the mutant moves the candidate on, so the lane's
 status readout and its pass-1 peak entries differ. ``tracker_previous``
 shows it (failing at step 27, after the update that ends cycle 262), and
-its clean twin, the same run without the mutant, passes. No committed case
-has such a falling peak on a near lane, so this too is a weakness of the
-cases.
+its clean twin, the same run without the mutant, passes. In ``trackers``
+near user 8, on lane 2 of ``u_corr2``, arrives at delay 200.42, so its
+pass-1 M falls at 201 and stays above the threshold, and the mutant moves
+its arrival to 201.
+
+Both survivors are now caught. ``make case-mutants`` copies the RTL into
+``build/case_mutants``, sets each mutant in lane 2 of every partition with
+sed, and runs ``trackers`` on the copy. The copy without a mutant passes,
+``above_previous`` held at 1 fails on word 0 of user 8 and the late limit
+compare on word 0 of user 5, about 60 s for the three builds and runs. The
+mutant check of both levels at commit b056ae7 (``signoff run CONFIG --only
+mutants -j 4``) drew the same mutants as the release run and caught
+survivor 109 of the top and survivor 95 of the partition in the run
+``test=trackers``, with the same first mismatches. The top's draw caught 26
+of 30 and 16 of 20, and the partition's 28 of 30 and 20 of 20. Every
+survivor left is one that the tables above answer. The bounded checks stay
+in ``make mutant-weaknesses``, because they show each change at the
+tracker's own outputs.
 
 Status counts
 -------------
@@ -453,7 +470,9 @@ cases-check`` copies the model into ``build/cases_check/fresh``, writes every
 case there and fails on any difference from ``tests/cases``, so a committed
 case always equals what the model gives. ``make cases-check-bad`` changes one
 expected word of ``workload`` in a copy of the cases and passes only when
-the comparison finds it. CI runs both.
+the comparison finds it. CI runs both, and ``make case-mutants``, which
+must see ``trackers`` pass on a copy of the RTL and fail on the two tracker
+mutants (Mutant survivors).
 
 Checks on other views
 ---------------------

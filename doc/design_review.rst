@@ -369,8 +369,9 @@ schedule, the power goals and the locked judge.
        the stimulus and the expected words, so the base and the release
        could be measured on different activity.
      - medium
-     - The testbench and the model are both locked as release 1.2 has
-       them, and CI writes the cases again from the model and fails on any
-       difference from the committed ones.
+     - The testbench and the events and expected words of release 1.2's
+       cases are locked, and CI writes the cases again from the model and
+       fails on any difference from the committed ones, so a change to the
+       model cannot move the workload.
      - the lock check in CI, ``make cases-check`` and ``make
        cases-check-bad``
