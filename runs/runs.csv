@@ -81,3 +81,5 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-26,laurel_hrx,base_1_3,sign-off (SIGNOFF PASS; release 1.2's function from the RTL; power 56.374 mW),0.192,0.000,0.076,0,0,292396,fe3495f
 2026-12-26,laurel_corr,release_1_3,sign-off (SIGNOFF PASS with the release bars; fresh clone; power 8.579 mW),1.177,0.000,0.057,0,0,644794,a0d1021
 2026-12-26,laurel_hrx,release_1_3,sign-off (SIGNOFF PASS with the release bars; fresh clone; power 43.275 mW; summed 43.416 mW),0.330,0.000,0.091,0,0,289362,a0d1021
+2026-12-26,laurel_corr,mutants_trackers,mutant check with the trackers case (28 of 30 and 20 of 20 caught; survivor 95 caught by test=trackers),,,,,,,b056ae7
+2026-12-26,laurel_hrx,mutants_trackers,mutant check with the trackers case (26 of 30 and 16 of 20 caught; survivor 109 caught by test=trackers),,,,,,,b056ae7
