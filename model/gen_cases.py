@@ -1736,12 +1736,12 @@ CASES = {
                     "their way to the memory, stream resets at the three phases inside packets "
                     "and sets, resets with test_mode at 1, two lanes of a partition despreading "
                     "the same delays in each pass", "R4"),
+    "trackers": (case_trackers, "a lower M above the threshold right after a near arrival, a "
+                 "far reply rising one delay beyond its search limit", "S1, S2"),
     "counts": (case_counts, "status counts of release 1.2: events in and after the cut "
                "cycles, a core reset in mid-interval and one in a cut cycle, a stream reset "
                "next to each cut, a late first mark, the packet count stopping at 65,535",
                "R4, R6"),
-    "trackers": (case_trackers, "a lower M above the threshold right after a near arrival, a "
-                 "far reply rising one delay beyond its search limit", "S1, S2"),
 }
 
 REVIEW = [
