@@ -82,6 +82,7 @@
       "+test=core_reset +cases=build/eco2/tests/cases/",
       "+test=both_resets +cases=build/eco2/tests/cases/",
       "+test=counts +cases=build/eco2/tests/cases/",
+      "+test=trackers +cases=build/eco2/tests/cases/",
       "+test=absent_users +cases=build/eco2/tests/cases/"
     ]
   },
