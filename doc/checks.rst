@@ -500,14 +500,14 @@ target.
      - What it judges
      - Time
    * - ``make eco2-source``
-     - the copy with the patch set applied and its nine cases written
+     - the copy with the patch set applied and its ten cases written
      - 10 to 15 s
    * - ``make eco2-model-check``
      - the patched model's self-checks (``-bad``: each fails on its bad
        input)
      - 3 s
    * - ``make eco2-bench``
-     - sign-off's design and bench checks of ``laurel_hrx_eco2``: the nine
+     - sign-off's design and bench checks of ``laurel_hrx_eco2``: the ten
        runs on the patched RTL with the copy's cases
      - 30 s
    * - ``make eco2-bench-bad``
@@ -530,7 +530,7 @@ left out of CI.
 Bench on the copy
 ~~~~~~~~~~~~~~~~~
 
-The copy's cases are the eight of the base as the patched model writes them,
+The copy's cases are the nine of the base as the patched model writes them,
 of which only ``config`` changes (11 packets dropped instead of 14, because
 its write to 0x1F6, its reference packet for user 13 and its write to user 12
 no longer count), and the new case ``absent_users`` (one frame, 324,012
@@ -612,6 +612,29 @@ from one clock, so the decoder's clock gate is left out, and the base
 decoder is taken as the reference for every outcome except the two that ECO
 2 changes. The proof reads the decoder alone, and the bench covers the path
 from the stream.
+
+Layout of ECO 2
+~~~~~~~~~~~~~~~
+
+``make eco2`` builds the ECO top in ``build/eco2/hrx`` from the base top's
+final database (specification, section Layout of ECO 2). Its first step,
+``flow/eco2_plan.py``, is also a check: it applies the planned connections to
+a copy of the base's netlist and compares every register input with the
+patched synthesis on 1,024 random states of the registers, the ports and the
+macro outputs, and stops on any difference. ``make eco2-plan-bad`` runs it
+with the register's multiplexer selected by its own input, so that it loads
+only at the headers of users 12 to 15, and passes only when the comparison
+fails (it fails at ``u_config_decoder.address_absent``). The comparison is
+random, not a proof; sign-off's ``equiv`` of ``laurel_hrx_eco2`` proves the
+ECO's netlist against the patched synthesis.
+
+The route of the changed nets reports its violations apart from those among
+the held wiring alone, which come from the conversion to special wiring and
+are never written back. The finishing step counts wiring faults and antenna
+violations on the whole ECO top. ``make eco2-checks`` runs the checks that
+judge a top layout on the ECO top (scan shift, four-state run, TM2.bR, flat
+timing, IR over both levels, the floorplan check and the summed power, each
+with its ``-bad`` twin), with the partition and its sign-off run of the base.
 
 Checks on other views
 ---------------------
