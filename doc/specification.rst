@@ -1294,7 +1294,19 @@ the top (1,149).
 
 Spares are placed cells, so the floorplan check counts them in the
 utilization (design review of release 1.4, S2). The placed-cell figures in
-the run records give the spares apart.
+the run records give the spares apart. The partition's routed utilization
+rose from 53.0% to 53.6% and the top's from 52.1% to 52.2%.
+
+Power
+~~~~~
+
+Spare gates with tied inputs draw only leakage, but the spare flip-flops
+are clocked in every cycle. On the base of release 1.4 (``runs/base_1_4.rst``)
+their clock pins take 0.250 mW a partition and 0.239 mW in the top, about
+5 uW each, and the free clock's tree, which must now reach every cluster,
+takes 0.59 mW more in a partition and 0.15 mW more in the top. The receiver
+draws 47.08 mW by sign-off (47.22 mW summed over the four copies), against
+43.28 mW in release 1.3 and the goal of 48.0 mW, which stays.
 
 Clocking and reset
 ------------------

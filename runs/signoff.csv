@@ -1,28 +1,28 @@
 name,figure,value
 laurel_corr,bench_cycles_per_sample_set,600
-laurel_corr,cell_area_um2,644794
+laurel_corr,cell_area_um2,652827
 laurel_corr,core_area_um2,1.40436e+06
 laurel_corr,die_area_um2,1.45558e+06
 laurel_corr,excepted_endpoints,0
 laurel_corr,exceptions,3
-laurel_corr,hold_slack_ns,0.057182
+laurel_corr,hold_slack_ns,0.055613
 laurel_corr,period_ns,8.68
-laurel_corr,power_mw,8.5794
-laurel_corr,setup_slack_ns,1.17749
+laurel_corr,power_mw,9.41564
+laurel_corr,setup_slack_ns,1.35066
 laurel_corr,synth_cells,30118
-laurel_corr,timed_endpoints,26600
-laurel_corr,wire_length_um,1.91046e+06
+laurel_corr,timed_endpoints,26800
+laurel_corr,wire_length_um,1.93372e+06
 laurel_hrx,bench_cycles_per_sample_set,600
-laurel_hrx,cell_area_um2,289362
+laurel_hrx,cell_area_um2,302157
 laurel_hrx,core_area_um2,1.29665e+07
 laurel_hrx,die_area_um2,1.31337e+07
-laurel_hrx,excepted_endpoints,1330
+laurel_hrx,excepted_endpoints,1426
 laurel_hrx,exceptions,5
-laurel_hrx,hold_slack_ns,0.09144
+laurel_hrx,hold_slack_ns,0.038847
 laurel_hrx,max_delays_ns,48.68
 laurel_hrx,period_ns,8.68
-laurel_hrx,power_mw,43.275
-laurel_hrx,setup_slack_ns,0.329666
-laurel_hrx,synth_cells,10114
-laurel_hrx,timed_endpoints,12080
-laurel_hrx,wire_length_um,2.37016e+06
+laurel_hrx,power_mw,47.0784
+laurel_hrx,setup_slack_ns,0.327391
+laurel_hrx,synth_cells,10177
+laurel_hrx,timed_endpoints,12272
+laurel_hrx,wire_length_um,2.42364e+06
