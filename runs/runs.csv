@@ -85,3 +85,4 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-26,laurel_hrx,mutants_trackers,mutant check with the trackers case (26 of 30 and 16 of 20 caught; survivor 109 caught by test=trackers),,,,,,,b056ae7
 2026-12-26,laurel_corr,base_1_4,sign-off (SIGNOFF PASS; 25 spare clusters; power 9.416 mW),1.351,0.000,0.056,0,0,652826,b687f5a
 2026-12-26,laurel_hrx,base_1_4,sign-off (all checks pass but levels after the partition's record miss; 24 spare clusters; power 47.078 mW; summed 47.218 mW),0.327,0.000,0.039,0,0,302158,b687f5a
+2026-12-26,laurel_hrx,eco2,sign-off of ECO 2 (SIGNOFF PASS; 12 spare cells used; 0 cells added or moved; 82 nets rerouted; power 47.080 mW),0.327,0.000,0.039,0,0,302158,4ee815d

@@ -26,3 +26,17 @@ laurel_hrx,setup_slack_ns,0.327391
 laurel_hrx,synth_cells,10177
 laurel_hrx,timed_endpoints,12272
 laurel_hrx,wire_length_um,2.42364e+06
+laurel_hrx_eco2,bench_cycles_per_sample_set,600
+laurel_hrx_eco2,cell_area_um2,302157
+laurel_hrx_eco2,core_area_um2,1.29665e+07
+laurel_hrx_eco2,die_area_um2,1.31337e+07
+laurel_hrx_eco2,excepted_endpoints,1426
+laurel_hrx_eco2,exceptions,5
+laurel_hrx_eco2,hold_slack_ns,0.038797
+laurel_hrx_eco2,max_delays_ns,48.68
+laurel_hrx_eco2,period_ns,8.68
+laurel_hrx_eco2,power_mw,47.0799
+laurel_hrx_eco2,setup_slack_ns,0.327327
+laurel_hrx_eco2,synth_cells,10090
+laurel_hrx_eco2,timed_endpoints,12274
+laurel_hrx_eco2,wire_length_um,2.4287e+06
