@@ -373,6 +373,17 @@ The figures come from the project's IR check in the release run of commit
 a0d1021 (release 1.3), which reads both levels' sign-off reports. Releases
 1.1 and 1.2 drew more power and dropped 0.87 and 0.89 mV.
 
+Spare cells
+-----------
+
+From release 1.4 on, both levels hold clusters of spare cells named
+``spare_NN_*`` (specification, section Spare cells), for fixes on the metal
+layers alone. Their gates and tie cells are marked dont_touch, and their
+flip-flops are core-clock sinks on the scan chains. Keep them when you
+re-time, re-buffer or clean up the netlist: a gate with its inputs tied low
+and its output open serves no function until an ECO connects it. ECO 2 uses
+12 of the top's 336 spare cells (``runs/eco2.rst``).
+
 Hand-off views
 --------------
 
@@ -380,9 +391,10 @@ Hand-off views
 its partitions, in a larger design. It reads each level's routed layout and
 its sign-off run, and writes one folder a level under ``build/views``:
 ``laurel_corr`` for the partition and ``laurel_hrx`` for the top, from
-``build/corr`` and ``build/hrx`` with the sign-off runs
-``build/signoff/laurel_corr`` and ``build/signoff/laurel_hrx``. (In release
-1.2 the top's views were those of ECO 1, from ``build/eco1/hrx``.) The
+``build/corr`` and, in release 1.4, the ECO top ``build/eco2/hrx`` with the
+sign-off runs ``build/signoff/laurel_corr`` and
+``build/signoff/laurel_hrx_eco2``. (In release 1.3 the top's views came
+from ``build/hrx``, and in release 1.2 from ECO 1's ``build/eco1/hrx``.) The
 files of a level are listed below, where ``LEVEL`` is the
 module and ``CORNER`` is one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``.
