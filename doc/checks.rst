@@ -1053,3 +1053,14 @@ The copies of ``eco2-layers-bad`` gave these verdicts.
        east
      - ``FAIL: hierarchy: cell laurel_hrx: 2 instances differ (1 removed, 1
        added)``
+
+Runs on the base of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make base-freeze`` wrote ``flow/frozen/base_1_4.sha256`` from the base of
+release 1.4 (commit 471e594). ``make base-check`` in a fresh clone of that
+commit, which rebuilt the top in an empty build folder, passed: the DEF,
+the hierarchy and all 39 layers were equal. ``make eco2-layers`` on the
+first ECO 2 layout passed with the hierarchy and 32 layers equal and seven
+changed on the ECO's layers (Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+Metal4 drawing), all in the top cell ``laurel_hrx``.
