@@ -320,9 +320,10 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. On the
-workload at the typical corner, release 1.3 draws 43.3 mW: 8.6 mW in each
-partition copy and 9.0 mW in the top's own cells and buffer SRAMs
-(specification, section Power). The memories'
+workload at the typical corner, release 1.4 draws 47.1 mW: 9.4 mW in each
+partition copy and 9.4 mW in the top's own cells and buffer SRAMs
+(specification, sections Power and Spare cells). Release 1.3, without spare
+cells, drew 43.3 mW. The memories'
 ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and ``VSS!`` to ``VSS``
 inside the block.
 
@@ -358,20 +359,21 @@ partition instances.
      - ``VSS``
    * - partition, worst cell
      - 1.25% (15 mV)
-     - 0.59 mV
-     - 0.58 mV
+     - 0.74 mV
+     - 0.71 mV
    * - top, at the partition pins
      - 1.25% (15 mV)
-     - 0.19 mV
      - 0.21 mV
+     - 0.24 mV
    * - both levels
      - 2.5% (30 mV)
-     - 0.78 mV (0.06%)
-     - 0.80 mV (0.07%)
+     - 0.95 mV (0.08%)
+     - 0.94 mV (0.08%)
 
-The figures come from the project's IR check in the release run of commit
-a0d1021 (release 1.3), which reads both levels' sign-off reports. Releases
-1.1 and 1.2 drew more power and dropped 0.87 and 0.89 mV.
+The figures come from the project's IR check on the ECO top in the release
+run of commit 99337eb (release 1.4), which reads the partition's and the
+ECO top's sign-off reports. Release 1.3 dropped 0.78 and 0.80 mV, and
+releases 1.1 and 1.2 0.87 and 0.89 mV.
 
 Spare cells
 -----------
