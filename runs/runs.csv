@@ -86,3 +86,6 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-26,laurel_corr,base_1_4,sign-off (SIGNOFF PASS; 25 spare clusters; power 9.416 mW),1.351,0.000,0.056,0,0,652826,b687f5a
 2026-12-26,laurel_hrx,base_1_4,sign-off (all checks pass but levels after the partition's record miss; 24 spare clusters; power 47.078 mW; summed 47.218 mW),0.327,0.000,0.039,0,0,302158,b687f5a
 2026-12-26,laurel_hrx,eco2,sign-off of ECO 2 (SIGNOFF PASS; 12 spare cells used; 0 cells added or moved; 82 nets rerouted; power 47.080 mW),0.327,0.000,0.039,0,0,302158,4ee815d
+2026-12-26,laurel_corr,release_1_4,sign-off (SIGNOFF PASS with the release bars; fresh clone; power 9.416 mW),1.351,0.000,0.056,0,0,652826,99337eb
+2026-12-26,laurel_hrx,release_1_4,sign-off of the base (SIGNOFF PASS with the release bars; fresh clone; power 47.078 mW),0.327,0.000,0.039,0,0,302158,99337eb
+2026-12-26,laurel_hrx,release_1_4_eco2,sign-off of ECO 2 (SIGNOFF PASS with the release bars; 82 nets rerouted; power 47.080 mW; summed 47.219 mW),0.327,0.000,0.039,0,0,302158,99337eb
