@@ -182,4 +182,27 @@ endpoint within 0.004 ns. The miss stands in ``signoff/pending``
 Extra-rules DRC
 ---------------
 
-DRC
+``make extra-rules-drc`` ran on this session's copy of the ECO top (DEF
+SHA-256 ``b732305610c18bf6...``, the same as the release run's), started at
+09:58 before the release run and beside it, on one thread. The kit's
+maximal deck reported no error from any of its 292 rules in 13,665 s with
+7.0 GB; the well and
+front-end decks followed, and the check ended at 14:05 with drc PASS, 3 of 3
+items, in 14,814 s::
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 13665.28 seconds
+   PASS  drc          3 of 3 items passed, 14814 s
+   SIGNOFF PARTIAL laurel_hrx_extra_rules (not signed off): 1 passed; not run: ...
+
+The verdict is PARTIAL only because the run is ``--only drc``. The partition
+and the SRAMs are black boxes there (the partition's DRC is its own sign-off
+run's), and density is not checked.
+
+Not run
+-------
+
+``make ci`` passed on the release commit in a fresh clone with an empty HOME
+and CI=true (1,302 s, on a loaded machine). The top's sign-off was not repeated on the base's first
+layout after the partition's record run (``runs/base_1_4.rst``); the release
+run covers both.
