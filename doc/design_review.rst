@@ -428,8 +428,8 @@ rows are numbered apart from the earlier review's S rows.
      - The block's only fill is filler cells in the rows (no metal fill).
        A layer-by-layer comparison of the base GDS with the ECO GDS fails
        on any difference outside Metal1 to Metal4 and Via1 to Via3.
-     - ``make eco2-layers`` and ``make eco2-layers-bad``, in the release
-       1.4 run
+     - ``make eco2-layers`` in the release 1.4 run, ``make
+       eco2-layers-bad`` (four faulty copies, run on release 1.3's top)
    * - S4
      - make signoff rebuilds the base. If a tool update moves one cell, the
        ECO still passes ``[frozen]`` against the rebuild while its masks no
@@ -438,7 +438,8 @@ rows are numbered apart from the earlier review's S rows.
      - Checksums of the released base's routed DEF and of each layer of
        its GDS are committed, and make signoff stops before the ECO when
        the rebuilt base differs.
-     - ``make base-check`` in the release 1.4 run, ``make base-check-bad``
+     - ``make base-check`` in the release 1.4 run (and in a fresh clone
+       of the freeze commit), ``make base-check-bad``
    * - S5
      - The locked cases of release 1.3 expect a drop for every packet to
        users 12 to 15, which the ECO build no longer counts, so the ECO's
