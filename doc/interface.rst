@@ -183,29 +183,42 @@ writes up to the stream's capacity of 192 configuration words a period.
    * - complete register write to a defined address
      - written
      - no
-   * - register write to an undefined address
+   * - complete register write to 0x1C0 to 0x1FF (users 12 to 15)
      - discarded
-     - yes, when its payload word is taken
+     - no
+   * - register write to any other undefined address
+     - discarded
+     - yes, in the cycle in which its payload word is taken
    * - complete reference write
      - all 32 chips written
      - no
+   * - reference write header whose user field is 12 to 15
+     - its payload words are discarded until the next header
+     - no
    * - payload word outside a packet
      - discarded
-     - yes, each word
-   * - header before the current packet is complete
+     - yes, each word in the cycle in which it is taken
+   * - header before the current packet is complete, also one of a packet
+       for users 12 to 15
      - the incomplete packet ends; chips already queued are written
-     - yes, unless the packet was already counted
-   * - header of a reserved kind, or a reference write header whose user
-       field is 12 to 15
+     - yes, in the cycle in which the header is taken, unless the packet was
+       already counted
+   * - header of a reserved kind (2 or 3)
      - its payload words are discarded until the next header
-     - yes, once at the header
+     - yes, once in the cycle in which the header is taken
    * - reference payload word when the queue is full
      - that word and the rest of its packet, up to its 16th payload word, are
        discarded; chips already queued are written
-     - yes, once for the packet
-   * - stream reset while a packet is open
+     - yes, once for the packet, in the cycle in which that word is taken
+   * - stream reset while a packet is open, also one for users 12 to 15
      - as a header before completion
-     - yes
+     - yes, in the cycle in which the core sees the stream side in reset
+
+Packets for users 12 to 15 are discarded without a count so that this
+12-user part can share the host software of the 16-user part, which writes
+those users too, without hiding the drops that show a fault of the link.
+Releases 1.3 and earlier count them: the register write when its payload word
+is taken and the reference write at its header, as a reserved kind.
 
 Registers
 ---------
@@ -249,7 +262,8 @@ Every register resets to 0, so after core reset every user is disabled.
      - solve coefficient H, imaginary part, signed
 
 Every other address is undefined, including 0x1C0 to 0x1FF, which would
-belong to users 12 to 15. The host writes a page that is not in use
+belong to users 12 to 15. A complete write there is discarded without a
+count. The host writes a page that is not in use
 and the solve coefficients of that page's codes together with the page
 change. A reply of S symbols must start its last symbol by delay 447, so the
 block searches user u only up to delay 447 - 32 x (S - 1).
@@ -299,6 +313,11 @@ counts. What the counts cover depends on the build:
 
    * - build
      - counts
+   * - release 1.5 (ECO 2 folded into the RTL, area recovered)
+     - the same as release 1.3, with packets for users 12 to 15 left out of
+       the packet count as the packet outcomes state
+   * - release 1.4 (ECO 2 on the routed top of release 1.4's base)
+     - the same as release 1.5
    * - release 1.3 (ECO 1 folded into the RTL, with clock gating) and its
        ungated base (commit fe3495f)
      - each count covers the events taken after the previous report's cut of
@@ -316,7 +335,7 @@ in cycle 511 of its period, so a set count changes only there. A configuration
 packet drop is counted in the cycle that its word is taken, and a stream reset
 that closes an open packet counts its drop in the cycle that the core sees the
 stream side in reset. Up to two drops can fall in one cycle (a header that
-closes an open packet and is itself of a reserved kind), and a count that
+closes an open packet and is itself of kind 2 or 3), and a count that
 would pass 65,535 stops there. In a steady stream a set count stays at or
 below 512 a report, so only the packet count can reach its stop within one
 report interval (every payload word outside a packet is a drop).

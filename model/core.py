@@ -45,6 +45,11 @@ FRAME_WORDS = 1 + USER_WORDS * USERS + 2
 READOUT_FIRST = FRAME + 16
 READOUT_LAST = READOUT_FIRST + USERS - 1
 
+# Register addresses and reference users of users 12 to 15, which the 16-user
+# part has. Their packets are discarded without a count.
+ABSENT_ADDRESSES = range(0x1C0, 0x200)
+ABSENT_USERS = range(12, 16)
+
 
 def partition_of(user):
     return user // LANES
@@ -339,9 +344,11 @@ class Core:
             self.packet_user = data & 0xF
             self.packet_count = 0
         else:
-            # A reference header whose user field names no user is dropped as a reserved kind
+            # A reference header whose user field names no user is dropped as a reserved kind,
+            # and counted unless it names user 12 to 15
             self.decoder = RESERVED
-            self.count_packet(cycle)
+            if kind != 1 or data & 0xF not in ABSENT_USERS:
+                self.count_packet(cycle)
 
     def take_payload(self, cycle, data):
         if self.decoder == IDLE:
@@ -349,7 +356,8 @@ class Core:
         elif self.decoder == REGISTER:
             target = decode_address(self.packet_address)
             if target is None:
-                self.count_packet(cycle)
+                if self.packet_address not in ABSENT_ADDRESSES:
+                    self.count_packet(cycle)
             else:
                 self.pending_writes.append((cycle, target, data & 0xFFFFFF))
             self.decoder = IDLE

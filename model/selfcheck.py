@@ -267,7 +267,7 @@ def check_cut_guard(bad):
 
 @check
 def check_absent_users(bad):
-    """A register write and a reference packet for users past the last one are dropped and counted."""
+    """A register write and a reference packet for users 12 and 13 are discarded without a count."""
     first = USERS - 2 if bad else USERS
     stream = Stream()
     stream.send(0, 40, register_packet(register_address(first, CONTROL), 0x0B)
@@ -279,7 +279,7 @@ def check_absent_users(bad):
     registers = core.live_registers(core.epoch.last_cycle)
     enabled = [user for user in range(USERS) if registers[(user, CONTROL)]]
     written = int(model.memories.reference_written.sum())
-    good = core.dropped_packets == 2 and not written and not enabled
+    good = core.dropped_packets == 0 and not written and not enabled
     return good, (f"users {first} and {first + 1}: {core.dropped_packets} packets dropped, "
                   f"{written} chips written, users enabled {enabled}")
 

@@ -58,6 +58,9 @@ module laurel_hrx_config_decoder #(
   logic        header_user;
   logic        header_reference;
   logic        header_reserved;
+  logic        header_absent;
+  logic        header_absent_reference;
+  logic        address_absent;
   logic        write_now;
   logic        push_now;
   logic [1:0]  drops_now;
@@ -82,6 +85,12 @@ module laurel_hrx_config_decoder #(
   assign header_reference = (kind == 2'd1) && (5'(take_word[3:0]) < 5'(Users));
   assign header_reserved = (kind != 2'd0) && !header_reference;
 
+  // Mark the headers for users 12 to 15
+  // The 12-user part shares the host software of the 16-user part, which
+  // writes those users too, so their discarded packets are not counted.
+  assign header_absent = (kind == 2'd0) && (header_address[11:6] == 6'b000111);
+  assign header_absent_reference = (kind == 2'd1) && (take_word[3:2] == 2'b11);
+
   // Classify the word
   assign write_now = payload && state == RegisterPacket && (address_page || address_user);
   assign push_now = payload && state == ReferencePacket && !queue_full;
@@ -92,12 +101,12 @@ module laurel_hrx_config_decoder #(
       drops_now = 2'd1;
     end
     if (header) begin
-      drops_now = {1'b0, packet_open} + {1'b0, header_reserved};
+      drops_now = {1'b0, packet_open} + {1'b0, header_reserved && !header_absent_reference};
     end
     if (payload) begin
       case (state)
         Idle: drops_now = 2'd1;
-        RegisterPacket: drops_now = {1'b0, !(address_page || address_user)};
+        RegisterPacket: drops_now = {1'b0, !(address_page || address_user || address_absent)};
         ReferencePacket: drops_now = {1'b0, queue_full};
         default: drops_now = 2'd0;
       endcase
@@ -160,6 +169,15 @@ module laurel_hrx_config_decoder #(
       end else if (payload && (state == ReferencePacket || state == Discard)) begin
         reference_index <= reference_index + 4'd1;
       end
+    end
+  end
+
+  // Keep the class of the last header
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      address_absent <= 1'b0;
+    end else if (header) begin
+      address_absent <= header_absent;
     end
   end
 
