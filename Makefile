@@ -310,9 +310,6 @@ clean-layout:
 include model/model.mk
 include tb/sim.mk
 include tests/formal/formal.mk
-include eco/eco2.mk
-include eco/eco2_layout.mk
-include eco/eco2_checks.mk
 include ci.mk
 include signoff.mk
 include views.mk
@@ -342,14 +339,6 @@ help:
 	@echo "  power-breakdown      each level's sign-off power by group into build/power"
 	@echo "  power-sum            workload power of the four partition copies and the top's own cells"
 	@echo "  gating-compare       the RTL against the ungated base, cycle by cycle at every port"
-	@echo "  eco2-layers          the ECO's GDS against the base, only Metal1 to Metal4 and Via1 to Via3 may differ"
-	@echo "  eco2-layers-bad      shows that it fails a Metal5 shape, a moved Via4 and a moved cell"
-	@echo "  base-freeze          writes the base's DEF checksum and GDS layer digests into $(BASE_FROZEN)"
-	@echo "  base-check base-check-bad   checks the base against that file, and shows that a changed checksum fails"
+	@echo "  release-freeze       writes both levels' DEF checksums and the top's GDS layer digests into $(RELEASE_FROZEN)"
+	@echo "  release-check release-check-bad   checks the layouts against that file, and shows that a changed checksum fails"
 	@echo "  clean-layout"
-	@echo "ECO 2 targets:"
-	@echo "  eco2-source          patched copy of rtl, tb, model, cases and interface in build/eco2"
-	@echo "  eco2-synth           synthesis of the patched RTL into build/eco2/synth.v"
-	@echo "  eco2-model-check     self-checks of the patched model; eco2-model-check-bad on bad inputs"
-	@echo "  eco2-bench           sign-off's bench on the copy; eco2-bench-bad runs its cases on faulty RTL"
-	@echo "  eco2-proof           drop count of the patched decoder against the base; eco2-proof-bad on faulty twins"

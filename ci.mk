@@ -97,7 +97,7 @@ hrx-early: $(HRX_DIR)/synth.v
 	$(SIGNOFF) signoff/laurel_hrx.toml --early $< --out $(CI_DIR)/signoff/laurel_hrx.early
 
 # CI steps in order
-.PHONY: ci ci-bench ci-partition ci-model ci-proofs ci-eco2 ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-bench ci-partition ci-model ci-proofs ci-flow ci-equiv ci-early ci-floorplan
 .PHONY: ci-mutants ci-partition-mutants
 ci-bench:
 	$(SIGNOFF) signoff/laurel_hrx.toml --only lock,design,bench,coverage --out $(CI_DIR)/signoff/laurel_hrx.bench
@@ -208,9 +208,6 @@ ci-model: model-check model-check-bad cases-check cases-check-bad case-mutants
 
 ci-proofs: mutant-proofs mutant-proofs-bad mutant-weaknesses count-proofs count-proofs-bad
 
-# Patch set of ECO 2, its cases, model checks and proof, in about 20 s
-ci-eco2: eco2-source eco2-model-check eco2-model-check-bad eco2-proof eco2-proof-bad
-
 ci-flow: $(CORR_STITCHED).odb corr-placed-check corr-placed-check-bad
 
 ci-equiv: corr-equiv
@@ -219,7 +216,7 @@ ci-early: corr-early hrx-early
 
 ci-floorplan: corr-check check-floorplan-bad
 
-CI_STEPS ?= ci-bench ci-partition ci-model ci-proofs ci-eco2 ci-flow ci-equiv ci-early ci-floorplan \
+CI_STEPS ?= ci-bench ci-partition ci-model ci-proofs ci-flow ci-equiv ci-early ci-floorplan \
 	ci-mutants ci-partition-mutants
 
 # Run the steps one at a time, stop at the first failure and print their times

@@ -280,22 +280,19 @@ OWN_CHECKS := flat-timing ir-hierarchy rc-correlation stage-margins
 project-checks: $(OWN_CHECKS)
 project-checks-bad: $(OWN_CHECKS:%=%-bad)
 
-# Whole sign-off: both levels from the RTL to GDS, ECO 2 on the frozen top,
-# sign-off of each configuration in turn, then every project check
+# Whole sign-off: both levels from the RTL to GDS, sign-off of each
+# configuration in turn, then every project check with its faulty twins
 # A failed sign-off run or check does not stop the others, so that all
-# results are printed together, and the target fails at the end. The base
-# must equal its frozen checksums before the ECO is built. The checks that
-# judge a top layout or netlist run on the ECO top, which is the one handed
-# off (eco2-checks), and the correlation checks on the base flow's layouts.
-SIGNOFF_CONFIGS ?= signoff/laurel_corr.toml signoff/laurel_hrx.toml signoff/laurel_hrx_eco2.toml
-SIGNOFF_CHECKS ?= rc-correlation stage-margins corner-capacitance check-floorplan count-proofs gating-compare \
-	base-check eco2-proof eco2-plan-bad eco2-layers eco2-checks
+# results are printed together, and the target fails at the end. The release
+# check compares the layouts with the frozen checksums of the release.
+SIGNOFF_CONFIGS ?= signoff/laurel_corr.toml signoff/laurel_hrx.toml
+SIGNOFF_CHECKS ?= $(OWN_CHECKS) scan-shift xprop tm2-spacing check-floorplan check-floorplan-top corner-capacitance \
+	count-proofs gating-compare power-sum xprop-bad tm2-spacing-bad flat-timing-bad check-floorplan-top-bad \
+	power-sum-bad release-check release-check-bad
 
 .PHONY: signoff signoff-steps
 signoff:
 	$(MAKE) --no-print-directory route gds corr-views
-	$(MAKE) --no-print-directory base-check
-	$(MAKE) --no-print-directory eco2
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
@@ -321,8 +318,8 @@ signoff-steps:
 # The copy holds the layout still for the hours that the run takes. The
 # partition's GDS is judged by its own sign-off run, whose report goes along.
 EXTRA_DRC_DIR := $(BUILD_ROOT)/extra_drc
-EXTRA_DRC_HRX_DIR ?= $(ECO2_HRX_DIR)
-EXTRA_DRC_SYNTH ?= $(ECO2_DIR)/synth.v
+EXTRA_DRC_HRX_DIR ?= $(HRX_DIR)
+EXTRA_DRC_SYNTH ?= $(HRX_DIR)/synth.v
 
 .PHONY: extra-rules-drc
 extra-rules-drc:

@@ -5,9 +5,9 @@ VIEWS_OPENROAD := openroad -no_splash -no_init -threads 4 -exit
 comma := ,
 space := $(subst ,, )
 
-# The top's views are those of the ECO top, with its sign-off run
-VIEWS_HRX_DIR ?= $(ECO2_HRX_DIR)
-VIEWS_HRX_RUN ?= laurel_hrx_eco2
+# The top's views and the sign-off run that goes with them
+VIEWS_HRX_DIR ?= $(CHECK_HRX_DIR)
+VIEWS_HRX_RUN ?= laurel_hrx
 VIEWS_LEVELS = --level laurel_corr $(CHECK_CORR_DIR) $(subst $(space),$(comma),$(CORR_SRAMS)) \
 	--level laurel_hrx $(VIEWS_HRX_DIR) $(subst $(space),$(comma),$(HRX_SRAMS)) --run laurel_hrx $(VIEWS_HRX_RUN)
 
