@@ -62,34 +62,47 @@ gate-enables:
 		|| { echo "gate-enables: u_decoder_gate in $(DECODER_GATE_RTL) differs from decoder_harness.sv"; exit 1; }
 	@echo "gate-enables: the harnesses match $(DECISION_GATE_RTL) and $(DECODER_GATE_RTL)"
 
-# Proofs of the status counts' cut and hold
+# Proofs of the status counts' cut and hold, and of the decoder's packet rules
 # The bad task reads a faulty copy of each counting block in which a full
-# count wraps, so that it must fail on the hold at 65,535.
-COUNT_PROOFS := sample_sets packets_dropped
+# count wraps, so that it must fail on the hold at 65,535. The task reach
+# must reach every cover of the packet rules.
 COUNT_FAULTY_DIR := $(FORMAL_DIR)/count_faulty
+COUNT_RUNS := sample_sets:proof: packets_dropped:proof: packets_dropped:reach:
 
-# Run one task of each count proof into its own folder
-# $(1) task, $(2) verdict it must give, $(3) assertion that must fail, if any
+# Runs that must fail, each with the assertions that must be among its failures
+COUNT_BAD_RUNS := sample_sets:bad:full_hold packets_dropped:bad:full_hold,drop_counted
+
+# Run count proof tasks, each into its own folder
+# $(1) runs as proof:task:assertions, with no assertions for a task that must pass
 define run_count_proofs
 	@mkdir -p $(FORMAL_DIR)
 	@failed=0; \
-	for proof in $(COUNT_PROOFS); do \
+	for run in $(1); do \
+		proof=$${run%%:*}; rest=$${run#*:}; task=$${rest%%:*}; wanted=$${rest#*:}; \
 		start=$$(date +%s); \
-		log=$(FORMAL_DIR)/$${proof}_$(1).log; \
+		log=$(FORMAL_DIR)/$${proof}_$${task}.log; \
 		(cd tests/formal && COUNT_FAULTY_DIR=$(abspath $(COUNT_FAULTY_DIR)) \
-			sby -f -d $(abspath $(FORMAL_DIR))/$${proof}_$(1) $$proof.sby $(1)) > $$log 2>&1; \
+			sby -f -d $(abspath $(FORMAL_DIR))/$${proof}_$${task} $$proof.sby $$task) > $$log 2>&1; \
 		verdict=$$(grep -o 'DONE ([A-Z]*' $$log | cut -c7-); \
-		failing=$$(grep -m 1 -o 'basecase: .*Assert failed in [^ ]* [^ ]*' $$log | sed 's/.* //'); \
-		[ "$$verdict" = $(2) ] || failed=$$((failed + 1)); \
-		[ -z "$(3)" ] || [ "$${failing##*.}" = "$(3)" ] || failed=$$((failed + 1)); \
-		printf '%-16s %-5s %-7s %4d s  %s\n' $$proof $(1) "$${verdict:-ERROR}" $$(( $$(date +%s) - start )) "$$failing"; \
+		failing=$$(grep -o 'basecase: .*Assert failed in [^ ]* [^ ]*' $$log | sed 's/.* //' | sort -u | paste -sd ' '); \
+		good=1; \
+		if [ -z "$$wanted" ]; then \
+			[ "$$verdict" = PASS ] || good=0; \
+		else \
+			[ "$$verdict" = FAIL ] || good=0; \
+			for assertion in $${wanted//,/ }; do \
+				printf '%s\n' $$failing | sed 's/.*\.//' | grep -qx $$assertion || good=0; \
+			done; \
+		fi; \
+		[ $$good -eq 1 ] || failed=$$((failed + 1)); \
+		printf '%-16s %-17s %-7s %4d s  %s\n' $$proof $$task "$${verdict:-ERROR}" $$(( $$(date +%s) - start )) "$$failing"; \
 	done; \
-	[ $$failed -eq 0 ] || { echo "count $(1): not every proof gave $(2)$(if $(3), at $(3)), logs in $(FORMAL_DIR)"; exit 1; }
+	[ $$failed -eq 0 ] || { echo "count proofs: $$failed of $(words $(1)) runs did not give the verdict and assertions wanted, logs in $(FORMAL_DIR)"; exit 1; }
 endef
 
 .PHONY: count-proofs count-proofs-bad
 count-proofs:
-	$(call run_count_proofs,proof,PASS,)
+	$(call run_count_proofs,$(COUNT_RUNS))
 
 # Remove the hold of every count, each edit checked to have matched
 count-proofs-bad:
@@ -103,4 +116,4 @@ count-proofs-bad:
 	done
 	@[ $$(diff rtl/top/laurel_hrx_sample_sets.sv $(COUNT_FAULTY_DIR)/laurel_hrx_sample_sets.sv | grep -c '^>') -eq 3 ] \
 		|| { echo "count-proofs-bad: not all three set counts lost their hold"; exit 1; }
-	$(call run_count_proofs,bad,FAIL,full_hold)
+	$(call run_count_proofs,$(COUNT_BAD_RUNS))
