@@ -69,8 +69,22 @@ gate-enables:
 COUNT_FAULTY_DIR := $(FORMAL_DIR)/count_faulty
 COUNT_RUNS := sample_sets:proof: packets_dropped:proof: packets_dropped:reach:
 
+# Faulty twins of the decoder, each one edit of the RTL
+# narrow loads address_absent only at register headers, which the ports do
+# not see, because only an open register packet reads it. It can fail only
+# the state assertion absent_class.
+DECODER_TWINS := counted_write counted_reference masked_header masked_reset narrow
+twin_edit_counted_write := s/ || address_user || address_absent)}/ || address_user)}/
+twin_edit_counted_reference := s/ && !header_absent_reference}/}/
+twin_edit_masked_header := s/drops_now = {1'b0, packet_open} + /drops_now = {1'b0, packet_open \&\& !address_absent} + /
+twin_edit_masked_reset := s/if (stream_closed && packet_open) begin/if (stream_closed \&\& packet_open \&\& !address_absent) begin/
+twin_edit_narrow := /address_absent <= 1'b0;/,/address_absent <= header_absent;/s/end else if (header) begin/end else if (header \&\& kind == 2'd0) begin/
+
 # Runs that must fail, each with the assertions that must be among its failures
-COUNT_BAD_RUNS := sample_sets:bad:full_hold packets_dropped:bad:full_hold,drop_counted
+COUNT_BAD_RUNS := sample_sets:bad:full_hold packets_dropped:bad:full_hold,drop_counted \
+	packets_dropped:counted_write:absent_uncounted packets_dropped:counted_reference:absent_uncounted \
+	packets_dropped:masked_header:drop_counted packets_dropped:masked_reset:drop_counted \
+	packets_dropped:narrow:absent_class
 
 # Run count proof tasks, each into its own folder
 # $(1) runs as proof:task:assertions, with no assertions for a task that must pass
@@ -104,8 +118,16 @@ endef
 count-proofs:
 	$(call run_count_proofs,$(COUNT_RUNS))
 
+# Make one twin of the decoder, the edit checked to have changed one line
+$(COUNT_FAULTY_DIR)/%/laurel_hrx_config_decoder.sv: rtl/top/laurel_hrx_config_decoder.sv tests/formal/formal.mk
+	@mkdir -p $(dir $@)
+	@sed -e "$(twin_edit_$*)" $< > $@.tmp
+	@[ -n "$(twin_edit_$*)" ] && [ $$(diff $< $@.tmp | grep -c '^>') -eq 1 ] \
+		|| { echo "count-proofs-bad: the edit of twin $* does not change exactly one line of $<"; exit 1; }
+	@mv $@.tmp $@
+
 # Remove the hold of every count, each edit checked to have matched
-count-proofs-bad:
+count-proofs-bad: $(foreach twin,$(DECODER_TWINS),$(COUNT_FAULTY_DIR)/$(twin)/laurel_hrx_config_decoder.sv)
 	@mkdir -p $(COUNT_FAULTY_DIR)
 	@sed -e "s/ && \(received\|flagged\|dropped\) != 16'hffff//" rtl/top/laurel_hrx_sample_sets.sv \
 		> $(COUNT_FAULTY_DIR)/laurel_hrx_sample_sets.sv
