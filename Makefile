@@ -310,6 +310,7 @@ clean-layout:
 include model/model.mk
 include tb/sim.mk
 include tests/formal/formal.mk
+include tests/units/units.mk
 include eco/eco2.mk
 include eco/eco2_layout.mk
 include eco/eco2_checks.mk
