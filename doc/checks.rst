@@ -445,7 +445,9 @@ A set count can reach its stop only before the first report, after 65,536
 sample periods without a frame mark, which is too long for the bench.
 ``make count-proofs`` proves with SymbiYosys, by k-induction on z3, that each
 of the three set counts and the dropped packet count follows the rules below
-at every clock edge. Both proofs take about a second.
+at every clock edge. It also proves the packet count against the packet
+rules of the interface (Packet rules of the decoder) and runs the covers of
+that proof. The three runs take about a second each.
 
 .. list-table::
    :header-rows: 1
@@ -463,13 +465,184 @@ at every clock edge. Both proofs take about a second.
      - count plus the cycle's outcomes
 
 Every input of the block is free, and the counts start from any value, so a
-full count is one step from the start. The harness takes the outcomes from
-the block's own strobes (``received_now``, ``flagged_now``, ``dropped_now``
-and ``drops_now``), so the proofs cover the counting and not the
+full count is one step from the start. The sample set harness takes the
+outcomes from the block's own strobes (``received_now``, ``flagged_now`` and
+``dropped_now``), so that proof covers the counting and not the
 classification, which the bench covers. ``make count-proofs-bad`` writes
 copies of the two blocks in which a full count wraps (``build/formal/count_faulty``)
 and passes only when each proof fails at the hold. The files are in
 ``tests/formal`` and the runs in ``build/formal``.
+
+Packet rules of the decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The harness of the packet count (``packets_dropped_harness.sv``) keeps its own
+model of the packet outcomes of the interface specification (Laurel-HRX
+interface, sections Configuration packets and Reports), apart from the
+decoder, and proves three clauses on ``packets_dropped`` at every edge after
+the first. A word of a packet for users 12 to 15 is a register header to
+0x1C0 to 0x1FF, the payload word that completes such a write, a reference
+header whose user field is 12 to 15, or any payload word after that header
+up to the next header or stream reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Cycle before the edge
+     - Count after the edge
+   * - ``absent_uncounted``
+     - takes a word of a packet for users 12 to 15
+     - the count stepped by the other drops of that cycle only
+   * - ``drop_counted``
+     - one or two drops, including the close of an open write to 0x1C0 to
+       0x1FF by a header or a stream reset
+     - the count plus the drops, or the drops alone after a cut, or 65,535
+       where the sum passes it
+   * - ``count_held``
+     - neither of the above
+     - the count, or 0 after a cut
+
+A reference packet for users 12 to 15 is never counted, whether it carries
+16 payload words, fewer or more, because its payload words are discarded
+until the next header. So the incomplete packet for users 12 to 15 whose
+drop counts is always a register write.
+
+The proof starts from any count, 65,535 included, and from any packet state.
+In the first cycle the harness takes as given that the decoder's state, the
+class registers of its last header and its reference word index match the
+model. Every later cycle proves the same match (``packet_state``,
+``register_class``, ``absent_class`` and ``reference_count``), which also
+carries the induction at depth 4. The harness assumes that ``take_valid``
+and ``stream_closed`` are never high in the same cycle, because the word take
+sets the first only while the stream side is out of reset and the second
+only while it is in reset. The task ``reach`` must reach each of these
+covers, so that no clause holds only because its cycle cannot occur:
+
+* a complete write to 0x1C0 to 0x1FF, and a reference payload word for users
+  12 to 15, each at a count of 65,535
+* a write to 0x1C0 to 0x1FF closed by a header, and one closed by a stream
+  reset
+* a reference header for users 12 to 15 that closes another packet
+* two drops at a count of 65,534
+* a word of a packet for users 12 to 15 in a cut cycle
+
+``make count-proofs-bad`` also makes five faulty twins of the decoder in
+``build/formal/count_faulty``, each by one edit that must change exactly one
+line, and passes only when each fails among others at the assertion below.
+The wrapping copy of the decoder must fail at both ``full_hold`` and
+``drop_counted``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Twin
+     - Change to the decoder
+     - Failing assertion
+   * - ``counted_write``
+     - counts the payload word of a complete write to 0x1C0 to 0x1FF
+     - ``absent_uncounted``
+   * - ``counted_reference``
+     - counts a reference header for users 12 to 15 as a reserved kind
+     - ``absent_uncounted``
+   * - ``masked_header``
+     - masks the drop of an open write to 0x1C0 to 0x1FF closed by a header
+     - ``drop_counted``
+   * - ``masked_reset``
+     - masks the same drop at a stream reset
+     - ``drop_counted``
+   * - ``narrow``
+     - loads ``address_absent`` only at register headers
+     - ``absent_class``
+
+The twin ``narrow`` cannot change the count, because only an open register
+packet reads ``address_absent`` and only a register header opens one. It
+fails only the state assertion, and the decoder bench below passes it.
+
+With ``make count-proofs count-proofs-bad`` at commit 83a0cce both proofs
+and the covers passed in 1 s each, and every twin failed at step 1 at the
+assertion in the table. On the same commit, a copy of the harness in which
+one cover asks for a word of a packet for users 12 to 15 in a cycle that
+closes the stream, which the assumption rules out, gave ``reach`` FAIL with
+that cover unreached (``sby -f packets_dropped.sby reach``, run by hand on
+the copy).
+
+Note what the proof does not show. It reads the decoder alone on a free
+clock, so its clock gate is left out (the proof ``decoder_gate`` shows that
+the gated decoder equals one clocked in every cycle). It judges the count
+only, not the queue pushes or the register writes.
+
+Decoder bench
+~~~~~~~~~~~~~
+
+``make decoder-bench`` builds ``tests/units/decoder_bench.sv`` with the
+decoder alone in Verilator and checks ``packets_dropped`` in every cycle
+against the bench's own model of the packet rules. It runs these phases in
+turn, then 200,000 cycles of random words, stream resets, cuts, queue-full
+cycles and core resets (``DECODER_BENCH_SEED``, 1 by default):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Contents
+   * - complete packets
+     - writes to 0x1C0, 0x1FF and 0x1D3, reference packets for users 13 and
+       14 (the second with a 17th payload word), each followed by a drop
+   * - cut by a header
+     - writes to 0x1D3 and 0x1E0 and reference packets for users 12, 15 and
+       13 closed by the next header, then a drop
+   * - cut by a stream reset
+     - a write to 0x1C8 and a reference packet for user 12 closed by a
+       stream reset, then a drop
+   * - closing headers
+     - headers for users 12 to 15 that close another packet
+   * - queue full
+     - two reference packets for user 4, the queue full on the sixth payload
+       word of one and on the last of the other
+   * - cuts
+     - cuts on a drop, on a word for users 12 to 15 and in the cycles
+       between
+   * - stop at 65,535
+     - 65,540 payload words outside a packet, then packets for users 12 to
+       15 and drops at the full count, and a cut
+   * - core reset
+     - core resets inside a write to 0x1C9 and a reference packet for user
+       13
+
+The bench tallies each way a packet for users 12 to 15 ends and whether the
+next word or stream reset carries a drop. It fails on any count mismatch,
+on an ending that was never followed by a drop and when no drop met the
+full count. ``make decoder-bench-bad`` runs the bench on the four twins that
+change the count and passes only when each fails with a ``CHECK`` line on
+the packet count.
+
+With ``make decoder-bench decoder-bench-bad`` at commit 83a0cce the bench
+ran 265,891 cycles with no mismatch, 130,748 drops, and 7 drops held at
+65,535, in 0.2 s after a build of 6 s. Each ending was seen at least 16
+times and followed by a drop at least 3 times. The twins failed as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Twin
+     - First failing check
+   * - ``counted_write``
+     - cycle 8, a complete write to 0x1C0: 1 packet dropped, expected 0
+   * - ``counted_reference``
+     - cycle 13, a reference header for user 13: 3, expected 2
+   * - ``masked_header``
+     - cycle 60, a write to 0x1D3 closed by a header: 5, expected 6
+   * - ``masked_reset``
+     - cycle 108, a write to 0x1C8 closed by a stream reset: 13, expected 14
+
+Built by hand with the same flags on the same commit, the bench failed on
+the wrapping copy of the decoder at cycle 65,754 (0 packets dropped,
+expected 65,535) and passed on the twin ``narrow``. A copy of the bench
+without its complete reference packets and random cycles failed on the
+missing ending.
+CI runs ``count-proofs`` and ``count-proofs-bad`` in ``ci-proofs``. The
+decoder bench is not in a CI step.
 
 Test cases
 ----------
