@@ -62,37 +62,72 @@ gate-enables:
 		|| { echo "gate-enables: u_decoder_gate in $(DECODER_GATE_RTL) differs from decoder_harness.sv"; exit 1; }
 	@echo "gate-enables: the harnesses match $(DECISION_GATE_RTL) and $(DECODER_GATE_RTL)"
 
-# Proofs of the status counts' cut and hold
+# Proofs of the status counts' cut and hold, and of the decoder's packet rules
 # The bad task reads a faulty copy of each counting block in which a full
-# count wraps, so that it must fail on the hold at 65,535.
-COUNT_PROOFS := sample_sets packets_dropped
+# count wraps, so that it must fail on the hold at 65,535. The task reach
+# must reach every cover of the packet rules.
 COUNT_FAULTY_DIR := $(FORMAL_DIR)/count_faulty
+COUNT_RUNS := sample_sets:proof: packets_dropped:proof: packets_dropped:reach:
 
-# Run one task of each count proof into its own folder
-# $(1) task, $(2) verdict it must give, $(3) assertion that must fail, if any
+# Faulty twins of the decoder, each one edit of the RTL
+# narrow loads address_absent only at register headers, which the ports do
+# not see, because only an open register packet reads it. It can fail only
+# the state assertion absent_class.
+DECODER_TWINS := counted_write counted_reference masked_header masked_reset narrow
+twin_edit_counted_write := s/ || address_user || address_absent)}/ || address_user)}/
+twin_edit_counted_reference := s/ && !header_absent_reference}/}/
+twin_edit_masked_header := s/drops_now = {1'b0, packet_open} + /drops_now = {1'b0, packet_open \&\& !address_absent} + /
+twin_edit_masked_reset := s/if (stream_closed && packet_open) begin/if (stream_closed \&\& packet_open \&\& !address_absent) begin/
+twin_edit_narrow := /address_absent <= 1'b0;/,/address_absent <= header_absent;/s/end else if (header) begin/end else if (header \&\& kind == 2'd0) begin/
+
+# Runs that must fail, each with the assertions that must be among its failures
+COUNT_BAD_RUNS := sample_sets:bad:full_hold packets_dropped:bad:full_hold,drop_counted \
+	packets_dropped:counted_write:absent_uncounted packets_dropped:counted_reference:absent_uncounted \
+	packets_dropped:masked_header:drop_counted packets_dropped:masked_reset:drop_counted \
+	packets_dropped:narrow:absent_class
+
+# Run count proof tasks, each into its own folder
+# $(1) runs as proof:task:assertions, with no assertions for a task that must pass
 define run_count_proofs
 	@mkdir -p $(FORMAL_DIR)
 	@failed=0; \
-	for proof in $(COUNT_PROOFS); do \
+	for run in $(1); do \
+		proof=$${run%%:*}; rest=$${run#*:}; task=$${rest%%:*}; wanted=$${rest#*:}; \
 		start=$$(date +%s); \
-		log=$(FORMAL_DIR)/$${proof}_$(1).log; \
+		log=$(FORMAL_DIR)/$${proof}_$${task}.log; \
 		(cd tests/formal && COUNT_FAULTY_DIR=$(abspath $(COUNT_FAULTY_DIR)) \
-			sby -f -d $(abspath $(FORMAL_DIR))/$${proof}_$(1) $$proof.sby $(1)) > $$log 2>&1; \
+			sby -f -d $(abspath $(FORMAL_DIR))/$${proof}_$${task} $$proof.sby $$task) > $$log 2>&1; \
 		verdict=$$(grep -o 'DONE ([A-Z]*' $$log | cut -c7-); \
-		failing=$$(grep -m 1 -o 'basecase: .*Assert failed in [^ ]* [^ ]*' $$log | sed 's/.* //'); \
-		[ "$$verdict" = $(2) ] || failed=$$((failed + 1)); \
-		[ -z "$(3)" ] || [ "$${failing##*.}" = "$(3)" ] || failed=$$((failed + 1)); \
-		printf '%-16s %-5s %-7s %4d s  %s\n' $$proof $(1) "$${verdict:-ERROR}" $$(( $$(date +%s) - start )) "$$failing"; \
+		failing=$$(grep -o 'basecase: .*Assert failed in [^ ]* [^ ]*' $$log | sed 's/.* //' | sort -u | paste -sd ' '); \
+		good=1; \
+		if [ -z "$$wanted" ]; then \
+			[ "$$verdict" = PASS ] || good=0; \
+		else \
+			[ "$$verdict" = FAIL ] || good=0; \
+			for assertion in $${wanted//,/ }; do \
+				printf '%s\n' $$failing | sed 's/.*\.//' | grep -qx $$assertion || good=0; \
+			done; \
+		fi; \
+		[ $$good -eq 1 ] || failed=$$((failed + 1)); \
+		printf '%-16s %-17s %-7s %4d s  %s\n' $$proof $$task "$${verdict:-ERROR}" $$(( $$(date +%s) - start )) "$$failing"; \
 	done; \
-	[ $$failed -eq 0 ] || { echo "count $(1): not every proof gave $(2)$(if $(3), at $(3)), logs in $(FORMAL_DIR)"; exit 1; }
+	[ $$failed -eq 0 ] || { echo "count proofs: $$failed of $(words $(1)) runs did not give the verdict and assertions wanted, logs in $(FORMAL_DIR)"; exit 1; }
 endef
 
 .PHONY: count-proofs count-proofs-bad
 count-proofs:
-	$(call run_count_proofs,proof,PASS,)
+	$(call run_count_proofs,$(COUNT_RUNS))
+
+# Make one twin of the decoder, the edit checked to have changed one line
+$(COUNT_FAULTY_DIR)/%/laurel_hrx_config_decoder.sv: rtl/top/laurel_hrx_config_decoder.sv tests/formal/formal.mk
+	@mkdir -p $(dir $@)
+	@sed -e "$(twin_edit_$*)" $< > $@.tmp
+	@[ -n "$(twin_edit_$*)" ] && [ $$(diff $< $@.tmp | grep -c '^>') -eq 1 ] \
+		|| { echo "count-proofs-bad: the edit of twin $* does not change exactly one line of $<"; exit 1; }
+	@mv $@.tmp $@
 
 # Remove the hold of every count, each edit checked to have matched
-count-proofs-bad:
+count-proofs-bad: $(foreach twin,$(DECODER_TWINS),$(COUNT_FAULTY_DIR)/$(twin)/laurel_hrx_config_decoder.sv)
 	@mkdir -p $(COUNT_FAULTY_DIR)
 	@sed -e "s/ && \(received\|flagged\|dropped\) != 16'hffff//" rtl/top/laurel_hrx_sample_sets.sv \
 		> $(COUNT_FAULTY_DIR)/laurel_hrx_sample_sets.sv
@@ -103,4 +138,4 @@ count-proofs-bad:
 	done
 	@[ $$(diff rtl/top/laurel_hrx_sample_sets.sv $(COUNT_FAULTY_DIR)/laurel_hrx_sample_sets.sv | grep -c '^>') -eq 3 ] \
 		|| { echo "count-proofs-bad: not all three set counts lost their hold"; exit 1; }
-	$(call run_count_proofs,bad,FAIL,full_hold)
+	$(call run_count_proofs,$(COUNT_BAD_RUNS))
