@@ -318,6 +318,7 @@ include signoff.mk
 include views.mk
 include tools/unit_sizes.mk
 include power.mk
+include area.mk
 include tests/compare/compare.mk
 include freeze.mk
 
@@ -341,6 +342,9 @@ help:
 	@echo "  views-sdc-check views-check   checks of the views; each has a -bad twin"
 	@echo "  power-breakdown      each level's sign-off power by group into build/power"
 	@echo "  power-sum            workload power of the four partition copies and the top's own cells"
+	@echo "  area-breakdown       cell area of both levels by unit and class at each stage, and the top die, into $(AREA_DIR)"
+	@echo "                       (reads the kept-hierarchy netlists of unit-sizes)"
+	@echo "  area-breakdown-bad   shows that it fails an unknown netlist statement and a DEF that lacks a cell"
 	@echo "  gating-compare       the RTL against the ungated base, cycle by cycle at every port"
 	@echo "  eco2-layers          the ECO's GDS against the base, only Metal1 to Metal4 and Via1 to Via3 may differ"
 	@echo "  eco2-layers-bad      shows that it fails a Metal5 shape, a moved Via4 and a moved cell"
