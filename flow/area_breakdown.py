@@ -913,12 +913,18 @@ def measure(design, classes, shares, source, area_of=None):
 
 def changes(before, after):
     """Area added, removed and resized by class between two stages, by instance name."""
-    found = defaultdict(lambda: {"added": 0.0, "added cells": 0, "removed": 0.0, "removed cells": 0, "resized": 0.0})
+    found = defaultdict(lambda: {"added": 0.0, "added cells": 0, "removed": 0.0, "removed cells": 0, "resized": 0.0,
+                                 "added by name": defaultdict(lambda: [0, 0.0])})
     old, new = before["cell_names"], after["cell_names"]
     for name, (master, kind, area) in new.items():
         if name not in old:
             found[kind]["added"] += area
             found[kind]["added cells"] += 1
+            prefix = re.match(r"[A-Za-z]*(_[A-Za-z]+)*", name).group() or "(numbered)"
+            if "." in name:
+                prefix = "(named after a load)"
+            found[kind]["added by name"][prefix][0] += 1
+            found[kind]["added by name"][prefix][1] += area
         elif old[name][2] != area:
             found[kind]["resized"] += area - old[name][2]
     for name, (master, kind, area) in old.items():
@@ -980,6 +986,12 @@ def format_changes(found, title):
                   totals[3] + row["removed cells"], totals[4] + row["resized"]]
     lines.append(f"  {'total':24s}{totals[0]:12.0f}{totals[1]:8d}{totals[2]:12.0f}{totals[3]:8d}{totals[4]:12.0f}"
                  f"{totals[0] + totals[2] + totals[4]:12.0f}")
+    for kind in ("buffers and inverters", "clock cells", "ties"):
+        if kind not in found:
+            continue
+        names = sorted(found[kind]["added by name"].items(), key=lambda item: -item[1][1])
+        lines.append(f"  added {kind} by instance name: "
+                     + ", ".join(f"{prefix} {count:,} cells {area:,.0f} um2" for prefix, (count, area) in names))
     return lines
 
 
