@@ -830,6 +830,61 @@ it. A register is gated when its clock pin hangs behind a clock gate through
 buffers only, and it has an enable multiplexer when the cell that drives its
 D pin has more than one input and takes the register's own Q.
 
+Area by unit and class
+----------------------
+
+``make area-breakdown`` measures the standard-cell area of both levels by
+unit and by class at four stages: the synthesized netlist, the same netlist
+with each flop at the size of its scan twin (the scan-ready area that the
+outline rule starts from), the scan-stitched layout and the routed layout.
+It also reads the netlists of ``make unit-sizes``, in which every cell's
+unit is known from its instance path, and reports how much of their area
+the unit rule puts in another unit, so you must run ``make unit-sizes``
+first. Its last step applies the outline rule of the specification
+(section Floorplan) to the measured areas and gives the parts of the top
+die, the worth of one point of partition area in the top die, and the
+partition area that a top die of ``AREA_TARGET_DIE`` needs. The classes and
+the unit rule are given in the run record Area of release 1.4, section
+Method.
+
+The run fails on a missing input, a netlist or DEF statement that it cannot
+read, a cell without a LEF view or a known function, a pin that the LEF
+lacks, a register outside every unit, a routed netlist whose cells differ
+from its DEF's, a table that does not add up to its level's cell area, and
+an outline rule that does not give the frozen dies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Time
+   * - ``make area-breakdown``
+     - both levels into ``build/area/area_laurel_corr.txt`` and
+       ``area_laurel_hrx.txt`` (with JSON twins), and the top die into
+       ``area_outline.txt``
+     - 25 s
+   * - ``make area-breakdown-bad``
+     - the partition with a netlist that holds an unknown statement, and
+       with a routed DEF that lacks one inverter, each of which must fail
+     - 15 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``AREA_CORR_DIR``, ``AREA_HRX_DIR``
+     - ``build/corr``, ``build/hrx``
+   * - ``AREA_TOP_DIR``
+     - ``AREA_HRX_DIR``; the routed top, ``build/eco2/hrx`` for the ECO top
+   * - ``AREA_UNIT_DIR``
+     - ``build/units``
+   * - ``AREA_PARTITION_LEF``
+     - ``AREA_CORR_DIR/abstract/laurel_corr.lef``
+   * - ``AREA_TARGET_DIE``
+     - 12,477,000 um2
+
 Frozen base of the top
 ----------------------
 
