@@ -1740,108 +1740,6 @@ power-sum`` measures the workload power of each of the four copies and of
 the top's own cells on the routed netlists and fails above 48.0 mW (checks
 guide, section Summed power).
 
-ECO 2
------
-
-Release 1.4 changes the configuration decoder of the top by a metal-only
-ECO from spare cells on the routed top of the release 1.4 base. The RTL, the model
-and the testbench stay frozen, and the change is the patch set in
-``eco/eco2``, which ``make eco2-source`` applies to a copy in ``build/eco2``
-(checks guide, section ECO 2).
-
-A 12-user part shares the host software of the 16-user part, which also
-writes the settings of users 12 to 15. In release 1.3 every such write is a
-counted packet drop, which hides real faults of the link in the status
-words. With ECO 2 a register write to an address from 0x1C0 to 0x1FF and a
-reference packet whose header names user 12 to 15 are discarded as before
-but are not counted as dropped (interface specification, section
-Configuration packets). Every other packet outcome, the cuts and stops of
-the counts, the reports and every other port are as in release 1.3 in every
-cycle. An incomplete packet for users 12 to 15, closed by a header or a
-stream reset, and every payload word outside a packet still count, because
-they show a fault of the link.
-
-Release 1.3 counts a reference header that names user 12 to 15 in the
-header's own cycle, as a reserved kind, so the patch masks that drop with
-gates on the header word alone, and with 12 users a header then counts
-only for kinds 2 and 3. A register write is counted when its payload word is
-taken, and the decoder keeps only the address class of the header, so the
-patch adds one register:
-
-.. list-table:: Register added by ECO 2
-   :header-rows: 1
-
-   * - register
-     - clock and reset
-     - loaded
-     - value
-   * - ``u_config_decoder.address_absent``
-     - ``core_clk`` ahead of the decoder's gate, core reset to 0
-     - at every header, held by a multiplexer in every other cycle
-     - 1 for a register header (kind 0) whose address bits [11:6] are
-       000111, 0 for any other header
-
-The register masks only the drop of a register packet's payload word, which
-is counted when none of ``address_page``, ``address_user`` and
-``address_absent`` is set. Because the register is loaded at every header
-and read only in an open register packet, a reference packet for user 5 that
-the next header cuts short after a write to user 13 still counts. A register
-loaded only at register headers and applied to every drop would hide that
-drop. The register runs on the free clock, as the spare scan flip-flop that
-builds it does, so the top passes ``core_clk`` to the decoder as
-``free_clk``.
-
-The bench of the copy runs the nine cases that the patched model writes, of
-which ``absent_users`` holds the orderings of packets for users 12 to 15 next
-to drops that count, and a proof sets the patched decoder against the base
-decoder. Both are described in the checks guide (section ECO 2).
-
-Layout of ECO 2
-~~~~~~~~~~~~~~~
-
-The ECO starts from the base top's final database after fill, and no cell
-is added, removed, moved or resized. ``flow/eco2_plan.py`` finds the nets
-that the change taps on the frozen netlist: registers by name, and every
-other net by its function on 1,024 random register values. It then applies
-the planned connections to a copy of the netlist and compares every
-register input with the patched synthesis on the same values. It stops on
-any difference, and ``make eco2-plan-bad`` shows it failing on a register
-that loads only at the headers of users 12 to 15.
-
-The change takes twelve cells of the two clusters nearest the decoder's
-registers.
-
-.. list-table:: Spare cells used by ECO 2
-   :header-rows: 1
-
-   * - function
-     - cells
-   * - address bits 11 to 6 and kind 0 of a header
-     - 2 NOR2, 3 NAND2, 1 NOR2 and an inverter
-   * - ``address_absent`` and its hold
-     - one scan flip-flop and the MUX2 (select on the header strobe)
-   * - payload drop of a register packet
-     - a NOR2 and an inverter on the OR of ``address_page`` and
-       ``address_user``, into the pin of the gate that forms that drop
-   * - reserved-header drop
-     - an inverter of ``take_word[29]``, into the two pins that took the
-       reserved-header term
-
-``flow/eco2.tcl`` makes the connections and removes the wiring of each net
-whose pins change. Every other net is then held: ``flow/eco2_hold.py`` turns
-its wiring into special wiring, which the router keeps fixed, except for the
-nets that stay below Metal5 and cross one of the fifteen changed cells (2 um
-round each), whose lower wiring is routed again so that the router can
-reach the pins. ``flow/eco2_route.tcl`` routes the changed and freed nets on
-Metal1 to Metal4 in a scratch session, and their wiring is spliced back
-into the base's DEF. Via4 and every layer above it are never written.
-
-The change's own estimate bounds the rerouted nets at 100. The change has
-25 nets (11 new, 10 that gain or lose a pin and the four cluster ties), and
-each of the fifteen changed cells is crossed by about four nets below
-Metal5 within 2 um. On the release 1.4 base the ECO routed 25 changed and
-58 freed nets again, and sign-off's frozen check counted 82 nets rerouted.
-
 Status counts per report
 ------------------------
 
@@ -1883,6 +1781,56 @@ interface's), so a set count never has an event in its cut cycle. Core reset
 clears every count, and no cut comes before the first report, so the first
 report counts from the reset.
 
+Packets for users 12 to 15
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 12-user part shares the host software of the 16-user part, which also
+writes the settings of users 12 to 15. The configuration decoder discards a
+complete register write to an address from 0x1C0 to 0x1FF and a reference
+packet whose header names user 12 to 15, and counts neither as dropped
+(interface specification, section Configuration packets). An incomplete
+packet for users 12 to 15, closed by a header or a stream reset, and every
+payload word outside a packet still count, because they show a fault of the
+link. Every other packet outcome, the cuts and stops of the counts and the
+reports are as described above.
+
+A reference header is counted in its own cycle, so the decoder leaves a
+header of kind 1 whose user bits [3:2] are 11 out of the reserved-header
+drop by looking at the header word alone. A header then counts as reserved
+only for kinds 2 and 3. A register write is counted when its payload word is
+taken, and the decoder keeps only the address class of the header by then,
+so one register holds the class of the last header:
+
+.. list-table:: Class register of the last header
+   :header-rows: 1
+
+   * - register
+     - clock and reset
+     - loaded
+     - value
+   * - ``u_config_decoder.address_absent``
+     - the decoder's gated clock, core reset to 0
+     - at every header
+     - 1 for a register header (kind 0) whose address bits [11:6] are
+       000111, 0 for any other header
+
+The register masks only the drop of a register packet's payload word, which
+is counted when none of ``address_page``, ``address_user`` and
+``address_absent`` is set. Because the register is loaded at every header
+and read only in an open register packet, a reference packet for user 5 that
+the next header cuts short after a write to user 13 still counts. A register
+loaded only at register headers and applied to every drop would hide that
+drop (design review of release 1.4, S1). The decoder's gate opens for every
+configuration word (section Gated cycles), so every header reaches the
+register without a free clock.
+
+Release 1.4 made this change as ECO 2, a metal-only ECO from spare cells on
+its routed top (commit 99337eb builds it). There the register was a spare
+scan flip-flop on the free clock, held by a spare multiplexer between
+headers. The ECO and the release are recorded in ``runs/eco2.rst`` and
+``runs/release_1_4.rst``. From release 1.5 on the change is part of the RTL,
+the reference model and the cases, and both levels are built from them.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -1897,3 +1845,13 @@ proves by k-induction on the sample-set unit and the configuration decoder
 that each count restarts at its cut, steps by the outcome of its cycle and
 holds when full, and ``make count-proofs-bad`` fails the same proofs at the
 hold on copies in which a full count wraps.
+
+The run ``absent_users`` (324,012 cycles) puts each way in which a packet for
+users 12 to 15 can end next to drops that still count, and ``config``
+expects 11 drops, because its writes to 0x1F6 and to user 12 and its
+reference packet for user 13 are discarded without a count. ``make
+count-proofs`` also proves the packet count against the packet outcomes of
+the interface from any count and packet state, and ``make decoder-bench``
+checks the decoder's count in every cycle against its own model of those
+outcomes. Both have faulty twins of the decoder that must fail (checks
+guide, sections Packet rules of the decoder and Decoder bench).
