@@ -184,15 +184,9 @@ Faulty inputs
        first Metal5 strap of VDD over the logic moved one row up onto a VSS
        rail, and with its die one site wider, each failing its own item of
        the floorplan check
-   * - ``check-floorplan-bad-top``
-     - the placed top with ``u_corr1`` moved a third of a site off the
-       top's grid
-   * - ``eco2-layers-bad``
-     - copies of the base's GDS with a 2 um square added on Metal5, with the
-       lowest Via4 of the grid moved 0.48 um east, and with the lowest cell
-       that has a signal pin moved 0.48 um east, each of which must fail,
-       after a copy with a 0.2 um by 1 um piece added on Metal2, which must
-       pass
+   * - ``check-floorplan-top-bad``
+     - the top's final DEF with ``u_corr1`` moved a third of a site off
+       the top's grid
    * - ``base-check-bad``
      - a copy of the frozen file with the first digit of the Via4 digest
        changed
@@ -641,8 +635,9 @@ the wrapping copy of the decoder at cycle 65,754 (0 packets dropped,
 expected 65,535) and passed on the twin ``narrow``. A copy of the bench
 without its complete reference packets and random cycles failed on the
 missing ending.
-CI runs ``count-proofs`` and ``count-proofs-bad`` in ``ci-proofs``. The
-decoder bench is not in a CI step.
+
+CI runs ``count-proofs``, ``count-proofs-bad``, ``decoder-bench`` and
+``decoder-bench-bad`` in ``ci-proofs``.
 
 Test cases
 ----------
@@ -655,159 +650,6 @@ expected word of ``workload`` in a copy of the cases and passes only when
 the comparison finds it. CI runs both, and ``make case-mutants``, which
 must see ``trackers`` pass on a copy of the RTL and fail on the two tracker
 mutants (Mutant survivors).
-
-ECO 2
------
-
-ECO 2 (specification, section ECO 2) is a patch set in ``eco/eco2`` that
-``make eco2-source`` applies to a copy of the RTL, testbench, model, cases
-and interface in ``build/eco2``. The patched model then writes every case of
-the copy again, so the copy's bench judges the ECO and the committed cases
-keep judging the base. A patch that no longer applies without fuzz stops the
-target.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - What it judges
-     - Time
-   * - ``make eco2-source``
-     - the copy with the patch set applied and its ten cases written
-     - 10 to 15 s
-   * - ``make eco2-model-check``
-     - the patched model's self-checks (``-bad``: each fails on its bad
-       input)
-     - 3 s
-   * - ``make eco2-bench``
-     - sign-off's design and bench checks of ``laurel_hrx_eco2``: the ten
-       runs on the patched RTL with the copy's cases
-     - 30 s
-   * - ``make eco2-bench-bad``
-     - the copy's ``config`` and ``absent_users`` on the unpatched RTL, and
-       ``absent_users`` on both faulty twins below, each of which must fail
-       on the packet count
-     - about 1.5 min
-   * - ``make eco2-proof``
-     - the drop count of the patched decoder against the base decoder
-     - under 1 s
-   * - ``make eco2-proof-bad``
-     - the same proof on both faulty twins, each of which must fail a rule
-       of the count
-     - under 1 s each
-
-CI runs ``eco2-source``, both model checks and both proof targets
-(``ci-eco2``, about 20 s). The bench of the copy and ``eco2-bench-bad`` are
-left out of CI.
-
-Bench on the copy
-~~~~~~~~~~~~~~~~~
-
-The copy's cases are the nine of the base as the patched model writes them,
-of which only ``config`` changes (11 packets dropped instead of 14, because
-its write to 0x1F6, its reference packet for user 13 and its write to user 12
-no longer count), and the new case ``absent_users`` (one frame, 324,012
-cycles, no user enabled). The new case puts one ordering in each of six
-periods, each next to drops that still count:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Period
-     - Words
-     - Drops counted
-   * - 100
-     - write to user 13, reference packet for user 5 cut short by the
-       header of a write to user 2, complete reference packet for user 13
-     - 1
-   * - 101
-     - write to user 13, two payload words outside a packet
-     - 2
-   * - 102
-     - header of a write to user 13, cut short by a write to user 2
-     - 1
-   * - 103
-     - header of a write to user 14, closed by a stream reset
-     - 1
-   * - 104
-     - payload word outside a packet, complete write to user 13, complete
-       reference packet for user 14, headers of kinds 3 and 2
-     - 3
-   * - 105
-     - writes to 0x1BF, 0x1C0, 0x1FF and 0x200, header of a write to user 3
-       cut short by a reference packet for user 15
-     - 3
-
-The report must show 540 sets received and 11 packets dropped. With ``make
-eco2-bench`` at commit ff64fb8 all nine runs passed, with 49 s of simulation
-against sign-off's budget of 40 s, which sign-off notes without failing. With
-``make eco2-bench-bad`` at commit 8301c74 the unpatched RTL counted 14 and 19
-packets dropped in ``config`` and ``absent_users``, and the twins counted 6
-and 3 in ``absent_users``, all against the model's 11. The other eight cases
-pass on both twins (``make sims`` with ``SIM_RTL_LISTS`` set to the lists
-that ``eco2-bench-bad`` writes in ``build/eco2/sim``, at commit c982818), so
-``absent_users`` is the only case that tells the twins from the ECO.
-
-Proof of the drop count
-~~~~~~~~~~~~~~~~~~~~~~~
-
-``eco2-proof`` sets the patched decoder beside the base decoder (the frozen
-file, renamed) on the same free inputs and proves with SymbiYosys, by
-k-induction on z3, that the queue push and entry and the write valid equal the
-base's in every cycle, that the write address and data equal them whenever
-the write is valid, and that the packet count follows the count rules of
-section Status counts with the base's drops of each cycle less one for each
-packet for users 12 to 15 that ends in it. Such a packet ends with the
-payload word of an open register packet whose last register header named
-0x1C0 to 0x1FF, as the harness records it, or with a reference header that
-names user 12 to 15, and the base must have counted it. So a complete packet
-for users 12 to 15 never changes the count, and every other drop counts
-once. Induction is helped by assertions that the two copies hold the same
-state, which are proved with the rest.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Twin
-     - Change to the patched decoder
-     - Failure at commit 8301c74
-   * - ``every``
-     - the register masks every drop of the count
-     - ``cut_restart`` at step 3: the header of a write to 0x1C0, then a
-       header that closes it
-   * - ``register``
-     - as ``every``, with the register loaded only at register headers
-     - ``cut_restart`` at step 3: a write to 0x1C0 closed by a header of
-       kind 2, whose two drops are both masked
-
-Note what the proof does not show. Both clocks of the patched decoder run
-from one clock, so the decoder's clock gate is left out, and the base
-decoder is taken as the reference for every outcome except the two that ECO
-2 changes. The proof reads the decoder alone, and the bench covers the path
-from the stream.
-
-Layout of ECO 2
-~~~~~~~~~~~~~~~
-
-``make eco2`` builds the ECO top in ``build/eco2/hrx`` from the base top's
-final database (specification, section Layout of ECO 2). Its first step,
-``flow/eco2_plan.py``, is also a check: it applies the planned connections to
-a copy of the base's netlist and compares every register input with the
-patched synthesis on 1,024 random states of the registers, the ports and the
-macro outputs, and stops on any difference. ``make eco2-plan-bad`` runs it
-with the register's multiplexer selected by its own input, so that it loads
-only at the headers of users 12 to 15, and passes only when the comparison
-fails (it fails at ``u_config_decoder.address_absent``). The comparison is
-random, not a proof; sign-off's ``equiv`` of ``laurel_hrx_eco2`` proves the
-ECO's netlist against the patched synthesis.
-
-The route of the changed nets reports its violations apart from those among
-the held wiring alone, which come from the conversion to special wiring and
-are never written back. The finishing step counts wiring faults and antenna
-violations on the whole ECO top. ``make eco2-checks`` runs the checks that
-judge a top layout on the ECO top (scan shift, four-state run, TM2.bR, flat
-timing, IR over both levels, the floorplan check and the summed power, each
-with its ``-bad`` twin), with the partition and its sign-off run of the base.
 
 Checks on other views
 ---------------------
@@ -1050,7 +892,8 @@ an outline rule that does not give the frozen dies.
    * - ``AREA_CORR_DIR``, ``AREA_HRX_DIR``
      - ``build/corr``, ``build/hrx``
    * - ``AREA_TOP_DIR``
-     - ``AREA_HRX_DIR``; the routed top, ``build/eco2/hrx`` for the ECO top
+     - ``AREA_HRX_DIR``, or another routed top built from it, such as
+       release 1.4's ECO top in the run record Area of release 1.4
    * - ``AREA_UNIT_DIR``
      - ``build/units``
    * - ``AREA_PARTITION_LEF``
