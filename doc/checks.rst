@@ -44,13 +44,25 @@ flow. ``CHECK_CORR_DIR`` and ``CHECK_HRX_DIR`` choose the level folders
      - 10 s
    * - ``make signoff``
      - both levels rebuilt to GDS with the partition views, a whole sign-off
-       run of each level, then every project check
+       run of each level, then the project checks and the release check on
+       the layouts that it built
      - over an hour
 
 Each target has a twin ending in ``-bad``, which runs the check on a faulty
 input and passes only if the check fails for the expected reason.
 ``make project-checks`` runs all project checks, and ``make signoff-steps``
 runs the sign-off part of ``make signoff`` on the layouts as they are.
+
+After ``signoff/laurel_corr.toml`` and ``signoff/laurel_hrx.toml``, ``make
+signoff`` runs the steps of ``SIGNOFF_CHECKS``: the first four checks of the
+table above, scan shift, the four-state run, TM2.bR spacing, the floorplan
+check of both levels, the corner capacitance, the count proofs, the gating
+comparison, the summed power, six faulty twins (``xprop-bad``,
+``tm2-spacing-bad``, ``flat-timing-bad``, ``check-floorplan-top-bad``,
+``power-sum-bad`` and ``release-check-bad``) and ``release-check`` (section
+Frozen release). A failed step does not stop the others. Each step's verdict
+goes to ``build/checks/signoff.txt``, and the target fails at the end if any
+step failed.
 
 Limits
 ------
@@ -187,7 +199,7 @@ Faulty inputs
    * - ``check-floorplan-top-bad``
      - the top's final DEF with ``u_corr1`` moved a third of a site off
        the top's grid
-   * - ``base-check-bad``
+   * - ``release-check-bad``
      - a copy of the frozen file with the first digit of the Via4 digest
        changed
 
@@ -901,57 +913,106 @@ an outline rule that does not give the frozen dies.
    * - ``AREA_TARGET_DIE``
      - 12,477,000 um2
 
-Frozen base of the top
-----------------------
+Frozen release
+--------------
 
-Release 1.4 freezes the routed top (``laurel_hrx``) as a base and then
-changes it by a metal-only ECO, which may change Metal1 to Metal4 and the
-vias between them (Via1 to Via3) and nothing else. The masks are made from
-the merged GDS that ``flow/gds_merge.py`` writes from the DEF and the GDS of
-the cells, the SRAMs and the partition, so the base is held by two checks.
-``make base-check`` compares the base as built with the checksums committed
-when it was frozen, and ``make eco2-layers`` compares the ECO's GDS with the
-base's, layer by layer. Both read the files where they stand, never start
-the flow, and exit non-zero on any difference, a missing or unreadable input
-or a line that they cannot read. Logs go to ``build/checks/freeze``.
+The routed layouts of a release are frozen so that a rebuild can be shown to
+give the same layouts, and so that a later metal-only ECO starts from
+exactly the released top. The masks are made from the merged GDS that
+``flow/gds_merge.py`` writes from the DEF and the GDS of the cells, the SRAMs
+and the partition, so the frozen file holds the SHA-256 of both levels'
+routed DEFs and the digests of the top's merged GDS, layer by layer. ``make
+release-freeze`` writes the file, and ``make release-check`` recomputes every
+figure and compares it with the file. Both read the files where they stand,
+never start the flow, and exit non-zero on any difference, a missing or
+unreadable input or a line that they cannot read. Logs go to
+``build/checks/freeze``.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - What it does
-     - Time
-   * - ``make base-freeze``
-     - writes the SHA-256 of ``final.def`` and the digests of ``final.gds``
-       in ``BASE_HRX_DIR`` into ``BASE_FROZEN``
-     - 20 s
-   * - ``make base-check``
-     - recomputes the same figures and compares them with ``BASE_FROZEN``
-     - 20 s
-   * - ``make eco2-layers``
-     - ``final.gds`` in ``ECO2_HRX_DIR`` against ``final.gds`` in
-       ``BASE_HRX_DIR``
-     - 30 to 40 s, more when many shapes differ
-   * - ``make base-check-bad``
-     - ``base-check`` on a copy of the frozen file with one changed digest
-     - 20 s
-   * - ``make eco2-layers-bad``
-     - ``eco2-layers`` on four changed copies of the base
-     - 3 min
+   * - ``make release-freeze``
+     - writes the size and SHA-256 of ``final.def`` in ``FREEZE_CORR_DIR``
+       and ``FREEZE_HRX_DIR`` and the digests of ``final.gds`` in
+       ``FREEZE_HRX_DIR`` into ``RELEASE_FROZEN``
+   * - ``make release-check``
+     - recomputes the same figures and compares them with
+       ``RELEASE_FROZEN``
+   * - ``make release-check-bad``
+     - ``release-check`` against a copy of ``RELEASE_FROZEN`` in which the
+       first digit of the Via4 digest (66/0) is changed, which must fail on
+       that layer
 
 .. list-table::
    :header-rows: 1
 
    * - Variable
      - Default
-   * - ``BASE_HRX_DIR``
+   * - ``FREEZE_CORR_DIR``
+     - ``build/corr``
+   * - ``FREEZE_HRX_DIR``
      - ``build/hrx``
-   * - ``ECO2_HRX_DIR``
-     - ``build/eco2/hrx``
-   * - ``BASE_FROZEN``
-     - ``flow/frozen/base_1_4.sha256``
-   * - ``BASE_FREEZE_NOTE``
-     - the text on the ``Layout`` line of the frozen file
+   * - ``RELEASE_FROZEN``
+     - ``flow/frozen/release_1_5.sha256``
+   * - ``RELEASE_FREEZE_NOTE``
+     - the text on the ``Layout`` line of the frozen file, by default
+       ``routed layouts of build/corr and build/hrx``
+
+``make signoff`` runs ``release-check`` and ``release-check-bad`` on the
+layouts that it has built. The file of release 1.5 is not written yet. The
+next release writes it with ``make release-freeze RELEASE_FREEZE_NOTE="..."``
+on its release build and commits it with its run record. Until then both
+steps fail, and so does ``make signoff``. At commit e302cc5, ``make
+release-check`` and ``make release-check-bad`` stopped with these lines::
+
+   release_check: FAIL: flow/frozen/release_1_5.sha256 does not exist
+   release-check-bad: flow/frozen/release_1_5.sha256 is missing
+
+The frozen file
+~~~~~~~~~~~~~~~
+
+The file begins with comment lines that name the command that wrote it, the
+layout (``RELEASE_FREEZE_NOTE``) and the input files. The lines after them
+are listed below. The file is never edited by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Contents
+   * - ``form VERSION``
+     - the version of the digests' text form, ``DIGEST_FORM`` in
+       ``flow/gds_layers.py``
+   * - ``def LEVEL BYTES SHA``
+     - the size and SHA-256 of the routed DEF of ``laurel_corr`` and of
+       ``laurel_hrx``, one line each
+   * - ``hierarchy CELLS INSTANCES SHA``
+     - the hierarchy digest of the top's GDS, with its cell and instance
+       counts
+   * - ``layer GDS NAME SHAPES SHA``
+     - for each layer and datatype of the top's GDS, its kit name, shape
+       count and digest
+
+A change to the text form of shapes or instances must raise ``DIGEST_FORM``,
+and the release must then be frozen again, because the check fails on a file
+of another form. The partition's GDS has no lines of its own, because its
+shapes are part of the top's merged GDS.
+
+A DEF is hashed as written, since it holds no date or tool version. The GDS
+holds the time of writing in its library header and in the header of every
+cell, so it is frozen by its digests, not by its bytes (section Runs of
+release 1.4).
+
+``release-check`` fails, naming each item, when a DEF's SHA-256, the
+hierarchy digest or a layer digest differs, or when an item is in only one
+of the file and the layouts. It also fails when the frozen file is missing,
+has no ``form``, ``def``, ``hierarchy`` or ``layer`` line, or has a line that
+it cannot read, and when a DEF or the GDS is missing, empty or unreadable.
+It cannot say which shapes differ, since the file holds digests only. To
+find them, compare the rebuilt top with a copy of the frozen one (section
+GDS layer digests).
 
 GDS layer digests
 ~~~~~~~~~~~~~~~~~
@@ -974,21 +1035,28 @@ A leaf cell whose shapes all lie on the metal and via layers, Metal1 to
 TopMetal2, is taken as a via. Its instances are counted as shapes of the
 cell that places them, on each layer of the via, and the via cells are left
 out of the hierarchy digest. A moved Via4 therefore shows as its cuts on
-Via4 and its pads on Metal4 and Metal5, and a Via2 that the ECO adds shows on
+Via4 and its pads on Metal4 and Metal5, and a Via2 that an ECO adds shows on
 Metal2, Via2 and Metal3 only. Every standard cell and fill cell of the kit
 has front-end layers, and so has every contact cell of the SRAMs, so these
-stay in the hierarchy. On release 1.3's top, 184 of the 494 cells are vias
-(86 of the router in the top and the partition, 98 inside the SRAMs), and
-the check compares 310 cells with 521,436 instances and 2,785,403 shapes,
-with the vias counted as shapes, on 39 layers.
+stay in the hierarchy.
 
-``eco2-layers`` takes the layer numbers that may change from the kit's
-KLayout layer properties (``sg13g2.lyp``). It fails when the kit does not
-name every layer of the first two rows below, or gives one number to a layer
-that may change and to one that may not. Every datatype of those numbers
-(drawing, pin, text, res and any other) may differ. The output has a row for
-each layer with the shapes of both files and those removed and added, and
-names the cells changed on the ECO's layers.
+A metal-only ECO may change Metal1 to Metal4 and the vias between them
+(Via1 to Via3) and nothing else. The script's ``compare`` command checks
+this on the ECO's GDS against the released top's, layer by layer. No make
+target runs it, so you run it in that Python with the kit's layer
+properties, for example::
+
+   $PYTHON_EXE flow/gds_layers.py \
+       --layers $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+       compare released/final.gds eco/final.gds
+
+It takes the layer numbers that may change from the kit's KLayout layer
+properties. It fails when the kit does not name every layer of the first two
+rows below, or gives one number to a layer that may change and to one that
+may not. Every datatype of those numbers (drawing, pin, text, res and any
+other) may differ. The output has a row for each layer with the shapes of both files
+and those removed and added, and names the cells changed on the ECO's
+layers.
 
 .. list-table::
    :header-rows: 1
@@ -1015,59 +1083,31 @@ names the cells changed on the ECO's layers.
      - cells, instances and their placements
      - must be equal
 
-The check fails on each layer outside the first row whose digests differ,
-naming the layer, the shapes removed and added, the cells that hold them and
-a few of the shapes, and on every cell that is found in one file only or
-whose instances differ. It does not check DRC, LVS, connectivity or timing.
-Changes on the ECO's layers pass in any cell, including the partition and
-the kit's cells, and the output lists those cells so that you can see a
-change outside ``laurel_hrx``. The DEF is not compared.
+The comparison fails on each layer outside the first row whose digests
+differ, naming the layer, the shapes removed and added, the cells that hold
+them and a few of the shapes, and on every cell that is found in one file
+only or whose instances differ. It does not check DRC, LVS, connectivity or
+timing. Changes on the ECO's layers pass in any cell, including the
+partition and the kit's cells, and the output lists those cells so that you
+can see a change outside ``laurel_hrx``. The DEF is not compared.
 
-Frozen checksums
-~~~~~~~~~~~~~~~~
+Runs of release 1.4
+~~~~~~~~~~~~~~~~~~~
 
-``flow/frozen/base_1_4.sha256`` holds a ``form`` line with the version of
-the digests' text form, the size and SHA-256 of ``final.def``, the hierarchy
-digest with the cell and instance counts, and one line for each GDS layer
-with its kit name, shape count and digest. ``make base-freeze`` writes it
-with ``flow/base_freeze.py`` and names itself and the layout in its header,
-and the file is never edited by hand. A change to the text form of shapes
-or instances must raise ``DIGEST_FORM`` in ``flow/gds_layers.py``, and the
-base must then be frozen again, because the check fails on a file of
-another form.
-
-The DEF is hashed as written. It holds no date or tool version, and rebuilt
-layouts have given the same SHA-256 before, in release 1.1 and in release
-1.3, whose top DEF (``6dc75c99d4f521d0...``) was the same in the release run
-and in an earlier build. The GDS holds the time of writing in its library
-header and in the header of every cell. The GDS of the release run and that
-of the earlier build of the same DEF differ in 2,970 bytes, all in these 495
-records, and so have other SHA-256 sums (``683b1728dc7d57a8...`` and
-``c9b6319306a8e036...``), while every layer digest and the hierarchy digest
-of the two are equal. The GDS is therefore frozen by its digests, not by its
-bytes.
-
-``base-check`` fails, naming each item, when the DEF's SHA-256, the
-hierarchy digest or a layer digest differs, or when a layer is in only one of
-the file and the layout. It also fails when the frozen file is missing, has
-no ``form``, ``def``, ``hierarchy`` or ``layer`` line, or has a line that it
-cannot read, and when the DEF or GDS is missing, empty or unreadable. Run it
-before any stage that reads the base. It cannot say which shapes differ,
-since the file holds digests only. To find them, run ``make eco2-layers``
-with ``ECO2_HRX_DIR`` set to the rebuilt base and ``BASE_HRX_DIR`` to a copy
-of the frozen one.
-
-The committed file is of release 1.3's routed top (commit a0d1021), which
-stands in for the base until release 1.4's base is built. Then run ``make
-base-freeze BASE_FREEZE_NOTE="..."`` on that build and commit the file with
-the run record.
-
-Runs on release 1.3's top
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.4 froze its top alone. The target ``base-freeze`` wrote the
+SHA-256 of the top's DEF and the digests of its GDS into
+``flow/frozen/base_1_4.sha256``, ``base-check`` and ``base-check-bad``
+checked the top against it, and ``eco2-layers`` ran the comparison above on
+ECO 2's GDS, with ``eco2-layers-bad`` on four changed copies of the top.
+These targets left the build with ECO 2, and commit 99337eb still holds
+them.
 
 The runs below are of commit 38c7df7 on the routed top of release 1.3,
 copied into ``build/hrx``, with ``PYTHON_EXE`` set to a Python 3.11 with
-KLayout 0.30.12. A comparison takes 30 to 40 s, 15 to 19 s to read and
+KLayout 0.30.12. Of the top's 494 cells, 184 were vias (86 of the router in
+the top and the partition, 98 inside the SRAMs), and the check compared 310
+cells with 521,436 instances and 2,785,403 shapes, with the vias counted as
+shapes, on 39 layers. A comparison took 30 to 40 s, 15 to 19 s to read and
 digest each file, and up to 1 GB of memory.
 
 .. list-table::
@@ -1125,13 +1165,18 @@ The copies of ``eco2-layers-bad`` gave these verdicts.
      - ``FAIL: hierarchy: cell laurel_hrx: 2 instances differ (1 removed, 1
        added)``
 
-Runs on the base of release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rebuilt layouts had given the same DEF before, in release 1.1 and in release
+1.3, whose top DEF (``6dc75c99d4f521d0...``) was the same in the release run
+and in an earlier build. The GDS of the release run and that of the earlier
+build of the same DEF differed in 2,970 bytes, all in the 495 headers that
+hold the time of writing, and so had other SHA-256 sums
+(``683b1728dc7d57a8...`` and ``c9b6319306a8e036...``), while every layer
+digest and the hierarchy digest of the two were equal.
 
-``make base-freeze`` wrote ``flow/frozen/base_1_4.sha256`` from the base of
-release 1.4 (commit 471e594). ``make base-check`` in a fresh clone of that
-commit, which rebuilt the top in an empty build folder, passed: the DEF,
-the hierarchy and all 39 layers were equal. ``make eco2-layers`` on the
-first ECO 2 layout passed with the hierarchy and 32 layers equal and seven
-changed on the ECO's layers (Metal1, Via1, Metal2, Via2, Metal3, Via3 and
-Metal4 drawing), all in the top cell ``laurel_hrx``.
+``make base-freeze`` then wrote ``flow/frozen/base_1_4.sha256`` from the base
+of release 1.4 (commit 471e594). ``make base-check`` in a fresh clone of that
+commit, which rebuilt the top in an empty build folder, passed: the DEF, the
+hierarchy and all 39 layers were equal. ``make eco2-layers`` on the first
+ECO 2 layout passed with the hierarchy and 32 layers equal and seven changed
+on the ECO's layers (Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4
+drawing), all in the top cell ``laurel_hrx``.
