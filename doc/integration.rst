@@ -383,8 +383,10 @@ From release 1.4 on, both levels hold clusters of spare cells named
 layers alone. Their gates and tie cells are marked dont_touch, and their
 flip-flops are core-clock sinks on the scan chains. Keep them when you
 re-time, re-buffer or clean up the netlist: a gate with its inputs tied low
-and its output open serves no function until an ECO connects it. ECO 2 uses
-12 of the top's 336 spare cells (``runs/eco2.rst``).
+and its output open serves no function until an ECO connects it. In
+release 1.4, ECO 2 used 12 of the top's 336 spare cells (``runs/eco2.rst``).
+From release 1.5 on its function is in the RTL, and the flow connects no
+spare cell.
 
 Hand-off views
 --------------
@@ -393,13 +395,13 @@ Hand-off views
 its partitions, in a larger design. It reads each level's routed layout and
 its sign-off run, and writes one folder a level under ``build/views``:
 ``laurel_corr`` for the partition and ``laurel_hrx`` for the top, from
-``build/corr`` and, in release 1.4, the ECO top ``build/eco2/hrx`` with the
-sign-off runs ``build/signoff/laurel_corr`` and
-``build/signoff/laurel_hrx_eco2``. (In release 1.3 the top's views came
-from ``build/hrx``, and in release 1.2 from ECO 1's ``build/eco1/hrx``.) The
-files of a level are listed below, where ``LEVEL`` is the
-module and ``CORNER`` is one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``.
+``build/corr`` and ``build/hrx`` with the sign-off runs
+``build/signoff/laurel_corr`` and ``build/signoff/laurel_hrx``. (In release
+1.4 the top's views came from ECO 2's top ``build/eco2/hrx`` and its run
+``build/signoff/laurel_hrx_eco2``, in release 1.3 from ``build/hrx``, and in
+release 1.2 from ECO 1's ``build/eco1/hrx``.) The files of a level are
+listed below, where ``LEVEL`` is the module and ``CORNER`` is one of
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 .. list-table::
    :header-rows: 1
