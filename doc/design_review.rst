@@ -407,9 +407,13 @@ rows are numbered apart from the earlier review's S rows.
        drop of a register packet's payload word. Incomplete packets and
        words outside a packet still count, and the interface states where
        each kind's drop is counted.
-     - the ECO's case ``absent_users`` on the patched copy (each ordering),
-       ``make eco2-proof`` and ``make eco2-proof-bad``, ``make
-       eco2-plan-bad`` (a register that loads only at absent-user headers)
+     - Run in release 1.4: the ECO's case ``absent_users`` on the patched
+       copy (each ordering), ``make eco2-proof`` and ``make
+       eco2-proof-bad``, ``make eco2-plan-bad`` (a register that loads only
+       at absent-user headers). In the mainline: ``absent_users``, the
+       packet rule proof in ``make count-proofs`` with its twins in ``make
+       count-proofs-bad``, ``make decoder-bench`` and ``make
+       decoder-bench-bad``
    * - S2
      - The partition core holds about 644,000 um2 of cells at 53%. Spares of
        1% to 2% add 0.5 to 0.9 points, and a utilization figure that left
@@ -428,8 +432,10 @@ rows are numbered apart from the earlier review's S rows.
      - The block's only fill is filler cells in the rows (no metal fill).
        A layer-by-layer comparison of the base GDS with the ECO GDS fails
        on any difference outside Metal1 to Metal4 and Via1 to Via3.
-     - ``make eco2-layers`` in the release 1.4 run, ``make
-       eco2-layers-bad`` (four faulty copies, run on release 1.3's top)
+     - Run in release 1.4: ``make eco2-layers`` in the release run, ``make
+       eco2-layers-bad`` (four faulty copies, run on release 1.3's top). In
+       the mainline: ``make release-check``, whose file holds the digest of
+       every layer of the top's GDS, and ``make release-check-bad``
    * - S4
      - make signoff rebuilds the base. If a tool update moves one cell, the
        ECO still passes ``[frozen]`` against the rebuild while its masks no
@@ -438,8 +444,11 @@ rows are numbered apart from the earlier review's S rows.
      - Checksums of the released base's routed DEF and of each layer of
        its GDS are committed, and make signoff stops before the ECO when
        the rebuilt base differs.
-     - ``make base-check`` in the release 1.4 run (and in a fresh clone
-       of the freeze commit), ``make base-check-bad``
+     - Run in release 1.4: ``make base-check`` in the release run (and in
+       a fresh clone of the freeze commit), ``make base-check-bad``. In the
+       mainline: ``make release-check`` and ``make release-check-bad``, which
+       ``make signoff`` runs on both levels' layouts (the next release writes
+       their file)
    * - S5
      - The locked cases of release 1.3 expect a drop for every packet to
        users 12 to 15, which the ECO build no longer counts, so the ECO's
@@ -449,4 +458,5 @@ rows are numbered apart from the earlier review's S rows.
      - The patched model writes the ECO's cases into the ECO's copy, and
        the ECO's bench runs on those. The locked cases judge the base.
      - the ECO's sign-off bench (``laurel_hrx_eco2``) in the release 1.4
-       run
+       run. In the mainline: ``absent_users`` and ``config`` among the
+       locked cases, which the model writes
