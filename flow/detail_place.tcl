@@ -61,6 +61,22 @@ proc median_point {points} {
     list $x $y
 }
 
+# Placement group of the region that holds a point, or NULL
+# The legalizer keeps cells that are not members out of a region, so a tie
+# that stands in one joins its group.
+proc region_group {point} {
+    global block
+    lassign $point x y
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                return [lindex [$region getGroups] 0]
+            }
+        }
+    }
+    return NULL
+}
+
 # Pins that may share a tie
 # A block pin keeps a tie of its own, except the memories' BIST inputs other
 # than A_BIST_EN: the memory ignores them while A_BIST_EN is low (the kit's
@@ -185,6 +201,7 @@ proc share_ties {master_name pin_name} {
         # Repair would otherwise merge neighbouring ties beyond the radius and
         # give each memory pin a tie of its own again.
         if {[llength $iterms] > 1} { $net setDoNotTouch 1 }
+        if {$placement_group eq "NULL"} { set placement_group [region_group $point] }
         if {$placement_group ne "NULL"} { $placement_group addInst $tie }
         incr number
     }
