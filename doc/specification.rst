@@ -1170,6 +1170,85 @@ pessimistic on the top's clock latency and long band nets. None that kept
 0.3 ns at global route fails sign-off. The run records (Correlation, fourth
 attempt, and Release 1.1) give what each change moved.
 
+Tie cells
+---------
+
+Every flip-flop of the kit has a reset pin, so a flip-flop without a reset
+has RESET_B tied high, and the memories' unused inputs are tied as well
+(A_DLY high, the BIST inputs low). That makes 4,324 constant pins in the
+partition and 2,604 in the top. Global placement gives each pin a tie of its
+own, so that the placer sees no constant net with many loads. Detailed
+placement then shares them: a tie takes up to 8 pins, the kit's fanout limit,
+whose centres lie within 40 um of it along the routing grid, and it stands at
+their median, or at the nearest halo edge where the median falls inside a
+macro's halo. The shared nets are held dont_touch, so that no later repair
+merges, splits or buffers them.
+
+The radius covers the two kinds of load that share a tie.
+
+* Eight scan flip-flops (sg13g2_sdfrbpq_1, 63.5 um2) at the placer's target
+  density of 0.65 fill a square of 28 um, whose corners lie 28 um from its
+  centre along the grid.
+* The memories' BIST pins stand 5.3 to 5.6 um apart along the pin edge, so
+  eight of them span 39 um, and their tie stands beyond the 20 um halo. The
+  farthest pin is then 19.5 + 20 = 39.5 um away.
+
+A full group has at most 8 x 40 = 320 um of wire from its tie, or 53 fF at the
+slow corner, which with the pins stays far below the tie's capacitance limit
+of 0.3 pF. No tie net reaches the 400 um span of the long-net rule, and a
+constant net has no delay or slew to time.
+
+.. list-table:: Pins that share a tie
+   :header-rows: 1
+
+   * - pin
+     - tie
+   * - inputs of standard cells
+     - shared
+   * - memory BIST inputs other than A_BIST_EN
+     - shared
+   * - memory A_BIST_EN, A_DLY and tied functional inputs
+     - one a pin
+   * - partition pins in the top
+     - one a pin (none is tied)
+   * - inputs of spare cells
+     - the cluster's own tie (section Spare cells)
+
+While A_BIST_EN is low, the memory ignores its other BIST inputs (the kit's
+SRAM datasheet, Operation Tables), so noise on their shared net cannot act on
+it. A tie that stands in a slice strip of the top joins the strip's group,
+because the legalizer keeps other cells out of the strip.
+
+.. list-table:: Ties before and after sharing (run record Shared ties and layout buffers)
+   :header-rows: 1
+
+   * - level
+     - constant pins
+     - ties before
+     - ties after
+     - pins on full ties
+     - farthest cell pin (um)
+     - farthest memory pin (um)
+   * - ``laurel_corr``
+     - 4,324
+     - 826
+     - 601
+     - 3,608
+     - 49.7
+     - 45.0
+   * - ``laurel_hrx``
+     - 2,604
+     - 1,195
+     - 692
+     - 1,296
+     - 46.5
+     - 48.7
+
+Legalization moves a tie up to about 10 um from its median where the rows
+are full, so a pin can end a little beyond the radius. In the top, 336 memory
+pins keep a tie each: the bit masks and data bits that synthesis ties (256
+A_BM and 64 A_DIN pins), A_BIST_EN and A_DLY.
+
 Spare cells
 -----------
 
