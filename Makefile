@@ -283,6 +283,14 @@ hrx-route-pictures: $(HRX_DIR)/route_pictures.done
 hrx-signoff-layout: $(HRX_DIR)/final.def $(HRX_DIR)/final.gds
 	signoff run signoff/laurel_hrx.toml -j 4 --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD_ROOT)/signoff_hrx_layout
 
+# Buffers, inverters and ties that layout added to each routed level, by the
+# net they serve and the stage that added them
+CENSUS_DIRS ?= $(CORR_DIR) $(HRX_DIR)
+
+.PHONY: buffer-census
+buffer-census:
+	@for dir in $(CENSUS_DIRS); do python3 flow/buffer_census.py $$dir || exit 1; done
+
 .PHONY: place route gds timing check-floorplan check-floorplan-bad check-floorplan-bad-top pictures
 place: corr-place hrx-place
 route: corr-route hrx-route
@@ -335,6 +343,7 @@ help:
 	@echo "  hrx-synth hrx-place hrx-cts hrx-groute hrx-route hrx-eco hrx-gds"
 	@echo "  hrx-timing hrx-check hrx-pictures hrx-route-pictures hrx-signoff-layout"
 	@echo "  place route gds timing check-floorplan pictures   both levels"
+	@echo "  buffer-census        buffers, inverters and ties that layout added to each routed level, by the net they serve"
 	@echo "  check-floorplan-bad  shows that the check fails a moved pin, a shifted strap and a grown die"
 	@echo "  check-floorplan-bad-top  shows that it fails a partition off the top's grid"
 	@echo "  views                hand-off views of both levels into $(VIEWS_DIR)"
