@@ -1239,7 +1239,7 @@ because the legalizer keeps other cells out of the strip.
    * - ``laurel_hrx``
      - 2,604
      - 1,195
-     - 692
+     - 690
      - 1,296
      - 46.5
      - 48.7
