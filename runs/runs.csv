@@ -89,3 +89,8 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-26,laurel_corr,release_1_4,sign-off (SIGNOFF PASS with the release bars; fresh clone; power 9.416 mW),1.351,0.000,0.056,0,0,652826,99337eb
 2026-12-26,laurel_hrx,release_1_4,sign-off of the base (SIGNOFF PASS with the release bars; fresh clone; power 47.078 mW),0.327,0.000,0.039,0,0,302158,99337eb
 2026-12-26,laurel_hrx,release_1_4_eco2,sign-off of ECO 2 (SIGNOFF PASS with the release bars; 82 nets rerouted; power 47.080 mW; summed 47.219 mW),0.327,0.000,0.039,0,0,302158,99337eb
+2026-12-26,laurel_corr,ties_base,11_finish (flow before tie sharing; byte-equal to release 1.4),1.285,0.000,0.053,,0,652827,f3be150
+2026-12-26,laurel_corr,ties_shared,sign-off --only slack electrical placement antenna macros grid routing (PASS; 601 ties),1.389,0.000,0.060,,0,650471,1df6c31
+2026-12-26,laurel_hrx,ties_base,11_finish (flow before tie sharing),0.202,0.000,0.043,,0,295705,f3be150
+2026-12-26,laurel_hrx,ties_shared_base_synthesis,11_finish (base's synthesis and partition views; 687 ties),0.243,0.000,0.041,,0,290725,1df6c31
+2026-12-26,laurel_hrx,ties_shared,sign-off --only slack electrical placement antenna macros grid (PASS; 690 ties),0.326,0.000,0.045,,0,290406,1df6c31
