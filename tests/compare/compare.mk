@@ -24,7 +24,7 @@ COMPARE_RTL = $(shell $(call compare_sources,$(COMPARE_RTL_LISTS)) 2>/dev/null)
 COMPARE_FAULT_FILE := rtl/corr/laurel_corr.sv
 COMPARE_FAULT := s/ || reference_valid || peak_request)/ || reference_valid)/
 
-COMPARE_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL --top-module compare_tb \
+COMPARE_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Itests/compare \
 	--build-jobs $(COMPARE_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
 
@@ -66,16 +66,16 @@ define compare_build
 	@echo "compare: building $(1)"
 	@mkdir -p $(1)
 	@start=$$(date +%s); \
-	verilator $(COMPARE_FLAGS) -Mdir $(1) tests/compare/compare_tb.sv $(2) \
+	verilator $(COMPARE_FLAGS) --top-module compare_tb -Mdir $(1) tests/compare/compare_tb.sv $(2) \
 		$$(cat $(COMPARE_DIR)/base/files.f) $(COMPARE_KIT_FILES) > $(1)/build.log 2>&1 \
 		|| { grep -m 20 -A 3 '%Error' $(1)/build.log; echo "compare: build failed, log in $(1)/build.log"; exit 1; }; \
 	echo "compare: built in $$(( $$(date +%s) - start )) s"
 endef
 
-$(COMPARE_DIR)/good/Vcompare_tb: tests/compare/compare_tb.sv $(COMPARE_DIR)/base/files.f $(COMPARE_RTL)
+$(COMPARE_DIR)/good/Vcompare_tb: tests/compare/compare_tb.sv tests/compare/playback.svh $(COMPARE_DIR)/base/files.f $(COMPARE_RTL)
 	$(call compare_build,$(COMPARE_DIR)/good,$(COMPARE_RTL))
 
-$(COMPARE_DIR)/bad/obj/Vcompare_tb: tests/compare/compare_tb.sv $(COMPARE_DIR)/base/files.f $(COMPARE_DIR)/bad/files.f
+$(COMPARE_DIR)/bad/obj/Vcompare_tb: tests/compare/compare_tb.sv tests/compare/playback.svh $(COMPARE_DIR)/base/files.f $(COMPARE_DIR)/bad/files.f
 	$(call compare_build,$(COMPARE_DIR)/bad/obj,$$(cat $(COMPARE_DIR)/bad/files.f))
 
 # Derive the further stimuli from the committed cases
