@@ -2,7 +2,7 @@
 
 COMPARE_DIR ?= build/compare
 COMPARE_BASE ?= fe3495f
-COMPARE_CASES ?= workload frames replies sets config core_reset both_resets counts
+COMPARE_CASES ?= workload frames replies sets config core_reset both_resets trackers counts absent_users
 COMPARE_JOBS ?= 4
 COMPARE_PERIOD_NS ?= 8.680
 COMPARE_RTL_LISTS := rtl/corr/files.f rtl/top/files.f
@@ -30,22 +30,53 @@ COMPARE_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Itests/comp
 
 .PHONY: gating-compare gating-compare-bad compare-stimulus
 
-# Copy the base RTL with every module and package renamed
-$(COMPARE_DIR)/base/files.f: tests/compare/compare.mk
-	@echo "compare: copying the RTL of $(COMPARE_BASE) with the prefix base_"
-	@rm -rf $(COMPARE_DIR)/base && mkdir -p $(COMPARE_DIR)/base
-	@set -e; for list in $(COMPARE_RTL_LISTS); do git show $(COMPARE_BASE):$$list; done \
-		> $(COMPARE_DIR)/base/lists.f
-	@set -e; base=$(COMPARE_DIR)/base; \
+# Functional changes made since the base, brought into the base copy
+# Each commit's RTL files replace the base's, which must equal the files of
+# the commit's parent, so that no gating comes in with them.
+COMPARE_BASE_PICKS ?= f3be150
+
+# Copy a base RTL with picked changes and every module and package renamed
+# $(1) folder, $(2) commit, $(3) picked commits
+define compare_copy_base
+	@echo "compare: copying the RTL of $(2) with the prefix base_ into $(1)"
+	@rm -rf $(1) && mkdir -p $(1)
+	@set -e; for list in $(COMPARE_RTL_LISTS); do git show $(2):$$list; done > $(1)/lists.f
+	@set -e; base=$(1); \
 	for path in $$($(call compare_sources,$$base/lists.f)); do \
-		git show $(COMPARE_BASE):$$path > $$base/$$(basename $$path); echo $$base/$$(basename $$path); \
+		git show $(2):$$path > $$base/$$(basename $$path); echo $$base/$$(basename $$path); \
 	done > $$base/files.list; \
+	for pick in $(3); do \
+		paths=$$(git diff --name-only $$pick^ $$pick -- rtl); \
+		[ -n "$$paths" ] || { echo "compare: $$pick changes no RTL"; exit 1; }; \
+		for path in $$paths; do \
+			grep -qx "$$base/$$(basename $$path)" $$base/files.list \
+				|| { echo "compare: $$path of $$pick is not in the base's file lists"; exit 1; }; \
+			git diff --quiet $(2) $$pick^ -- $$path \
+				|| { echo "compare: $$path differs between $(2) and $$pick^, cannot pick $$pick"; exit 1; }; \
+			git show $$pick:$$path > $$base/$$(basename $$path); \
+			echo "compare: $$path taken from $$pick, equal in $(2) and $$pick^"; \
+		done; \
+	done; \
 	names=$$(cat $$(cat $$base/files.list) \
 		| sed -nE 's/^[[:space:]]*(module|package)[[:space:]]+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' | sort -u | paste -sd'|'); \
 	[ -n "$$names" ] || { echo "compare: no module names in the base RTL"; exit 1; }; \
 	sed -i -E "s/\b($$names)\b/base_\1/g" $$(cat $$base/files.list); \
 	echo "compare: $$(wc -l < $$base/files.list) files, $$(echo $$names | tr '|' '\n' | wc -l) modules and packages renamed"
-	@mv $(COMPARE_DIR)/base/files.list $@
+	@mv $(1)/files.list $(1)/files.f
+endef
+
+# Note the commits of a base copy, so that other values rebuild it
+# $(1) note, $(2) commits
+define compare_note_base
+	@mkdir -p $(dir $(1))
+	@echo "$(2)" | cmp -s - $(1) || echo "$(2)" > $(1)
+endef
+
+$(COMPARE_DIR)/base.commits: FORCE
+	$(call compare_note_base,$@,$(COMPARE_BASE) $(COMPARE_BASE_PICKS))
+
+$(COMPARE_DIR)/base/files.f: tests/compare/compare.mk $(COMPARE_DIR)/base.commits
+	$(call compare_copy_base,$(COMPARE_DIR)/base,$(COMPARE_BASE),$(COMPARE_BASE_PICKS))
 
 # Copy the current RTL with one gate enable broken
 $(COMPARE_DIR)/bad/files.f: tests/compare/compare.mk $(COMPARE_RTL)
