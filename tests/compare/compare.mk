@@ -125,3 +125,5 @@ gating-compare-bad: $(COMPARE_DIR)/bad/obj/Vcompare_tb compare-stimulus
 	@python3 tests/compare/run_compare.py --binary $(COMPARE_DIR)/bad/obj/Vcompare_tb \
 		--jobs $(COMPARE_JOBS) --period-ns $(COMPARE_PERIOD_NS) --logs $(COMPARE_DIR)/bad/logs \
 		--expect-difference $(COMPARE_RUNS)
+
+include tests/compare/respin.mk
