@@ -342,6 +342,8 @@ help:
 	@echo "  power-breakdown      each level's sign-off power by group into build/power"
 	@echo "  power-sum            workload power of the four partition copies and the top's own cells"
 	@echo "  gating-compare       the RTL against the ungated base, cycle by cycle at every port"
+	@echo "  respin-compare       the RTL against the folded RTL of f3be150, each port group where it is sampled"
+	@echo "  respin-compare-bad respin-compare-masked respin-table-bad   faulty twins that must fail, a twin that must pass, faulty tables"
 	@echo "  eco2-layers          the ECO's GDS against the base, only Metal1 to Metal4 and Via1 to Via3 may differ"
 	@echo "  eco2-layers-bad      shows that it fails a Metal5 shape, a moved Via4 and a moved cell"
 	@echo "  base-freeze          writes the base's DEF checksum and GDS layer digests into $(BASE_FROZEN)"
