@@ -89,9 +89,9 @@ respin-compare: $(RESPIN_DIR)/good/Vrespin_tb
 respin-compare-bad: $(RESPIN_DIR)/response/obj/Vrespin_tb $(RESPIN_DIR)/report/obj/Vrespin_tb
 	@status=0; \
 	$(RESPIN_RUN) --binary $(RESPIN_DIR)/response/obj/Vrespin_tb --logs $(RESPIN_DIR)/response/logs \
-		--expect-difference pk_response $(RESPIN_RUNS) || status=1; \
+		--expect-difference --first-group pk_response $(RESPIN_RUNS) || status=1; \
 	$(RESPIN_RUN) --binary $(RESPIN_DIR)/report/obj/Vrespin_tb --logs $(RESPIN_DIR)/report/logs \
-		--expect-difference report $(RESPIN_RUNS) || status=1; \
+		--expect-difference --first-group report $(RESPIN_RUNS) || status=1; \
 	if [ $$status = 0 ]; then echo "respin-compare-bad: PASS, both faulty twins fail"; \
 	else echo "respin-compare-bad: FAIL"; exit 1; fi
 

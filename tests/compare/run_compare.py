@@ -29,7 +29,7 @@ def say(text):
 
 
 def counts(text):
-    """Counts of a passing verdict line, such as 324012 edges or digest 5a1e8f69"""
+    """Counts of an opening or verdict line, such as 324012 edges or digest 5a1e8f69"""
     result = {}
     for item in text.split(": ", 1)[-1].split(", "):
         match = COUNT.match(item)
@@ -61,6 +61,8 @@ def run_one(binary, period_ns, logs, name, events):
             line = line.rstrip()
             if line.startswith(("compare ", "COMPARE ", "DIFFERENCE ")):
                 say(line)
+            if line.startswith(f"compare {name}: ") and " events from " in line:
+                row["counts"].update(counts(line))
             match = MASKED.match(line)
             if match:
                 items = match.group(1).split()
@@ -77,7 +79,7 @@ def run_one(binary, period_ns, logs, name, events):
 
     # Take the counts from the verdict line
     if row["verdict"] == "PASS":
-        row["counts"] = counts(row["first"])
+        row["counts"].update(counts(row["first"]))
         row["first"] = "none"
         if "edges" not in row["counts"]:
             row["verdict"] = "ERROR"
@@ -100,8 +102,10 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--stimulus-list", help="file of NAME PATH lines from stimulus.py")
     parser.add_argument("--label", default="compare", help="name at the head of the closing lines")
-    parser.add_argument("--expect-difference", nargs="?", const="", metavar="GROUP",
-                        help="pass only when some run reports a difference, each first in GROUP when given")
+    parser.add_argument("--expect-difference", action="store_true",
+                        help="pass only when some run reports a difference")
+    parser.add_argument("--first-group", metavar="GROUP",
+                        help="with --expect-difference, every run that differs must differ first in GROUP")
     parser.add_argument("--expect-masked", action="append", metavar="GROUP",
                         help="pass only when every run agrees and GROUP differs in some unsampled cycle; "
                              "may be repeated")
@@ -152,8 +156,8 @@ def main():
     if errors:
         print(f"{label}: FAIL, a run ended without a verdict")
         return 1
-    if options.expect_difference is not None:
-        group = options.expect_difference
+    if options.expect_difference:
+        group = options.first_group
         elsewhere = [row["name"] for row in rows
                      if row["verdict"] == "FAIL" and group and f": group {group} " not in row["first"]]
         if elsewhere:
