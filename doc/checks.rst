@@ -677,17 +677,114 @@ Gating against the base
 (commit fe3495f, copied from git with every module renamed) side by side in
 one testbench and stops at the first core edge at which they disagree on a
 report output, a port of any partition copy, or the enable, write, address,
-write data or read data of any memory (``tests/compare/README.rst`` gives
-when each is compared). It runs the eight committed cases and eight stimuli
-that ``tests/compare/stimulus.py`` derives from them: a user disabled in
-period 500 of a frame and one disabled between the pass-1 and pass-2 lags,
-and core and stream resets, alone and together, asserted in the cycles after
-the passes with a stream word at each edge after the release. A reference
-read that the base makes for a pass that is off is the one difference
-allowed. The 16 runs take about 2.5 min on four jobs. ``make
-gating-compare-bad`` runs the same on a copy in which the partition's
-interface gate no longer opens for a peak request, and passes only when a
-run finds a difference.
+write data or read data of any memory (the comparisons' README, Comparisons
+against earlier RTL, section Gating comparison, gives when each is
+compared). It runs the ten committed
+cases and eight stimuli that ``tests/compare/stimulus.py`` derives from
+them: a user disabled in period 500 of a frame and one disabled between the
+pass-1 and pass-2 lags, and core and stream resets, alone and together,
+asserted in the cycles after the passes with a stream word at each edge
+after the release. A reference read that the base makes for a pass that is
+off is the one difference allowed. ``make gating-compare-bad`` runs the
+same on a copy in which the partition's interface gate no longer opens for
+a peak request, and passes only when a run finds a difference.
+
+The base also carries the packet rule of commit f3be150, which discards the
+packets for users 12 to 15 without a count. Against fe3495f alone,
+``config`` and ``absent_users`` differ at the last status word, whose packet
+count reads 11 in the RTL and 14 and 19 in the base. The copy therefore takes
+each RTL file that a commit in ``COMPARE_BASE_PICKS`` (f3be150) changed, and
+only when fe3495f's file equals the one of that commit's parent. For f3be150
+this is the configuration decoder alone, which the base top still clocks
+from the free clock, so the check still sets gated logic against ungated
+logic of the same function.
+
+Respin against the folded RTL
+-----------------------------
+
+``make respin-compare`` runs the RTL beside the folded, unrecovered RTL of
+commit f3be150 (``RESPIN_BASE``) over every case in ``tests/cases``, played
+as in the gating comparison. The top's outputs are compared in every cycle.
+Each port group of ``u_corr0`` to ``u_corr3`` is compared only in the cycles
+in which its receiver samples it, as ``tests/compare/sampled_cycles.tsv``
+gives them after the schedule tables of the specification (Laurel-HRX block
+specification, sections Schedule of a period, Partition schedule and
+Partition ports). The broadcast timing, reset and test inputs and the scan
+output are compared in every cycle and ``bc_sample`` in ``bc_cycle`` 0 to
+511. The configuration, reference, peak request, peak response and rebuild
+groups are compared when their valid or request bit is asserted, and that
+bit in every cycle. A difference in any other cycle is counted as masked
+and does not fail the check. Memory pins are not compared. The comparisons'
+README (Comparisons against earlier RTL, section Respin comparison) gives
+the table's format and the output.
+
+While the RTL equals f3be150, the check passes by construction. It is meant
+to judge the change that reschedules the partition's amplitude solver. That
+change passes when every receiver samples what it sampled before, and any
+change to a sampled value or cycle fails and must then go into the
+specification, the table and the base together.
+
+The check's own checks are run by three targets. ``make respin-compare-bad``
+runs two faulty twins made by sed, one with bit 0 of the partition's entry
+words in ``pk_rdata`` inverted and one with ``report_last`` also raised with
+the header word, and passes only when each fails first in its own group
+(``pk_response`` and ``report``). ``make respin-compare-masked`` runs a twin
+that drives ``pk_rdata`` to all ones without ``pk_rvalid`` and inverts
+``bc_sample`` while ``bc_cycle`` is 512 to 599, and passes only when every
+run agrees and masked differences appear in both groups and no other. ``make
+respin-table-bad`` passes only when the port checks refuse four faulty
+tables, each with a reason.
+
+The runs below are of commit 858cb51 on a machine shared with other jobs,
+four runs at a time. The first six ran in turn after ``build/compare`` was
+emptied, so each time includes the builds that its target needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time (s)
+   * - ``make gating-compare``
+     - PASS, 18 runs agree
+     - 184
+   * - ``make gating-compare-bad``
+     - 16 of 18 runs differ, first at ``u_corr0.pk_rdata`` (``u_corr2`` in
+       ``trackers``), ``counts`` and ``absent_users`` agree
+     - 138
+   * - ``make respin-compare``
+     - PASS, 10 runs agree, 108 ports, no masked difference
+     - 112
+   * - ``make respin-compare-bad``
+     - PASS, each twin differs in 10 of 10 runs, first at ``pk_rdata`` of
+       ``u_corr0`` in period 16, cycle 438, and at ``report_last`` in
+       period 16, cycle 570
+     - 160
+   * - ``make respin-compare-masked``
+     - PASS, 18,011,584 masked differences in ``pk_response`` and 2,642,500
+       in ``bc_sample``
+     - 96
+   * - ``make respin-table-bad``
+     - PASS, a group removed, a qualifier misnamed, a range beyond cycle 599
+       and an unreadable sampled column each refused
+     - 1
+   * - ``make COMPARE_DIR=build/compare/nopick COMPARE_BASE_PICKS=
+       build/compare/nopick/good/Vcompare_tb``, then
+       ``tests/compare/run_compare.py`` on ``config`` and ``absent_users``
+     - both differ at edge 324006 on ``report_data`` (current b, base e and
+       13)
+     - 33
+   * - the base copy with ``COMPARE_BASE_PICKS=8954cb8``
+     - refused, ``laurel_corr_schedule.sv`` differs between fe3495f and
+       8954cb8^
+     - 1
+   * - the response twin with ``RESPIN_RESPONSE_EDIT`` set to an edit that
+       matches nothing
+     - refused, the edit did not match
+     - 0
+
+The respin comparison takes 20 s to build and 91 s for the ten cases, against
+18 s and 166 s for the 18 runs of the gating comparison.
 
 Power of the hierarchy
 ----------------------
