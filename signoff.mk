@@ -288,7 +288,7 @@ project-checks-bad: $(OWN_CHECKS:%=%-bad)
 SIGNOFF_CONFIGS ?= signoff/laurel_corr.toml signoff/laurel_hrx.toml
 SIGNOFF_CHECKS ?= $(OWN_CHECKS) scan-shift xprop tm2-spacing check-floorplan check-floorplan-top corner-capacitance \
 	count-proofs gating-compare power-sum xprop-bad tm2-spacing-bad flat-timing-bad check-floorplan-top-bad \
-	power-sum-bad release-check release-check-bad
+	power-sum-bad respin-compare respin-compare-bad respin-compare-masked respin-table-bad release-check release-check-bad
 
 .PHONY: signoff signoff-steps
 signoff:
