@@ -353,15 +353,8 @@ help:
 	@echo "                       (reads the kept-hierarchy netlists of unit-sizes)"
 	@echo "  area-breakdown-bad   shows that it fails an unknown netlist statement and a DEF that lacks a cell"
 	@echo "  gating-compare       the RTL against the ungated base, cycle by cycle at every port"
-<<<<<<< HEAD
-	@echo "  release-freeze       writes both levels' DEF checksums and the top's GDS layer digests into $(RELEASE_FROZEN)"
-	@echo "  release-check release-check-bad   checks the layouts against that file, and shows that a changed checksum fails"
-=======
 	@echo "  respin-compare       the RTL against the folded RTL of f3be150, each port group where it is sampled"
 	@echo "  respin-compare-bad respin-compare-masked respin-table-bad   faulty twins that must fail, a twin that must pass, faulty tables"
-	@echo "  eco2-layers          the ECO's GDS against the base, only Metal1 to Metal4 and Via1 to Via3 may differ"
-	@echo "  eco2-layers-bad      shows that it fails a Metal5 shape, a moved Via4 and a moved cell"
-	@echo "  base-freeze          writes the base's DEF checksum and GDS layer digests into $(BASE_FROZEN)"
-	@echo "  base-check base-check-bad   checks the base against that file, and shows that a changed checksum fails"
->>>>>>> h15-compare
+	@echo "  release-freeze       writes both levels' DEF checksums and the top's GDS layer digests into $(RELEASE_FROZEN)"
+	@echo "  release-check release-check-bad   checks the layouts against that file, and shows that a changed checksum fails"
 	@echo "  clean-layout"
