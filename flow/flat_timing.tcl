@@ -59,31 +59,7 @@ foreach side {max min} {
     puts "flat_timing: [elapsed] s $tag $count $side endpoints"
 }
 
-# Add the worst slack through each partition pin, which the top's own
-# reports list as an endpoint. The slack is read at the leaf pins that the
-# pin feeds, inside the partition for an input and outside for an output.
-proc leaf_loads {net} {
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects $net] {
-        if {[$pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
-        lappend loads $pin
-    }
-    return $loads
-}
-proc slack_through {pin side} {
-    set name [get_full_name $pin]
-    if {[get_property $pin direction] eq "input"} {
-        set loads [leaf_loads [get_nets $name]]
-    } else {
-        set loads [leaf_loads [$pin net]]
-    }
-    set worst INF
-    foreach load $loads {
-        set slack [get_property $load slack_$side]
-        if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} { set worst $slack }
-    }
-    return $worst
-}
+# Partition pins
 set boundary {}
 foreach instance $partitions {
     foreach pin [get_pins $instance/*] {
@@ -92,11 +68,24 @@ foreach instance $partitions {
         lappend boundary $pin
     }
 }
-foreach side {max min} {
+
+# Take the slack of the worst path through the pin, not the pin's slack
+# property. The property's required time carries the clock reconvergence
+# credit of the one arrival that the endpoint keeps for each clock edge,
+# which can come from another startpoint and then misstate every other path.
+# The search costs about 0.1 s a pin, so only a caller that compares the
+# pins asks for it.
+if {[info exists ::env(FLAT_PIN_SLACKS)] && $::env(FLAT_PIN_SLACKS)} {
     foreach pin $boundary {
-        set slack [slack_through $pin $side]
-        if {$slack eq "INF"} continue
-        puts $endpoints [format "%s\t%s\t%.4f" $side [get_full_name $pin] $slack]
+        set worst [dict create]
+        foreach path_end [find_timing_paths -path_delay min_max -through $pin -group_path_count 1 -endpoint_path_count 1] {
+            set side [$path_end min_max]
+            set slack [sta::time_sta_ui [$path_end slack]]
+            if {![dict exists $worst $side] || $slack < [dict get $worst $side]} { dict set worst $side $slack }
+        }
+        dict for {side slack} $worst {
+            puts $endpoints [format "%s\t%s\t%.4f" $side [get_full_name $pin] $slack]
+        }
     }
 }
 close $endpoints

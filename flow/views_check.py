@@ -90,7 +90,8 @@ def main():
             flat_libs = liberty_files(corner, args.partition_srams + args.top_srams)
             view_libs = liberty_files(corner, args.top_srams) + [need(part / f"{args.partition}_{corner}.lib")]
             jobs.append(("flat", mode, corner, common | {
-                "FLAT_PARTITIONS": " ".join(instances), "FLAT_LIBS": " ".join(map(str, flat_libs)),
+                "FLAT_PARTITIONS": " ".join(instances), "FLAT_PIN_SLACKS": "1",
+                "FLAT_LIBS": " ".join(map(str, flat_libs)),
                 "FLAT_PARTITION_NETLIST": str(need(part / f"{args.partition}.v")),
                 "FLAT_PARTITION_SPEF": str(need(part / f"{args.partition}_{corner}.spef"))}))
             jobs.append(("views", mode, corner, common | {
