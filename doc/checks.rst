@@ -108,7 +108,9 @@ mean clock arrival of every register in the session, the flat run includes
 the partitions' registers in that mean, where sign-off of the top does not.
 The output lists the worst paths through partition pins, and
 ``build/checks/flat`` keeps every endpoint's slack and the full reports of
-the worst crossing paths.
+the worst crossing paths. The views check also asks for the slack of the
+worst path through each partition pin, which adds about two minutes to each
+session.
 
 The IR check reads the ``drop/NET`` items of each ``report.json``. Where the
 top's run kept ``ir/NET.voltage.csv``, the top's part is its drop at the

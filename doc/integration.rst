@@ -563,7 +563,11 @@ the handed-off SDC and SPEF. The flat session reads the partition's netlist
 below each of its four instances with the partition's SPEF, as
 ``flow/flat_timing.py`` does. The other reads the partition's Liberty model
 instead. Every endpoint of the top, the partition pins included, must agree
-within 15 ps in setup and in hold, and so must the worst slack. The 15 ps are
+within 15 ps in setup and in hold, and so must the worst slack. At a
+partition input the flat session takes the worst path through the pin, which
+is what the model's check at that pin stands for. A pin's slack property is
+not used, because it can carry the clock reconvergence credit of another
+startpoint (run record Views check of release 1.4). The 15 ps are
 three times the largest difference seen on sound views (5.1 ps), and
 less than the 20 ps hold margin that the routed repair keeps, so that a model
 error that could use up that margin fails. The 5.1 ps were seen on the
