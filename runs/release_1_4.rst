@@ -179,6 +179,10 @@ is the likely cause, which is not yet diagnosed. Release 1.3 had every
 endpoint within 0.004 ns. The miss stands in ``signoff/pending``
 (views_check).
 
+The miss was later traced to the check's flat figure at the partition pins,
+not to the views, and the check was mended (run record Views check of
+release 1.4).
+
 Extra-rules DRC
 ---------------
 
