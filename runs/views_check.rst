@@ -115,9 +115,10 @@ The difference, 0.1541 less 0.0568 ns, is the 0.097 ns of the miss. The
 pin's required time carried the credit of that other startpoint. With the
 credit turned off (``sta::set_crpr_enabled 0``) the property and the worst
 path agree at all twelve pins, 5.8421 ns at ``u_corr1/pk_req``. Which arrival
-the gate keeps depends on the layout, which is why release 1.3 agreed and
-why ``u_corr2`` shows the same error at the fast corner only. The error can
-go either way, so it could also have hidden a real fault of the model.
+the gate keeps depends on the layout and the corner, so ``u_corr2`` shows
+the same error at the fast corner only, and release 1.3's layouts may simply
+not have met it. The error can go either way, so it could also have hidden
+a real fault of the model.
 
 The views were written as the timer requires. ``flow/views.py`` and the
 partition's views in the Makefile run ``flow/abstract.tcl`` in a session of
@@ -194,9 +195,9 @@ and a views hold WNS of -0.411 ns against +0.039 ns flat.
 three faults. ``make flat-timing`` passed and ``flat-timing-bad`` failed
 at -2.272 ns.
 
-The release run's own views, with the ECO top, were checked as well by
-``flow/views_check.py --views`` on a read-only copy of them at ccc3b3b, with
-the arguments that ``make views-check`` gives. It passed with every endpoint
+The release run's own views, with the ECO top, were checked as well at
+ccc3b3b, by ``flow/views_check.py`` with the arguments that ``make
+views-check`` gives and ``--views`` on those views, which were only read. It passed with every endpoint
 within 0.005 ns and the same worst slacks as the release run.
 
 Not checked
@@ -204,6 +205,5 @@ Not checked
 
 New views were built on the base top only, since the mainline drops ECO 2,
 while ``views.mk`` still takes the ECO top by default. No sign-off run was
-made, and the layouts were not rebuilt. Release 1.3's
-layouts were not timed again, so its agreement is explained only by the
-dependence on the layout shown above.
+made, and the layouts were not rebuilt. Release 1.3's layouts were not
+timed again, so why they agreed is not shown.
