@@ -107,7 +107,7 @@ $(1)/3_power_grid.stamp: $(1)/2_scan_swap.odb FORCE
 $(1)/4_global_place.stamp: $(1)/3_power_grid.odb FORCE
 	@$$(STAMP) $$@ flow/global_place.tcl flow/settings.tcl $(1)/3_power_grid.odb $(3)
 $(1)/4_spare_cells.stamp: $(1)/4_global_place.odb FORCE
-	@$$(STAMP) $$@ flow/spare_cells.tcl flow/settings.tcl $(1)/4_global_place.odb $(3)
+	@$$(STAMP) $$@ flow/spare_cells.tcl flow/spare_reach.tcl flow/settings.tcl $(1)/4_global_place.odb $(3)
 $(1)/5_scan_stitch.stamp: $(1)/4_spare_cells.odb FORCE
 	@$$(STAMP) $$@ flow/scan_stitch.tcl flow/settings.tcl $(1)/4_spare_cells.odb $(3)
 $(1)/6_detail_place.stamp: $(1)/5_scan_stitch.odb FORCE
