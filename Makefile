@@ -121,7 +121,7 @@ $(1)/9_detail_route.stamp: $(1)/8_global_route.odb FORCE
 $(1)/10_eco.stamp: $(1)/9_detail_route.odb FORCE
 	@$$(STAMP) $$@ flow/eco.tcl flow/settings.tcl $(1)/9_detail_route.odb $(3)
 $(1)/11_finish.stamp: $(1)/10_eco.odb FORCE
-	@$$(STAMP) $$@ flow/finish.tcl flow/settings.tcl $(1)/10_eco.odb $(3)
+	@$$(STAMP) $$@ flow/finish.tcl flow/spare_reach.tcl flow/settings.tcl $(1)/10_eco.odb $(3)
 
 $(1)/%.odb: $(1)/%.stamp
 	@echo "layout: $(2) $$*"

@@ -1,6 +1,7 @@
 # Fill, checks and final views
 
 source flow/settings.tcl
+source flow/spare_reach.tcl
 set ::clock_tree_built 1
 load_corners $build_dir/10_eco.odb
 
@@ -16,6 +17,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement
+
+# Check the spare reach of the final placement
+check_spare_reach finish
 
 # Count what the last route and the antenna check leave
 # Fill changes no wiring, so the last detailed route's report stands.
