@@ -243,6 +243,26 @@ define expect_floorplan_failure
 	@echo "check-floorplan-bad: $(3) fails: $$(grep -m 1 'check_floorplan: FAIL: .*$(4)' $(2)/bad/$(3).log | cut -c24-140)"
 endef
 
+# Spare stage with one cluster removed, which must stop on the reach
+# The fault drops the cluster that is the only one within reach of the most
+# registers, and the stage writes no checkpoint of its own.
+SPARE_BAD_DIR := $(CORR_DIR)/spare_bad
+
+.PHONY: spare-reach-bad
+spare-reach-bad: $(CORR_DIR)/4_global_place.odb
+	@mkdir -p $(SPARE_BAD_DIR)
+	@ln -sf ../4_global_place.odb $(SPARE_BAD_DIR)/4_global_place.odb
+	@echo "spare-reach-bad: laurel_corr spare stage with one cluster removed"
+	@if LEVEL=laurel_corr BUILD_DIR=$(SPARE_BAD_DIR) TECH_DIR=$(TECH_DIR) PARTITION_DIR=$(PARTITION_DIR) \
+		SPARE_FAULT=remove_cluster $(PNR_RUN) flow/spare_cells.tcl > $(SPARE_BAD_DIR)/spare_cells.log 2>&1; then \
+		echo "spare-reach-bad: the stage passed with a cluster removed"; exit 1; \
+	fi
+	@grep -q "spare_cells: [0-9]* of [0-9]* registers beyond the spare reach of 350 um" $(SPARE_BAD_DIR)/spare_cells.log \
+		|| { echo "spare-reach-bad: the stage failed for another reason"; tail -5 $(SPARE_BAD_DIR)/spare_cells.log; exit 1; }
+	@test ! -e $(SPARE_BAD_DIR)/4_spare_cells.odb || { echo "spare-reach-bad: the stage wrote a checkpoint"; exit 1; }
+	@grep "spare_cells: fault:" $(SPARE_BAD_DIR)/spare_cells.log
+	@echo "spare-reach-bad: the stage fails: $$(grep -m 1 -o 'spare_cells: [0-9]* of [0-9]* registers beyond.*' $(SPARE_BAD_DIR)/spare_cells.log | cut -d' ' -f2-)"
+
 # Layout checks of sign-off on a routed level, without the decks and the
 # function, logic and power checks
 SIGNOFF_LAYOUT_CHECKS := slack,electrical,placement,routing,antenna,macros,grid
@@ -345,6 +365,7 @@ help:
 	@echo "  buffer-census        buffers, inverters and ties that layout added to each routed level, by the net they serve"
 	@echo "  check-floorplan-bad  shows that the check fails a moved pin, a shifted strap and a grown die"
 	@echo "  check-floorplan-bad-top  shows that it fails a partition off the top's grid"
+	@echo "  spare-reach-bad      shows that the spare stage stops when one cluster is removed"
 	@echo "  views                hand-off views of both levels into $(VIEWS_DIR)"
 	@echo "  views-sdc-check views-check   checks of the views; each has a -bad twin"
 	@echo "  power-breakdown      each level's sign-off power by group into build/power"

@@ -208,7 +208,7 @@ ci-model: model-check model-check-bad cases-check cases-check-bad case-mutants
 
 ci-proofs: mutant-proofs mutant-proofs-bad mutant-weaknesses count-proofs count-proofs-bad decoder-bench decoder-bench-bad
 
-ci-flow: $(CORR_STITCHED).odb corr-placed-check corr-placed-check-bad
+ci-flow: $(CORR_STITCHED).odb corr-placed-check corr-placed-check-bad spare-reach-bad
 
 ci-equiv: corr-equiv
 
