@@ -1307,54 +1307,89 @@ An ECO's new nets are neither buffered nor sized, so a spare gate of drive 1
 must drive them alone. Such a gate meets the 0.5 ns slew target of the slow
 corner with 440 um of wire (section Long nets). A register and its nearest
 cluster are therefore kept within 350 um of each other, counted along the
-routing grid between the cells' origins. That leaves 90 um (20%) for the
-router's detours and the pins' own load, and it bounds the wire that a
-spare adds to a path at about 0.35 ns at the slow corner.
+routing grid from the register's origin to the origin of the cluster's
+first flip-flop. That leaves 90 um (20%) for the router's detours and the
+pins' own load, and it bounds the wire that a spare adds to a path at about
+0.35 ns at the slow corner. The stage plans its sites to 330 um, because
+detailed placement moves a register by up to 16 um and a cluster by up to
+11 um after it.
 
-Cluster sites stand on a lattice at multiples of the reach from the core's
-lower-left corner, on the points whose two indices have an even sum (columns
-700 um apart, rows 350 um apart, every other row shifted by 350 um). The
-points within 350 um of a site along the grid form a square turned by 45
-degrees, and these squares tile the core, so every point of the core is in
-reach of a site. A site is kept only where it is the nearest for some
-register. Each control unit gets one more cluster for every hundred of its
-registers, at least one, each at the centre of an equal share of the unit's
-registers taken from west to east. A site inside a memory's or partition's
-20 um halo moves to the nearest free edge of that halo, which can put a
-register beyond the reach (392 um at most on the top).
+Placement
+~~~~~~~~~
 
-.. list-table:: Spares of each level (release 1.4 base)
+A cluster is placed only on a row segment wide enough for the whole cluster
+(61.4 um). The floorplan cuts the rows round every memory and partition and
+their 20 um halos, and the stage also leaves out the regions of the top's
+slice strips, which the legalizer keeps for the strip's own cells. The
+stage reads the rows, regions and blockages of the floorplan that it is
+given and names no coordinate, so the clusters follow a new outline or
+macro placement without a change to the stage.
+
+Lattice points stand at multiples of the reach from the core's lower-left
+corner, on the points whose two indices have an even sum (columns 700 um
+apart, rows 350 um apart, every other row shifted by 350 um). The points
+within 350 um of a lattice point along the grid form a square turned by 45
+degrees, and these squares tile the core. A point is kept only where it is
+the nearest for some register. Its cluster goes to the nearest legal site,
+unless that site leaves some of the point's registers beyond 330 um. The
+cluster then goes to the site within 330 um of the point that keeps the
+most of them, which moves every point in a keep-out or off the core and
+shifts most others a little towards their registers.
+
+Each control unit gets one more cluster for every hundred of its registers,
+at least one, each at the legal site nearest the centre of an equal share of
+the unit's registers taken from west to east.
+
+The stage then measures every register to its nearest cluster. While some
+are beyond 330 um, it adds a cluster at the legal site, within 330 um of
+one of them, that brings the most of them within 330 um, and measures
+again. Finally it reads the placed clusters back, prints the farthest
+register with its distance and nearest cluster, and stops the flow when any
+register is farther than 350 um. The finishing stage repeats this check on
+the final placement, and ``make spare-reach-bad`` shows that the check stops
+the stage when the cluster that alone serves the most registers is left
+out.
+
+.. list-table:: Spares of each level (``make corr-route hrx-route`` at commit c557662, run record Spare cluster reach)
    :header-rows: 1
 
    * - figure
      - partition
      - top
-   * - lattice sites kept
+   * - lattice points kept
      - 10
-     - 21
+     - 22
    * - control-unit clusters
      - trackers 9 (912 registers), configuration 5 (516), readout 1 (75)
-     - configuration decoder 1 (93), sample sets 1 (56), report 1 (34)
+     - configuration decoder 1 (94), sample sets 1 (56), report 1 (34)
+   * - clusters added for reach
+     - 1 (8 registers)
+     - 1 (17 registers)
    * - clusters
-     - 25
-     - 24
+     - 26
+     - 26
    * - spare cells
-     - 350
-     - 336
+     - 364
+     - 364
    * - spare area
-     - 5,806 um2
-     - 5,574 um2
+     - 6,038 um2
+     - 6,038 um2
    * - share of the placed cells
-     - 0.96% of the cells, 0.91% of their area
-     - 2.1% of the cells, 2.0% of their area
-   * - farthest register from a cluster
-     - 350 um
-     - 392 um
+     - 1.00% of the cells, 0.95% of their area
+     - 2.3% of the cells, 2.2% of their area
+   * - farthest register from a cluster, at the stage
+     - 326.8 um
+     - 329.9 um
+   * - farthest register from a cluster, final layout
+     - 324.8 um
+     - 325.3 um
 
 The top's share is higher because its registers are spread along the whole
 5 mm logic band (the eight buffer slices beside their memories), which needs
-a site every 700 um in three rows. The shares are taken at the stage, against
-the cells placed by then.
+a lattice point every 700 um in three rows. The lattice points of the
+southern row fall in the buffer memories, and most of their clusters stand
+just above the slice strips. The shares are taken at the stage, against the
+cells placed by then.
 
 Connections
 ~~~~~~~~~~~
@@ -1367,25 +1402,28 @@ clock-tree builder stops at a dont_touch sink. Each flip-flop is a sink of
 the free core clock from the base on, with RESET_B on the core reset,
 SCE on ``scan_en`` and D tied low, and scan stitching puts it on a chain.
 An ECO that uses a spare flip-flop therefore adds no sink to the tree, and
-the flip-flop stays scan-tested. The chains are 2,867 and 2,868 flip-flops
-long in the partition (2,842 and 2,843 in release 1.3) and 1,173 each in
-the top (1,149).
+the flip-flop stays scan-tested. In the run of the table above, the chains
+are 2,868 and 2,869 flip-flops long in the partition (2,842 and 2,843 in
+release 1.3) and 1,175 and 1,176 in the top (1,149).
 
 Spares are placed cells, so the floorplan check counts them in the
 utilization (design review of release 1.4, S2). The placed-cell figures in
-the run records give the spares apart. The partition's routed utilization
-rose from 53.0% to 53.6% and the top's from 52.1% to 52.2%.
+the run records give the spares apart. In the same run the routed
+utilization is 53.6% in the partition and 52.1% in the top (53.0% and 52.1%
+in release 1.3).
 
 Power
 ~~~~~
 
 Spare gates with tied inputs draw only leakage, but the spare flip-flops
-are clocked in every cycle. On the base of release 1.4 (``runs/base_1_4.rst``)
-their clock pins take 0.250 mW a partition and 0.239 mW in the top, about
-5 uW each, and the free clock's tree, which must now reach every cluster,
-takes 0.59 mW more in a partition and 0.15 mW more in the top. The receiver
-draws 47.08 mW by sign-off (47.22 mW summed over the four copies), against
-43.28 mW in release 1.3 and the goal of 48.0 mW, which stays.
+are clocked in every cycle. On the base of release 1.4 (run record Base of
+release 1.4, 25 clusters a partition and 24 in the top) their clock pins
+take 0.250 mW a partition and 0.239 mW in the top, about 5 uW each, and the
+free clock's tree, which must now reach every cluster, takes 0.59 mW more in
+a partition and 0.15 mW more in the top. The receiver draws 47.08 mW by
+sign-off (47.22 mW summed over the four copies), against 43.28 mW in release
+1.3 and the goal of 48.0 mW, which stays. The power of the 26 clusters of
+each level has not been measured.
 
 Clocking and reset
 ------------------
