@@ -199,6 +199,9 @@ Faulty inputs
    * - ``check-floorplan-top-bad``
      - the top's final DEF with ``u_corr1`` moved a third of a site off
        the top's grid
+   * - ``spare-reach-bad``
+     - the partition's spare stage with the cluster that alone serves the
+       most registers left out, which must stop on the 350 um reach
    * - ``release-check-bad``
      - a copy of the frozen file with the first digit of the Via4 digest
        changed
