@@ -94,3 +94,8 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-26,laurel_hrx,ties_base,11_finish (flow before tie sharing),0.202,0.000,0.043,,0,295705,f3be150
 2026-12-26,laurel_hrx,ties_shared_base_synthesis,11_finish (base's synthesis and partition views; 687 ties),0.243,0.000,0.041,,0,290725,1df6c31
 2026-12-26,laurel_hrx,ties_shared,sign-off --only slack electrical placement antenna macros grid (PASS; 690 ties),0.326,0.000,0.045,,0,290406,1df6c31
+2026-12-26,laurel_corr,spare_reach_base,sign-off --only slack (PASS; 25 spare clusters; 2 registers beyond 350 um in the final layout),1.389,0.000,0.060,,0,650471,18a5d04
+2026-12-26,laurel_corr,spare_reach,sign-off --only slack (PASS; 26 spare clusters; farthest register 324.8 um),1.339,0.000,0.072,,0,652065,c557662
+2026-12-26,laurel_hrx,spare_reach_base,sign-off --only slack (PASS; 23 spare clusters; 23 registers beyond 350 um in the final layout),0.326,0.000,0.045,,0,290406,18a5d04
+2026-12-26,laurel_hrx,spare_reach_base_synthesis,sign-off --only slack (PASS; base's synthesis and partition views; 24 spare clusters; farthest register 326.2 um),0.355,0.000,0.049,,0,291345,c557662
+2026-12-26,laurel_hrx,spare_reach,sign-off --only slack (PASS; 26 spare clusters; farthest register 325.3 um),0.334,0.000,0.022,,0,292207,c557662
