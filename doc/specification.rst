@@ -429,11 +429,14 @@ tracking of period P drops the plan, which is safe because the new ``tau_0``
 is at least d - 2 = P - 34, beyond m, so neither symbol j nor j1 covers m. A
 restart leaves samples already cleaned as they are.
 
-Period ordering. Within a period the model and the RTL agree on this order:
-pass-1 tracking and the symbol j >= 1 solves, then the rebuild of sample
-P - 40, then the symbol 0 solve, then pass-2 tracking, then the slot (sample
-write, read-modify-write, reference writes). Reference writes drained in the
-slot of period P are seen by every read from period P + 1.
+Period ordering. Within a period the model follows this order: pass-1
+tracking and the symbol j >= 1 solves, then the rebuild of sample P - 40,
+then the symbol 0 solve, then pass-2 tracking, then the slot (sample write,
+read-modify-write, reference writes). Reference writes drained in the slot
+of period P are seen by every read from period P + 1. The RTL makes the
+symbol 0 solve earlier, in the pass-1 slots ahead of the rebuild's reads.
+The result is the same, because a lane whose rebuild starts in period P has
+dropped its plan and reads no amplitude in that period.
 
 Telemetry despreader
 --------------------
@@ -522,17 +525,18 @@ carried it. The order of the period is the one given above.
        later
    * - 263
      - rebuild check for the symbol j >= 1 solves, history loads
-   * - 264 to 324, every second cycle
-     - pass-1 slots, lane l and element e at 264 + 8e + 2l: candidate or
-       confirmation write one cycle after the slot, symbol j >= 1 solve write
-       four cycles after it
-   * - 332 to 355
-     - rebuild amplitude reads, lane l and element e at 332 + 8l + e
-   * - 358
+   * - 263 to 383, every fourth cycle
+     - symbol 0 reads of the pass-1 entry for lane l and element e at
+       263 + 16e + 4l, four cycles before that lane's slot (confirmations
+       with the pair -1 only)
+   * - 267 to 387, every fourth cycle
+     - pass-1 slots, lane l and element e at 267 + 16e + 4l: candidate or
+       confirmation write one cycle after the slot, solve write (symbol 0 or
+       symbol j >= 1) six cycles after it
+   * - 398 to 421
+     - rebuild amplitude reads, lane l and element e at 398 + 8l + e
+   * - 424
      - rebuild sums complete, held until the output registers load
-   * - 364 to 417
-     - symbol 0 solves, lane l reads element e at 364 + 16l + 2e and writes
-       it 7 cycles later
    * - 430 to 445
      - readout reads (periods 16 to 27 only)
    * - 518 to 525
@@ -551,21 +555,43 @@ carried it. The order of the period is the one given above.
    * - 596 of period 31
      - capture of the frame's settings and clear of its state
 
-The amplitude solver has six 16x16 multipliers and takes two cycles an
-element: a0 in the first, and a1 in the second with y0 and y1 swapped and the
-HQ terms negated. Twelve multipliers would have cost about 12,000 cells. The
-pass-1 slots therefore take every second cycle, and the amplitude reads start
-at cycle 332. Candidate and confirmation writes leave one cycle after their
-slot and solve writes four cycles after it, so the two kinds fall on cycles
-of opposite parity and never meet at the peak memory's single port.
+The amplitude solver has three 16x16 multipliers, one each for G, HI and
+HQ, and takes four cycles an element, one for each of a0I, a0Q, a1Q and a1I.
+A 16x16 product fills the period at the slow corner, so no multiplexer may
+stand at a multiplier input. Instead the operand register turns between the
+cycles: its real and imaginary halves swap, then its two words swap, then
+the halves swap again. The HQ term is added in the first and third cycle and
+subtracted in the second and fourth. The pass-1 slots therefore take every
+fourth cycle, and the amplitude reads start at cycle 398.
 
-Each element has a group of eight slot cycles in either pass, two for each
-code of the two-bit lane field, so the slot cycles do not depend on
-``LANES`` and the last two (lane code 3) stay idle. The amplitude, symbol 0
-and chip windows start where they would with four lanes and end after the
-last lane. The symbol 0 window ends before the readout window starts. A lane
-has at most one of a candidate write, a confirmation write and a symbol solve
-in a period, and an assertion in the peak memory checks it.
+Symbol 0 solves share the pass-1 slots. A lane never has a symbol j >= 1
+solve in the period in which its rebuild starts, because the start moves
+``best_t`` to d - 1 (to d at a candidate closed at delay 447) and the solve
+test then finds no symbol delay. At a confirmation with the pair +1, and at
+a candidate closed at delay 447, y0 and y1 are the previous and the current
+bank, as for a symbol j >= 1 solve. At a confirmation with the pair -1, y0 is
+s(y(t - 1)), which only the high word of the pass-1 entry holds, and y1 is
+the previous bank. That entry is read four cycles before the slot, and the
+slot loads the high word from the memory's capture register, which no other
+read reaches in between.
+
+Counted from a slot at cycle c, the candidate or confirmation write leaves
+at c + 1, the solve write at c + 6, and the symbol 0 read for the slot at
+c + 4 leaves at c. Modulo 4 these are three different cycles, so no two
+accesses meet at the peak memory's single port.
+
+Each element has a group of sixteen slot cycles in pass 1 and eight in pass
+2, a quarter of the group for each code of the two-bit lane field, so the
+slot cycles do not depend on ``LANES`` and the slots of lane code 3 stay
+idle. The amplitude and chip windows start where they would with four lanes
+and end after the last lane. With four lanes the amplitude reads would end
+at cycle 429. The symbol 0 solves end with the pass-1 slots (the last write
+at cycle 397 with four lanes), before the readout window starts. A lane has
+at most one of a candidate write, a confirmation write and a symbol j >= 1
+solve in a period, and never a symbol j >= 1 solve together with a rebuild
+start. The peak memory asserts both, and the schedule proof (checks guide,
+section Peak memory schedule) shows that the map keeps the port free of
+collisions whatever the trackers decide.
 
 The despreader latches the tracker state when element 0 of a delay
 completes, because the pass-1 update at cycle 262 falls inside the window of
@@ -584,9 +610,11 @@ with it.
 Candidate banks. Because M(d) is known only after element 7, each lane holds
 the stored values of its 8 elements for the delay in progress (current bank)
 and pass 1 also holds the previous delay (previous bank). The slots run
-element by element, so element e of every lane is written to the memory
-before pass 2 overwrites it in the current bank in cycle 290 + 32e. The
-previous bank copies element e of all lanes in the slot of the last lane.
+element by element, so element e of every lane is read from the banks by
+cycle 279 + 16e (lane code 3), before pass 2 overwrites it in the current
+bank in cycle 290 + 32e. The solver reads only the operand register after
+the slot. The previous bank copies element e of all lanes in the slot of the
+last lane.
 
 Partition ports
 ---------------
