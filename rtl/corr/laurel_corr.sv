@@ -77,8 +77,6 @@ module laurel_corr #(
   logic        solve_read;
   logic [1:0]  solve_lane;
   logic [2:0]  solve_element;
-  logic [1:0]  solve_operand_lane;
-  logic [2:0]  solve_operand_element;
   logic [4:0]  next_term_index;
   logic        rebuild_output;
   logic [2:0]  rebuild_output_element;
@@ -145,6 +143,8 @@ module laurel_corr #(
   logic             operand_set;
   logic [31:0]      operand_first;
   logic [31:0]      operand_second;
+  logic             swap_parts;
+  logic             swap_words;
   logic             solver_write;
   logic [5:0]       solver_address;
   logic             solver_set;
@@ -229,8 +229,6 @@ module laurel_corr #(
     .solve_read             (solve_read),
     .solve_lane             (solve_lane),
     .solve_element          (solve_element),
-    .solve_operand_lane     (solve_operand_lane),
-    .solve_operand_element  (solve_operand_element),
     .next_term_index        (next_term_index),
     .rebuild_output         (rebuild_output),
     .rebuild_output_element (rebuild_output_element),
@@ -440,8 +438,6 @@ module laurel_corr #(
     .solve_read        (solve_read),
     .solve_lane        (solve_lane),
     .solve_element     (solve_element),
-    .solve_operand_lane    (solve_operand_lane),
-    .solve_operand_element (solve_operand_element),
     .solve0            (rebuild_start),
     .pair_minus        (pair_minus1),
     .operand_load      (operand_load),
@@ -450,6 +446,8 @@ module laurel_corr #(
     .operand_set       (operand_set),
     .operand_first     (operand_first),
     .operand_second    (operand_second),
+    .swap_parts        (swap_parts),
+    .swap_words        (swap_words),
     .solver_write      (solver_write),
     .solver_address    (solver_address),
     .solver_set        (solver_set),
@@ -476,6 +474,8 @@ module laurel_corr #(
     .gain            (gain),
     .cross_i         (cross_i),
     .cross_q         (cross_q),
+    .swap_parts      (swap_parts),
+    .swap_words      (swap_words),
     .write           (solver_write),
     .write_address   (solver_address),
     .write_set       (solver_set),

@@ -7,7 +7,7 @@ module laurel_corr_peak_memory #(
   input  logic             rst_n,
   input  logic             scan_en,
 
-  // Entry slots after each pass update
+  // Entry and solve slots after each pass update
   input  logic             slot_load,
   input  logic             slot_pass2,
   input  logic [1:0]       slot_lane,
@@ -20,12 +20,10 @@ module laurel_corr_peak_memory #(
   input  logic [31:0]      bank_previous,
   input  logic [31:0]      bank_current,
 
-  // Symbol 0 solves
+  // Symbol 0 solves in the pass-1 slots
   input  logic             solve_read,
   input  logic [1:0]       solve_lane,
   input  logic [2:0]       solve_element,
-  input  logic [1:0]       solve_operand_lane,
-  input  logic [2:0]       solve_operand_element,
   input  logic [LANES-1:0] solve0,
   input  logic [LANES-1:0] pair_minus,
 
@@ -36,6 +34,8 @@ module laurel_corr_peak_memory #(
   output logic             operand_set,
   output logic [31:0]      operand_first,
   output logic [31:0]      operand_second,
+  input  logic             swap_parts,
+  input  logic             swap_words,
   input  logic             solver_write,
   input  logic [5:0]       solver_address,
   input  logic             solver_set,
@@ -52,9 +52,11 @@ module laurel_corr_peak_memory #(
 
   logic [1:0]  slot_lane_limited;
   logic [1:0]  solve_lane_limited;
-  logic [1:0]  solve_operand_lane_limited;
   logic        slot_action;
+  logic        slot_entry;
   logic        slot_solve;
+  logic        slot_symbol;
+  logic        slot_memory;
   logic        slot_clk;
   logic        entry_valid;
   logic [5:0]  entry_address;
@@ -62,9 +64,6 @@ module laurel_corr_peak_memory #(
   logic        entry_high;
   logic        entry_clk;
   logic        symbol_request;
-  logic [2:0]  symbol_valid;
-  logic        symbol_take;
-  logic        symbol_minus;
   logic        readout_grant;
   logic        macro_enable;
   logic        macro_write;
@@ -76,61 +75,62 @@ module laurel_corr_peak_memory #(
   logic        capture_clk;
 
   // Read lane codes above the last lane as the last lane
-  // The schedule never places a slot, a solve read or an operand on such a
-  // code, so the flags read there are unused.
-  assign slot_lane_limited          = (3'(slot_lane) < 3'(LANES)) ? slot_lane : 2'(LANES - 1);
-  assign solve_lane_limited         = (3'(solve_lane) < 3'(LANES)) ? solve_lane : 2'(LANES - 1);
-  assign solve_operand_lane_limited = (3'(solve_operand_lane) < 3'(LANES)) ? solve_operand_lane : 2'(LANES - 1);
+  // The schedule never places a slot or a symbol read on such a code, so
+  // the flags read there are unused.
+  assign slot_lane_limited  = (3'(slot_lane) < 3'(LANES)) ? slot_lane : 2'(LANES - 1);
+  assign solve_lane_limited = (3'(solve_lane) < 3'(LANES)) ? solve_lane : 2'(LANES - 1);
 
-  // Find the action of the lane in this slot
-  assign slot_action = slot_load && (slot_pass2 ? candidate2[slot_lane_limited] : (candidate1[slot_lane_limited] || confirm1[slot_lane_limited] || solve1[slot_lane_limited]));
-  assign slot_solve  = slot_load && !slot_pass2 && solve1[slot_lane_limited];
+  // Find the actions of the lane in this slot
+  // A pass-1 slot solves symbol 0 at a rebuild start and symbol j >= 1 at a
+  // symbol delay, which never fall in the same period of a lane.
+  assign slot_action = slot_load && (slot_pass2 ? candidate2[slot_lane_limited] : (candidate1[slot_lane_limited] || confirm1[slot_lane_limited] || solve1[slot_lane_limited] || solve0[slot_lane_limited]));
+  assign slot_entry  = slot_load && (slot_pass2 ? candidate2[slot_lane_limited] : ((candidate1[slot_lane_limited] || confirm1[slot_lane_limited]) && !solve1[slot_lane_limited]));
+  assign slot_solve  = slot_load && !slot_pass2 && (solve1[slot_lane_limited] || solve0[slot_lane_limited]);
+  assign slot_symbol = slot_load && !slot_pass2 && solve0[slot_lane_limited];
 
-  // Fetch symbol 0 operands from the pass-1 entry
-  assign symbol_request = solve_read && solve0[solve_lane_limited];
+  // Read s(y(t - 1)) for a start at a confirmation with the pair -1
+  // At every other start the two banks hold the pair. The read leaves four
+  // cycles ahead of the slot, and the capture register holds it until then.
+  assign symbol_request = solve_read && solve0[solve_lane_limited] && pair_minus[solve_lane_limited] && !candidate1[solve_lane_limited];
+  assign slot_memory    = slot_symbol && pair_minus[slot_lane_limited] && !candidate1[slot_lane_limited];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      symbol_valid <= '0;
-    end else begin
-      symbol_valid <= {symbol_valid[1:0], symbol_request};
-    end
-  end
-
-  assign symbol_take  = symbol_valid[2];
-  assign symbol_minus = pair_minus[solve_operand_lane_limited];
-
-  // Load the slot register from a bank or from the pins
+  // Load the slot register, and turn it for the solver
   laurel_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (slot_action || symbol_take),
+    .enable      (slot_action || swap_parts || swap_words),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );
 
   always_ff @(posedge slot_clk) begin
-    if (symbol_take) begin
-      operand_first  <= symbol_minus ? read_data[63:32] : read_data[31:0];
-      operand_second <= symbol_minus ? read_data[31:0] : read_data[63:32];
+    if (swap_parts) begin
+      operand_first  <= {operand_first[15:0], operand_first[31:16]};
+      operand_second <= {operand_second[15:0], operand_second[31:16]};
+    end else if (swap_words) begin
+      operand_first  <= operand_second;
+      operand_second <= operand_first;
+    end else if (slot_memory) begin
+      operand_first  <= read_data[63:32];
+      operand_second <= bank_previous;
     end else begin
       operand_first  <= bank_previous;
       operand_second <= bank_current;
     end
   end
 
-  assign operand_load    = slot_solve || symbol_take;
-  assign operand_lane    = symbol_take ? solve_operand_lane : slot_lane;
-  assign operand_element = symbol_take ? solve_operand_element : slot_element;
-  assign operand_set     = symbol_take ? 1'b0 : solve1_set[slot_lane_limited];
+  assign operand_load    = slot_solve;
+  assign operand_lane    = slot_lane;
+  assign operand_element = slot_element;
+  assign operand_set     = slot_symbol ? 1'b0 : solve1_set[slot_lane_limited];
 
   // Write entries one cycle after their slot
-  // Solver writes leave four cycles after theirs, so the two kinds fall on
-  // cycles of opposite parity and never meet at the port.
+  // Solver writes leave six cycles after theirs and symbol reads four
+  // cycles before, so the three kinds fall on different cycles modulo 4.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
     end else begin
-      entry_valid <= slot_action && !slot_solve;
+      entry_valid <= slot_entry;
     end
   end
 
@@ -206,6 +206,6 @@ module laurel_corr_peak_memory #(
   // The fixed map gives every access its own cycle
   assert property (@(posedge clk) disable iff (!rst_n) (3'(entry_valid) + 3'(solver_write) + 3'(amplitude_request) + 3'(symbol_request)) <= 3'd1);
   assert property (@(posedge clk) disable iff (!rst_n) !(readout_request && !readout_grant));
-  assert property (@(posedge clk) disable iff (!rst_n) !(slot_load && !slot_pass2 && solve1[slot_lane_limited] && (candidate1[slot_lane_limited] || confirm1[slot_lane_limited])));
+  assert property (@(posedge clk) disable iff (!rst_n) !(slot_load && !slot_pass2 && solve1[slot_lane_limited] && (candidate1[slot_lane_limited] || confirm1[slot_lane_limited] || solve0[slot_lane_limited])));
 
 endmodule

@@ -70,8 +70,6 @@ module laurel_corr_schedule
   output logic        solve_read,
   output logic [1:0]  solve_lane,
   output logic [2:0]  solve_element,
-  output logic [1:0]  solve_operand_lane,
-  output logic [2:0]  solve_operand_element,
   output logic [4:0]  next_term_index,
 
   // Rebuild and reference memory map
@@ -90,13 +88,17 @@ module laurel_corr_schedule
   localparam int LAST_CYCLE          = CYCLES_PER_PERIOD - 1;
   localparam int PASS1_COMPARE       = PASS2_FIRST_CYCLE + 5;
   localparam int PASS2_COMPARE       = SLOT_FIRST_CYCLE + 5;
-  localparam int PASS1_SLOT_FIRST    = PASS1_COMPARE + 3;
+  localparam int SYMBOL_READ_FIRST   = PASS1_COMPARE + 2;
+  localparam int SYMBOL_READ_LEAD    = 4;
+  localparam int PASS1_SLOT_FIRST    = SYMBOL_READ_FIRST + SYMBOL_READ_LEAD;
   localparam int PASS2_SLOT_FIRST    = PASS2_COMPARE + 3;
-  localparam int SLOT_SPAN           = 64;
-  localparam int AMPLITUDE_FIRST     = PASS1_SLOT_FIRST + SLOT_SPAN + 4;
+  localparam int PASS1_SLOT_PITCH    = 4;
+  localparam int PASS2_SLOT_PITCH    = 2;
+  localparam int PASS1_SLOT_SPAN     = 4 * ELEMENTS * PASS1_SLOT_PITCH;
+  localparam int PASS2_SLOT_SPAN     = 4 * ELEMENTS * PASS2_SLOT_PITCH;
+  localparam int SOLVE_WRITE_LAG     = 6;
+  localparam int AMPLITUDE_FIRST     = PASS1_SLOT_FIRST + PASS1_SLOT_SPAN - PASS1_SLOT_PITCH + SOLVE_WRITE_LAG + 1;
   localparam int AMPLITUDE_SPAN      = ELEMENTS * LANES;
-  localparam int SOLVE_FIRST         = AMPLITUDE_FIRST + 32;
-  localparam int SOLVE_SPAN          = 2 * ELEMENTS * LANES;
   localparam int OUTPUT_FIRST        = 518;
   localparam int PLAN_CYCLE          = 566;
   localparam int CHIP_FIRST          = 569;
@@ -106,7 +108,6 @@ module laurel_corr_schedule
   localparam int READ_AHEAD          = 4;
 
   // Cycles from a read request to the use of its data at the pins
-  localparam int SOLVE_OPERAND_LAG   = 3;
   localparam int TERM_LAG            = 2;
   localparam int CHIP_CAPTURE_LAG    = 3;
 
@@ -121,11 +122,12 @@ module laurel_corr_schedule
   logic [9:0] pass1_slot_offset;
   logic [9:0] pass2_slot_offset;
   logic [9:0] amplitude_offset;
-  logic [9:0] solve_offset;
+  logic [9:0] symbol_offset;
   logic [9:0] output_offset;
   logic [9:0] chip_offset;
   logic       pass1_slot_hit;
   logic       pass2_slot_hit;
+  logic       symbol_read_hit;
   logic       product_valid;
   logic       product_first;
   logic       product_done;
@@ -141,7 +143,6 @@ module laurel_corr_schedule
   logic       slot_clk;
   logic [4:0] amplitude_index;
   logic [4:0] solve_step;
-  logic [4:0] solve_operand_step;
   logic       product_load;
   logic       tag_clk;
   logic       sample_clk;
@@ -267,18 +268,22 @@ module laurel_corr_schedule
   // Slots run element-major, so that element e of every lane leaves the
   // current bank before pass 2 overwrites it at cycle 290 + 32e. Each code of
   // the two-bit lane field keeps its slot, and the slots of codes above the
-  // last lane are skipped.
+  // last lane are skipped. A pass-1 slot serves a solve, which takes the
+  // solver for four cycles and writes six cycles after the slot, so the
+  // amplitude reads wait for the last write of lane code 3. The symbol read
+  // of a slot leaves four cycles ahead, in the cycle of the slot before.
   assign next_cycle        = (cycle == 10'(LAST_CYCLE)) ? 10'd0 : cycle + 10'd1;
   assign ahead_wraps       = (cycle >= 10'(CYCLES_PER_PERIOD - READ_AHEAD));
   assign ahead_cycle       = ahead_wraps ? cycle - 10'(CYCLES_PER_PERIOD - READ_AHEAD) : cycle + 10'(READ_AHEAD);
   assign pass1_slot_offset = next_cycle - 10'(PASS1_SLOT_FIRST);
   assign pass2_slot_offset = next_cycle - 10'(PASS2_SLOT_FIRST);
   assign amplitude_offset  = next_cycle - 10'(AMPLITUDE_FIRST);
-  assign solve_offset      = next_cycle - 10'(SOLVE_FIRST);
+  assign symbol_offset     = next_cycle - 10'(SYMBOL_READ_FIRST);
   assign output_offset     = next_cycle - 10'(OUTPUT_FIRST);
   assign chip_offset       = next_cycle - 10'(CHIP_FIRST);
-  assign pass1_slot_hit    = pass1_on && (pass1_slot_offset < 10'(SLOT_SPAN)) && !pass1_slot_offset[0] && (3'(pass1_slot_offset[2:1]) < 3'(LANES));
-  assign pass2_slot_hit    = pass2_on && (pass2_slot_offset < 10'(SLOT_SPAN)) && !pass2_slot_offset[0] && (3'(pass2_slot_offset[2:1]) < 3'(LANES));
+  assign pass1_slot_hit    = pass1_on && (pass1_slot_offset < 10'(PASS1_SLOT_SPAN)) && (pass1_slot_offset[1:0] == 2'd0) && (3'(pass1_slot_offset[3:2]) < 3'(LANES));
+  assign pass2_slot_hit    = pass2_on && (pass2_slot_offset < 10'(PASS2_SLOT_SPAN)) && !pass2_slot_offset[0] && (3'(pass2_slot_offset[2:1]) < 3'(LANES));
+  assign symbol_read_hit   = pass1_on && (symbol_offset < 10'(PASS1_SLOT_SPAN)) && (symbol_offset[1:0] == 2'd0) && (3'(symbol_offset[3:2]) < 3'(LANES));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -302,7 +307,7 @@ module laurel_corr_schedule
       slot_load      <= pass1_slot_hit || pass2_slot_hit;
       slot_pass2     <= pass2_slot_hit;
       amplitude_read <= (amplitude_offset < 10'(AMPLITUDE_SPAN));
-      solve_read     <= pass1_on && (solve_offset < 10'(SOLVE_SPAN)) && !solve_offset[0];
+      solve_read     <= symbol_read_hit;
       rebuild_output <= (output_offset < 10'd8);
       rebuild_plan   <= (next_cycle == 10'(PLAN_CYCLE));
       chip_read      <= (chip_offset < 10'(CHIP_SPAN));
@@ -320,11 +325,11 @@ module laurel_corr_schedule
   // Index the rebuild products of the coming cycle
   assign next_term_index = next_cycle[4:0] - 5'(AMPLITUDE_FIRST + TERM_LAG);
 
-  // Register the slot index with the slot strobe, in steps of two
+  // Register the slot index with the slot strobe
   // The index selects the bank read and the coefficient multiplexers, so it
   // is held between slots. It decodes bc_cycle, the pin copy of the next
-  // cycle value.
-  assign next_slot_step = bc_cycle[5:1] - (pass2_slot_hit ? 5'(PASS2_SLOT_FIRST / 2) : 5'(PASS1_SLOT_FIRST / 2));
+  // cycle value, in steps of four in pass 1 and two in pass 2.
+  assign next_slot_step = pass2_slot_hit ? bc_cycle[5:1] - 5'(PASS2_SLOT_FIRST / 2) : bc_cycle[6:2] - 5'(PASS1_SLOT_FIRST / 4);
 
   laurel_clock_gate u_slot_gate (
     .clk         (clk),
@@ -347,12 +352,9 @@ module laurel_corr_schedule
   assign amplitude_index        = cycle[4:0] - 5'(AMPLITUDE_FIRST);
   assign amplitude_lane         = amplitude_index[4:3];
   assign amplitude_element      = amplitude_index[2:0];
-  assign solve_step             = cycle[5:1] - 5'(SOLVE_FIRST / 2);
-  assign solve_lane             = solve_step[4:3];
-  assign solve_element          = solve_step[2:0];
-  assign solve_operand_step     = cycle[5:1] - 5'((SOLVE_FIRST + SOLVE_OPERAND_LAG) / 2);
-  assign solve_operand_lane     = solve_operand_step[4:3];
-  assign solve_operand_element  = solve_operand_step[2:0];
+  assign solve_step             = cycle[6:2] - 5'(SYMBOL_READ_FIRST / 4);
+  assign solve_lane             = solve_step[1:0];
+  assign solve_element          = solve_step[4:2];
   assign rebuild_output_element = cycle[2:0] - 3'(OUTPUT_FIRST);
   assign chip_read_index        = cycle[2:0] - 3'(CHIP_FIRST);
   assign chip_capture_index     = cycle[2:0] - 3'(CHIP_FIRST + CHIP_CAPTURE_LAG);

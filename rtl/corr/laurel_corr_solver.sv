@@ -7,7 +7,7 @@ module laurel_corr_solver #(
   input  logic                   rst_n,
   input  logic                   scan_en,
 
-  // Operands, held for the two cycles after the load
+  // Operands, turned in place for the four cycles after the load
   input  logic                   operand_load,
   input  logic [1:0]             operand_lane,
   input  logic [2:0]             operand_element,
@@ -17,6 +17,8 @@ module laurel_corr_solver #(
   input  logic [LANES-1:0][15:0] gain,
   input  logic [LANES-1:0][15:0] cross_i,
   input  logic [LANES-1:0][15:0] cross_q,
+  output logic                   swap_parts,
+  output logic                   swap_words,
 
   // Amplitude set write
   output logic                   write,
@@ -32,51 +34,55 @@ module laurel_corr_solver #(
   logic signed [15:0] gain_value;
   logic signed [15:0] cross_i_value;
   logic signed [15:0] cross_q_value;
-  logic [3:0]         stage_valid;
-  logic [4:0]         stage_entry [4];
-  logic [3:0]         stage_set;
-  logic               swap;
-  logic signed [15:0] own_i;
-  logic signed [15:0] own_q;
-  logic signed [15:0] other_i;
-  logic signed [15:0] other_q;
-  logic signed [31:0] gain_own_i;
-  logic signed [31:0] gain_own_q;
-  logic signed [31:0] cross_i_other_i;
-  logic signed [31:0] cross_i_other_q;
-  logic signed [31:0] cross_q_other_q;
-  logic signed [31:0] cross_q_other_i;
-  logic               product_swap;
-  logic signed [33:0] total_i;
-  logic signed [33:0] total_q;
-  logic [7:0]         amplitude_i;
-  logic [7:0]         amplitude_q;
+  logic [5:0]         stage_valid;
+  logic [4:0]         load_entry;
+  logic               load_set;
+  logic [4:0]         write_entry;
+  logic signed [15:0] own;
+  logic signed [15:0] other;
+  logic signed [15:0] other_cross;
+  logic signed [31:0] gain_product;
+  logic signed [31:0] cross_i_product;
+  logic signed [31:0] cross_q_product;
+  logic [1:0]         product_step;
+  logic signed [33:0] total;
+  logic [7:0]         amplitude;
 
-  // Step the solve: load, products of a0, products of a1, a1 sums, write
+  // Step the solve: load, products of a0I, a0Q, a1Q and a1I, last sum, write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:0], operand_load};
+      stage_valid <= {stage_valid[4:0], operand_load};
     end
   end
 
+  // Turn the operands: halves, then words, then halves
+  // The register then holds y0 and y1, their halves swapped, y1 and y0 with
+  // halves swapped, and y1 and y0, one arrangement for each product cycle.
+  assign swap_parts = stage_valid[0] || stage_valid[2];
+  assign swap_words = stage_valid[1];
+
   // Gate the entry tags and the result while a solve is in flight
-  // The write data keeps its own enable, because the gate also opens for
-  // the load and the first product stage of a solve.
+  // The tags and the write data keep their own enables, because the gate
+  // opens for every stage of a solve, and the next solve loads while the
+  // last one still sums.
   laurel_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (operand_load || (stage_valid[2:0] != '0)),
+    .enable      (operand_load || (stage_valid[4:0] != '0)),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_entry[0] <= {operand_lane, operand_element};
-    stage_entry[1] <= stage_entry[0];
-    stage_entry[2] <= stage_entry[1];
-    stage_entry[3] <= stage_entry[2];
-    stage_set      <= {stage_set[2:0], operand_set};
+    if (operand_load) begin
+      load_entry <= {operand_lane, operand_element};
+      load_set   <= operand_set;
+    end
+    if (stage_valid[3]) begin
+      write_entry <= load_entry;
+      write_set   <= load_set;
+    end
   end
 
   // Hold the coefficients of the lane
@@ -97,50 +103,43 @@ module laurel_corr_solver #(
     cross_q_value <= cross_q[operand_lane_limited];
   end
 
-  // Form six products a cycle, a0 first and a1 with the operands swapped
-  assign swap    = stage_valid[1];
-  assign own_i   = swap ? operand_second[31:16] : operand_first[31:16];
-  assign own_q   = swap ? operand_second[15:0] : operand_first[15:0];
-  assign other_i = swap ? operand_first[31:16] : operand_second[31:16];
-  assign other_q = swap ? operand_first[15:0] : operand_second[15:0];
+  // Form three products a cycle from fixed fields of the operand register
+  assign own         = operand_first[31:16];
+  assign other       = operand_second[31:16];
+  assign other_cross = operand_second[15:0];
 
   laurel_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (stage_valid[0] || stage_valid[1]),
+    .enable      (stage_valid[3:0] != '0),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    gain_own_i      <= gain_value * own_i;
-    gain_own_q      <= gain_value * own_q;
-    cross_i_other_i <= cross_i_value * other_i;
-    cross_i_other_q <= cross_i_value * other_q;
-    cross_q_other_q <= cross_q_value * other_q;
-    cross_q_other_i <= cross_q_value * other_i;
-    product_swap    <= swap;
+    gain_product    <= gain_value * own;
+    cross_i_product <= cross_i_value * other;
+    cross_q_product <= cross_q_value * other_cross;
+    product_step    <= {stage_valid[2] || stage_valid[3], stage_valid[1] || stage_valid[3]};
   end
 
   // Sum, round and saturate
-  assign total_i = 34'(gain_own_i) + 34'(cross_i_other_i) + (product_swap ? -34'(cross_q_other_q) : 34'(cross_q_other_q)) + 34'sd32768;
-  assign total_q = 34'(gain_own_q) + 34'(cross_i_other_q) + (product_swap ? 34'(cross_q_other_i) : -34'(cross_q_other_i)) + 34'sd32768;
-
-  assign amplitude_i = saturate(18'(total_i >>> 16));
-  assign amplitude_q = saturate(18'(total_q >>> 16));
+  // The HQ term is subtracted for a0Q and a1I, the second and fourth steps.
+  assign total     = 34'(gain_product) + 34'(cross_i_product) + (product_step[0] ? -34'(cross_q_product) : 34'(cross_q_product)) + 34'sd32768;
+  assign amplitude = saturate(18'(total >>> 16));
 
   always_ff @(posedge stage_clk) begin
-    if (stage_valid[1] || stage_valid[2]) begin
-      if (product_swap) begin
-        write_data[15:0] <= {amplitude_i, amplitude_q};
-      end else begin
-        write_data[31:16] <= {amplitude_i, amplitude_q};
-      end
+    if (stage_valid[4:1] != '0) begin
+      case (product_step)
+        2'd0:    write_data[31:24] <= amplitude;
+        2'd1:    write_data[23:16] <= amplitude;
+        2'd2:    write_data[7:0]   <= amplitude;
+        default: write_data[15:8]  <= amplitude;
+      endcase
     end
   end
 
-  assign write         = stage_valid[3];
-  assign write_address = {1'b1, stage_entry[3]};
-  assign write_set     = stage_set[3];
+  assign write         = stage_valid[5];
+  assign write_address = {1'b1, write_entry};
 
   function automatic logic [7:0] saturate(input logic signed [17:0] value);
     if (value > 18'sd127) begin

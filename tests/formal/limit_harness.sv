@@ -154,8 +154,6 @@ module limit_harness (
     .solve_read             (),
     .solve_lane             (),
     .solve_element          (),
-    .solve_operand_lane     (),
-    .solve_operand_element  (),
     .next_term_index        (),
     .rebuild_output         (),
     .rebuild_output_element (),

@@ -57,8 +57,6 @@ module slot_harness (
     logic        solve_read;
     logic [1:0]  solve_lane;
     logic [2:0]  solve_element;
-    logic [1:0]  solve_operand_lane;
-    logic [2:0]  solve_operand_element;
     logic [4:0]  next_term_index;
     logic        rebuild_output;
     logic [2:0]  rebuild_output_element;
@@ -179,8 +177,6 @@ module slot_harness (
     .solve_read             (out_original.solve_read),
     .solve_lane             (out_original.solve_lane),
     .solve_element          (out_original.solve_element),
-    .solve_operand_lane     (out_original.solve_operand_lane),
-    .solve_operand_element  (out_original.solve_operand_element),
     .next_term_index        (out_original.next_term_index),
     .rebuild_output         (out_original.rebuild_output),
     .rebuild_output_element (out_original.rebuild_output_element),
@@ -251,8 +247,6 @@ module slot_harness (
     .solve_read             (out_mutant.solve_read),
     .solve_lane             (out_mutant.solve_lane),
     .solve_element          (out_mutant.solve_element),
-    .solve_operand_lane     (out_mutant.solve_operand_lane),
-    .solve_operand_element  (out_mutant.solve_operand_element),
     .next_term_index        (out_mutant.next_term_index),
     .rebuild_output         (out_mutant.rebuild_output),
     .rebuild_output_element (out_mutant.rebuild_output_element),
