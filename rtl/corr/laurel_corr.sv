@@ -42,6 +42,7 @@ module laurel_corr #(
 
   // Registered inputs and schedule
   logic [23:0] sample;
+  logic [9:0]  cycle;
   logic [8:0]  period;
   logic        config_valid;
   logic [5:0]  config_address;
@@ -194,6 +195,7 @@ module laurel_corr #(
     .pk_lane                (pk_lane),
     .pk_sel                 (pk_sel),
     .sample                 (sample),
+    .cycle                  (cycle),
     .period                 (period),
     .config_valid           (config_valid),
     .config_address         (config_address),
@@ -424,6 +426,7 @@ module laurel_corr #(
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .cycle             (cycle),
     .slot_load         (slot_load),
     .slot_pass2        (slot_pass2),
     .slot_lane         (slot_lane),

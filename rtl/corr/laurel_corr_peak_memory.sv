@@ -6,6 +6,7 @@ module laurel_corr_peak_memory #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic [9:0]       cycle,
 
   // Entry and solve slots after each pass update
   input  logic             slot_load,
@@ -49,6 +50,9 @@ module laurel_corr_peak_memory #(
 
   output logic [63:0]      read_data
 );
+
+  localparam int PASS2_BANK_LOAD   = laurel_pkg::PASS2_FIRST_CYCLE + laurel_pkg::CHIPS + 2;
+  localparam int SYMBOL_READ_LEAD  = 4;
 
   logic [1:0]  slot_lane_limited;
   logic [1:0]  solve_lane_limited;
@@ -204,8 +208,20 @@ module laurel_corr_peak_memory #(
   end
 
   // The fixed map gives every access its own cycle
-  assert property (@(posedge clk) disable iff (!rst_n) (3'(entry_valid) + 3'(solver_write) + 3'(amplitude_request) + 3'(symbol_request)) <= 3'd1);
-  assert property (@(posedge clk) disable iff (!rst_n) !(readout_request && !readout_grant));
-  assert property (@(posedge clk) disable iff (!rst_n) !(slot_load && !slot_pass2 && solve1[slot_lane_limited] && (candidate1[slot_lane_limited] || confirm1[slot_lane_limited] || solve0[slot_lane_limited])));
+  one_access: assert property (@(posedge clk) disable iff (!rst_n) (3'(entry_valid) + 3'(solver_write) + 3'(amplitude_request) + 3'(symbol_request) + 3'(readout_request)) <= 3'd1);
+
+  // Read element e of the banks before pass 2 loads it in cycle 290 + 32e
+  bank_in_time: assert property (@(posedge clk) disable iff (!rst_n) !(slot_load && !slot_pass2) || (11'(cycle) < 11'(PASS2_BANK_LOAD) + {3'd0, slot_element, 5'd0}));
+
+  // Find the symbol read in the capture register at its slot
+  // A read in the second or third cycle before the slot would replace it
+  // first. A write leaves the capture register alone.
+  symbol_held: assert property (@(posedge clk) disable iff (!rst_n) !slot_memory || ($past(symbol_request, SYMBOL_READ_LEAD) && ($past({solve_lane, solve_element}, SYMBOL_READ_LEAD) == {slot_lane, slot_element}) && !$past(read_done, 1) && !$past(read_done, 2)));
+
+  // Hold the slot register while the solver turns it
+  slot_held: assert property (@(posedge clk) disable iff (!rst_n) !(slot_action && (swap_parts || swap_words)));
+
+  // Give a lane one action a period, and no symbol solve at a start
+  lone_solve: assert property (@(posedge clk) disable iff (!rst_n) !(slot_load && !slot_pass2 && solve1[slot_lane_limited] && (candidate1[slot_lane_limited] || confirm1[slot_lane_limited] || solve0[slot_lane_limited])));
 
 endmodule

@@ -29,6 +29,7 @@ module laurel_corr_schedule
 
   // Registered inputs
   output logic [23:0] sample,
+  output logic [9:0]  cycle,
   output logic [8:0]  period,
   output logic        config_valid,
   output logic [5:0]  config_address,
@@ -111,7 +112,6 @@ module laurel_corr_schedule
   localparam int TERM_LAG            = 2;
   localparam int CHIP_CAPTURE_LAG    = 3;
 
-  logic [9:0] cycle;
   logic       pass1_on;
   logic       pass2_on;
   logic       lane_load;

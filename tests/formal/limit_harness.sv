@@ -119,6 +119,7 @@ module limit_harness (
     .pk_lane                ('0),
     .pk_sel                 ('0),
     .sample                 (),
+    .cycle                  (),
     .period                 (),
     .config_valid           (),
     .config_address         (),

@@ -132,6 +132,7 @@ module previous_harness (
     .pk_lane                ('0),
     .pk_sel                 ('0),
     .sample                 (),
+    .cycle                  (),
     .period                 (),
     .config_valid           (),
     .config_address         (),

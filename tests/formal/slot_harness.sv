@@ -24,6 +24,7 @@ module slot_harness (
   // Every output of the schedule in one word, except the slot index
   typedef struct packed {
     logic [23:0] sample;
+    logic [9:0]  cycle;
     logic [8:0]  period;
     logic        config_valid;
     logic [5:0]  config_address;
@@ -142,6 +143,7 @@ module slot_harness (
     .pk_lane                (pk_lane),
     .pk_sel                 (pk_sel),
     .sample                 (out_original.sample),
+    .cycle                  (out_original.cycle),
     .period                 (out_original.period),
     .config_valid           (out_original.config_valid),
     .config_address         (out_original.config_address),
@@ -212,6 +214,7 @@ module slot_harness (
     .pk_lane                (pk_lane),
     .pk_sel                 (pk_sel),
     .sample                 (out_mutant.sample),
+    .cycle                  (out_mutant.cycle),
     .period                 (out_mutant.period),
     .config_valid           (out_mutant.config_valid),
     .config_address         (out_mutant.config_address),

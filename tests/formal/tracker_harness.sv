@@ -113,6 +113,7 @@ module tracker_harness (
     .pk_lane                ('0),
     .pk_sel                 ('0),
     .sample                 (),
+    .cycle                  (),
     .period                 (),
     .config_valid           (),
     .config_address         (),
