@@ -206,7 +206,8 @@ case-mutants:
 
 ci-model: model-check model-check-bad cases-check cases-check-bad case-mutants
 
-ci-proofs: mutant-proofs mutant-proofs-bad mutant-weaknesses count-proofs count-proofs-bad
+ci-proofs: mutant-proofs mutant-proofs-bad mutant-weaknesses count-proofs count-proofs-bad \
+	schedule-proof schedule-proof-bad peak-assertions-bad
 
 # Patch set of ECO 2, its cases, model checks and proof, in about 20 s
 ci-eco2: eco2-source eco2-model-check eco2-model-check-bad eco2-proof eco2-proof-bad

@@ -471,6 +471,84 @@ copies of the two blocks in which a full count wraps (``build/formal/count_fault
 and passes only when each proof fails at the hold. The files are in
 ``tests/formal`` and the runs in ``build/formal``.
 
+Peak memory schedule
+--------------------
+
+The peak memory has one port, and its map of the period is fixed
+(specification, section Partition schedule): pass-1 slots every fourth
+cycle from 267, each with its entry write one cycle later, its solve write
+six cycles later and the symbol 0 read of the pass-1 entry four cycles
+before, then the amplitude reads from cycle 398, the readout window at 430
+to 445 and the pass-2 slots from 520. Which of these accesses happen
+depends on the trackers and the rebuild, so the map must hold for every
+combination of them. Three rules follow:
+
+* the port sees at most one access a cycle, with the readout's included;
+* a pass-1 slot reads element e from the banks before the cycle in which
+  pass 2 loads element e into the current bank (290 + 32e);
+* no other read reaches the capture register between a symbol 0 read and
+  the slot that loads the captured high word, four cycles later.
+
+The peak memory asserts each rule in every bench run (``one_access``,
+``bank_in_time`` and ``symbol_held``), together with ``slot_held`` (no slot
+loads the operand register while the solver turns it) and ``lone_solve`` (a
+lane has at most one candidate write, confirmation write or symbol j >= 1
+solve in a period, and no such solve at a rebuild start). A failed
+assertion stops the bench, which then has no ``BENCH PASS`` line.
+
+``make schedule-proof`` proves the three rules with SymbiYosys by abc pdr on
+the partition's schedule, peak memory and solver
+(``tests/formal/peak_schedule_harness.sv``). Every tracker action, tap pair,
+symbol solve flag, amplitude read and readout request is a free input. The
+tracker and rebuild flags load only at their update and check strobes, as
+the registers that drive them do, and readout requests come only with
+``bc_cycle`` 430 to 441, as the top sends them. The memory macro is left
+out and reads zero, since no rule looks at data. The harness states each
+rule afresh from the schedule's own strobes: a bank element counts as
+overwritten from the pass-2 element end that loads it, and a copy of the
+capture register's source follows every read. The proof also carries the
+peak memory's own assertions, except ``lone_solve``, which the free actions
+break by design.
+
+``make schedule-proof-bad`` runs the proof on three faulty copies of the
+schedule, each made by sed in ``build/formal/peak_twins`` with the edit
+checked to have matched, and passes only when each fails at its rule in the
+harness, with the peak memory's assertions taken out. ``make
+peak-assertions-bad`` runs the bench's ``workload`` on the same three copies
+and on two more twins, and passes only when each stops at the named
+assertion of the peak memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - twin
+     - fault
+     - proof fails at
+     - bench stops at
+   * - ``collision``
+     - amplitude reads from cycle 388, on the entry and solve writes of the
+       last slots
+     - ``port_once``
+     - ``one_access``
+   * - ``late_bank``
+     - slots from element 7 down to element 0, which is then read after
+       cycle 290
+     - ``bank_before_pass2``
+     - ``bank_in_time``
+   * - ``early_read``
+     - symbol 0 reads eight cycles ahead of their slot, so that the next
+       slot's read comes between
+     - ``capture_held``
+     - ``symbol_held``
+   * - ``late_turn``
+     - the solver turns the operands once more as the next slot loads
+     -
+     - ``slot_held``
+   * - ``start_solve``
+     - the rebuild decides a symbol solve at a rebuild start
+     -
+     - ``lone_solve``
+
 Test cases
 ----------
 

@@ -104,3 +104,103 @@ count-proofs-bad:
 	@[ $$(diff rtl/top/laurel_hrx_sample_sets.sv $(COUNT_FAULTY_DIR)/laurel_hrx_sample_sets.sv | grep -c '^>') -eq 3 ] \
 		|| { echo "count-proofs-bad: not all three set counts lost their hold"; exit 1; }
 	$(call run_count_proofs,bad,FAIL,full_hold)
+
+# Proof of the peak memory schedule
+# The partition's schedule, peak memory and solver run with every tracker
+# action, amplitude read and readout request free. Each faulty schedule
+# breaks one rule, and must fail at the harness's assertion of that rule in
+# the proof and at the peak memory's own assertion in a bench run. Two more
+# twins, of the solver and the rebuild, fail the other two assertions of the
+# peak memory in the bench.
+PEAK_TWIN_DIR := $(FORMAL_DIR)/peak_twins
+SCHEDULE_FAULTS := collision late_bank early_read
+PEAK_TWINS := $(SCHEDULE_FAULTS) late_turn start_solve
+PEAK_TWIN_CASE := workload
+
+# Amplitude reads from cycle 388, on the writes of the last slots
+TWIN_FILE_collision := rtl/corr/laurel_corr_schedule.sv
+TWIN_EDIT_collision := -e 's/^\(  localparam int AMPLITUDE_FIRST .*\) + SOLVE_WRITE_LAG + 1;/\1 - 3;/'
+TWIN_LINES_collision := 1
+TWIN_RULES_collision := port_once one_access
+
+# Slots from element 7 down, so that element 0 is read after cycle 290
+TWIN_FILE_late_bank := rtl/corr/laurel_corr_schedule.sv
+TWIN_EDIT_late_bank := -e 's/^\(  assign slot_element *= \)slot_step\[4:2\];/\1~slot_step[4:2];/' \
+	-e 's/^\(  assign solve_element *= \)solve_step\[4:2\];/\1~solve_step[4:2];/'
+TWIN_LINES_late_bank := 2
+TWIN_RULES_late_bank := bank_before_pass2 bank_in_time
+
+# Symbol reads eight cycles ahead, so that the next slot's read comes between
+TWIN_FILE_early_read := rtl/corr/laurel_corr_schedule.sv
+TWIN_EDIT_early_read := -e 's/^\(  localparam int SYMBOL_READ_FIRST *= PASS1_COMPARE\) + 2;/\1 - 2;/' \
+	-e 's/^\(  localparam int SYMBOL_READ_LEAD *= \)4;/\18;/'
+TWIN_LINES_early_read := 2
+TWIN_RULES_early_read := capture_held symbol_held
+
+# A last turn of the operands as the next slot loads
+TWIN_FILE_late_turn := rtl/corr/laurel_corr_solver.sv
+TWIN_EDIT_late_turn := -e 's/^\(  assign swap_words = stage_valid\[1\]\);/\1 || stage_valid[3];/'
+TWIN_LINES_late_turn := 1
+TWIN_RULES_late_turn := - slot_held
+
+# A symbol solve at a rebuild start, from the new start and the tap pair
+TWIN_FILE_start_solve := rtl/corr/laurel_corr_rebuild.sv
+TWIN_EDIT_start_solve := -e 's/<= active\[l\] \&\& \(!solve_offset\[9\] \&\& (solve_offset\[4:0\] == 5.d0)\) \&\& (solve_offset\[8:5\] != 4.d0)/<= (active[l] || rebuild_start[l]) \&\& \1/'
+TWIN_LINES_start_solve := 1
+TWIN_RULES_start_solve := - lone_solve
+
+# Copy the RTL with one twin's edit, checked to have matched
+define peak_twin_rule
+$(PEAK_TWIN_DIR)/$(1)/ready: $(wildcard rtl/*/*.sv rtl/*/files.f) tests/formal/formal.mk
+	@rm -rf $(PEAK_TWIN_DIR)/$(1)
+	@mkdir -p $(PEAK_TWIN_DIR)/$(1)
+	@cp -r rtl $(PEAK_TWIN_DIR)/$(1)/rtl
+	@sed $(TWIN_EDIT_$(1)) $(TWIN_FILE_$(1)) > $(PEAK_TWIN_DIR)/$(1)/$(TWIN_FILE_$(1))
+	@[ $$$$(diff $(TWIN_FILE_$(1)) $(PEAK_TWIN_DIR)/$(1)/$(TWIN_FILE_$(1)) | grep -c '^>') -eq $(TWIN_LINES_$(1)) ] \
+		|| { echo "peak twins: the edits of $(1) did not match $(TWIN_FILE_$(1))"; exit 1; }
+	@for list in corr top; do \
+		sed -e 's#^rtl/#$(PEAK_TWIN_DIR)/$(1)/rtl/#' rtl/$$$$list/files.f > $(PEAK_TWIN_DIR)/$(1)/$$$$list.f; \
+	done
+	@touch $$@
+endef
+
+$(foreach twin,$(PEAK_TWINS),$(eval $(call peak_twin_rule,$(twin))))
+
+# Run one task of the schedule proof
+# $(1) task, $(2) verdict it must give, $(3) assertion that must fail, if any
+define run_schedule_proof
+	@mkdir -p $(FORMAL_DIR)
+	@echo "schedule proof: $(1), log in $(FORMAL_DIR)/peak_schedule_$(1).log"
+	@start=$$(date +%s); \
+	log=$(FORMAL_DIR)/peak_schedule_$(1).log; \
+	(cd tests/formal && PEAK_TWIN_DIR=$(abspath $(PEAK_TWIN_DIR)) \
+		sby -f -d $(abspath $(FORMAL_DIR))/peak_schedule_$(1) peak_schedule.sby $(1)) > $$log 2>&1; \
+	verdict=$$(grep -o 'DONE ([A-Z]*' $$log | cut -c7-); \
+	failing=$$(grep -m 1 -o 'failed assertion [^ ]*' $$log | sed 's/.*[.\\]//'); \
+	printf '%-12s %-7s %4d s  %s\n' $(1) "$${verdict:-ERROR}" $$(( $$(date +%s) - start )) "$$failing"; \
+	[ "$$verdict" = $(2) ] || { echo "schedule proof: $(1) must give $(2)"; exit 1; }; \
+	[ -z "$(3)" ] || [ "$$failing" = "$(3)" ] || { echo "schedule proof: $(1) must fail at $(3)"; exit 1; }
+endef
+
+.PHONY: schedule-proof schedule-proof-bad peak-assertions-bad
+schedule-proof:
+	$(call run_schedule_proof,proof,PASS,)
+
+schedule-proof-bad: $(SCHEDULE_FAULTS:%=$(PEAK_TWIN_DIR)/%/ready)
+	$(call run_schedule_proof,collision,FAIL,$(word 1,$(TWIN_RULES_collision)))
+	$(call run_schedule_proof,late_bank,FAIL,$(word 1,$(TWIN_RULES_late_bank)))
+	$(call run_schedule_proof,early_read,FAIL,$(word 1,$(TWIN_RULES_early_read)))
+
+# Run the bench on each twin, which must stop at the named assertion
+peak-assertions-bad: $(PEAK_TWINS:%=$(PEAK_TWIN_DIR)/%/ready)
+	@failed=0; \
+	for entry in $(foreach twin,$(PEAK_TWINS),$(twin):$(word 2,$(TWIN_RULES_$(twin)))); do \
+		twin=$${entry%%:*}; rule=$${entry#*:}; folder=$(PEAK_TWIN_DIR)/$$twin; \
+		echo "peak assertions: running $(PEAK_TWIN_CASE) on twin $$twin"; \
+		$(MAKE) --no-print-directory sim TEST=$(PEAK_TWIN_CASE) SIM_JOBS=4 SIM_DIR=$$folder/sim \
+			SIM_RTL_LISTS="$$folder/corr.f $$folder/top.f" > $$folder/run.log 2>&1; \
+		first=$$(grep -m 1 -o 'Assertion failed in [^:]*' $$folder/sim/$(PEAK_TWIN_CASE).log 2>/dev/null); \
+		echo "peak assertions: $$twin stops with $${first:-no assertion}"; \
+		[ "$${first##*.}" = "$$rule" ] || { echo "peak assertions: $$twin must stop at $$rule"; failed=$$((failed + 1)); }; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "peak assertions: $$failed of $(words $(PEAK_TWINS)) twins did not stop at their assertion"; exit 1; }
