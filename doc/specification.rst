@@ -775,7 +775,7 @@ ties on top of 3,630 buffers.
 The first estimate counted one candidate bank, but the tracker needs the
 element values of the previous delay as well as of the one in progress, so
 there are two banks of 8 elements by 3 lanes by 32 bits. The amplitude solver
-was not in the estimate at all, and its six 16 x 16 products make it the
+was not in the estimate at all, and its six 16 x 16 products made it the
 largest unit. The trackers keep three 24-bit sums, the delay and the window
 state for each pass and lane. The history holds a 32-bit value for every
 element and user (768 flip-flops) ahead of the despread accumulators. Each
@@ -783,6 +783,15 @@ configuration field is held twice, live and as the copy that a frame takes at
 its pass lag. The estimate also priced the other cells at 11 um2 and 12,600 a
 partition, while synthesis needs about 24,000 for the multipliers, adders and
 selection.
+
+The amplitude solver has since gone from six multipliers to three (section
+Partition schedule, run record Amplitude solver with fewer multipliers). The
+tables above keep the figures of the flow runs named there. The flow's
+synthesis with every module kept gives the solver 3,957 cells, 196 registers
+and 45,505 um2 on commit 0906ef9, against 7,766 cells, 301 registers and
+85,662 um2 on commit f3be150, and the flat partition synthesizes to 26,764
+cells and 5,577 registers against 30,120 and 5,685. No layout of the new
+RTL has been made.
 
 .. list-table:: Top units, synthesized with every module kept
    :header-rows: 1
@@ -1467,11 +1476,11 @@ for narrower groups that load rarely (section Power), 68 in all. The top has
      - gain and cross coefficients
    * - ``u_solver.u_product_gate``
      - 1
-     - first two solve stages
-     - the six products
+     - the four product stages of a solve
+     - the three products and their step
    * - ``u_peak.u_slot_gate``
      - 1
-     - slot action or symbol operand
+     - slot action, or a turn of the operands by the solver
      - solver operands
    * - ``u_peak.u_capture_gate``
      - 1
@@ -1659,9 +1668,9 @@ both passes are on), which covers the tail.
      - a slot load
      - 48
    * - ``u_solver.u_stage_gate``
-     - solve stage entries, sets and write data (56)
-     - an operand load or solve stages 0 to 2
-     - 4 a solve, none in most periods
+     - entry tags and sets of the load and the write, and write data (44)
+     - an operand load or solve stages 0 to 4
+     - 6 a solve, none in most periods
 
 .. list-table:: New gates of the top and the cycles in which they open
    :header-rows: 1
