@@ -361,6 +361,31 @@ formal proof was run.
        be a weakness of the cases.
      - No partition output differs in any of the seven runs.
 
+The draw on the RTL with three solver multipliers (run record Amplitude
+solver with fewer multipliers) left one survivor more. The mutant check
+runs without the RTL's assertions, and the peak memory's ``lone_solve``
+stops the bench on this mutant wherever lane 1 makes a symbol j >= 1 solve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the ports do not show it
+     - Run
+   * - ``confirm_write`` of the pass-1 tracker of lane 1 stuck at 1
+       (all four partitions)
+     - Every pass-1 slot of lane 1 but a solve slot then writes the current
+       value into the high word of the lane's pass-1 entry. Only the symbol
+       0 read at a confirmation with the pair -1 reads that word, four
+       cycles before the slot's write, and the readout reads the low word.
+       While the symbol 0 reads came after the pass-1 slots, the mutant
+       changed the amplitudes. No port can see it now.
+     - ``lone_solve`` stops ``workload``, ``replies``, ``config``,
+       ``core_reset`` and ``both_resets``, in which lane 1 solves. Built
+       without assertions, those five give the same partition outputs at
+       every edge as the RTL does, and the other five cases give them with
+       the assertions in.
+
 Survivors in the enable logic of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
