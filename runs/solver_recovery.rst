@@ -314,7 +314,10 @@ peak memory's pins against the ungated base of release 1.3 in every cycle,
 which no longer holds now that the map has moved, and it was left as it is.
 The frozen checksums of the base of release 1.4 (``make base-check``)
 describe layouts of the previous RTL, and a layout of this RTL will not
-match them. The partition's ports are unchanged in every cycle by the
+match them. Sign-off's record check compares a whole run with
+``runs/signoff.csv``, which holds 30,118 synthesized cells and 652,827 um2
+of placed cell area for the partition, so the next whole sign-off of this
+RTL will fail it until that run's figures are written there. The partition's ports are unchanged in every cycle by the
 comparison above.
 
 Further recovery
