@@ -790,8 +790,9 @@ tables above keep the figures of the flow runs named there. The flow's
 synthesis with every module kept gives the solver 3,957 cells, 196 registers
 and 45,505 um2 on commit 0906ef9, against 7,766 cells, 301 registers and
 85,662 um2 on commit f3be150, and the flat partition synthesizes to 26,764
-cells and 5,577 registers against 30,120 and 5,685. No layout of the new
-RTL has been made.
+cells and 5,577 registers against 30,120 and 5,685. The flow's routed
+layout of the new RTL places 31,483 cells in 610,738 um2 against 35,228 in
+652,827 um2, and has not been signed off as a whole.
 
 .. list-table:: Top units, synthesized with every module kept
    :header-rows: 1

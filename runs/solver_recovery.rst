@@ -238,6 +238,49 @@ and after. The worst path of the solver is now 0.26 ns shorter than the
 operand swap path it had, and the lane's magnitude path, whose RTL did not
 change, is the partition's worst.
 
+Layout
+------
+
+The flow took the new RTL to a routed partition (``make corr-route`` and
+``make corr-gds`` at f8eb044) and the base the same way in an export of
+f3be150. The base's layout gives the same cell count and area as the
+partition's line of ``runs/signoff.csv``.
+
+.. list-table:: Routed partition, flow figures (``reports/10_eco_figures.rpt``)
+   :header-rows: 1
+
+   * - figure
+     - before (f3be150)
+     - after (f8eb044)
+   * - placed cells
+     - 35,228
+     - 31,483
+   * - cell area
+     - 652,827 um2
+     - 610,738 um2 (-42,089, -6.45%)
+   * - setup slack, slow corner
+     - +1.285 ns
+     - +1.355 ns
+   * - hold slack, fast corner
+     - +0.053 ns
+     - +0.067 ns
+   * - setup slack after detailed placement, slow corner (``make
+       corr-timing``)
+     - +0.860 ns
+     - +0.973 ns
+   * - router and antenna violations
+     - 0 and 0
+     - 0 and 0
+
+Sign-off's checks ran on the new layout with their own output folders. Its
+timing at 8.68 ns gives +1.431 ns of setup and +0.063 ns of hold slack
+(``--only slack,electrical``, PASS), against +1.351 ns and +0.056 ns in
+``runs/signoff.csv``. Its workload power is 8.887 mW (``--only power``,
+PASS) against 9.416 mW, and the netlist matches the synthesized netlist and
+the RTL (``--only size,equiv,rtl,structure``, PASS, with 258 of 17,232
+compare points of the lane products resting on random cycles, as sign-off
+notes).
+
 Checks run
 ----------
 
@@ -307,9 +350,9 @@ assertions in. The checks guide lists it among the partition's survivors.
 Not run
 -------
 
-No layout of the new RTL was made, so placed and routed timing, the scan
-chain lengths, power and sign-off's layout, timing and logic checks were not
-run. The top was not synthesized again. ``make gating-compare`` checks the
+Sign-off was not run whole. Its DRC and LVS decks, gate-level simulation,
+clock, constraint and layout checks, the partition's views and the top were
+not run on the new layout, and the scan chain lengths were not read. ``make gating-compare`` checks the
 peak memory's pins against the ungated base of release 1.3 in every cycle,
 which no longer holds now that the map has moved, and it was left as it is.
 The frozen checksums of the base of release 1.4 (``make base-check``)
