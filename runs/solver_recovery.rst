@@ -318,6 +318,12 @@ Checks run
      - ``signoff run signoff/laurel_corr.toml -j 4 --only mutants --out
        build/signoff_corr_mutants``
      - PASS in 614 s, three survivors, one of them new (below)
+   * - clock gates and enable multiplexers of the flat netlist
+     - ``flow/gate_enables.py build/final/corr/synth.v``, and the same on
+       ``build/before/corr/synth.v``
+     - PASS, no gate enable reads a flop of its own gate; 68 gates before
+       and after; 538 flip-flops keep an enable multiplexer against 526,
+       the 12 of the solver's load and write tags
    * - gating comparison with the ungated base
      - ``make gating-compare COMPARE_CASES=replies``
      - FAIL, as the moved map must: all nine runs first differ at
