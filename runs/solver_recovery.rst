@@ -220,7 +220,7 @@ into ``build/final`` and ``build/final_units``.
      - 656 cells, 61,920 um2
      - 707 cells, 62,435 um2
      - +515 um2
-   * - slack at 8.68 ns by the layout estimate (FLOW-040)
+   * - slack at 8.68 ns by synthesis's estimate of the layout
      - +0.10 ns, solver operand swap to product
      - +0.26 ns, lane magnitude
      - +0.16 ns
