@@ -24,6 +24,7 @@ module slot_harness (
   // Every output of the schedule in one word, except the slot index
   typedef struct packed {
     logic [23:0] sample;
+    logic [9:0]  cycle;
     logic [8:0]  period;
     logic        config_valid;
     logic [5:0]  config_address;
@@ -57,8 +58,6 @@ module slot_harness (
     logic        solve_read;
     logic [1:0]  solve_lane;
     logic [2:0]  solve_element;
-    logic [1:0]  solve_operand_lane;
-    logic [2:0]  solve_operand_element;
     logic [4:0]  next_term_index;
     logic        rebuild_output;
     logic [2:0]  rebuild_output_element;
@@ -144,6 +143,7 @@ module slot_harness (
     .pk_lane                (pk_lane),
     .pk_sel                 (pk_sel),
     .sample                 (out_original.sample),
+    .cycle                  (out_original.cycle),
     .period                 (out_original.period),
     .config_valid           (out_original.config_valid),
     .config_address         (out_original.config_address),
@@ -179,8 +179,6 @@ module slot_harness (
     .solve_read             (out_original.solve_read),
     .solve_lane             (out_original.solve_lane),
     .solve_element          (out_original.solve_element),
-    .solve_operand_lane     (out_original.solve_operand_lane),
-    .solve_operand_element  (out_original.solve_operand_element),
     .next_term_index        (out_original.next_term_index),
     .rebuild_output         (out_original.rebuild_output),
     .rebuild_output_element (out_original.rebuild_output_element),
@@ -216,6 +214,7 @@ module slot_harness (
     .pk_lane                (pk_lane),
     .pk_sel                 (pk_sel),
     .sample                 (out_mutant.sample),
+    .cycle                  (out_mutant.cycle),
     .period                 (out_mutant.period),
     .config_valid           (out_mutant.config_valid),
     .config_address         (out_mutant.config_address),
@@ -251,8 +250,6 @@ module slot_harness (
     .solve_read             (out_mutant.solve_read),
     .solve_lane             (out_mutant.solve_lane),
     .solve_element          (out_mutant.solve_element),
-    .solve_operand_lane     (out_mutant.solve_operand_lane),
-    .solve_operand_element  (out_mutant.solve_operand_element),
     .next_term_index        (out_mutant.next_term_index),
     .rebuild_output         (out_mutant.rebuild_output),
     .rebuild_output_element (out_mutant.rebuild_output_element),
