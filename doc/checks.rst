@@ -812,9 +812,11 @@ Gating against the base
 (commit fe3495f, copied from git with every module renamed) side by side in
 one testbench and stops at the first core edge at which they disagree on a
 report output, a port of any partition copy, or the enable, write, address,
-write data or read data of any memory (the comparisons' README, Comparisons
-against earlier RTL, section Gating comparison, gives when each is
-compared). It runs the ten committed
+write data or read data of a buffer or reference memory (the comparisons'
+README, Comparisons against earlier RTL, section Gating comparison, gives
+when each is compared). The peak memory's pins are left out since release
+1.5 moved its accesses within the period, which the respin comparison and
+the peak memory's assertions judge. It runs the ten committed
 cases and eight stimuli that ``tests/compare/stimulus.py`` derives from
 them: a user disabled in period 500 of a frame and one disabled between the
 pass-1 and pass-2 lags, and core and stream resets, alone and together,

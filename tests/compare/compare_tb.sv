@@ -77,7 +77,7 @@ module compare_tb;
   `include "playback.svh"
 
   localparam int PrintLimit = 10;
-  localparam int Memories = 16;
+  localparam int Memories = 12;
 
   // Outputs of each design
   logic        current_report_valid;
@@ -168,15 +168,14 @@ module compare_tb;
     `MEMORY(6, g_element[6].u_slice.u_ram, 1'b0)
     `MEMORY(7, g_element[7].u_slice.u_ram, 1'b0)
 
-    // Compare the memories of each partition
+    // Compare the reference memory of each partition
+    // The peak memory is left out, because release 1.5 moved its slots and
+    // solve writes to other cycles of the period. The respin comparison and
+    // the peak memory's assertions judge that map.
     `MEMORY(8, u_corr0.u_reference.u_ram, `REFERENCE_SKIP(0, u_corr0))
     `MEMORY(9, u_corr1.u_reference.u_ram, `REFERENCE_SKIP(1, u_corr1))
     `MEMORY(10, u_corr2.u_reference.u_ram, `REFERENCE_SKIP(2, u_corr2))
     `MEMORY(11, u_corr3.u_reference.u_ram, `REFERENCE_SKIP(3, u_corr3))
-    `MEMORY(12, u_corr0.u_peak.u_ram, 1'b0)
-    `MEMORY(13, u_corr1.u_peak.u_ram, 1'b0)
-    `MEMORY(14, u_corr2.u_peak.u_ram, 1'b0)
-    `MEMORY(15, u_corr3.u_peak.u_ram, 1'b0)
   endtask
 
   // Count the excused reads and shift the base's read history
