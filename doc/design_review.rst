@@ -460,3 +460,68 @@ rows are numbered apart from the earlier review's S rows.
      - the ECO's sign-off bench (``laurel_hrx_eco2``) in the release 1.4
        run. In the mainline: ``absent_users`` and ``config`` among the
        locked cases, which the model writes
+
+
+Review of the area recovery of release 1.5
+------------------------------------------
+
+The plan's section on release 1.5 (ECO 2 folded, the top die at least 5%
+smaller, no change of function) was reviewed by moving peak memory accesses
+through the period, removing a register that only copies another, and
+working the folded packet rule through its count's stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A new map puts a solve write in a cycle that another lane's
+       candidate write can also take. Both enables depend on the data, so
+       the memory serves one and loses the other only in a period where both
+       fire, and the bench and the comparison see it only if a case makes
+       that period. A read between a read and the use of the memory's held
+       output fails the same way.
+     - high
+     - The peak memory asserts in every bench run at most one access a
+       cycle, no bank read of element e at or after pass 2 loads it, and no
+       other read between a symbol 0 read and its slot. A proof on the
+       partition's schedule, peak memory and solver, with every tracker
+       action, amplitude read and readout request free, shows the same.
+     - the assertions ``one_access``, ``bank_in_time`` and ``symbol_held``
+       in every bench run; ``make schedule-proof``; ``make
+       schedule-proof-bad`` and ``make peak-assertions-bad`` on schedules
+       with a collision, a late bank read and an early symbol read
+   * - A2
+     - A partition output register that copies another register only in
+       the cycles that the top samples can go, and a moved read changes a
+       port in a cycle that nothing samples. The reports stay equal, but a
+       comparison of every port in every cycle fails, so a valid saving is
+       dropped or the check is weakened by hand.
+     - medium
+     - Report outputs are compared in every cycle, and each partition port
+       group only in the cycles where its receiver samples it, from one
+       table that follows the specification's schedule tables.
+     - ``make respin-compare`` against the folded RTL of f3be150 over every
+       bench case; ``make respin-compare-bad`` (a changed peak response and
+       a changed report word must fail), ``make respin-compare-masked`` and
+       ``make respin-table-bad``
+   * - A3
+     - A register header to 0x1C0 cut short by the next header or by a
+       stream reset is an incomplete packet that is still counted, so "a
+       packet for users 12 to 15 never changes the count" is false, and
+       "every other drop counts once" fails at the count's stop of 65,535.
+       A bounded proof from reset never reaches the stop.
+     - medium
+     - Two clauses, proved by induction with the count free: a complete
+       register or reference packet for users 12 to 15 never changes the
+       count, and every other drop raises the count of its interval by one
+       unless that count is at 65,535. A unit bench covers the incomplete
+       packets.
+     - the packet rule proof in ``make count-proofs``, its five faulty
+       twins in ``make count-proofs-bad``, ``make decoder-bench`` and ``make
+       decoder-bench-bad``
