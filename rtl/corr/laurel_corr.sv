@@ -104,7 +104,7 @@ module laurel_corr #(
   logic [LANES-1:0][31:0]      stored;
   logic [LANES-1:0][20:0]      magnitude;
   logic [LANES-1:0][23:0]      sum;
-  logic [LANES-1:0][7:0][31:0] current;
+  logic [LANES-1:0][7:0][29:0] current;
   logic [31:0]                 bank_previous;
   logic [31:0]                 bank_current;
   logic                        front_clk;

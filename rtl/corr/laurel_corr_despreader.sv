@@ -7,7 +7,7 @@ module laurel_corr_despreader #(
   input  logic                        rst_n,
   input  logic                        scan_en,
   input  logic                        frame_start,
-  input  logic [LANES-1:0][7:0][31:0] current,
+  input  logic [LANES-1:0][7:0][29:0] current,
 
   // Candidate values after each tracker update
   input  logic [1:0]                  action,
@@ -38,8 +38,10 @@ module laurel_corr_despreader #(
 );
 
   localparam logic [2:0] LAST_STEP = 3'(2 * LANES - 1);
+  localparam int PRODUCT_BITS = 30;
+  localparam int TOTAL_BITS   = 33;
 
-  logic [LANES-1:0][7:0][31:0] history;
+  logic [LANES-1:0][7:0][29:0] history;
   logic [LANES-1:0]            active;
   logic [LANES-1:0][2:0]       symbol;
   logic [8:0]                  delay;
@@ -48,6 +50,8 @@ module laurel_corr_despreader #(
   logic [2:0]                  element;
   logic [1:0]                  step_lane;
   logic                        step_quadrature;
+  logic [29:0]                 value_kept;
+  logic [29:0]                 reference_kept;
   logic [31:0]                 value_word;
   logic [31:0]                 reference_word;
   logic                        operand_clk;
@@ -62,10 +66,12 @@ module laurel_corr_despreader #(
   logic                        product_last;
   logic [1:0]                  product_lane;
   logic [1:0]                  product_lane_limited;
-  logic signed [31:0]          product;
-  logic [LANES-1:0][35:0]      accumulator;
-  logic [35:0]                 held_total;
-  logic [35:0]                 next_total;
+  logic signed [31:0]          full_product;
+  logic signed [PRODUCT_BITS-1:0] product;
+  logic [LANES-1:0][TOTAL_BITS-1:0] accumulator;
+  logic [TOTAL_BITS-1:0]       held_total;
+  logic [TOTAL_BITS-1:0]       next_total;
+  logic signed [35:0]          full_total;
   logic                        decide;
   logic [1:0]                  decide_lane;
   logic                        choose;
@@ -136,8 +142,12 @@ module laurel_corr_despreader #(
   // nothing read then is used.
   assign step_lane       = (3'(step[2:1]) < 3'(LANES)) ? step[2:1] : 2'(LANES - 1);
   assign step_quadrature = step[0];
-  assign value_word      = current[step_lane][element];
-  assign reference_word  = history[step_lane][element];
+  assign value_kept      = current[step_lane][element];
+  assign reference_kept  = history[step_lane][element];
+
+  // Form bit 15 of I and Q again, as the banks do
+  assign value_word      = {value_kept[29] && (value_kept[28:15] != 14'd0), value_kept[29:15], value_kept[14], value_kept[14:0]};
+  assign reference_word  = {reference_kept[29] && (reference_kept[28:15] != 14'd0), reference_kept[29:15], reference_kept[14], reference_kept[14:0]};
 
   // Register the operands
   always_ff @(posedge clk or negedge rst_n) begin
@@ -168,17 +178,29 @@ module laurel_corr_despreader #(
     product_first <= operand_first;
     product_last  <= operand_last;
     product_lane  <= operand_lane;
-    product       <= value * reference;
+    product       <= full_product[PRODUCT_BITS-1:0];
   end
+
+  // Multiply I by I or Q by Q
+  // A product lies in -268,304,400 to 2^28, so it fits 30 bits.
+  assign full_product = value * reference;
+
+  product_fits: assert property (@(posedge clk) !operand_valid || (full_product == 32'($signed(full_product[PRODUCT_BITS-1:0]))));
 
   // Accumulate the products of each lane through one adder
   assign product_lane_limited = (3'(product_lane) < 3'(LANES)) ? product_lane : 2'(LANES - 1);
   assign held_total           = accumulator[product_lane_limited];
-  assign next_total           = (product_first ? 36'd0 : held_total) + {{4{product[31]}}, product};
+  assign next_total           = (product_first ? '0 : held_total) + TOTAL_BITS'(product);
+
+  // Check each total against 33 bits
+  // Sixteen products lie in -4,292,870,272 to 4,293,918,848.
+  assign full_total = (product_first ? 36'sd0 : 36'($signed(held_total))) + 36'(product);
+
+  total_fits: assert property (@(posedge clk) !product_valid || (full_total == 36'($signed(next_total))));
 
   for (genvar l = 0; l < LANES; l++) begin : g_accumulator
     logic        accumulator_clk;
-    logic [35:0] total;
+    logic [TOTAL_BITS-1:0] total;
 
     laurel_clock_gate u_accumulator_gate (
       .clk         (clk),
@@ -211,7 +233,7 @@ module laurel_corr_despreader #(
         lane_bits <= '0;
       end else if (frame_start) begin
         lane_bits <= '0;
-      end else if (decide && (decide_lane == 2'(l)) && accumulator[l][35]) begin
+      end else if (decide && (decide_lane == 2'(l)) && accumulator[l][TOTAL_BITS-1]) begin
         lane_bits[symbol[l] - 3'd1] <= 1'b1;
       end
     end
@@ -239,13 +261,13 @@ module laurel_corr_despreader #(
     );
 
     for (genvar e = 0; e < 8; e++) begin : g_element
-      logic [31:0] value_kept;
+      logic [29:0] history_value;
 
       always_ff @(posedge history_clk) begin
-        value_kept <= current[l][e];
+        history_value <= current[l][e];
       end
 
-      assign history[l][e] = value_kept;
+      assign history[l][e] = history_value;
     end
   end
 

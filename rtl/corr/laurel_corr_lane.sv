@@ -11,6 +11,10 @@ module laurel_corr_lane (
   output logic [20:0] magnitude
 );
 
+  localparam int PRODUCT_Q_BITS     = 16;
+  localparam int ACCUMULATOR_Q_BITS = 21;
+  localparam int ABSOLUTE_Q_BITS    = 20;
+
   logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
   logic signed [3:0]  chip_i;
@@ -20,15 +24,17 @@ module laurel_corr_lane (
   logic signed [15:0] term_qi;
   logic signed [15:0] term_iq;
   logic signed [16:0] product_i;
-  logic signed [16:0] product_q;
+  logic signed [16:0] difference_q;
+  logic signed [PRODUCT_Q_BITS-1:0] product_q;
   logic signed [21:0] accumulator_i;
-  logic signed [21:0] accumulator_q;
+  logic signed [21:0] total_q;
+  logic signed [ACCUMULATOR_Q_BITS-1:0] accumulator_q;
   logic signed [21:0] done_i;
-  logic signed [21:0] done_q;
+  logic signed [ACCUMULATOR_Q_BITS-1:0] done_q;
   logic [20:0]        negated_i;
-  logic [20:0]        negated_q;
+  logic [ABSOLUTE_Q_BITS-1:0] negated_q;
   logic [20:0]        absolute_i;
-  logic [20:0]        absolute_q;
+  logic [ABSOLUTE_Q_BITS-1:0] absolute_q;
   logic [20:0]        larger;
   logic [20:0]        smaller;
 
@@ -46,34 +52,46 @@ module laurel_corr_lane (
   assign term_qi = sample_q * chip_i;
   assign term_iq = sample_i * chip_q;
 
+  // Keep Q in 16 bits, since xQ cI - xI cQ lies in -32,760 to 32,760
+  assign difference_q = {term_qi[15], term_qi} - {term_iq[15], term_iq};
+
   always_ff @(posedge front_clk) begin
     product_i <= {term_ii[15], term_ii} + {term_qq[15], term_qq};
-    product_q <= {term_qi[15], term_qi} - {term_iq[15], term_iq};
+    product_q <= difference_q[PRODUCT_Q_BITS-1:0];
   end
+
+  product_q_fits: assert property (@(posedge front_clk) difference_q == 17'($signed(difference_q[PRODUCT_Q_BITS-1:0])));
 
   // Accumulate the 32 taps of an element
   always_ff @(posedge front_clk) begin
     accumulator_i <= accumulate_first ? {{5{product_i[16]}}, product_i} : accumulator_i + {{5{product_i[16]}}, product_i};
-    accumulator_q <= accumulate_first ? {{5{product_q[16]}}, product_q} : accumulator_q + {{5{product_q[16]}}, product_q};
+    accumulator_q <= total_q[ACCUMULATOR_Q_BITS-1:0];
   end
 
-  assign stored = {accumulator_i[21:6], accumulator_q[21:6]};
+  // Keep Q in 21 bits, since 32 taps lie within 32 x 32,760
+  assign total_q = (accumulate_first ? 22'sd0 : 22'(accumulator_q)) + 22'(product_q);
+
+  accumulator_q_fits: assert property (@(posedge front_clk) total_q == 22'($signed(total_q[ACCUMULATOR_Q_BITS-1:0])));
+
+  assign stored = {accumulator_i[21:6], 16'($signed(accumulator_q[ACCUMULATOR_Q_BITS-1:6]))};
 
   // Take magnitudes of the element value, which never exceed 2^20
   // The value is held at zero between element ends, so that the negation
   // and the gated absolute registers stay still while the accumulators run.
   assign done_i    = element_done ? accumulator_i : 22'sd0;
-  assign done_q    = element_done ? accumulator_q : 22'sd0;
+  assign done_q    = element_done ? accumulator_q : '0;
   assign negated_i = -done_i[20:0];
-  assign negated_q = -done_q[20:0];
+  assign negated_q = -done_q[ABSOLUTE_Q_BITS-1:0];
 
   always_ff @(posedge magnitude_clk) begin
     absolute_i <= done_i[21] ? negated_i : done_i[20:0];
-    absolute_q <= done_q[21] ? negated_q : done_q[20:0];
+    absolute_q <= done_q[ACCUMULATOR_Q_BITS-1] ? negated_q : done_q[ABSOLUTE_Q_BITS-1:0];
   end
 
-  assign larger  = (absolute_i >= absolute_q) ? absolute_i : absolute_q;
-  assign smaller = (absolute_i >= absolute_q) ? absolute_q : absolute_i;
+  absolute_q_fits: assert property (@(posedge magnitude_clk) !element_done || ((done_q > -(2 ** ABSOLUTE_Q_BITS)) && (done_q < 2 ** ABSOLUTE_Q_BITS)));
+
+  assign larger  = (absolute_i >= 21'(absolute_q)) ? absolute_i : 21'(absolute_q);
+  assign smaller = (absolute_i >= 21'(absolute_q)) ? 21'(absolute_q) : absolute_i;
 
   always_ff @(posedge magnitude_clk) begin
     magnitude <= larger + (smaller >> 1);

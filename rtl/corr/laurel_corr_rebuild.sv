@@ -49,6 +49,8 @@ module laurel_corr_rebuild #(
 );
 
   localparam int OFFSET_BITS = 10;
+  localparam int TERM_I_BITS = 13;
+  localparam int SUM_BITS    = (LANES <= 3) ? 15 : 16;
 
   logic [LANES-1:0]                   active;
   logic [LANES-1:0]                   use_current;
@@ -73,7 +75,8 @@ module laurel_corr_rebuild #(
   logic [4:0]                         term_index;
   logic [1:0]                         term_lane;
   logic [2:0]                         term_element_index;
-  logic signed [13:0]                 term_i;
+  logic signed [13:0]                 full_term_i;
+  logic signed [TERM_I_BITS-1:0]      term_i;
   logic signed [13:0]                 term_q;
   logic [15:0]                        current_set;
   logic [15:0]                        previous_set;
@@ -102,12 +105,16 @@ module laurel_corr_rebuild #(
   logic                               chip_clk;
   logic                               term_clk;
   logic                               output_clk;
-  logic [15:0]                        held_i;
-  logic [15:0]                        held_q;
-  logic [15:0]                        next_i;
-  logic [15:0]                        next_q;
-  logic [7:0][15:0]                   sums_i;
-  logic [7:0][15:0]                   sums_q;
+  logic [SUM_BITS-1:0]                held_i;
+  logic [SUM_BITS-1:0]                held_q;
+  logic [SUM_BITS-1:0]                next_i;
+  logic [SUM_BITS-1:0]                next_q;
+  logic signed [16:0]                 full_i;
+  logic signed [16:0]                 full_q;
+  logic [7:0][SUM_BITS-1:0]           sums_i;
+  logic [7:0][SUM_BITS-1:0]           sums_q;
+  logic [SUM_BITS-1:0]                output_i;
+  logic [SUM_BITS-1:0]                output_q;
 
   // Gate the rebuild state and the product index on any of their loads
   // The state keeps the enable of each register under this gate. The index
@@ -296,22 +303,35 @@ module laurel_corr_rebuild #(
   assign previous_i = use_previous[term_lane_limited] ? {a1_c1_ii[11], a1_c1_ii} - {a1_c1_qq[11], a1_c1_qq} : 13'sd0;
   assign previous_q = use_previous[term_lane_limited] ? {a1_c1_iq[11], a1_c1_iq} + {a1_c1_qi[11], a1_c1_qi} : 13'sd0;
 
+  // Keep I in 13 bits, since each part lies in -2,040 to 2,040
+  assign full_term_i = {current_i[12], current_i} + {previous_i[12], previous_i};
+
   always_ff @(posedge term_clk) begin
     term_element <= term_element_index;
-    term_i       <= {current_i[12], current_i} + {previous_i[12], previous_i};
+    term_i       <= full_term_i[TERM_I_BITS-1:0];
     term_q       <= {current_q[12], current_q} + {previous_q[12], previous_q};
   end
+
+  term_i_fits: assert property (@(posedge clk) !amplitude_valid[1] || (full_term_i == 14'($signed(full_term_i[TERM_I_BITS-1:0]))));
 
   // Add the lanes of each element through one adder
   assign held_i = sums_i[term_element];
   assign held_q = sums_q[term_element];
-  assign next_i = (term_first ? 16'd0 : held_i) + {{2{term_i[13]}}, term_i};
-  assign next_q = (term_first ? 16'd0 : held_q) + {{2{term_q[13]}}, term_q};
+  assign next_i = (term_first ? '0 : held_i) + SUM_BITS'(term_i);
+  assign next_q = (term_first ? '0 : held_q) + SUM_BITS'(term_q);
+
+  // Check the sums against their width
+  // A term is at most 4,080 (I) and 4,096 (Q) in magnitude, so the sum of
+  // three lanes fits 15 bits and that of four 16.
+  assign full_i = (term_first ? 17'sd0 : 17'($signed(held_i))) + 17'(term_i);
+  assign full_q = (term_first ? 17'sd0 : 17'($signed(held_q))) + 17'(term_q);
+
+  sum_fits: assert property (@(posedge clk) !term_valid || ((full_i == 17'($signed(next_i))) && (full_q == 17'($signed(next_q)))));
 
   for (genvar e = 0; e < 8; e++) begin : g_element
     logic        sum_clk;
-    logic [15:0] sum_i;
-    logic [15:0] sum_q;
+    logic [SUM_BITS-1:0] sum_i;
+    logic [SUM_BITS-1:0] sum_q;
 
     laurel_clock_gate u_sum_gate (
       .clk         (clk),
@@ -341,13 +361,16 @@ module laurel_corr_rebuild #(
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_element <= '0;
-      rb_i       <= '0;
-      rb_q       <= '0;
+      output_i   <= '0;
+      output_q   <= '0;
     end else begin
       rb_element <= output_element;
-      rb_i       <= sums_i[output_element];
-      rb_q       <= sums_q[output_element];
+      output_i   <= sums_i[output_element];
+      output_q   <= sums_q[output_element];
     end
   end
+
+  assign rb_i = 16'($signed(output_i));
+  assign rb_q = 16'($signed(output_q));
 
 endmodule
