@@ -239,3 +239,143 @@ peak-assertions-bad: $(PEAK_TWINS:%=$(PEAK_TWIN_DIR)/%/ready)
 		[ "$${first##*.}" = "$$rule" ] || { echo "peak assertions: $$twin must stop at $$rule"; failed=$$((failed + 1)); }; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "peak assertions: $$failed of $(words $(PEAK_TWINS)) twins did not stop at their assertion"; exit 1; }
+
+# Value ranges of the narrowed registers
+# The script enumerates the ranges and compares them with the widths of the
+# RTL. Each bound twin narrows one register by one bit, and the script must
+# find that register's range too wide for it.
+WIDTH_TWIN_DIR := $(FORMAL_DIR)/width_twins
+WIDTH_BOUND_TWINS := kept_i product_q accumulator_q absolute_q product total term_i sums
+
+BOUND_FILE_kept_i := laurel_corr_banks.sv
+BOUND_EDIT_kept_i := s/{stored\[l\]\[30:16\], stored\[l\]\[14:0\]}/{stored[l][29:16], stored[l][14:0]}/
+BOUND_ROW_kept_i := stored I
+BOUND_FILE_product_q := laurel_corr_lane.sv
+BOUND_EDIT_product_q := s/^\(  localparam int PRODUCT_Q_BITS *= \)16;/\115;/
+BOUND_ROW_product_q := lane product_q
+BOUND_FILE_accumulator_q := laurel_corr_lane.sv
+BOUND_EDIT_accumulator_q := s/^\(  localparam int ACCUMULATOR_Q_BITS = \)21;/\120;/
+BOUND_ROW_accumulator_q := lane accumulator_q
+BOUND_FILE_absolute_q := laurel_corr_lane.sv
+BOUND_EDIT_absolute_q := s/^\(  localparam int ABSOLUTE_Q_BITS *= \)20;/\119;/
+BOUND_ROW_absolute_q := lane absolute_q
+BOUND_FILE_product := laurel_corr_despreader.sv
+BOUND_EDIT_product := s/^\(  localparam int PRODUCT_BITS = \)30;/\129;/
+BOUND_ROW_product := despreader product
+BOUND_FILE_total := laurel_corr_despreader.sv
+BOUND_EDIT_total := s/^\(  localparam int TOTAL_BITS *= \)33;/\132;/
+BOUND_ROW_total := despreader total
+BOUND_FILE_term_i := laurel_corr_rebuild.sv
+BOUND_EDIT_term_i := s/^\(  localparam int TERM_I_BITS = \)13;/\112;/
+BOUND_ROW_term_i := rebuild term_i
+BOUND_FILE_sums := laurel_corr_rebuild.sv
+BOUND_EDIT_sums := s/^\(  localparam int SUM_BITS *= (LANES <= 3) ? \)15 : 16;/\114 : 16;/
+BOUND_ROW_sums := rebuild sums of 3 lanes
+
+# Copy the partition RTL with one bound twin's edit, checked to have matched
+define width_bound_rule
+$(WIDTH_TWIN_DIR)/bound_$(1)/ready: $(wildcard rtl/corr/*.sv) tests/formal/formal.mk
+	@rm -rf $(WIDTH_TWIN_DIR)/bound_$(1)
+	@mkdir -p $(WIDTH_TWIN_DIR)/bound_$(1)
+	@cp rtl/corr/*.sv $(WIDTH_TWIN_DIR)/bound_$(1)/
+	@sed -e '$(BOUND_EDIT_$(1))' rtl/corr/$(BOUND_FILE_$(1)) > $(WIDTH_TWIN_DIR)/bound_$(1)/$(BOUND_FILE_$(1))
+	@[ $$$$(diff rtl/corr/$(BOUND_FILE_$(1)) $(WIDTH_TWIN_DIR)/bound_$(1)/$(BOUND_FILE_$(1)) | grep -c '^>') -eq 1 ] \
+		|| { echo "width bounds: the edit of $(1) did not match $(BOUND_FILE_$(1))"; exit 1; }
+	@touch $$@
+endef
+
+$(foreach twin,$(WIDTH_BOUND_TWINS),$(eval $(call width_bound_rule,$(twin))))
+
+.PHONY: width-bounds width-bounds-bad width-assertions-bad
+width-bounds:
+	@$(CHECK_PYTHON) tests/formal/width_bounds.py rtl/corr
+
+# Run the script on each bound twin, which must fail on the narrowed register
+width-bounds-bad: $(WIDTH_BOUND_TWINS:%=$(WIDTH_TWIN_DIR)/bound_%/ready)
+	@failed=0; \
+	for entry in $(foreach twin,$(WIDTH_BOUND_TWINS),$(twin):$(subst $(space),+,$(BOUND_ROW_$(twin)))); do \
+		twin=$${entry%%:*}; row=$$(echo $${entry#*:} | tr + ' '); folder=$(WIDTH_TWIN_DIR)/bound_$$twin; \
+		$(CHECK_PYTHON) tests/formal/width_bounds.py $$folder > $$folder/run.log 2>&1; status=$$?; \
+		wrong=$$(sed -n 's/^width bounds: \(.*\) does not fit .*/\1/p' $$folder/run.log | paste -sd '|'); \
+		echo "width bounds: $$twin exits $$status, too narrow: $${wrong:-none}"; \
+		[ $$status -ne 0 ] && [ "$$wrong" = "$$row" ] || { echo "width bounds: $$twin must fail on $$row alone"; failed=$$((failed + 1)); }; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "width bounds: $$failed of $(words $(WIDTH_BOUND_TWINS)) twins did not fail on their register"; exit 1; }
+
+# Faulty twins for the width assertions of the bench
+# No bench case comes within a bit of a bound, so each twin narrows its
+# register until the largest value of one case no longer fits. The kept
+# twin instead stores the lane values four times larger.
+WIDTH_TWINS := kept product_q accumulator_q absolute_q product total term_i sums
+
+WIDTH_FILE_kept := rtl/corr/laurel_corr_lane.sv
+WIDTH_EDIT_kept := -e 's/^  assign stored = {accumulator_i\[21:6\], .*;/  assign stored = {accumulator_i[19:4], accumulator_q[19:4]};/'
+WIDTH_LINES_kept := 1
+WIDTH_RULE_kept := core_reset stored_kept
+
+WIDTH_FILE_product_q := rtl/corr/laurel_corr_lane.sv
+WIDTH_EDIT_product_q := -e 's/^\(  localparam int PRODUCT_Q_BITS *= \)16;/\114;/'
+WIDTH_LINES_product_q := 1
+WIDTH_RULE_product_q := core_reset product_q_fits
+
+WIDTH_FILE_accumulator_q := rtl/corr/laurel_corr_lane.sv
+WIDTH_EDIT_accumulator_q := -e 's/^\(  localparam int ACCUMULATOR_Q_BITS = \)21;/\119;/' \
+	-e 's/^\(  localparam int ABSOLUTE_Q_BITS *= \)20;/\118;/'
+WIDTH_LINES_accumulator_q := 2
+WIDTH_RULE_accumulator_q := core_reset accumulator_q_fits
+
+WIDTH_FILE_absolute_q := rtl/corr/laurel_corr_lane.sv
+WIDTH_EDIT_absolute_q := -e 's/^\(  localparam int ABSOLUTE_Q_BITS *= \)20;/\117;/'
+WIDTH_LINES_absolute_q := 1
+WIDTH_RULE_absolute_q := core_reset absolute_q_fits
+
+WIDTH_FILE_product := rtl/corr/laurel_corr_despreader.sv
+WIDTH_EDIT_product := -e 's/^\(  localparam int PRODUCT_BITS = \)30;/\121;/'
+WIDTH_LINES_product := 1
+WIDTH_RULE_product := workload product_fits
+
+WIDTH_FILE_total := rtl/corr/laurel_corr_despreader.sv
+WIDTH_EDIT_total := -e 's/^\(  localparam int TOTAL_BITS *= \)33;/\124;/'
+WIDTH_LINES_total := 1
+WIDTH_RULE_total := core_reset total_fits
+
+WIDTH_FILE_term_i := rtl/corr/laurel_corr_rebuild.sv
+WIDTH_EDIT_term_i := -e 's/^\(  localparam int TERM_I_BITS = \)13;/\110;/'
+WIDTH_LINES_term_i := 1
+WIDTH_RULE_term_i := replies term_i_fits
+
+WIDTH_FILE_sums := rtl/corr/laurel_corr_rebuild.sv
+WIDTH_EDIT_sums := -e 's/^\(  localparam int SUM_BITS *= (LANES <= 3) ? \)15 : 16;/\110 : 16;/'
+WIDTH_LINES_sums := 1
+WIDTH_RULE_sums := both_resets sum_fits
+
+# Copy the RTL with one width twin's edit, checked to have matched
+define width_twin_rule
+$(WIDTH_TWIN_DIR)/$(1)/ready: $(wildcard rtl/*/*.sv rtl/*/files.f) tests/formal/formal.mk
+	@rm -rf $(WIDTH_TWIN_DIR)/$(1)
+	@mkdir -p $(WIDTH_TWIN_DIR)/$(1)
+	@cp -r rtl $(WIDTH_TWIN_DIR)/$(1)/rtl
+	@sed $(WIDTH_EDIT_$(1)) $(WIDTH_FILE_$(1)) > $(WIDTH_TWIN_DIR)/$(1)/$(WIDTH_FILE_$(1))
+	@[ $$$$(diff $(WIDTH_FILE_$(1)) $(WIDTH_TWIN_DIR)/$(1)/$(WIDTH_FILE_$(1)) | grep -c '^>') -eq $(WIDTH_LINES_$(1)) ] \
+		|| { echo "width twins: the edits of $(1) did not match $(WIDTH_FILE_$(1))"; exit 1; }
+	@for list in corr top; do \
+		sed -e 's#^rtl/#$(WIDTH_TWIN_DIR)/$(1)/rtl/#' rtl/$$$$list/files.f > $(WIDTH_TWIN_DIR)/$(1)/$$$$list.f; \
+	done
+	@touch $$@
+endef
+
+$(foreach twin,$(WIDTH_TWINS),$(eval $(call width_twin_rule,$(twin))))
+
+# Run one bench case on each twin, which must stop at the named assertion
+width-assertions-bad: $(WIDTH_TWINS:%=$(WIDTH_TWIN_DIR)/%/ready)
+	@failed=0; \
+	for entry in $(foreach twin,$(WIDTH_TWINS),$(twin):$(word 1,$(WIDTH_RULE_$(twin))):$(word 2,$(WIDTH_RULE_$(twin)))); do \
+		twin=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; rule=$${rest#*:}; folder=$(WIDTH_TWIN_DIR)/$$twin; \
+		echo "width assertions: running $$test on twin $$twin"; \
+		$(MAKE) --no-print-directory sim TEST=$$test SIM_JOBS=4 SIM_DIR=$$folder/sim \
+			SIM_RTL_LISTS="$$folder/corr.f $$folder/top.f" > $$folder/run.log 2>&1; \
+		first=$$(grep -m 1 -o 'Assertion failed in [^:]*' $$folder/sim/$$test.log 2>/dev/null); \
+		echo "width assertions: $$twin stops with $${first:-no assertion}"; \
+		[ "$${first##*.}" = "$$rule" ] || { echo "width assertions: $$twin must stop at $$rule"; failed=$$((failed + 1)); }; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "width assertions: $$failed of $(words $(WIDTH_TWINS)) twins did not stop at their assertion"; exit 1; }
