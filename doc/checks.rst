@@ -759,6 +759,66 @@ assertion of the peak memory.
      -
      - ``lone_solve``
 
+Register widths
+---------------
+
+The stored values and some lane, despreader and rebuild registers are
+narrower than their arithmetic, and their value ranges are the reason
+(specification, section Value ranges and register widths). Each narrowed
+register has an assertion in the RTL that the value it loads fits its
+width, and every bench run evaluates them. ``make width-bounds`` derives
+the ranges by enumerating the products of every sample and chip value and
+of every amplitude and chip value, reads the widths from the RTL and fails
+when a range does not fit. ``make width-bounds-bad`` runs it on eight
+copies of the partition RTL under ``build/formal/width_twins``, each with
+one register narrowed by one bit, and passes only when each fails on that
+register alone.
+
+The bench's largest values lie far inside the bounds, so a twin that is
+one bit too narrow passes every case. ``make width-assertions-bad``
+therefore runs one case on eight twins that each go far enough for that
+case to reach, and passes only when each stops at its own assertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - twin
+     - fault
+     - case
+     - bench stops at
+   * - ``kept``
+     - the lanes store their values four times larger
+     - ``core_reset``
+     - ``stored_kept``
+   * - ``product_q``
+     - lane ``product_q`` of 14 bits
+     - ``core_reset``
+     - ``product_q_fits``
+   * - ``accumulator_q``
+     - lane ``accumulator_q`` of 19 bits and ``absolute_q`` of 18
+     - ``core_reset``
+     - ``accumulator_q_fits``
+   * - ``absolute_q``
+     - lane ``absolute_q`` of 17 bits
+     - ``core_reset``
+     - ``absolute_q_fits``
+   * - ``product``
+     - despreader product of 21 bits
+     - ``workload``
+     - ``product_fits``
+   * - ``total``
+     - despreader totals of 24 bits
+     - ``core_reset``
+     - ``total_fits``
+   * - ``term_i``
+     - rebuild ``term_i`` of 10 bits
+     - ``replies``
+     - ``term_i_fits``
+   * - ``sums``
+     - rebuild sums of 10 bits
+     - ``both_resets``
+     - ``sum_fits``
+
 Test cases
 ----------
 

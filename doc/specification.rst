@@ -240,6 +240,97 @@ The stored value of y is ``s(y) = (yI >>> 6, yQ >>> 6)``, two 16-bit signed
 numbers (arithmetic shift). Everything downstream of the lanes uses stored
 values, except the magnitude.
 
+Value ranges and register widths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Several partition registers are narrower than their arithmetic would
+suggest, because the ranges of the samples and chips bound their values.
+With 12-bit samples and 4-bit chips, a tap's real part ``xI cI + xQ cQ``
+lies in -32,752 to 32,768 and its imaginary part ``xQ cI - xI cQ`` in
+-32,760 to 32,760, since each of the four products of a sample and a chip
+lies in -16,376 to 16,384 and they vary independently. Over 32 taps and the
+shift by 6, a stored I lies in -16,376 to 16,384 and a stored Q in -16,380
+to 16,380.
+
+Bit 15 of a stored Q therefore always equals bit 14. Bit 15 of a stored I
+equals bit 14 too, except for 16,384, which is the only positive value with
+bit 14 set, while -16,384 never occurs. The candidate banks and the history
+keep bits 14 to 0 of I and Q (30 bits a value) and form bit 15 again after
+their read multiplexers: Q takes bit 14, and I takes bit 14 when bits 13 to
+0 are not all zero. Every reader (the slots, the solver's operands, the
+despreader's value and reference) sees the full 16-bit value.
+
+The other narrowed widths follow from the same ranges. The despreader
+multiplies I by I or Q by Q, so a product lies in -268,304,400 to 2^28, and
+the sixteen products of a symbol in -4,292,870,272 to 4,293,918,848. A
+rebuild part ``aI cI - aQ cQ`` or ``aI cQ + aQ cI`` of an 8-bit amplitude
+and a 4-bit chip lies within 2,048 in magnitude, so a term (two parts) lies in
+-4,080 to 4,080 for I and -4,064 to 4,096 for Q, whatever amplitudes the
+solver writes.
+
+.. list-table:: Narrowed registers
+   :header-rows: 1
+
+   * - registers
+     - value range
+     - bits
+     - full width
+   * - stored I in the banks and the history
+     - -16,376 to 16,384
+     - 15 kept, bit 15 formed
+     - 16
+   * - stored Q in the banks and the history
+     - -16,380 to 16,380
+     - 15 kept, bit 15 formed
+     - 16
+   * - lane ``product_q``
+     - -32,760 to 32,760
+     - 16
+     - 17
+   * - lane ``accumulator_q``
+     - -1,048,320 to 1,048,320
+     - 21
+     - 22
+   * - lane ``absolute_q``
+     - 0 to 1,048,320
+     - 20
+     - 21
+   * - despreader ``product``
+     - -268,304,400 to 268,435,456
+     - 30
+     - 32
+   * - despreader totals
+     - -4,292,870,272 to 4,293,918,848
+     - 33
+     - 36
+   * - rebuild ``term_i``
+     - -4,080 to 4,080
+     - 13
+     - 14
+   * - rebuild sums and the registers behind ``rb_i``, ``rb_q``, three lanes
+     - -12,240 to 12,288
+     - 15
+     - 16
+   * - the same, ``LANES`` = 4
+     - -16,320 to 16,384
+     - 16
+     - 16
+
+``rb_i`` and ``rb_q`` stay 16 bits at the partition ports, with bit 15
+driven from bit 14. The I accumulator (up to 2^20), the I magnitude and the
+sums of M keep their full widths.
+
+The RTL asserts at each narrowed register, in every bench run, that the
+value it loads fits its width (``stored_kept`` in the banks,
+``product_q_fits``, ``accumulator_q_fits`` and ``absolute_q_fits`` in the
+lanes, ``product_fits`` and ``total_fits`` in the despreader, ``term_i_fits``
+and ``sum_fits`` in the rebuild). The accumulator, total and sum checks
+also cover every partial sum, which lies within the same bounds. ``make width-bounds`` enumerates
+the products of every sample and chip value, and of every amplitude and
+chip value, derives the ranges above and compares them with the widths
+read from the RTL. No bench case comes within a bit of any of these bounds,
+so the ranges rest on this arithmetic and not on the bench.
+
 The magnitude of an element is ``mag(y) = max(|yI|, |yQ|) + (min(|yI|, |yQ|) >> 1)``
 on the full 22-bit values, and the combined magnitude of a user at a delay is
 ``M(d) = sum over e of mag(y(e, d))``, 24 bits unsigned. M of a delay
@@ -774,11 +865,12 @@ ties on top of 3,630 buffers.
 
 The first estimate counted one candidate bank, but the tracker needs the
 element values of the previous delay as well as of the one in progress, so
-there are two banks of 8 elements by 3 lanes by 32 bits. The amplitude solver
+there are two banks of 8 elements by 3 lanes, which now keep 30 bits a value
+(section Value ranges and register widths). The amplitude solver
 was not in the estimate at all, and its six 16 x 16 products made it the
 largest unit. The trackers keep three 24-bit sums, the delay and the window
-state for each pass and lane. The history holds a 32-bit value for every
-element and user (768 flip-flops) ahead of the despread accumulators. Each
+state for each pass and lane. The history holds a 30-bit value for every
+element and user (720 flip-flops) ahead of the despread accumulators. Each
 configuration field is held twice, live and as the copy that a frame takes at
 its pass lag. The estimate also priced the other cells at 11 um2 and 12,600 a
 partition, while synthesis needs about 24,000 for the multipliers, adders and
@@ -793,6 +885,16 @@ and 45,505 um2 on commit 0906ef9, against 7,766 cells, 301 registers and
 cells and 5,577 registers against 30,120 and 5,685. The flow's routed
 layout of the new RTL places 31,483 cells in 610,738 um2 against 35,228 in
 652,827 um2, and has not been signed off as a whole.
+
+The stored values and the lane, despreader and rebuild widths have since
+been narrowed to their value ranges (run record Register widths of the
+partition). That removes 183 registers by the RTL's widths: 96 in the
+candidate banks, 59 in the despreader and history (48 of them in the
+history), 9 in the lanes and 19 in the rebuild. The flow's flat synthesis
+gives the partition 26,134 cells and 5,394 registers on commit ed8f77f,
+against 26,764 and 5,577 on commit 0fcc484, and 541,134 um2 of scan-ready
+cell area against 557,708 um2. The unit table above was not synthesized
+again, and the narrowed partition has not been laid out.
 
 .. list-table:: Top units, synthesized with every module kept
    :header-rows: 1
