@@ -66,8 +66,8 @@ proc macros_of {masters} {
 # The outline is frozen (specification, section Floorplan); cells that repairs
 # add raise utilization within the band that the specification states.
 lassign [dict get {
-    laurel_corr {1203.36 1209.60 1183.20 1186.92 50.0 55.0}
-    laurel_hrx {5109.60 2570.40 5089.44 2547.72 49.0 54.0}
+    laurel_corr {1156.80 1160.46 1136.64 1137.78 50.0 55.0}
+    laurel_hrx {4937.28 2483.46 4917.12 2460.78 49.0 54.0}
 } $level] die_width die_height frozen_core_width frozen_core_height band_low band_high
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]

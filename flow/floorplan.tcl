@@ -17,8 +17,8 @@ set dbu [$block getDbUnitsPerMicron]
 # The derivation from the netlist's cell area stays in the specification, so
 # a change of synthesis no longer moves the outline.
 set outline [dict get {
-    laurel_corr {1203.36 1209.60 10.08 11.34}
-    laurel_hrx {5109.60 2570.40 10.08 11.34}
+    laurel_corr {1156.80 1160.46 10.08 11.34}
+    laurel_hrx {4937.28 2483.46 10.08 11.34}
 } $level]
 lassign $outline die_width die_height core_lx core_ly
 set halo 20.0

@@ -49,3 +49,9 @@ reason = "declared with the scan ports for the top's scan interface; the partiti
 [[goal]]
 figure = "power_mw"
 max = 9.58
+
+# Die of release 1.5, derived from its netlist by the outline rule
+# (specification, section Floorplan); the locked limit keeps release 1.4's
+[[goal]]
+figure = "die_area_um2"
+max = 1342421

@@ -74,3 +74,10 @@ extra_rules = false
 [[goal]]
 figure = "power_mw"
 max = 48.0
+
+# Die of release 1.5, derived from the new netlists by the outline rule
+# (specification, section Floorplan), at least 5% under release 1.4's
+# 13,133,716 um2
+[[goal]]
+figure = "die_area_um2"
+max = 12261538
