@@ -928,23 +928,87 @@ again, and the narrowed partition has not been laid out.
      - 1,526
      - 294
 
+Area recovery
+-------------
+
+Release 1.4's top die is 5109.60 x 2570.40 um (13,133,716 um2), and release
+1.5 must bring it to 12,477,000 um2 or less with no change of function. The
+four partition dies take 44.3% of the top die, and at the top's 52% each
+counts as a macro, so the partitions set about 86% of the core that the top
+needs. By the outline rule, one point less of partition cell area shrinks
+the partition die by 0.85 point, and each point of the partition die is
+worth 0.86 point of the top die, so one point of partition cell area is
+worth 0.73 point of the top die. One point of the top's own cells is worth
+0.04 point. The goal therefore needs about 39,700 um2 (6.7%) less
+partition scan-ready cell area on the site and row grid, and the top's own
+logic cannot reach it alone (run record Area of release 1.4, which measures
+the area of both levels by unit and class with ``make area-breakdown``).
+
+The breakdown put the partition's scan-ready 595,145 um2 at 60.7%
+registers, 16.3% arithmetic and 11.0% multiplexing, with the amplitude
+solver (87,597 um2) and the candidate banks (107,228 um2) the largest units.
+Each change below was estimated before it was made and measured after on
+the flow's flat synthesis.
+
+.. list-table:: Recovered partition area, scan-ready um2
+   :header-rows: 1
+
+   * - change
+     - estimate
+     - measured
+     - record
+   * - amplitude solver on three 16 x 16 multipliers, four cycles an
+       element, pass-1 slots every fourth cycle
+     - -36,900
+     - -37,246
+     - Amplitude solver with fewer multipliers
+   * - stored I and Q values, lane Q, despreader and rebuild sums narrowed
+       to their value ranges
+     - -13,431
+     - -16,574
+     - Registers of the partition held twice or not needed; Register
+       widths of the partition
+   * - total
+     - -50,331
+     - -53,820 (594,955 to 541,135)
+     -
+
+Layout recovers more without moving the outline, because the rule's growth
+is fixed. Ties shared among up to eight pins within 40 um (section Tie
+cells) saved 1,633 um2 of routed cells a partition and 3,687 um2 in the top
+on release 1.4's netlists (run record Shared ties and layout buffers). The
+other candidates of the study, a tracker that keeps one value less and one
+lane sample register for the three lanes among them, were left for a later
+release, and the previous candidate bank stays, because no memory holds
+its value at the cycle that reads it.
+
 Floorplan
 ---------
 
-The outlines were derived from the synthesized netlist at RTL freeze and are
-fixed from then on. The core holds the scan-ready cell area, grown for the
-clock tree, ties and repairs, plus the macros, at the target utilization.
-The growth allowed is what the routed three-lane runs of each level showed:
-8% for the partition and 24% for the top, whose antenna diodes at the
-partition pins come on top. The derivation below used the layout of commit
-b95df35. The floorplan script places these dies and cores as given, so a
-change of synthesis no longer moves the outline, and cells that later
-repairs add raise utilization instead.
+The outlines are derived from the synthesized netlists and then fixed. The
+core holds the scan-ready cell area, grown for the clock tree, ties and
+repairs, plus the macros, at the target utilization and aspect, on the site
+and row grid. The growth allowed is what the routed three-lane runs of each
+level showed at RTL freeze: 8% for the partition and 24% for the top, whose
+antenna diodes at the partition pins come on top. The scan-ready area is the
+synthesized cell area without the memories, with every flip-flop at the size
+of its scan twin (14.515 um2 more). The floorplan script places these dies
+and cores as given, so a later change of synthesis does not move the
+outline, and cells that repairs add raise utilization instead.
 
-.. list-table::
+Release 1.5 derived both outlines again from its own netlists (commit
+8fd4a3e with the width recovery of ed8f77f, ``make corr-synth hrx-synth``).
+The partition's die follows from its cells alone, and the top's from the
+four partition dies, the eight buffer memories and its own cells. The rule
+is the one that ``make area-breakdown`` applies (run record Area of release
+1.4), which gives release 1.4's outlines exactly from their RTL-freeze
+areas.
+
+.. list-table:: Outlines
    :header-rows: 1
 
    * - level
+     - release
      - scan-ready cells (um2)
      - macros (um2)
      - utilization
@@ -952,19 +1016,42 @@ repairs add raise utilization instead.
      - core (um)
      - die (um)
    * - ``laurel_corr``
+     - 1.0 to 1.4
      - 594,441
      - 99,978
      - 53%
      - square
      - 1183.20 x 1186.92
      - 1203.36 x 1209.60
+   * - ``laurel_corr``
+     - 1.5
+     - 541,135
+     - 99,978
+     - 53%
+     - square
+     - 1136.64 x 1137.78
+     - 1156.80 x 1160.46
    * - ``laurel_hrx``
+     - 1.0 to 1.4
      - 220,834
      - 6,460,096 (8 buffers, 4 partitions)
      - 52%
      - 2:1
      - 5089.44 x 2547.72
      - 5109.60 x 2570.40
+   * - ``laurel_hrx``
+     - 1.5
+     - 224,850
+     - 6,007,439 (8 buffers, 4 partitions)
+     - 52%
+     - 2:1
+     - 4917.12 x 2460.78
+     - 4937.28 x 2483.46
+
+The top's die falls from 13,133,716 um2 to 12,261,537 um2 (6.6%), against
+the goal of at most 12,477,000 um2 (5% less). Each level's die stands as a
+goal on ``die_area_um2`` in its own sign-off configuration, and the locked
+limits keep release 1.4's outlines as the ceiling.
 
 The core keeps a margin of 10.08 um (21 sites) in x and 11.34 um (3 rows) in
 y to the die. The floorplan check holds every placed layout to these dies
@@ -1041,8 +1128,8 @@ tracks of its layer.
      - south
      - all 171 signal ports
      - Metal4
-     - 3.84
-     - east of the reference memory and its halo (483.36 to 1136.16 um)
+     - 3.36
+     - east of the reference memory and its halo (501.12 to 1072.32 um)
    * - ``laurel_hrx``
      - west
      - clocks, resets, ``stream_valid``, ``stream_data``
@@ -1067,6 +1154,12 @@ configuration decoder at the band's west end, the broadcast and clock in the
 middle, the rebuilt sums, and the range and bearing unit at the east end.
 Every bus runs from bit 0 westmost, so the top's nets into each partition do
 not cross.
+
+Release 1.5's narrower partition leaves 643.36 um between the reference
+memory's halo and the east halo, less than the 652.80 um that 171 pins take
+at the earlier pitch of 3.84 um (eight Metal4 tracks). The pitch is
+therefore 3.36 um (seven tracks), and the row takes 571.20 um, centred in
+the span. Each pin still has six free tracks beside it.
 
 Power grid
 ----------
