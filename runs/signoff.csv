@@ -1,17 +1,17 @@
 name,figure,value
 laurel_corr,bench_cycles_per_sample_set,600
-laurel_corr,cell_area_um2,652827
-laurel_corr,core_area_um2,1.40436e+06
-laurel_corr,die_area_um2,1.45558e+06
+laurel_corr,cell_area_um2,595455
+laurel_corr,core_area_um2,1.29325e+06
+laurel_corr,die_area_um2,1.34242e+06
 laurel_corr,excepted_endpoints,0
 laurel_corr,exceptions,3
-laurel_corr,hold_slack_ns,0.055613
+laurel_corr,hold_slack_ns,0.069893
 laurel_corr,period_ns,8.68
-laurel_corr,power_mw,9.41564
-laurel_corr,setup_slack_ns,1.35066
-laurel_corr,synth_cells,30118
-laurel_corr,timed_endpoints,26800
-laurel_corr,wire_length_um,1.93372e+06
+laurel_corr,power_mw,9.27649
+laurel_corr,setup_slack_ns,1.14295
+laurel_corr,synth_cells,26132
+laurel_corr,timed_endpoints,25638
+laurel_corr,wire_length_um,1.74741e+06
 laurel_hrx,bench_cycles_per_sample_set,600
 laurel_hrx,cell_area_um2,302157
 laurel_hrx,core_area_um2,1.29665e+07
