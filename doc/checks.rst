@@ -794,10 +794,6 @@ case to reach, and passes only when each stops at its own assertion.
      - lane ``product_q`` of 14 bits
      - ``core_reset``
      - ``product_q_fits``
-   * - ``accumulator_q``
-     - lane ``accumulator_q`` of 19 bits and ``absolute_q`` of 18
-     - ``core_reset``
-     - ``accumulator_q_fits``
    * - ``absolute_q``
      - lane ``absolute_q`` of 17 bits
      - ``core_reset``

@@ -322,10 +322,14 @@ sums of M keep their full widths.
 
 The RTL asserts at each narrowed register, in every bench run, that the
 value it loads fits its width (``stored_kept`` in the banks,
-``product_q_fits``, ``accumulator_q_fits`` and ``absolute_q_fits`` in the
-lanes, ``product_fits`` and ``total_fits`` in the despreader, ``term_i_fits``
-and ``sum_fits`` in the rebuild). The accumulator, total and sum checks
-also cover every partial sum, which lies within the same bounds. ``make width-bounds`` enumerates
+``product_q_fits`` and ``absolute_q_fits`` in the lanes, ``product_fits``
+and ``total_fits`` in the despreader, ``term_i_fits`` and ``sum_fits`` in
+the rebuild). The total and sum checks also cover every partial sum, which
+lies within the same bounds. The lane's Q accumulator has no assertion of
+its own, because its bound holds only from an element's first tap: a lane
+that starts from an arbitrary state, as in sign-off's gate-level runs from
+random and all-ones states, sums that state until the first tap clears
+it. ``make width-bounds`` enumerates
 the products of every sample and chip value, and of every amplitude and
 chip value, derives the ranges above and compares them with the widths
 read from the RTL. No bench case comes within a bit of any of these bounds,

@@ -53,8 +53,8 @@ module laurel_corr_lane (
   assign term_iq = sample_i * chip_q;
 
   // Keep Q in 16 bits, since xQ cI - xI cQ lies in -32,760 to 32,760
-  // The lane registers have no reset, so the width assertions skip the
-  // unknown values that a four-state simulation holds before the first tap.
+  // The lane registers have no reset, so the assertion skips the unknown
+  // values that a four-state simulation holds before the first tap.
   assign difference_q = {term_qi[15], term_qi} - {term_iq[15], term_iq};
 
   always_ff @(posedge front_clk) begin
@@ -71,9 +71,10 @@ module laurel_corr_lane (
   end
 
   // Keep Q in 21 bits, since 32 taps lie within 32 x 32,760
+  // The bound holds only from the element's first tap, and a lane that
+  // starts from an arbitrary state sums garbage until then, so no
+  // assertion checks it here. The enumeration of the value ranges does.
   assign total_q = (accumulate_first ? 22'sd0 : 22'(accumulator_q)) + 22'(product_q);
-
-  accumulator_q_fits: assert property (@(posedge front_clk) $isunknown(total_q) || (total_q == 22'($signed(total_q[ACCUMULATOR_Q_BITS-1:0]))));
 
   assign stored = {accumulator_i[21:6], 16'($signed(accumulator_q[ACCUMULATOR_Q_BITS-1:6]))};
 

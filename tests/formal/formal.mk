@@ -306,7 +306,7 @@ width-bounds-bad: $(WIDTH_BOUND_TWINS:%=$(WIDTH_TWIN_DIR)/bound_%/ready)
 # No bench case comes within a bit of a bound, so each twin narrows its
 # register until the largest value of one case no longer fits. The kept
 # twin instead stores the lane values four times larger.
-WIDTH_TWINS := kept product_q accumulator_q absolute_q product total term_i sums
+WIDTH_TWINS := kept product_q absolute_q product total term_i sums
 
 WIDTH_FILE_kept := rtl/corr/laurel_corr_lane.sv
 WIDTH_EDIT_kept := -e 's/^  assign stored = {accumulator_i\[21:6\], .*;/  assign stored = {accumulator_i[19:4], accumulator_q[19:4]};/'
@@ -317,12 +317,6 @@ WIDTH_FILE_product_q := rtl/corr/laurel_corr_lane.sv
 WIDTH_EDIT_product_q := -e 's/^\(  localparam int PRODUCT_Q_BITS *= \)16;/\114;/'
 WIDTH_LINES_product_q := 1
 WIDTH_RULE_product_q := core_reset product_q_fits
-
-WIDTH_FILE_accumulator_q := rtl/corr/laurel_corr_lane.sv
-WIDTH_EDIT_accumulator_q := -e 's/^\(  localparam int ACCUMULATOR_Q_BITS = \)21;/\119;/' \
-	-e 's/^\(  localparam int ABSOLUTE_Q_BITS *= \)20;/\118;/'
-WIDTH_LINES_accumulator_q := 2
-WIDTH_RULE_accumulator_q := core_reset accumulator_q_fits
 
 WIDTH_FILE_absolute_q := rtl/corr/laurel_corr_lane.sv
 WIDTH_EDIT_absolute_q := -e 's/^\(  localparam int ABSOLUTE_Q_BITS *= \)20;/\117;/'
