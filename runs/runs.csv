@@ -99,3 +99,7 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-26,laurel_hrx,spare_reach_base,sign-off --only slack (PASS; 23 spare clusters; 23 registers beyond 350 um in the final layout),0.326,0.000,0.045,,0,290406,18a5d04
 2026-12-26,laurel_hrx,spare_reach_base_synthesis,sign-off --only slack (PASS; base's synthesis and partition views; 24 spare clusters; farthest register 326.2 um),0.355,0.000,0.049,,0,291345,c557662
 2026-12-26,laurel_hrx,spare_reach,sign-off --only slack (PASS; 26 spare clusters; farthest register 325.3 um),0.334,0.000,0.022,,0,292207,c557662
+2026-12-26,laurel_corr,respin_1_5_route,9_detail_route (make route gds; die 1156.80 x 1160.46 um),1.045,0.000,0.078,0,0,595455,86555c3
+2026-12-26,laurel_hrx,respin_1_5_route,9_detail_route (make route gds; die 4937.28 x 2483.46 um),0.192,0.000,0.054,0,0,291587,86555c3
+2026-12-26,laurel_corr,respin_1_5_signoff,signoff whole --record (PASS 29),1.143,0.000,0.070,0,0,595455,86555c3
+2026-12-26,laurel_hrx,respin_1_5_signoff,signoff whole --record (FAIL: gatesim on a width assertion and levels; gatesim PASS after d5d01c7),0.306,0.000,0.055,0,0,291587,86555c3
