@@ -115,8 +115,9 @@ Checks run on the working build
 ``make scan-shift`` (10 chains), ``make xprop`` (RTL and the partition
 netlist, 0 unknown values), ``make tm2-spacing``, ``make
 check-floorplan-top``, ``make flat-timing`` (four mode and corner sessions,
-no negative slack) and ``make ir-hierarchy`` (0.85 mV over both levels)
-passed, and ``xprop-bad``, ``tm2-spacing-bad`` and ``check-floorplan-top-bad``
+no negative slack), ``make ir-hierarchy`` (0.85 mV over both levels) and
+``make power-sum`` (46.640 mW summed over the four measured copies and the
+top, 1.360 mW under 48.0 mW) passed, and ``xprop-bad``, ``tm2-spacing-bad`` and ``check-floorplan-top-bad``
 failed their faulty inputs as they must. ``make respin-compare`` (ten runs
 agree, no masked difference), ``make gating-compare`` (18 runs agree),
 ``make count-proofs``, ``make decoder-bench``, ``make width-assertions-bad``
