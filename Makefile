@@ -322,7 +322,7 @@ pictures: corr-pictures hrx-pictures
 check-floorplan-bad: $(BAD_DIR)/pin_moved.def $(BAD_DIR)/strap_shifted.def $(BAD_DIR)/die_grown.def
 	$(call expect_floorplan_failure,laurel_corr,$(CORR_DIR),pin_moved,pin sides wrong)
 	$(call expect_floorplan_failure,laurel_corr,$(CORR_DIR),strap_shifted,Metal5 straps)
-	$(call expect_floorplan_failure,laurel_corr,$(CORR_DIR),die_grown,die 1203.84)
+	$(call expect_floorplan_failure,laurel_corr,$(CORR_DIR),die_grown,die 1157.28)
 
 check-floorplan-bad-top: $(HRX_DIR)/bad/partition_off_grid.def
 	$(call expect_floorplan_failure,laurel_hrx,$(HRX_DIR),partition_off_grid,u_corr1 origin)
