@@ -103,3 +103,5 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-26,laurel_hrx,respin_1_5_route,9_detail_route (make route gds; die 4937.28 x 2483.46 um),0.192,0.000,0.054,0,0,291587,86555c3
 2026-12-26,laurel_corr,respin_1_5_signoff,signoff whole --record (PASS 29),1.143,0.000,0.070,0,0,595455,86555c3
 2026-12-26,laurel_hrx,respin_1_5_signoff,signoff whole --record (FAIL: gatesim on a width assertion and levels; gatesim PASS after d5d01c7),0.306,0.000,0.055,0,0,291587,86555c3
+2026-12-26,laurel_corr,release_1_5,signoff whole --release (PASS 30),1.143,0.000,0.070,0,0,595455,8c2536c
+2026-12-26,laurel_hrx,release_1_5,signoff whole --release (PASS 31),0.306,0.000,0.055,0,0,291587,8c2536c
