@@ -887,8 +887,8 @@ synthesis with every module kept gives the solver 3,957 cells, 196 registers
 and 45,505 um2 on commit 0906ef9, against 7,766 cells, 301 registers and
 85,662 um2 on commit f3be150, and the flat partition synthesizes to 26,764
 cells and 5,577 registers against 30,120 and 5,685. The flow's routed
-layout of the new RTL places 31,483 cells in 610,738 um2 against 35,228 in
-652,827 um2, and has not been signed off as a whole.
+layout of that RTL, in release 1.4's outline, placed 31,483 cells in
+610,738 um2 against 35,228 in 652,827 um2.
 
 The stored values and the lane, despreader and rebuild widths have since
 been narrowed to their value ranges (run record Register widths of the
@@ -898,7 +898,9 @@ history), 9 in the lanes and 19 in the rebuild. The flow's flat synthesis
 gives the partition 26,134 cells and 5,394 registers on commit ed8f77f,
 against 26,764 and 5,577 on commit 0fcc484, and 541,134 um2 of scan-ready
 cell area against 557,708 um2. The unit table above was not synthesized
-again, and the narrowed partition has not been laid out.
+again. Release 1.5 (commit 8c2536c) places 30,991 cells a partition, 364 of
+them spares, in 595,455 um2 on its own outline, and 16,485 in the top
+(run record Release 1.5).
 
 .. list-table:: Top units, synthesized with every module kept
    :header-rows: 1
