@@ -88,9 +88,22 @@ hold +0.039 against +0.055 ns, workload power 47.08 against 46.51 mW by
 sign-off, IR drop over both levels 0.95 against 0.85 mV, make signoff 122
 minutes (with ECO 2) against 75 minutes.
 
+Hand-off views
+--------------
+
+In the same build, ``make views``, ``make views-sdc-check`` and ``make
+views-check`` passed. The views check, with the flat pin slacks taken from
+the worst path through each pin (run record Views check of release 1.4),
+found every endpoint within 0.006 ns of flat timing::
+
+    mode/corner            check endpoints  flat WNS  views WNS    diff worst diff  over  worst endpoint
+    func_slow_1p08V_125C   setup      6138     0.306      0.306  +0.000     -0.005     0  u_corr2/bc_pass1_on
+    func_fast_1p32V_m40C   hold       6132     0.055      0.055  +0.000     -0.001     0  u_range_bearing.response[5]$_DFF_P_/D
+    views_check: PASS: 12 mode, corner and check figures within 0.015 ns at every endpoint
+
 Not yet run
 -----------
 
 ``make extra-rules-drc`` on the new top (about four hours on one core) was
-not run. ``make views``, ``make views-sdc-check`` and ``make views-check``
-on this build are recorded below when they end.
+not run. The release run's ``drc`` checks of both levels, without the kit's
+extra rules, passed.
