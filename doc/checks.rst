@@ -57,10 +57,11 @@ After ``signoff/laurel_corr.toml`` and ``signoff/laurel_hrx.toml``, ``make
 signoff`` runs the steps of ``SIGNOFF_CHECKS``: the first four checks of the
 table above, scan shift, the four-state run, TM2.bR spacing, the floorplan
 check of both levels, the corner capacitance, the count proofs, the gating
-comparison, the summed power, six faulty twins (``xprop-bad``,
-``tm2-spacing-bad``, ``flat-timing-bad``, ``check-floorplan-top-bad``,
-``power-sum-bad`` and ``release-check-bad``) and ``release-check`` (section
-Frozen release). A failed step does not stop the others. Each step's verdict
+comparison, the summed power, the respin comparison with its own checks
+(``respin-compare``, ``respin-compare-bad``, ``respin-compare-masked`` and
+``respin-table-bad``), six faulty twins (``xprop-bad``, ``tm2-spacing-bad``,
+``flat-timing-bad``, ``check-floorplan-top-bad``, ``power-sum-bad`` and
+``release-check-bad``) and ``release-check`` (section Frozen release). A failed step does not stop the others. Each step's verdict
 goes to ``build/checks/signoff.txt``, and the target fails at the end if any
 step failed.
 

@@ -27,13 +27,13 @@ sees only through the partition's abstract and timing views.
      - three correlation lanes (users 3p to 3p + 2 of partition p), the
        reference memory (256x32) and the peak memory (64x64), the tracker,
        solver, rebuild, despreader and configuration registers
-     - 1203.36 x 1209.60
+     - 1156.80 x 1160.46
    * - top
      - ``laurel_hrx``
      - the four partitions, the eight 512x32 sample-buffer memories, stream
        input, configuration decoder, broadcast, cancellation, range and
        bearing unit, report formatter and reset synchronizers
-     - 5109.60 x 2570.40
+     - 4937.28 x 2483.46
 
 You connect only the ports of ``laurel_hrx``. The partition pins are internal
 to the top and are described below for whoever changes the top's floorplan.
@@ -275,10 +275,11 @@ pins facing south, and the reference memory sits in the south-west corner,
 mirrored so its pins face north. Each memory keeps a 20 um halo free of
 cells, and Metal1 to Metal4 are blocked over it except for a 1 um strip
 along its pin edge. The partition routes its signals on Metal2 to Metal5.
-All 171 signal pins are on the south edge on Metal4, 3.84 um apart from
-x = 483.36 um to 1136.16 um, centred in the stretch that runs from the east
-side of the reference memory's halo (x = 446.72 um) to 20 um short of the
-east edge (x = 1173.28 um), so that none faces the reference memory.
+All 171 signal pins are on the south edge on Metal4, 3.36 um apart from
+x = 501.12 um to 1072.32 um, centred in the stretch that runs from the east
+side of the reference memory's halo (x = 483.36 um) to 20 um short of the
+east edge of the core (x = 1126.72 um), so that none faces the reference
+memory. Releases 1.0 to 1.4 placed them 3.84 um apart on the wider die.
 
 .. list-table:: Partition pins on the south edge, from west to east
    :header-rows: 1
@@ -320,10 +321,11 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. On the
-workload at the typical corner, release 1.4 draws 47.1 mW: 9.4 mW in each
-partition copy and 9.4 mW in the top's own cells and buffer SRAMs
-(specification, sections Power and Spare cells). Release 1.3, without spare
-cells, drew 43.3 mW. The memories'
+workload at the typical corner, release 1.5 draws 46.5 mW by sign-off
+(46.6 mW summed over the four measured copies): 9.3 mW in each partition
+copy and the rest in the top's own cells and buffer SRAMs (specification,
+sections Power and Spare cells). Release 1.4 drew 47.1 mW, and release 1.3,
+without spare cells, 43.3 mW. The memories'
 ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and ``VSS!`` to ``VSS``
 inside the block.
 
@@ -359,20 +361,20 @@ partition instances.
      - ``VSS``
    * - partition, worst cell
      - 1.25% (15 mV)
-     - 0.74 mV
-     - 0.71 mV
+     - 0.61 mV
+     - 0.60 mV
    * - top, at the partition pins
      - 1.25% (15 mV)
-     - 0.21 mV
+     - 0.23 mV
      - 0.24 mV
    * - both levels
      - 2.5% (30 mV)
-     - 0.95 mV (0.08%)
-     - 0.94 mV (0.08%)
+     - 0.84 mV (0.07%)
+     - 0.85 mV (0.07%)
 
-The figures come from the project's IR check on the ECO top in the release
-run of commit 99337eb (release 1.4), which reads the partition's and the
-ECO top's sign-off reports. Release 1.3 dropped 0.78 and 0.80 mV, and
+The figures come from the project's IR check in the release run of commit
+8c2536c (release 1.5), which reads both levels' sign-off reports. Release
+1.4's ECO top dropped 0.95 and 0.94 mV, release 1.3 0.78 and 0.80 mV, and
 releases 1.1 and 1.2 0.87 and 0.89 mV.
 
 Spare cells

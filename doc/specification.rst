@@ -1066,18 +1066,29 @@ and cores, and its utilization (cells and macros over the core) to a band of
 edge leaves room for the placed layout, which lacks the clock tree, the hold
 buffers and the antenna diodes, and its upper edge for an ECO.
 
-.. list-table:: Utilization of the layouts at commit 3f06ceb and later
+.. list-table:: Utilization of the layouts
    :header-rows: 1
 
    * - level
+     - outline
      - placed
      - routed
    * - ``laurel_corr``
+     - release 1.0 to 1.4 (commit 3f06ceb)
      - 51.0%
      - 52.8%
+   * - ``laurel_corr``
+     - release 1.5 (commit 8c2536c)
+     - 51.8%
+     - 53.8%
    * - ``laurel_hrx``
+     - release 1.0 to 1.4 (commit 3f06ceb)
      - 51.9%
      - 52.0%
+   * - ``laurel_hrx``
+     - release 1.5 (commit 8c2536c)
+     - 52.0%
+     - 52.1%
 
 The partition places its 64x64 peak memory along the north edge with its pins
 facing south, the 256x32 reference memory in the south-west corner mirrored
