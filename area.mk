@@ -27,7 +27,7 @@ AREA_INPUTS = $(AREA_CORR_DIR)/synth.v $(AREA_CORR_DIR)/5_scan_stitch.def $(AREA
 AREA_TARGET_DIE ?= 12477000
 AREA_OUTLINE = --floorplan flow/floorplan.tcl --cell-lef $(CELL_LEF) --top-def $(AREA_TOP_DIR)/final.def \
 	--utilization laurel_corr=0.53 laurel_hrx=0.52 --growth laurel_corr=1.08 laurel_hrx=1.24 \
-	--aspect laurel_corr=1 laurel_hrx=0.5 --frozen-cells laurel_corr=594441 laurel_hrx=220834 \
+	--aspect laurel_corr=1 laurel_hrx=0.5 --frozen-cells laurel_corr=541135 laurel_hrx=224850 \
 	--partitions 4 --channel-sites 83 --halo 20 --target-die $(AREA_TARGET_DIE)
 
 .PHONY: area-breakdown area-breakdown-bad
