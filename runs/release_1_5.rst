@@ -88,6 +88,74 @@ hold +0.039 against +0.055 ns, workload power 47.08 against 46.51 mW by
 sign-off, IR drop over both levels 0.95 against 0.85 mV, make signoff 122
 minutes (with ECO 2) against 75 minutes.
 
+Area by unit
+------------
+
+``make unit-sizes`` and ``make area-breakdown`` on the release build (with
+the frozen-cell figures of area.mk as of commit 63649a6) give each partition
+unit's area against release 1.4's (run record Area of release 1.4). The
+outline rule, run on the measured areas, gives the partition's die again
+and a top die one site narrower (4936.32 um), inside the frozen one.
+
+.. list-table:: Partition units, um2
+   :header-rows: 1
+
+   * - unit
+     - scan-ready 1.4
+     - scan-ready 1.5
+     - routed 1.4
+     - routed 1.5
+   * - amplitude solver
+     - 87,597
+     - 48,368
+     - 92,279
+     - 50,494
+   * - lanes
+     - 71,583
+     - 70,405
+     - 74,899
+     - 73,567
+   * - trackers
+     - 84,069
+     - 83,983
+     - 90,829
+     - 90,538
+   * - despreader and history
+     - 94,403
+     - 88,884
+     - 100,678
+     - 95,154
+   * - candidate banks
+     - 107,228
+     - 100,575
+     - 120,169
+     - 111,924
+   * - rebuild
+     - 51,652
+     - 49,980
+     - 56,082
+     - 54,557
+   * - configuration
+     - 38,318
+     - 38,340
+     - 41,852
+     - 41,953
+   * - readout, peak memory control, schedule, reference control, sums
+     - 60,282
+     - 60,744
+     - 69,429
+     - 70,345
+   * - total, spares included when routed
+     - 595,145
+     - 541,294
+     - 652,827
+     - 595,455
+
+The solver lost 39,229 um2 scan-ready and the banks, history, lanes and
+rebuild 15,022 um2 between them. The growth from scan-ready to routed is
+10.0% in the partition and 31.3% in the top, against the rule's 8% and 24%,
+so the routed utilizations lie above the targets but inside the bands.
+
 Hand-off views
 --------------
 
