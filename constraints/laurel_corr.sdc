@@ -14,7 +14,7 @@ set_timing_derate -late 1.05 -net_delay
 # Port drivers and loads
 set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-# A top-level flop input and up to 200 um of wire across the logic band
+# A top-level flop input and about 60 um of wire
 set_load 0.010 [all_outputs]
 
 # Interface budgets

@@ -21,7 +21,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-# A pad or a neighbouring block's flop input and up to 200 um of wire
+# A flop input and about 60 um of wire
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl

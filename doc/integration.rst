@@ -156,9 +156,10 @@ Bring-up sequence
 
 1. Release both resets with the clocks running.
 2. Write the codes of every user to a page with reference-write packets. Send
-   at most one packet every two sample periods, or one a period when its
-   payload words arrive between cycle 562 of one period and cycle 519 of the
-   next. Write all 32 chips of all 12 users, because the reference memory
+   packets that start at least 1,200 cycles apart at any phase, each with its
+   payload words taken within 600 cycles of its header, or one a period when
+   its payload words arrive between cycle 562 of one period and cycle 519 of
+   the next. Write all 32 chips of all 12 users, because the reference memory
    starts undefined and every lane reads its chips.
 3. Write the solve coefficients of that page, the thresholds and the
    controls of every user, then ``CODE_PAGE``.
@@ -186,8 +187,8 @@ Every input is captured by a flip-flop and every output leaves from one, so
 the budgets below are what the constraints leave to the logic outside the
 block. Budgets count from the mean clock arrival at the block's registers.
 The constraints drive every input with a sg13g2_buf_4 and load every output
-with 10 fF, which stands for a pad or a neighbouring block's flip-flop and
-up to 200 um of wire.
+with 10 fF, which covers a flip-flop input and about 60 um of wire. A longer
+route needs a buffer within that distance of the pin.
 
 .. list-table::
    :header-rows: 1
@@ -310,10 +311,9 @@ Every partition input is captured by a flip-flop at the pin and every output
 leaves from one, so the top and the partition each get half the core period
 (4.34 ns) on every partition pin, with a minimum of 0. The partition is
 timed with a sg13g2_buf_4 at each input and 10 fF at each output, which
-stands for a top-level flip-flop and up to 200 um of wire across the logic
-band. The top holds each partition output to that load with a buffer at the
-pin, which is sized for the wire beyond it (block specification, section
-Long nets). Keep such a buffer if you place the partition yourself. The
+covers a top-level flip-flop input and about 60 um of wire. The top holds
+each partition output to that load with a buffer at the pin, which is sized
+for the wire beyond it (block specification, section Long nets). Keep such a buffer if you place the partition yourself. The
 partition port protocols are in the block specification (section Partition
 ports).
 

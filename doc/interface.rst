@@ -138,7 +138,8 @@ of each frame and nowhere else.
        no mark in period 0 of a frame
      - the set (frame timing unchanged)
      - flagged
-   * - no sample word in the window, after the first mark
+   * - no sample word in the window, after the first mark, also in period 0
+       of a frame (not flagged)
      - zeros
      - dropped
    * - no sample word in the window, before the first mark
@@ -171,8 +172,10 @@ its two chips in cycles 530 + 2i and 531 + 2i and frees its entry after cycle
 Every correlation and rebuild from period P + 1 on sees the drained chips.
 The block sustains one reference packet a period when each packet's payload
 words are taken between cycle 562 of one period and cycle 519 of the next,
-and one packet every two periods at any phase, beside any number of register
-writes up to the stream's capacity of 192 configuration words a period.
+and packets that start at least 1,200 cycles apart at any phase, each with
+its payload words taken within 600 cycles of its header, beside any number of
+register writes up to the stream's capacity of 192 configuration words a
+period.
 
 .. list-table:: Packet outcomes
    :header-rows: 1
@@ -193,7 +196,7 @@ writes up to the stream's capacity of 192 configuration words a period.
      - all 32 chips written
      - no
    * - reference write header whose user field is 12 to 15
-     - its payload words are discarded until the next header
+     - its 16 payload words are discarded
      - no
    * - payload word outside a packet
      - discarded
@@ -265,7 +268,8 @@ Every other address is undefined, including 0x1C0 to 0x1FF, which would
 belong to users 12 to 15. A complete write there is discarded without a
 count. The host writes a page that is not in use
 and the solve coefficients of that page's codes together with the page
-change. A reply of S symbols must start its last symbol by delay 447, so the
+change. A write to the page in use is taken like any other and is seen from
+period P + 1. A reply of S symbols must start its last symbol by delay 447, so the
 block searches user u only up to delay 447 - 32 x (S - 1).
 
 Reports
@@ -273,7 +277,8 @@ Reports
 
 Frame n is reported in frame n's periods 528 to 539 (frame n+1's periods 16
 to 27), one word a cycle with ``report_valid`` high and ``report_last`` high
-on the last word. No report is sent for a frame before frame 0.
+on the last word. ``report_last`` and ``report_data`` are free while
+``report_valid`` is low. No report is sent for a frame before frame 0.
 
 .. list-table:: Report words of frame n
    :header-rows: 1
@@ -303,6 +308,8 @@ on the last word. No report is sent for a frame before frame 0.
    * - status 1 (last)
      - 539, 591
      - [31:16] sets dropped, [15:0] configuration packets dropped
+
+Bits that no field names are 0.
 
 Status 0 carries the counts of everything taken up to cycle 587 of period
 539, and status 1 up to cycle 588. These two cycles are the cuts of the
@@ -362,7 +369,7 @@ side's in-reset bit.
    * - ``core_rst_n`` alone
      - clears every core register: period counter and frame timing (a new
        mark is needed), registers, reference queue, tracker, rebuild and
-       telemetry state, counts and the report outputs. The memories keep
+       telemetry state, counts and ``report_valid``. The memories keep
        their contents. The stream side takes no word while the core is in
        reset.
      - a word sampled at a stream edge that coincides with the fourth
@@ -381,8 +388,9 @@ No port accepts a transfer while the logic behind it is in reset: words
 offered then are lost, and ``report_valid`` stays low. When either reset
 falls between ``core_clk`` rising edges A and A + 1, a word sampled at edge A
 is lost, because the core would take it at edge A + 1, and a word sampled at
-an earlier stream edge is taken. A core reset lets the report words at edges
-up to A leave, and ``report_valid`` is low from edge A + 1. A stream reset
+an earlier stream edge is taken. A core reset lets the report words launched at
+edges before A leave, the word launched at edge A is captured whole or lost,
+and ``report_valid`` is low from the reset on. A stream reset
 closes an open packet in the core cycle that ends at edge A + 1, after the
 words taken before it have been decoded.
 

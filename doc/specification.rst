@@ -344,8 +344,9 @@ Peak tracker
 ------------
 
 Each pass has a tracker for each user. The arrival of a user in a pass is the
-largest local maximum of M among the 32 delays that start at the first delay
-whose M reaches the detection threshold. A reply of S symbols must fit in
+largest local maximum of M among the 32 delays that start at the first
+candidate, the first delay whose M reaches the detection threshold and
+exceeds M of the delay before. A reply of S symbols must fit in
 the searched range, so a user is searched only up to its limit
 ``L = 447 - 32 x (S - 1)``. The window catches the correlation sidelobes that
 precede a strong arrival, and it closes before the burst's second symbol at
@@ -1376,8 +1377,8 @@ wire carries 0.149 fF/um at nominal, 0.167 fF/um at the slow corner.
 
 In the top each partition output gets a buffer at its pin, so that the pin
 drives the load that the partition's constraints give it (10 fF, a top-level
-flip-flop and 200 um of wire) and the buffer is sized for the top's wire by
-the rule. The partition's constraints are unchanged.
+flip-flop input and about 60 um of wire) and the buffer is sized for the
+top's wire by the rule. The partition's constraints are unchanged.
 
 Margins
 ~~~~~~~
