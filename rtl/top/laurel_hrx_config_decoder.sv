@@ -61,6 +61,8 @@ module laurel_hrx_config_decoder #(
   logic        header_absent;
   logic        header_absent_reference;
   logic        address_absent;
+  logic        reference_absent;
+  logic        reference_full;
   logic        write_now;
   logic        push_now;
   logic [1:0]  drops_now;
@@ -81,19 +83,25 @@ module laurel_hrx_config_decoder #(
   assign header_page = (header_address == 12'h000);
   assign header_user = (header_address[11:8] == 4'h1) && (5'(header_address[7:4]) < 5'(Users)) && (header_address[3:0] < 4'd6);
 
-  // Treat a reference header for no user as a reserved kind
-  assign header_reference = (kind == 2'd1) && (5'(take_word[3:0]) < 5'(Users));
-  assign header_reserved = (kind != 2'd0) && !header_reference;
-
   // Mark the headers for users 12 to 15
   // The 12-user part shares the host software of the 16-user part, which
-  // writes those users too, so their discarded packets are not counted.
+  // writes those users too, so their complete packets are not counted.
   assign header_absent = (kind == 2'd0) && (header_address[11:6] == 6'b000111);
   assign header_absent_reference = (kind == 2'd1) && (take_word[3:2] == 2'b11);
 
+  // Treat a reference header for no other user as a reserved kind
+  assign header_reference = (kind == 2'd1) && ((5'(take_word[3:0]) < 5'(Users)) || header_absent_reference);
+  assign header_reserved = (kind != 2'd0) && !header_reference;
+
+  // Keep a reference packet for users 12 to 15 out of the queue
+  // Its 16 payload words are counted as those of any other packet, but none
+  // is queued, so it neither fills the queue nor drops on a full one.
+  assign reference_absent = (reference_user[3:2] == 2'b11);
+  assign reference_full = queue_full && !reference_absent;
+
   // Classify the word
   assign write_now = payload && state == RegisterPacket && (address_page || address_user);
-  assign push_now = payload && state == ReferencePacket && !queue_full;
+  assign push_now = payload && state == ReferencePacket && !queue_full && !reference_absent;
 
   always_comb begin
     drops_now = 2'd0;
@@ -101,13 +109,13 @@ module laurel_hrx_config_decoder #(
       drops_now = 2'd1;
     end
     if (header) begin
-      drops_now = {1'b0, packet_open} + {1'b0, header_reserved && !header_absent_reference};
+      drops_now = {1'b0, packet_open} + {1'b0, header_reserved};
     end
     if (payload) begin
       case (state)
         Idle: drops_now = 2'd1;
         RegisterPacket: drops_now = {1'b0, !(address_page || address_user || address_absent)};
-        ReferencePacket: drops_now = {1'b0, queue_full};
+        ReferencePacket: drops_now = {1'b0, reference_full};
         default: drops_now = 2'd0;
       endcase
     end
@@ -132,7 +140,7 @@ module laurel_hrx_config_decoder #(
         ReferencePacket: begin
           if (reference_index == 4'd15) begin
             state_next = Idle;
-          end else if (queue_full) begin
+          end else if (reference_full) begin
             state_next = Discard;
           end
         end
