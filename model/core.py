@@ -338,17 +338,14 @@ class Core:
         if kind == 0:
             self.decoder = REGISTER
             self.packet_address = data & 0xFFF
-        elif kind == 1 and data & 0xF < USERS:
+        elif kind == 1:
             self.decoder = REFERENCE
             self.packet_page = (data >> 8) & 7
             self.packet_user = data & 0xF
             self.packet_count = 0
         else:
-            # A reference header whose user field names no user is dropped as a reserved kind,
-            # and counted unless it names user 12 to 15
             self.decoder = RESERVED
-            if kind != 1 or data & 0xF not in ABSENT_USERS:
-                self.count_packet(cycle)
+            self.count_packet(cycle)
 
     def take_payload(self, cycle, data):
         if self.decoder == IDLE:
@@ -362,6 +359,12 @@ class Core:
                 self.pending_writes.append((cycle, target, data & 0xFFFFFF))
             self.decoder = IDLE
         elif self.decoder == REFERENCE:
+            # Take the 16 payload words of a packet for users 12 to 15 without queueing them
+            if self.packet_user in ABSENT_USERS:
+                self.packet_count += 1
+                if self.packet_count == 16:
+                    self.decoder = IDLE
+                return
             self.check_queue_timing(cycle)
             if len(self.queue) >= QUEUE_DEPTH:
                 self.count_packet(cycle)

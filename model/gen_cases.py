@@ -1803,6 +1803,116 @@ def case_absent_users():
     return case
 
 
+def case_absent_packets():
+    case = Case("absent_packets", 1505, [
+        "Reference packets for users 12 to 15 have 16 payload words like any other. A "
+        "complete one is discarded without a count, while one that a header or a stream "
+        "reset cuts short counts one drop, and every payload word after its 16th is "
+        "outside a packet and counts. No user is enabled, so every user block reads zero. "
+        "The codes of page 0 are loaded in periods 0 to 11, and every period carries a good "
+        "sample set.",
+        "Periods 100 to 106 hold eight packets for users 12 to 15 cut short by a header "
+        "(1 drop each, in the cycle of that header). Period 100: a packet for user 14 on "
+        "page 2 with three payload words, closed by a write to the cancellation threshold "
+        "of user 0. Period 101: one for user 15 with one payload word, closed by a complete "
+        "packet for user 4. Period 102: one for user 13 with 15 payload words, closed by "
+        "the header of one for user 14, which a write to user 2 closes after seven payload "
+        "words. Periods 103 and 104: one for user 12 with no payload word and one for user "
+        "14 with eight, each closed by a header of a reserved kind (1 more drop each, for "
+        "that header). Period 105: one for user 15 with five payload words, closed by a "
+        "complete write to 0x1C4. Period 106: one for user 12 on page 7 with ten payload "
+        "words, closed by a complete packet for user 13.",
+        "Periods 110 to 113 hold four packets for users 12 to 15 with two, 15, no and eight "
+        "payload words, each closed by a stream reset of 12 core cycles (1 drop each, in "
+        "the cycle in which the core sees the stream side in reset).",
+        "Periods 120 to 125 hold six complete packets for users 12 to 15, followed by one, "
+        "two, three, four, one and three payload words, 14 in all (1 drop each, in the "
+        "cycle in which the word is taken). A complete write to 0x1D0 follows the first.",
+        "Periods 130 to 134 hold drops of other packets: a payload word outside a packet, "
+        "a write to 0x200, a write to user 2 cut short by the header of a complete packet "
+        "for user 13, and a packet for user 3 cut short after five payload words by the "
+        "header of a complete write to 0x1E0 (1 drop each). In period 134 a complete "
+        "packet for user 6 fills the queue, a complete packet for user 13 follows while the "
+        "queue is full, which counts nothing, and one payload word after it counts."])
+    stream = case.stream
+    sets = NoiseSets(case.rng)
+    codes = codes_of(0)
+    load_page(stream, 0, codes, 0)
+    sets.run(stream, 0, READOUT_LAST + 1, marks=(0, FRAME))
+
+    def absent(user, page, count):
+        return reference_packet(page, user, codes[user % USERS])[:1 + count]
+
+    def extra(count):
+        return [payload_word(0x1234 + index) for index in range(count)]
+
+    # Place one ordering a period, with the indices of the words that count
+    # A stream reset after the last word of an ordering adds one drop.
+    cancel_0 = register_packet(register_address(0, CANCEL), 9)
+    orderings = [
+        (100, absent(14, 2, 3) + cancel_0, [4], False),
+        (101, absent(15, 0, 1) + reference_packet(0, 4, codes[4]), [2], False),
+        (102, absent(13, 0, 15) + absent(14, 0, 7) + register_packet(register_address(2, DETECT), 5),
+         [16, 24], False),
+        (103, absent(12, 0, 0) + [header_word(2, 0)], [1, 1], False),
+        (104, absent(14, 0, 8) + [header_word(3, 14)], [9, 9], False),
+        (105, absent(15, 0, 5) + register_packet(0x1C4, 1), [6], False),
+        (106, absent(12, 7, 10) + absent(13, 0, 16), [11], False),
+        (110, absent(12, 3, 2), [], True),
+        (111, absent(13, 0, 15), [], True),
+        (112, absent(14, 0, 0), [], True),
+        (113, absent(15, 0, 8), [], True),
+        (120, absent(13, 1, 16) + extra(1) + register_packet(0x1D0, 2), [17], False),
+        (121, absent(12, 0, 16) + extra(2), [17, 18], False),
+        (122, absent(14, 0, 16) + extra(3), [17, 18, 19], False),
+        (123, absent(15, 0, 16) + extra(4), [17, 18, 19, 20], False),
+        (124, absent(13, 0, 16) + extra(1), [17], False),
+        (125, absent(12, 0, 16) + extra(3), [17, 18, 19], False),
+        (130, [payload_word(0x130)], [0], False),
+        (131, register_packet(0x200, 1), [1], False),
+        (132, [header_word(0, register_address(2, CANCEL))] + absent(13, 0, 16), [1], False),
+        (133, reference_packet(0, 3, codes[3])[:6] + register_packet(0x1E0, 3), [6], False),
+        (134, reference_packet(0, 6, codes[6]) + absent(13, 0, 16) + extra(1), [34], False),
+    ]
+    wanted = {}
+    for period, words, counted, reset in orderings:
+        stream.send(period, 40, words)
+        cycles = [stream.edge_cycle(stream.slot_edge(period, 40 + index)) for index in counted]
+
+        # Close the open packet with a stream reset nine cycles after its last word
+        if reset:
+            last_cycle = stream.edge_cycle(stream.slot_edge(period, 40 + len(words) - 1))
+            reset_edge = stream.cycle_end_edge(last_cycle + 9)
+            stream.stream_reset(reset_edge, 12)
+            cycles.append(stream.edge_cycle(reset_edge))
+        wanted[period] = sorted(cycles)
+    stream.end_after(report_end_edge(stream, 0))
+
+    frame = Frame(0, 0, [])
+    case.frames.append(frame)
+    dropped = sum(len(cycles) for cycles in wanted.values())
+    case.check_counts(frame, (READOUT_LAST + 1, 0, 0, dropped))
+    case.facts.append(f"The status words must show {READOUT_LAST + 1} sets received and {dropped} "
+                      f"packets dropped.")
+
+    def drop_cycles(model):
+        core = model.cores[0]
+        drops = [cycle for cycle, name in core.count_events if name == "dropped_packets"]
+        problems = []
+        for period, cycles in wanted.items():
+            seen = sorted(cycle for cycle in drops if cycle // PERIOD == period)
+            print(f"  period {period}: drops in cycles {[cycle % PERIOD for cycle in seen]}, expected "
+                  f"{[cycle % PERIOD for cycle in cycles]}")
+            if seen != cycles:
+                problems.append(f"period {period}: drops in cycles {seen}, expected {cycles}")
+        others = sum(1 for cycle in drops if cycle // PERIOD not in wanted)
+        if others:
+            problems.append(f"{others} drops outside the periods of the orderings")
+        return problems
+    case.checks.append(drop_cycles)
+    return case
+
+
 CASES = {
     "workload": (case_workload, "sustained traffic, all 12 users found in every frame, the "
                  "cycle figure", "R2, R6"),
@@ -1831,6 +1941,9 @@ CASES = {
                "R4, R6"),
     "absent_users": (case_absent_users, "packets for users 12 to 15 discarded without a "
                      "count, beside drops that still count", "R6"),
+    "absent_packets": (case_absent_packets, "reference packets for users 12 to 15 cut short "
+                       "by a header or a stream reset, payload words after a complete one, beside "
+                       "drops that counted before", "R6"),
 }
 
 REVIEW = [
