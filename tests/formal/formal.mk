@@ -72,19 +72,25 @@ COUNT_RUNS := sample_sets:proof: packets_dropped:proof: packets_dropped:reach:
 # Faulty twins of the decoder, each one edit of the RTL
 # narrow loads address_absent only at register headers, which the ports do
 # not see, because only an open register packet reads it. It can fail only
-# the state assertion absent_class.
-DECODER_TWINS := counted_write counted_reference masked_header masked_reset narrow
+# the state assertion absent_class. reserved_reference takes a reference
+# header for users 12 to 15 as a reserved kind without a count. Its state
+# leaves the model's at that header, before any count differs, so the proof
+# stops at packet_state, and the decoder bench fails it on the count.
+DECODER_TWINS := counted_write counted_reference full_reference masked_header masked_reset narrow reserved_reference
 twin_edit_counted_write := s/ || address_user || address_absent)}/ || address_user)}/
-twin_edit_counted_reference := s/ && !header_absent_reference}/}/
+twin_edit_counted_reference := s/ + {1'b0, header_reserved};/ + {1'b0, header_reserved || header_absent_reference};/
+twin_edit_full_reference := s/ReferencePacket: drops_now = {1'b0, reference_full};/ReferencePacket: drops_now = {1'b0, queue_full};/
 twin_edit_masked_header := s/drops_now = {1'b0, packet_open} + /drops_now = {1'b0, packet_open \&\& !address_absent} + /
 twin_edit_masked_reset := s/if (stream_closed && packet_open) begin/if (stream_closed \&\& packet_open \&\& !address_absent) begin/
 twin_edit_narrow := /address_absent <= 1'b0;/,/address_absent <= header_absent;/s/end else if (header) begin/end else if (header \&\& kind == 2'd0) begin/
+twin_edit_reserved_reference := s/end else if (header_reference) begin/end else if (header_reference \&\& !header_absent_reference) begin/
 
 # Runs that must fail, each with the assertions that must be among its failures
 COUNT_BAD_RUNS := sample_sets:bad:full_hold packets_dropped:bad:full_hold,drop_counted \
 	packets_dropped:counted_write:absent_uncounted packets_dropped:counted_reference:absent_uncounted \
+	packets_dropped:full_reference:absent_uncounted \
 	packets_dropped:masked_header:drop_counted packets_dropped:masked_reset:drop_counted \
-	packets_dropped:narrow:absent_class
+	packets_dropped:narrow:absent_class packets_dropped:reserved_reference:packet_state
 
 # Run count proof tasks, each into its own folder
 # $(1) runs as proof:task:assertions, with no assertions for a task that must pass
@@ -109,7 +115,7 @@ define run_count_proofs
 			done; \
 		fi; \
 		[ $$good -eq 1 ] || failed=$$((failed + 1)); \
-		printf '%-16s %-17s %-7s %4d s  %s\n' $$proof $$task "$${verdict:-ERROR}" $$(( $$(date +%s) - start )) "$$failing"; \
+		printf '%-16s %-18s %-7s %4d s  %s\n' $$proof $$task "$${verdict:-ERROR}" $$(( $$(date +%s) - start )) "$$failing"; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "count proofs: $$failed of $(words $(1)) runs did not give the verdict and assertions wanted, logs in $(FORMAL_DIR)"; exit 1; }
 endef

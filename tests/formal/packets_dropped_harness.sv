@@ -77,7 +77,7 @@ module packets_dropped_harness (
   logic [11:0] address;
   logic        address_defined;
   logic        address_absent;
-  logic        skip_absent;
+  logic        reference_absent;
   logic        packet_open;
   logic [1:0]  drops;
   logic        absent_word;
@@ -93,7 +93,7 @@ module packets_dropped_harness (
   assign address_defined = address == 12'h000
       || (address[11:8] == 4'h1 && address[7:4] < 4'd12 && address[3:0] < 4'd6);
   assign address_absent = last_header[29:28] == 2'd0 && address >= 12'h1c0 && address <= 12'h1ff;
-  assign skip_absent = last_header[29:28] == 2'd1 && last_header[3:0] >= 4'd12;
+  assign reference_absent = last_header[29:28] == 2'd1 && last_header[3:0] >= 4'd12;
   assign packet_open = packet == Write || packet == Reference;
 
   // Count the drops of the cycle and mark a word of a packet for users 12 to 15
@@ -112,8 +112,10 @@ module packets_dropped_harness (
           drops = {1'b0, !address_defined && !address_absent};
           absent_word = address_absent;
         end
-        Reference: drops = {1'b0, queue_full};
-        Skip: absent_word = skip_absent;
+        Reference: begin
+          drops = {1'b0, queue_full && !reference_absent};
+          absent_word = reference_absent;
+        end
         default: drops = 2'd0;
       endcase
     end
@@ -132,7 +134,7 @@ module packets_dropped_harness (
       reference_words <= '0;
       if (kind == 2'd0) begin
         packet <= Write;
-      end else if (kind == 2'd1 && !absent_reference_header) begin
+      end else if (kind == 2'd1) begin
         packet <= Reference;
       end else begin
         packet <= Skip;
@@ -144,7 +146,7 @@ module packets_dropped_harness (
           reference_words <= reference_words + 5'd1;
           if (reference_words + 5'd1 == 5'd16) begin
             packet <= Closed;
-          end else if (queue_full) begin
+          end else if (queue_full && !reference_absent) begin
             packet <= Overflow;
           end
         end
@@ -167,6 +169,7 @@ module packets_dropped_harness (
   logic state_match;
   logic register_match;
   logic class_match;
+  logic user_match;
   logic words_match;
 
   always_comb begin
@@ -183,6 +186,7 @@ module packets_dropped_harness (
   assign register_match = packet != Write || (u_decoder.address_page == (address == 12'h000)
       && u_decoder.address_user == (address_defined && address != 12'h000));
   assign class_match = u_decoder.address_absent == address_absent;
+  assign user_match = packet != Reference || u_decoder.reference_absent == reference_absent;
   assign words_match = (packet != Reference && packet != Overflow)
       || (reference_words < 5'd16 && u_decoder.reference_index == reference_words[3:0]);
 
@@ -191,9 +195,10 @@ module packets_dropped_harness (
       packet_state: assert (state_match);
       register_class: assert (register_match);
       absent_class: assert (class_match);
+      reference_class: assert (user_match);
       reference_count: assert (words_match);
     end else if (reset_n) begin
-      start_state: assume (state_match && register_match && class_match && words_match);
+      start_state: assume (state_match && register_match && class_match && user_match && words_match);
     end
   end
 
@@ -229,7 +234,8 @@ module packets_dropped_harness (
 
   // Check the count against the rules
   // A word of a packet for users 12 to 15 adds nothing, so in its cycle the
-  // count moves only by the drops of another packet closed there.
+  // count moves only by the drops of another packet closed there. A header or
+  // stream reset that cuts such a packet short is a drop like any other.
   always_comb begin
     if (reset_n && past_valid && past_reset_n) begin
       if (past_absent) begin
@@ -248,9 +254,13 @@ module packets_dropped_harness (
   always_comb begin
     if (reset_n) begin
       write_completed_full: cover (payload && packet == Write && address_absent && packets_dropped == 16'hffff);
-      reference_word_full: cover (payload && packet == Skip && skip_absent && packets_dropped == 16'hffff);
+      reference_word_full: cover (payload && packet == Reference && reference_absent && packets_dropped == 16'hffff);
+      reference_word_queue_full: cover (payload && packet == Reference && reference_absent && queue_full);
       write_cut_by_header: cover (header && packet == Write && address_absent);
       write_cut_by_reset: cover (stream_closed && packet == Write && address_absent);
+      reference_cut_by_header: cover (header && packet == Reference && reference_absent);
+      reference_cut_by_reset: cover (stream_closed && packet == Reference && reference_absent);
+      word_after_reference: cover (payload && packet == Closed && reference_absent && reference_words == 5'd16);
       absent_header_closing: cover (absent_reference_header && header && packet_open);
       two_drops_full: cover (drops == 2'd2 && packets_dropped == 16'hfffe);
       absent_in_cut: cover (absent_word && status1_cut);
