@@ -59,7 +59,7 @@ module decoder_bench;
 
   packet_t     packet = Closed;
   logic [11:0] address = '0;
-  bit          skip_absent = 1'b0;
+  bit          reference_absent = 1'b0;
   int          words = 0;
   int          expected = 0;
   int          cycle = 0;
@@ -99,12 +99,12 @@ module decoder_bench;
       if (stream_closed) begin
         if (packet == Write || packet == Reference) drops = 1;
         if (packet == Write && absent(address)) ending = WriteCutByReset;
-        if (packet == Skip && skip_absent && words < 16) ending = ReferenceCutByReset;
+        if (packet == Reference && reference_absent) ending = ReferenceCutByReset;
         packet = Closed;
       end else if (take_valid && take_word[31] && take_word[30]) begin
         if (packet == Write || packet == Reference) drops = 1;
         if (packet == Write && absent(address)) ending = WriteCutByHeader;
-        if (packet == Skip && skip_absent && words < 16) ending = ReferenceCutByHeader;
+        if (packet == Reference && reference_absent) ending = ReferenceCutByHeader;
         words = 0;
         case (take_word[29:28])
           2'd0: begin
@@ -112,12 +112,11 @@ module decoder_bench;
             address = take_word[11:0];
           end
           2'd1: begin
-            packet = take_word[3:0] < 4'd12 ? Reference : Skip;
-            skip_absent = take_word[3:0] >= 4'd12;
+            packet = Reference;
+            reference_absent = take_word[3:0] >= 4'd12;
           end
           default: begin
             packet = Skip;
-            skip_absent = 1'b0;
             drops++;
           end
         endcase
@@ -131,17 +130,17 @@ module decoder_bench;
           end
           Reference: begin
             words++;
-            if (queue_full) drops = 1;
-            if (words == 16) packet = Closed;
-            else if (queue_full) packet = Overflow;
+            if (queue_full && !reference_absent) drops = 1;
+            if (words == 16) begin
+              packet = Closed;
+              if (reference_absent) ending = ReferenceComplete;
+            end else if (queue_full && !reference_absent) begin
+              packet = Overflow;
+            end
           end
           Overflow: begin
             words++;
             if (words == 16) packet = Closed;
-          end
-          Skip: begin
-            words++;
-            if (skip_absent && words == 16) ending = ReferenceComplete;
           end
           default: ;
         endcase
@@ -203,9 +202,24 @@ module decoder_bench;
     repeat (cycles) drive(1'b0, 32'h0, 1'b0, cut);
   endtask
 
-  // Hold the stream side in reset for three cycles
-  task automatic stream_reset();
-    repeat (3) drive(1'b0, 32'h0, 1'b1, 1'b0);
+  // Hold the stream side in reset, three cycles unless told
+  task automatic stream_reset(int cycles = 3);
+    repeat (cycles) drive(1'b0, 32'h0, 1'b1, 1'b0);
+  endtask
+
+  // Check the rise of the count against a figure of the packet rules, apart from the scoreboard
+  task automatic expect_count(int wanted, string what);
+    if (packets_dropped !== 16'(wanted)) begin
+      mismatches++;
+      $display("CHECK cycle %0d (%s): packets dropped %0d after %s, expected %0d", cycle, phase,
+               packets_dropped, what, wanted);
+    end
+  endtask
+
+  // Take one word and wait for the next stream edge
+  task automatic stream_word(logic [31:0] word);
+    send(word);
+    idle(2);
   endtask
 
   task automatic write(int target, int value);
@@ -269,6 +283,7 @@ module decoder_bench;
 
   initial begin
     int unsigned seed;
+    int count_before;
     bit passed;
     if ($value$plusargs("seed=%d", seed) && seed != 0) random_state = seed;
     $display("decoder bench: seed %0d", random_state);
@@ -335,6 +350,52 @@ module decoder_bench;
     send(header(0, 12'h1c3));
     send(payload(14));
 
+    // Reference packets for users 12 to 15 cut short or overrun, one word every stream cycle
+    start("cut short by a header");
+    count_before = packets_dropped;
+    stream_word(32'hd000020e);
+    for (int word = 0; word < 3; word++) stream_word(payload(word));
+    expect_count(count_before, "three payload words for user 14");
+    stream_word(32'hc0000101);
+    expect_count(count_before + 1, "the header that cuts the packet short");
+    stream_word(32'h80000009);
+    expect_count(count_before + 1, "the payload word of that header");
+    reference(0, 15, 9);
+    send(header(1, 3));
+    reference(1, 13, 15);
+    send(header(2, 12'h1c0));
+    reference(2, 12, 0);
+    send(header(1, 14));
+    send(payload(1));
+    send(header(3, 0));
+
+    start("cut short by a stream reset");
+    count_before = packets_dropped;
+    stream_word(32'hd000030c);
+    for (int word = 0; word < 2; word++) stream_word(payload(word));
+    expect_count(count_before, "two payload words for user 12");
+    stream_reset(12);
+    expect_count(count_before + 1, "the stream reset that cuts the packet short");
+    reference(3, 14, 15);
+    stream_reset(12);
+    reference(4, 15, 0);
+    stream_reset();
+    send(payload(2));
+
+    start("words after a complete packet");
+    count_before = packets_dropped;
+    stream_word(32'hd000010d);
+    for (int word = 0; word < 16; word++) stream_word(payload(word));
+    expect_count(count_before, "16 payload words for user 13");
+    stream_word(32'h80001234);
+    expect_count(count_before + 1, "a 17th payload word");
+    stream_word(header(0, 12'h1c7));
+    stream_word(payload(3));
+    expect_count(count_before + 1, "a complete write to 0x1C7");
+    reference(0, 12, 18);
+    reference(6, 15, 16);
+    send(payload(4));
+
     // Queue full in a reference packet
     start("queue full");
     send(header(1, 4));
@@ -342,6 +403,12 @@ module decoder_bench;
     send(payload(15));
     send(header(1, 4));
     for (int word = 0; word < 16; word++) send(payload(word), 1'b0, word == 15);
+    send(header(1, 14));
+    for (int word = 0; word < 16; word++) send(payload(word), 1'b0, word != 3);
+    send(payload(16), 1'b0, 1'b1);
+    send(header(1, 13));
+    send(payload(0), 1'b0, 1'b1);
+    send(header(0, 12'h1c0));
 
     // Cuts on drops and on words for users 12 to 15
     start("cuts");

@@ -11,7 +11,7 @@ DECODER_BENCH_SEED ?= 1
 
 # Twins of the packet count proof that change the count at the ports
 # The twin narrow is left out, because the ports do not see it.
-DECODER_BENCH_TWINS := counted_write counted_reference masked_header masked_reset
+DECODER_BENCH_TWINS := counted_write counted_reference full_reference masked_header masked_reset reserved_reference
 
 # Build the decoder bench on one decoder source
 # $(1) folder, $(2) decoder source
