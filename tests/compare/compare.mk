@@ -31,9 +31,9 @@ COMPARE_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Itests/comp
 .PHONY: gating-compare gating-compare-bad compare-stimulus
 
 # Functional changes made since the base, brought into the base copy
-# Each commit's RTL files replace the base's, which must equal the files of
+# Each commit's RTL files replace the copy's, which must equal the files of
 # the commit's parent, so that no gating comes in with them.
-COMPARE_BASE_PICKS ?= f3be150
+COMPARE_BASE_PICKS ?= f3be150 9747479
 
 # Copy a base RTL with picked changes and every module and package renamed
 # $(1) folder, $(2) commit, $(3) picked commits
@@ -51,10 +51,10 @@ define compare_copy_base
 		for path in $$paths; do \
 			grep -qx "$$base/$$(basename $$path)" $$base/files.list \
 				|| { echo "compare: $$path of $$pick is not in the base's file lists"; exit 1; }; \
-			git diff --quiet $(2) $$pick^ -- $$path \
-				|| { echo "compare: $$path differs between $(2) and $$pick^, cannot pick $$pick"; exit 1; }; \
+			git show $$pick^:$$path | cmp -s - $$base/$$(basename $$path) \
+				|| { echo "compare: $$path differs between the copy of $(2) and $$pick^, cannot pick $$pick"; exit 1; }; \
 			git show $$pick:$$path > $$base/$$(basename $$path); \
-			echo "compare: $$path taken from $$pick, equal in $(2) and $$pick^"; \
+			echo "compare: $$path taken from $$pick, equal in the copy of $(2) and $$pick^"; \
 		done; \
 	done; \
 	names=$$(cat $$(cat $$base/files.list) \

@@ -2,6 +2,7 @@
 
 RESPIN_DIR ?= $(COMPARE_DIR)/respin
 RESPIN_BASE ?= f3be150
+RESPIN_BASE_PICKS ?= 9747479
 RESPIN_TABLE := tests/compare/sampled_cycles.tsv
 RESPIN_CASES ?= $(patsubst tests/cases/%/events.hex,%,$(wildcard tests/cases/*/events.hex))
 RESPIN_SOURCES := tests/compare/respin_tb.sv tests/compare/playback.svh tests/compare/port_checks.py $(RESPIN_TABLE)
@@ -25,11 +26,13 @@ RESPIN_MASKED_EDITS := RESPIN_MASKED_FILE:RESPIN_MASKED_GATE_EDIT RESPIN_MASKED_
 
 .PHONY: respin-compare respin-compare-bad respin-compare-masked respin-table-bad
 
+# The base takes the decoder's packet count for users 12 to 15 from its pick,
+# because absent_packets counts differently on f3be150's decoder.
 $(RESPIN_DIR)/base.commits: FORCE
-	$(call compare_note_base,$@,$(RESPIN_BASE))
+	$(call compare_note_base,$@,$(RESPIN_BASE) $(RESPIN_BASE_PICKS))
 
 $(RESPIN_DIR)/base/files.f: tests/compare/compare.mk $(RESPIN_DIR)/base.commits
-	$(call compare_copy_base,$(RESPIN_DIR)/base,$(RESPIN_BASE),)
+	$(call compare_copy_base,$(RESPIN_DIR)/base,$(RESPIN_BASE),$(RESPIN_BASE_PICKS))
 
 # Copy the current RTL and apply a twin's edits, each of which must change its file
 # $(1) twin, $(2) names of the file and edit variables
