@@ -519,8 +519,8 @@ interface, sections Configuration packets and Reports), apart from the
 decoder, and proves three clauses on ``packets_dropped`` at every edge after
 the first. A word of a packet for users 12 to 15 is a register header to
 0x1C0 to 0x1FF, the payload word that completes such a write, a reference
-header whose user field is 12 to 15, or any payload word after that header
-up to the next header or stream reset.
+header whose user field is 12 to 15, or one of the 16 payload words of that
+reference packet, also on a full queue.
 
 .. list-table::
    :header-rows: 1
@@ -532,24 +532,26 @@ up to the next header or stream reset.
      - takes a word of a packet for users 12 to 15
      - the count stepped by the other drops of that cycle only
    * - ``drop_counted``
-     - one or two drops, including the close of an open write to 0x1C0 to
-       0x1FF by a header or a stream reset
+     - one or two drops, including the close of an open packet for users 12
+       to 15 by a header or a stream reset, and a payload word after the
+       16th of a reference packet for those users
      - the count plus the drops, or the drops alone after a cut, or 65,535
        where the sum passes it
    * - ``count_held``
      - neither of the above
      - the count, or 0 after a cut
 
-A reference packet for users 12 to 15 is never counted, whether it carries
-16 payload words, fewer or more, because its payload words are discarded
-until the next header. So the incomplete packet for users 12 to 15 whose
-drop counts is always a register write.
+A reference packet for users 12 to 15 has 16 payload words like any other.
+None of them enters the queue, so a full queue drops none of them. A header
+or a stream reset before the 16th counts the packet as dropped, and a payload
+word after the 16th is outside a packet and counts.
 
 The proof starts from any count, 65,535 included, and from any packet state.
 In the first cycle the harness takes as given that the decoder's state, the
-class registers of its last header and its reference word index match the
-model. Every later cycle proves the same match (``packet_state``,
-``register_class``, ``absent_class`` and ``reference_count``), which also
+class registers of its last header, the user class of an open reference
+packet and its reference word index match the model. Every later cycle
+proves the same match (``packet_state``, ``register_class``,
+``absent_class``, ``reference_class`` and ``reference_count``), which also
 carries the induction at depth 4. The harness assumes that ``take_valid``
 and ``stream_closed`` are never high in the same cycle, because the word take
 sets the first only while the stream side is out of reset and the second
@@ -558,13 +560,17 @@ covers, so that no clause holds only because its cycle cannot occur:
 
 * a complete write to 0x1C0 to 0x1FF, and a reference payload word for users
   12 to 15, each at a count of 65,535
+* a reference payload word for users 12 to 15 on a full queue
 * a write to 0x1C0 to 0x1FF closed by a header, and one closed by a stream
   reset
+* a reference packet for users 12 to 15 closed by a header, and one closed by
+  a stream reset
+* a payload word after the 16th of a reference packet for users 12 to 15
 * a reference header for users 12 to 15 that closes another packet
 * two drops at a count of 65,534
 * a word of a packet for users 12 to 15 in a cut cycle
 
-``make count-proofs-bad`` also makes five faulty twins of the decoder in
+``make count-proofs-bad`` also makes seven faulty twins of the decoder in
 ``build/formal/count_faulty``, each by one edit that must change exactly one
 line, and passes only when each fails among others at the assertion below.
 The wrapping copy of the decoder must fail at both ``full_hold`` and
@@ -582,6 +588,9 @@ The wrapping copy of the decoder must fail at both ``full_hold`` and
    * - ``counted_reference``
      - counts a reference header for users 12 to 15 as a reserved kind
      - ``absent_uncounted``
+   * - ``full_reference``
+     - counts a reference payload word for users 12 to 15 on a full queue
+     - ``absent_uncounted``
    * - ``masked_header``
      - masks the drop of an open write to 0x1C0 to 0x1FF closed by a header
      - ``drop_counted``
@@ -591,18 +600,28 @@ The wrapping copy of the decoder must fail at both ``full_hold`` and
    * - ``narrow``
      - loads ``address_absent`` only at register headers
      - ``absent_class``
+   * - ``reserved_reference``
+     - takes a reference header for users 12 to 15 into the reserved state
+       without a count, so that its payload words are discarded until the
+       next header
+     - ``packet_state``
 
 The twin ``narrow`` cannot change the count, because only an open register
 packet reads ``address_absent`` and only a register header opens one. It
-fails only the state assertion, and the decoder bench below passes it.
+fails only the state assertion, and the decoder bench below passes it. The
+twin ``reserved_reference`` leaves the model's packet state at the header,
+before any count differs, so the proof stops at the state assertion, and the
+decoder bench fails it on the count.
 
-With ``make count-proofs count-proofs-bad`` at commit 83a0cce both proofs
+With ``make count-proofs count-proofs-bad`` at commit d37a5a0 both proofs
 and the covers passed in 1 s each, and every twin failed at step 1 at the
 assertion in the table. On the same commit, a copy of the harness in which
 one cover asks for a word of a packet for users 12 to 15 in a cycle that
 closes the stream, which the assumption rules out, gave ``reach`` FAIL with
 that cover unreached (``sby -f packets_dropped.sby reach``, run by hand on
-the copy).
+the copy). The decoder of commit 16f9f07, given the one signal of the user
+class that the harness reads, failed the proof at ``packet_state`` in step
+1.
 
 Note what the proof does not show. It reads the decoder alone on a free
 clock, so its clock gate is left out (the proof ``decoder_gate`` shows that
@@ -634,9 +653,20 @@ cycles and core resets (``DECODER_BENCH_SEED``, 1 by default):
        stream reset, then a drop
    * - closing headers
      - headers for users 12 to 15 that close another packet
+   * - cut short by a header
+     - a reference packet for user 14 with three payload words closed by a
+       write to 0x101, then packets for users 12, 13 and 15 closed by
+       reference and reserved headers
+   * - cut short by a stream reset
+     - a reference packet for user 12 with two payload words closed by a
+       stream reset of 12 cycles, then packets for users 14 and 15
+   * - words after a complete packet
+     - a complete reference packet for user 13 followed by a 17th payload
+       word and a write to 0x1C7, then packets for users 12 and 15
    * - queue full
      - two reference packets for user 4, the queue full on the sixth payload
-       word of one and on the last of the other
+       word of one and on the last of the other, then a packet for user 14
+       taken on a full queue
    * - cuts
      - cuts on a drop, on a word for users 12 to 15 and in the cycles
        between
@@ -647,17 +677,21 @@ cycles and core resets (``DECODER_BENCH_SEED``, 1 by default):
      - core resets inside a write to 0x1C9 and a reference packet for user
        13
 
+The three phases after the closing headers take one word every three cycles,
+as the stream delivers them. In each, the first packet also checks the rise
+of the count after its closing header, stream reset or 17th payload word
+against the one drop that the packet rules give, apart from the scoreboard.
 The bench tallies each way a packet for users 12 to 15 ends and whether the
 next word or stream reset carries a drop. It fails on any count mismatch,
 on an ending that was never followed by a drop and when no drop met the
-full count. ``make decoder-bench-bad`` runs the bench on the four twins that
+full count. ``make decoder-bench-bad`` runs the bench on the six twins that
 change the count and passes only when each fails with a ``CHECK`` line on
 the packet count.
 
-With ``make decoder-bench decoder-bench-bad`` at commit 83a0cce the bench
-ran 265,891 cycles with no mismatch, 130,748 drops, and 7 drops held at
-65,535, in 0.2 s after a build of 6 s. Each ending was seen at least 16
-times and followed by a drop at least 3 times. The twins failed as follows:
+With ``make decoder-bench decoder-bench-bad`` at commit d37a5a0 the bench
+ran 266,119 cycles with no mismatch, 135,914 drops, and 8 drops held at
+65,535, in 0.2 s after a build of 11 s. Each ending was seen at least 20
+times and followed by a drop at least 17 times. The twins failed as follows:
 
 .. list-table::
    :header-rows: 1
@@ -668,16 +702,23 @@ times and followed by a drop at least 3 times. The twins failed as follows:
      - cycle 8, a complete write to 0x1C0: 1 packet dropped, expected 0
    * - ``counted_reference``
      - cycle 13, a reference header for user 13: 3, expected 2
+   * - ``full_reference``
+     - cycle 411, a payload word for user 14 on a full queue: 49, expected 48
    * - ``masked_header``
-     - cycle 60, a write to 0x1D3 closed by a header: 5, expected 6
+     - cycle 60, a write to 0x1D3 closed by a header: 6, expected 7
    * - ``masked_reset``
-     - cycle 108, a write to 0x1C8 closed by a stream reset: 13, expected 14
+     - cycle 108, a write to 0x1C8 closed by a stream reset: 17, expected 18
+   * - ``reserved_reference``
+     - cycle 48, the 17th payload word of a packet for user 14: 3, expected
+       4
 
 Built by hand with the same flags on the same commit, the bench failed on
-the wrapping copy of the decoder at cycle 65,754 (0 packets dropped,
-expected 65,535) and passed on the twin ``narrow``. A copy of the bench
-without its complete reference packets and random cycles failed on the
-missing ending.
+the decoder of commit 16f9f07 at each of the three checks of a packet's
+rise, first at cycle 181 (23 packets dropped after the header that cuts the
+packet short, expected 24). It also failed on the wrapping copy of the
+decoder at cycle 65,981 (0 packets dropped, expected 65,535) and passed on
+the twin ``narrow``. At commit 83a0cce a copy of the bench without its
+complete reference packets and random cycles failed on the missing ending.
 
 CI runs ``count-proofs``, ``count-proofs-bad``, ``decoder-bench`` and
 ``decoder-bench-bad`` in ``ci-proofs``.
@@ -874,8 +915,8 @@ README, Comparisons against earlier RTL, section Gating comparison, gives
 when each is compared). The peak memory's pins are left out since release
 1.5 moved its accesses within the period, which the respin comparison and
 the peak memory's assertions judge. It runs the ten committed
-cases and eight stimuli that ``tests/compare/stimulus.py`` derives from
-them: a user disabled in period 500 of a frame and one disabled between the
+cases of ``COMPARE_CASES``, which leaves out ``absent_packets``, and eight
+stimuli that ``tests/compare/stimulus.py`` derives from them: a user disabled in period 500 of a frame and one disabled between the
 pass-1 and pass-2 lags, and core and stream resets, alone and together,
 asserted in the cycles after the passes with a stream word at each edge
 after the release. A reference read that the base makes for a pass that is
@@ -883,22 +924,27 @@ off is the one difference allowed. ``make gating-compare-bad`` runs the
 same on a copy in which the partition's interface gate no longer opens for
 a peak request, and passes only when a run finds a difference.
 
-The base also carries the packet rule of commit f3be150, which discards the
-packets for users 12 to 15 without a count. Against fe3495f alone,
+The base also carries the packet rules of commit f3be150, which discards the
+packets for users 12 to 15 without a count, and of commit 9747479, which
+counts a reference packet for those users that a header or a stream reset
+cuts short and every payload word after its 16th. Against fe3495f alone,
 ``config`` and ``absent_users`` differ at the last status word, whose packet
 count reads 11 in the RTL and 14 and 19 in the base. The copy therefore takes
-each RTL file that a commit in ``COMPARE_BASE_PICKS`` (f3be150) changed, and
-only when fe3495f's file equals the one of that commit's parent. For f3be150
-this is the configuration decoder alone, which the base top still clocks
-from the free clock, so the check still sets gated logic against ungated
-logic of the same function.
+each RTL file that a commit in ``COMPARE_BASE_PICKS`` (f3be150, then 9747479)
+changed, and only when the copy's file equals the one of that commit's
+parent. For both commits this is the configuration decoder alone, which the
+base top still clocks from the free clock, so the check still sets gated
+logic against ungated logic of the same function.
 
 Respin against the folded RTL
 -----------------------------
 
 ``make respin-compare`` runs the RTL beside the folded, unrecovered RTL of
 commit f3be150 (``RESPIN_BASE``) over every case in ``tests/cases``, played
-as in the gating comparison. The top's outputs are compared in every cycle.
+as in the gating comparison. The base takes the configuration decoder of
+commit 9747479 (``RESPIN_BASE_PICKS``) in the same way as the gating base,
+because on the decoder of f3be150 ``absent_packets`` counts 5 packets dropped
+instead of 33. The top's outputs are compared in every cycle.
 Each port group of ``u_corr0`` to ``u_corr3`` is compared only in the cycles
 in which its receiver samples it, as ``tests/compare/sampled_cycles.tsv``
 gives them after the schedule tables of the specification (Laurel-HRX block
@@ -912,7 +958,7 @@ and does not fail the check. Memory pins are not compared. The comparisons'
 README (Comparisons against earlier RTL, section Respin comparison) gives
 the table's format and the output.
 
-While the RTL equals f3be150, the check passes by construction. It is meant
+While the RTL equals its base, the check passes by construction. It is meant
 to judge the change that reschedules the partition's amplitude solver. That
 change passes when every receiver samples what it sampled before, and any
 change to a sampled value or cycle fails and must then go into the
@@ -979,6 +1025,12 @@ emptied, so each time includes the builds that its target needed.
 
 The respin comparison takes 20 s to build and 91 s for the ten cases, against
 18 s and 166 s for the 18 runs of the gating comparison.
+
+At commit d18d1dc, with both bases on the decoder of 9747479, ``make
+respin-compare`` passed its 11 runs in 130 s after a build of 32 s and
+``make gating-compare`` its 18 runs in 223 s after a build of 33 s. With
+``RESPIN_BASE_PICKS`` empty, ``absent_packets`` differed at edge 324006 on
+``report_data`` (current 21, base 5).
 
 Power of the hierarchy
 ----------------------
