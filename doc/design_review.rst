@@ -522,6 +522,6 @@ working the folded packet rule through its count's stop.
        count, and every other drop raises the count of its interval by one
        unless that count is at 65,535. A unit bench covers the incomplete
        packets.
-     - the packet rule proof in ``make count-proofs``, its five faulty
+     - the packet rule proof in ``make count-proofs``, its faulty
        twins in ``make count-proofs-bad``, ``make decoder-bench`` and ``make
        decoder-bench-bad``

@@ -2154,18 +2154,21 @@ Packets for users 12 to 15
 
 A 12-user part shares the host software of the 16-user part, which also
 writes the settings of users 12 to 15. The configuration decoder discards a
-complete register write to an address from 0x1C0 to 0x1FF and a reference
-packet whose header names user 12 to 15, and counts neither as dropped
-(interface specification, section Configuration packets). An incomplete
+complete register write to an address from 0x1C0 to 0x1FF and a complete
+reference packet whose header names user 12 to 15, and counts neither as
+dropped (interface specification, section Configuration packets). An incomplete
 packet for users 12 to 15, closed by a header or a stream reset, and every
 payload word outside a packet still count, because they show a fault of the
 link. Every other packet outcome, the cuts and stops of the counts and the
 reports are as described above.
 
-A reference header is counted in its own cycle, so the decoder leaves a
-header of kind 1 whose user bits [3:2] are 11 out of the reserved-header
-drop by looking at the header word alone. A header then counts as reserved
-only for kinds 2 and 3. A register write is counted when its payload word is
+A reference header whose user bits [3:2] are 11 opens a reference packet
+of 16 payload words like any other, with its word index, so a header or a
+stream reset before its 16th word counts one drop and a payload word after
+it counts as outside a packet. Only its queue push and its queue-full drop
+are masked, by the user bits that the decoder holds for the queue entry, so
+such a packet never fills the queue. A header counts as reserved only for
+kinds 2 and 3. A register write is counted when its payload word is
 taken, and the decoder keeps only the address class of the header by then,
 so one register holds the class of the last header:
 
