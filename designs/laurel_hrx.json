@@ -82,7 +82,9 @@
       "+test=core_reset",
       "+test=both_resets",
       "+test=counts",
-      "+test=trackers"
+      "+test=trackers",
+      "+test=absent_users",
+      "+test=absent_packets"
     ]
   },
   "spec": "doc/specification.rst",
