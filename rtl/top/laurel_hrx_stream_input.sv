@@ -17,8 +17,7 @@ module laurel_hrx_stream_input (
   // Sample the data port on every valid edge
   // The core reads this register only in the cycle after the toggle flips,
   // and the toggle flips only at a valid edge, so it needs no reset and no
-  // load at other edges. A reset that clears the toggle blocks the take
-  // until the core has followed it.
+  // load at other edges.
   laurel_clock_gate u_word_gate (
     .clk         (stream_clk),
     .enable      (stream_valid),
@@ -31,14 +30,13 @@ module laurel_hrx_stream_input (
   end
 
   // Flip the toggle for each accepted word
-  // The synchronized reset clears the toggle and sets the in-reset bit at
-  // once, so a word sampled at the edge before the reset falls is lost.
-  always_ff @(posedge stream_clk or negedge stream_reset_n) begin
-    if (!stream_reset_n) begin
+  // The toggle has no asynchronous reset, so it changes only at stream edges
+  // and the core never reads a reset as a new word. The stream reset holds
+  // it, and the in-reset bit alone tells the core that words are lost.
+  always_ff @(posedge stream_clk) begin
+    if (!core_ready) begin
       toggle <= 1'b0;
-    end else if (!core_ready) begin
-      toggle <= 1'b0;
-    end else if (stream_valid) begin
+    end else if (stream_valid && stream_reset_n) begin
       toggle <= ~toggle;
     end
   end

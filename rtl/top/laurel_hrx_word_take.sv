@@ -15,7 +15,8 @@ module laurel_hrx_word_take (
 );
 
   logic       toggle_seen;
-  logic       take;
+  logic       toggle_change;
+  logic       toggle_moved;
   logic [2:0] config_history;
   logic       word_clk;
 
@@ -28,20 +29,25 @@ module laurel_hrx_word_take (
     end
   end
 
-  // Take a word when the toggle has moved
-  assign take = !stream_in_reset && (stream_toggle != toggle_seen);
+  // Follow the toggle and sample the in-reset bit
+  // The in-reset bit is the only stream signal that changes between stream
+  // edges. stream_closed is its one sample and masks the take, so a word at a
+  // stream reset is either taken before the close or lost with it.
+  assign toggle_change = stream_toggle != toggle_seen;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       toggle_seen <= 1'b0;
-      take_valid <= 1'b0;
+      toggle_moved <= 1'b0;
       stream_closed <= 1'b0;
     end else begin
       toggle_seen <= stream_toggle;
-      take_valid <= take;
+      toggle_moved <= toggle_change;
       stream_closed <= stream_in_reset;
     end
   end
+
+  assign take_valid = toggle_moved && !stream_closed;
 
   // Remember the configuration words of the last three cycles
   always_ff @(posedge clk or negedge reset_n) begin
@@ -54,10 +60,11 @@ module laurel_hrx_word_take (
 
   assign config_recent = |config_history;
 
-  // Hold the taken word
+  // Hold the word of each toggle change
+  // A word that the reset loses is loaded too, and take_valid stays low for it.
   laurel_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (toggle_change),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
