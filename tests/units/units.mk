@@ -52,3 +52,55 @@ decoder-bench-bad: $(foreach twin,$(DECODER_BENCH_TWINS),$(COUNT_FAULTY_DIR)/$(t
 		printf '%-18s %-5s %s\n' $$twin "$$verdict" "$${first:-no check of the count failed}"; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "decoder-bench-bad: $$failed of $(words $(DECODER_BENCH_TWINS)) twins did not fail on the count, logs in $(UNITS_DIR)"; exit 1; }
+
+# Stream input and word take under stream resets
+# The faulty copies are the modules of release 1.5, which a stream reset just
+# before a core edge can make take a word twice.
+STREAM_BENCH := tests/units/stream_bench.sv
+STREAM_COMMON := rtl/common/laurel_reset_sync.sv rtl/common/laurel_clock_gate.sv
+STREAM_RTL := rtl/top/laurel_hrx_stream_input.sv rtl/top/laurel_hrx_word_take.sv
+STREAM_FAULTY := tests/units/faulty/laurel_hrx_stream_input.sv tests/units/faulty/laurel_hrx_word_take.sv
+UNITS_CELLS := $(SIM_CELL_MODELS)/sg13g2_stdcell.v $(SIM_CELL_MODELS)/sg13g2_udp.v
+
+# Build one unit bench with the kit's clock gate model
+# $(1) label, $(2) folder, $(3) bench top, $(4) sources
+define unit_build
+	@mkdir -p $(2)
+	@echo "$(1): building on $(filter-out $(UNITS_CELLS),$(4))"
+	@start=$$(date +%s%N); \
+	verilator $(UNITS_FLAGS) -Wno-SPECIFYIGN --top-module $(3) -Mdir $(2)/obj $(4) > $(2)/build.log 2>&1 \
+		|| { grep -m 20 -A 3 '%Error' $(2)/build.log; echo "$(1): build failed, log in $(2)/build.log"; exit 1; }; \
+	echo "$(1): built in $$($(call sim_seconds,$$start)) s"
+endef
+
+# Run one unit bench and compare its verdict with the expected one
+# $(1) label, $(2) binary, $(3) log, $(4) expected verdict, $(5) pattern that a
+# failing run must print
+define unit_run
+	@start=$$(date +%s%N); \
+	$(2) > $(3) 2>&1; \
+	grep -v '^- ' $(3); \
+	verdict=$$($(call sim_verdict,$(3))); \
+	echo "$(1): $$verdict in $$($(call sim_seconds,$$start)) s, log in $(3)"; \
+	if [ "$$verdict" != $(4) ]; then \
+		[ $(4) = FAIL ] && echo "$(1): the bench passed the faulty copy"; exit 1; \
+	fi; \
+	if [ $(4) = FAIL ]; then \
+		grep -q -- '$(5)' $(3) || { echo "$(1): the bench failed without the expected fault"; exit 1; }; \
+		echo "$(1): the bench failed the faulty copy, as it must"; \
+	fi
+endef
+
+$(UNITS_DIR)/stream/obj/Vstream_bench: $(STREAM_BENCH) $(STREAM_COMMON) $(STREAM_RTL) tests/units/units.mk
+	$(call unit_build,stream-bench,$(UNITS_DIR)/stream,stream_bench,$(STREAM_BENCH) $(STREAM_COMMON) $(STREAM_RTL) $(UNITS_CELLS))
+
+$(UNITS_DIR)/stream_bad/obj/Vstream_bench: $(STREAM_BENCH) $(STREAM_COMMON) $(STREAM_FAULTY) tests/units/units.mk
+	$(call unit_build,stream-bench-bad,$(UNITS_DIR)/stream_bad,stream_bench,$(STREAM_BENCH) $(STREAM_COMMON) $(STREAM_FAULTY) $(UNITS_CELLS))
+
+.PHONY: stream-bench stream-bench-bad
+stream-bench: $(UNITS_DIR)/stream/obj/Vstream_bench
+	$(call unit_run,stream-bench,$<,$(UNITS_DIR)/stream/run.log,PASS)
+
+stream-bench-bad: $(UNITS_DIR)/stream_bad/obj/Vstream_bench
+	$(call unit_run,stream-bench-bad,$<,$(UNITS_DIR)/stream_bad/run.log,FAIL,taken twice)
+
