@@ -43,6 +43,7 @@ module laurel_hrx_report #(
   logic        status_now;
   logic        last_now;
   logic        word_now;
+  logic        last_word;
   logic [15:0] reported_frame;
   logic [31:0] user_data;
   logic [31:0] word;
@@ -94,15 +95,23 @@ module laurel_hrx_report #(
   end
 
   // Drive the report port from flip-flops
+  // Only report_valid takes the core reset, so that a reset between edges
+  // cannot change a word that the host may still capture. report_last is the
+  // registered flag masked with report_valid, so that it is low from the
+  // reset on, also before the first edge after power-up.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       report_valid <= 1'b0;
-      report_last <= 1'b0;
     end else begin
       report_valid <= word_now;
-      report_last <= last_now;
     end
   end
+
+  always_ff @(posedge clk) begin
+    last_word <= last_now;
+  end
+
+  assign report_last = report_valid && last_word;
 
   laurel_clock_gate u_data_gate (
     .clk         (clk),
@@ -111,12 +120,8 @@ module laurel_hrx_report #(
     .gated_clk   (data_clk)
   );
 
-  always_ff @(posedge data_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      report_data <= '0;
-    end else begin
-      report_data <= word;
-    end
+  always_ff @(posedge data_clk) begin
+    report_data <= word;
   end
 
 endmodule

@@ -14,7 +14,7 @@ RESPIN_SOURCES := tests/compare/respin_tb.sv tests/compare/playback.svh tests/co
 RESPIN_RESPONSE_FILE := rtl/corr/laurel_corr_readout.sv
 RESPIN_RESPONSE_EDIT := s/pk_rdata <= second_memory ? memory_data : word;/pk_rdata <= second_memory ? {memory_data[31:1], !memory_data[0]} : word;/
 RESPIN_REPORT_FILE := rtl/top/laurel_hrx_report.sv
-RESPIN_REPORT_EDIT := s/report_last <= last_now;/report_last <= last_now || header_now;/
+RESPIN_REPORT_EDIT := s/last_word <= last_now;/last_word <= last_now || header_now;/
 RESPIN_MASKED_FILE := rtl/corr/laurel_corr_readout.sv
 RESPIN_MASKED_GATE_EDIT := s/\.enable      (second_valid),/.enable      (rst_n),/
 RESPIN_MASKED_DATA_EDIT := s/pk_rdata <= second_memory ? memory_data : word;/pk_rdata <= second_valid ? (second_memory ? memory_data : word) : {32{!second_valid}};/
