@@ -104,3 +104,22 @@ stream-bench: $(UNITS_DIR)/stream/obj/Vstream_bench
 stream-bench-bad: $(UNITS_DIR)/stream_bad/obj/Vstream_bench
 	$(call unit_run,stream-bench-bad,$<,$(UNITS_DIR)/stream_bad/run.log,FAIL,taken twice)
 
+# Report outputs under core resets
+# The faulty copy is the formatter of release 1.5, whose core reset clears
+# report_last and report_data between clock edges.
+REPORT_BENCH := tests/units/report_bench.sv
+REPORT_RTL := rtl/top/laurel_hrx_report.sv
+REPORT_FAULTY := tests/units/faulty/laurel_hrx_report.sv
+
+$(UNITS_DIR)/report/obj/Vreport_bench: $(REPORT_BENCH) $(STREAM_COMMON) $(REPORT_RTL) tests/units/units.mk
+	$(call unit_build,report-bench,$(UNITS_DIR)/report,report_bench,$(REPORT_BENCH) $(STREAM_COMMON) $(REPORT_RTL) $(UNITS_CELLS))
+
+$(UNITS_DIR)/report_bad/obj/Vreport_bench: $(REPORT_BENCH) $(STREAM_COMMON) $(REPORT_FAULTY) tests/units/units.mk
+	$(call unit_build,report-bench-bad,$(UNITS_DIR)/report_bad,report_bench,$(REPORT_BENCH) $(STREAM_COMMON) $(REPORT_FAULTY) $(UNITS_CELLS))
+
+.PHONY: report-bench report-bench-bad
+report-bench: $(UNITS_DIR)/report/obj/Vreport_bench
+	$(call unit_run,report-bench,$<,$(UNITS_DIR)/report/run.log,PASS)
+
+report-bench-bad: $(UNITS_DIR)/report_bad/obj/Vreport_bench
+	$(call unit_run,report-bench-bad,$<,$(UNITS_DIR)/report_bad/run.log,FAIL,report_data changed)
