@@ -50,10 +50,14 @@ Plan review
        After a core reset alone, taking the first word depends on the
        toggle's parity.
      - medium
-     - An in-reset bit travels with the toggle; the stream side takes no word
-       and clears its toggle while the core is in reset; an interrupted packet
-       is dropped and counted.
-     - ``core_reset``, ``both_resets``
+     - The toggle changes only at stream edges and a stream reset holds it,
+       so a reset never reads as a new word. The core takes a word and closes
+       an open packet from one sample of the in-reset bit, so a word is taken
+       once or lost in either order of arrival of the two bits. The stream
+       side takes no word and clears its toggle while the core is in reset,
+       and an interrupted packet is dropped and counted.
+     - ``core_reset``, ``both_resets``, ``make stream-bench`` with the two
+       bits delayed apart, and ``make stream-bench-bad``
    * - R5
      - Peak entries of a silent or disabled user keep old contents, so its
        report differs between gate-level runs from random starts.

@@ -1682,7 +1682,7 @@ Clocking and reset
 which ``stream_clk`` (core_clk / 3, made outside the block) clocks. The
 stream-to-core transfer is a timed synchronous path of one core period, and
 the core learns which core cycle follows a stream edge from a toggle
-register, so no synchronizer is used. Resets, their synchronizers and their
+register, so the transfer needs no synchronizer. Resets, their synchronizers and their
 minimum lengths are given in the interface specification.
 
 The partition takes the top's synchronized ``core_rst_n``. Clock gates are
@@ -1694,17 +1694,29 @@ stitches its chains. The top passes the partitions' chains through to
 ``scan_out[7:0]``, drives ``scan_out[9:8]`` at 0 and reads ``scan_in[9:8]``
 only once the layout has stitched its own chains.
 
-The stream registers take the synchronized ``stream_rst_n`` as an
-asynchronous reset. The toggle clears and the in-reset bit sets as soon as
-the reset falls, so a word sampled at the stream edge just before it is lost
-and the open packet is dropped in the core cycle that ends at the next core
-edge. A synchronous clear would let the core take that word. The core
-samples the in-reset bit and the toggle like any other stream register, so
-the assertion is a reset-domain crossing with the same exposure as any
-asynchronous reset. The stream data register loads the port at every stream
-edge and has neither a reset nor a valid bit of its own, because the toggle
-flips only for an accepted word and the core reads the data register only in
-the cycle after a flip.
+The stream reset reaches the core only through the in-reset bit. The
+synchronized ``stream_rst_n`` sets it asynchronously, and it clears at the
+first stream edge after the synchronized reset releases, so it is the only
+stream register that can change between stream edges. The toggle has no
+reset. It flips at a stream edge with ``stream_valid`` high while the stream
+side is out of reset, holds during a stream reset and clears at a stream
+edge while ``core_ready`` is low. The stream data register loads the port at
+each stream edge with ``stream_valid`` high and has neither a reset nor a
+valid bit of its own, because the core reads it only in the cycle after a
+flip.
+
+At each core edge the core registers whether the toggle has moved and one
+sample of the in-reset bit (``stream_closed``). ``take_valid`` is the moved
+bit masked with that sample, and the decoder closes an open packet on the
+same sample, so a word is taken once or lost and is never taken in the
+cycle of the close. A stream reset that falls between core edges A and
+A + 1 loses the word sampled at edge A. When it falls so close to edge A + 1
+that the bit arrives after that edge, the core takes that word at edge A + 1
+and sees the reset one edge later. ``stream_closed`` is a one-stage
+synchronizer on the assertion of the reset. A change in its setup window
+can resolve either way, which moves the close by one cycle, and the
+flip-flop has most of a core period to settle before the take logic, the
+decoder and the decoder's clock gate read it.
 
 These partition registers have no reset: the sample, lane, product,
 accumulator, magnitude and sum registers, both candidate banks, the history,
