@@ -207,7 +207,8 @@ case-mutants:
 ci-model: model-check model-check-bad cases-check cases-check-bad case-mutants
 
 ci-proofs: mutant-proofs mutant-proofs-bad mutant-weaknesses count-proofs count-proofs-bad decoder-bench decoder-bench-bad \
-	schedule-proof schedule-proof-bad peak-assertions-bad width-bounds width-bounds-bad width-assertions-bad
+	schedule-proof schedule-proof-bad peak-assertions-bad width-bounds width-bounds-bad width-assertions-bad \
+	stream-bench stream-bench-bad report-bench report-bench-bad
 
 ci-flow: $(CORR_STITCHED).odb corr-placed-check corr-placed-check-bad spare-reach-bad
 
