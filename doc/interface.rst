@@ -44,8 +44,8 @@ Ports
      - out
      - 1, 1, 32
      - east
-     - driven from ``core_clk`` flip-flops, output delay up to 45% of the
-       core period
+     - driven from ``core_clk`` flip-flops, ``report_last`` through a gate
+       with ``report_valid``, output delay up to 45% of the core period
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -277,8 +277,8 @@ Reports
 
 Frame n is reported in frame n's periods 528 to 539 (frame n+1's periods 16
 to 27), one word a cycle with ``report_valid`` high and ``report_last`` high
-on the last word. ``report_last`` and ``report_data`` are free while
-``report_valid`` is low. No report is sent for a frame before frame 0.
+on the last word. ``report_data`` is free while ``report_valid`` is low,
+and ``report_last`` is then low. No report is sent for a frame before frame 0.
 
 .. list-table:: Report words of frame n
    :header-rows: 1
@@ -390,7 +390,8 @@ falls between ``core_clk`` rising edges A and A + 1, a word sampled at edge A
 is lost, because the core would take it at edge A + 1, and a word sampled at
 an earlier stream edge is taken. A core reset lets the report words launched at
 edges before A leave, the word launched at edge A is captured whole or lost,
-and ``report_valid`` is low from the reset on. A stream reset
+and ``report_valid`` and ``report_last`` are low from the reset on. A
+stream reset
 closes an open packet in the core cycle that ends at edge A + 1, after the
 words taken before it have been decoded.
 

@@ -1683,8 +1683,8 @@ Clocking and reset
 which ``stream_clk`` (core_clk / 3, made outside the block) clocks. The
 stream-to-core transfer is a timed synchronous path of one core period, and
 the core learns which core cycle follows a stream edge from a toggle
-register, so the transfer needs no synchronizer. Resets, their synchronizers and their
-minimum lengths are given in the interface specification.
+register, so the transfer needs no synchronizer. Resets, their synchronizers
+and their minimum lengths are given in the interface specification.
 
 The partition takes the top's synchronized ``core_rst_n``. Clock gates are
 the kit's sg13g2_slgcp_1 behind a wrapper, with the test enable on
