@@ -388,11 +388,10 @@ No port accepts a transfer while the logic behind it is in reset: words
 offered then are lost, and ``report_valid`` stays low. When either reset
 falls between ``core_clk`` rising edges A and A + 1, a word sampled at edge A
 is lost, because the core would take it at edge A + 1, and a word sampled at
-an earlier stream edge is taken. A core reset lets the report words launched at
-edges before A leave, the word launched at edge A is captured whole or lost,
-and ``report_valid`` and ``report_last`` are low from the reset on. A
-stream reset
-closes an open packet in the core cycle that ends at edge A + 1, after the
+an earlier stream edge is taken. A core reset lets the report words launched
+at edges before A leave, the word launched at edge A is captured whole or
+lost, and ``report_valid`` and ``report_last`` are low from the reset on. A
+stream reset closes an open packet in the core cycle that ends at edge A + 1, after the
 words taken before it have been decoded.
 
 A word taken before a core reset has no effect after it, except reference
