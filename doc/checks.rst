@@ -723,6 +723,44 @@ complete reference packets and random cycles failed on the missing ending.
 CI runs ``count-proofs``, ``count-proofs-bad``, ``decoder-bench`` and
 ``decoder-bench-bad`` in ``ci-proofs``.
 
+Reset benches
+~~~~~~~~~~~~~
+
+Two unit benches in ``tests/units`` drive the top's reset crossings with
+timed edges in Verilator, each with the kit's clock gate model.
+
+``make stream-bench`` wires the stream input registers and the core's word
+take as the top does, with the toggle and the in-reset bit each behind its
+own transport delay (0, 50, 150 and 300 ps, in both orders). It lets the
+stream reset fall at six offsets before a core edge in each core cycle of a
+transfer, with one word or a word at every stream edge, and counts the
+words offered, taken and lost. It fails when a word is taken twice, taken in
+the cycle of a close, taken when it was never offered, lost when it was due
+or taken when the reset had to lose it. ``make stream-bench-bad`` runs it on
+release 1.5's two modules (``tests/units/faulty``) and passes only when the
+bench fails on a word taken twice. At commit e153841 the faulty copies
+failed 28 of 768 trials, each with the in-reset bit 150 ps or more behind
+the toggle (``words offered 1, words taken 2``). The mended modules passed
+all 768 trials.
+
+``make report-bench`` drives the report formatter behind the top's core
+reset synchronizer and lets ``core_rst_n`` fall at several offsets inside
+report words (0.2 ns before the next edge among them). A monitor fails on
+any change of ``report_data`` or of the registered last flag that is not at
+a ``core_clk`` rising edge. ``make report-bench-bad`` runs it on release
+1.5's formatter, which failed all 21 trials at commit d75a46a (for example
+``report_data changed to 00000000 8.480 ns after a core_clk edge``).
+
+Note what the benches leave out. The stream bench gives the take and the
+close the same delayed in-reset bit, so it cannot show the two reading it
+differently; the design takes both from one flip-flop. ``report_last`` is
+the last flag gated by ``report_valid``, because the locked testbench fails
+``report_last`` without ``report_valid`` at every edge, also before the
+first edge from a random start. So ``report_last`` falls together with
+``report_valid`` at a core reset, one gate later, and only the flag behind
+the gate changes at clock edges alone. CI runs the four targets in
+``ci-proofs``.
+
 Peak memory schedule
 --------------------
 
