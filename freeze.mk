@@ -3,7 +3,7 @@
 FREEZE_DIR := $(CHECK_DIR)/freeze
 FREEZE_CORR_DIR ?= $(CORR_DIR)
 FREEZE_HRX_DIR ?= $(HRX_DIR)
-RELEASE_FROZEN ?= flow/frozen/release_1_5.sha256
+RELEASE_FROZEN ?= flow/frozen/release_1_5_1.sha256
 RELEASE_FREEZE_NOTE ?= routed layouts of $(FREEZE_CORR_DIR) and $(FREEZE_HRX_DIR)
 
 release_freeze = $(CHECK_PYTHON) flow/release_freeze.py --layers $(KIT_LAYERS) \

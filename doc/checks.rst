@@ -1309,17 +1309,16 @@ unreadable input or a line that they cannot read. Logs go to
    * - ``FREEZE_HRX_DIR``
      - ``build/hrx``
    * - ``RELEASE_FROZEN``
-     - ``flow/frozen/release_1_5.sha256``
+     - ``flow/frozen/release_1_5_1.sha256``
    * - ``RELEASE_FREEZE_NOTE``
      - the text on the ``Layout`` line of the frozen file, by default
        ``routed layouts of build/corr and build/hrx``
 
 ``make signoff`` runs ``release-check`` and ``release-check-bad`` on the
-layouts that it has built. The file of release 1.5 is not written yet. The
-next release writes it with ``make release-freeze RELEASE_FREEZE_NOTE="..."``
-on its release build and commits it with its run record. Until then both
-steps fail, and so does ``make signoff``. At commit e302cc5, ``make
-release-check`` and ``make release-check-bad`` stopped with these lines::
+layouts that it has built. ``flow/frozen`` keeps the file of each release
+from 1.5 on, and ``RELEASE_FROZEN`` names the latest. Release 1.5.1 keeps
+release 1.5's partition, so both files hold the same ``laurel_corr`` line.
+Without the file both steps fail, as they did at commit e302cc5::
 
    release_check: FAIL: flow/frozen/release_1_5.sha256 does not exist
    release-check-bad: flow/frozen/release_1_5.sha256 is missing
