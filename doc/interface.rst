@@ -320,9 +320,14 @@ counts. What the counts cover depends on the build:
 
    * - build
      - counts
-   * - release 1.5 (ECO 2 folded into the RTL, area recovered)
+   * - release 1.5.1 (release 1.5 with the top's RTL repaired)
      - the same as release 1.3, with packets for users 12 to 15 left out of
        the packet count as the packet outcomes state
+   * - release 1.5 (ECO 2 folded into the RTL, area recovered)
+     - the same as release 1.5.1, except that a reference packet for users
+       12 to 15 is handled as a reserved kind that is not counted, so its
+       closing header or stream reset and the payload words after its 16th
+       are not counted either
    * - release 1.4 (ECO 2 on the routed top of release 1.4's base)
      - the same as release 1.5
    * - release 1.3 (ECO 1 folded into the RTL, with clock gating) and its
