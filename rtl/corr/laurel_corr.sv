@@ -322,6 +322,7 @@ module laurel_corr #(
     laurel_corr_lane u_lane (
       .front_clk        (front_clk),
       .magnitude_clk    (magnitude_clk),
+      .rst_n            (core_rst_n),
       .accumulate_first (accumulate_first),
       .element_done     (element_done),
       .sample           (sample),
@@ -406,6 +407,7 @@ module laurel_corr #(
     .LANES (LANES)
   ) u_banks (
     .clk                (core_clk),
+    .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .stored             (stored),
     .element_done       (element_done),

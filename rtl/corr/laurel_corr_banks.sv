@@ -4,6 +4,7 @@ module laurel_corr_banks #(
   parameter int LANES = 3
 ) (
   input  logic                          clk,
+  input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic [LANES-1:0][31:0]        stored,
   input  logic                          element_done,
@@ -33,7 +34,9 @@ module laurel_corr_banks #(
     assign loaded[l] = element_done ? {stored[l][30:16], stored[l][14:0]} : '0;
 
     // Check the dropped bits at each element end
-    stored_kept: assert property (@(posedge clk) !element_done || ((stored[l][15] == stored[l][14]) && (stored[l][31] == (stored[l][30] && (stored[l][29:16] != 14'd0)))));
+    // The check is off in reset, because a start from an arbitrary state
+    // can show element_done high at the first edge, before any reset edge.
+    stored_kept: assert property (@(posedge clk) disable iff (!rst_n) !element_done || ((stored[l][15] == stored[l][14]) && (stored[l][31] == (stored[l][30] && (stored[l][29:16] != 14'd0)))));
   end
 
   for (genvar e = 0; e < 8; e++) begin : g_element

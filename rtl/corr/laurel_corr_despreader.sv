@@ -185,7 +185,7 @@ module laurel_corr_despreader #(
   // A product lies in -268,304,400 to 2^28, so it fits 30 bits.
   assign full_product = value * reference;
 
-  product_fits: assert property (@(posedge clk) !operand_valid || (full_product == 32'($signed(full_product[PRODUCT_BITS-1:0]))));
+  product_fits: assert property (@(posedge clk) disable iff (!rst_n) !operand_valid || (full_product == 32'($signed(full_product[PRODUCT_BITS-1:0]))));
 
   // Accumulate the products of each lane through one adder
   assign product_lane_limited = (3'(product_lane) < 3'(LANES)) ? product_lane : 2'(LANES - 1);
@@ -196,7 +196,7 @@ module laurel_corr_despreader #(
   // Sixteen products lie in -4,292,870,272 to 4,293,918,848.
   assign full_total = (product_first ? 36'sd0 : 36'($signed(held_total))) + 36'(product);
 
-  total_fits: assert property (@(posedge clk) !product_valid || (full_total == 36'($signed(next_total))));
+  total_fits: assert property (@(posedge clk) disable iff (!rst_n) !product_valid || (full_total == 36'($signed(next_total))));
 
   for (genvar l = 0; l < LANES; l++) begin : g_accumulator
     logic        accumulator_clk;

@@ -3,6 +3,7 @@
 module laurel_corr_lane (
   input  logic        front_clk,
   input  logic        magnitude_clk,
+  input  logic        rst_n,
   input  logic        accumulate_first,
   input  logic        element_done,
   input  logic [23:0] sample,
@@ -91,7 +92,7 @@ module laurel_corr_lane (
     absolute_q <= done_q[ACCUMULATOR_Q_BITS-1] ? negated_q : done_q[ABSOLUTE_Q_BITS-1:0];
   end
 
-  absolute_q_fits: assert property (@(posedge magnitude_clk) !element_done || ((done_q > -(2 ** ABSOLUTE_Q_BITS)) && (done_q < 2 ** ABSOLUTE_Q_BITS)));
+  absolute_q_fits: assert property (@(posedge magnitude_clk) disable iff (!rst_n) !element_done || ((done_q > -(2 ** ABSOLUTE_Q_BITS)) && (done_q < 2 ** ABSOLUTE_Q_BITS)));
 
   assign larger  = (absolute_i >= 21'(absolute_q)) ? absolute_i : 21'(absolute_q);
   assign smaller = (absolute_i >= 21'(absolute_q)) ? 21'(absolute_q) : absolute_i;

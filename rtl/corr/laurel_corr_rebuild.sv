@@ -312,7 +312,7 @@ module laurel_corr_rebuild #(
     term_q       <= {current_q[12], current_q} + {previous_q[12], previous_q};
   end
 
-  term_i_fits: assert property (@(posedge clk) !amplitude_valid[1] || (full_term_i == 14'($signed(full_term_i[TERM_I_BITS-1:0]))));
+  term_i_fits: assert property (@(posedge clk) disable iff (!rst_n) !amplitude_valid[1] || (full_term_i == 14'($signed(full_term_i[TERM_I_BITS-1:0]))));
 
   // Add the lanes of each element through one adder
   assign held_i = sums_i[term_element];
@@ -326,7 +326,7 @@ module laurel_corr_rebuild #(
   assign full_i = (term_first ? 17'sd0 : 17'($signed(held_i))) + 17'(term_i);
   assign full_q = (term_first ? 17'sd0 : 17'($signed(held_q))) + 17'(term_q);
 
-  sum_fits: assert property (@(posedge clk) !term_valid || ((full_i == 17'($signed(next_i))) && (full_q == 17'($signed(next_q)))));
+  sum_fits: assert property (@(posedge clk) disable iff (!rst_n) !term_valid || ((full_i == 17'($signed(next_i))) && (full_q == 17'($signed(next_q)))));
 
   for (genvar e = 0; e < 8; e++) begin : g_element
     logic        sum_clk;
