@@ -180,6 +180,12 @@ host bridge must take a word in every cycle in which ``report_valid`` is
 high. Compare the status counts with what the front end sent to find lost or
 damaged sample sets.
 
+A core reset clears ``report_valid`` at once, and ``report_last``, which is
+gated by ``report_valid``, falls one gate later. ``report_data`` changes only
+at ``core_clk`` edges. Route ``report_valid`` and ``report_last`` to the host
+bridge with matched delays, so that a word captured with ``report_valid``
+high also carries its last flag.
+
 Timing at the ports
 -------------------
 
