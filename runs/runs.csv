@@ -105,3 +105,8 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-26,laurel_hrx,respin_1_5_signoff,signoff whole --record (FAIL: gatesim on a width assertion and levels; gatesim PASS after d5d01c7),0.306,0.000,0.055,0,0,291587,86555c3
 2026-12-26,laurel_corr,release_1_5,signoff whole --release (PASS 30),1.143,0.000,0.070,0,0,595455,8c2536c
 2026-12-26,laurel_hrx,release_1_5,signoff whole --release (PASS 31),0.306,0.000,0.055,0,0,291587,8c2536c
+2026-12-27,laurel_corr,release_1_5_1_first,signoff whole --release (PASS 30),1.143,0.000,0.070,0,0,595455,cdd1ceb
+2026-12-27,laurel_hrx,release_1_5_1_first,signoff whole --release (FAIL: gatesim from random seed 1 on stored_kept at the first edge),0.219,0.000,0.032,0,0,289362,cdd1ceb
+2026-12-27,laurel_corr,release_1_5_1,signoff whole --release (PASS 30),1.143,0.000,0.070,0,0,595455,2044dc7
+2026-12-27,laurel_hrx,release_1_5_1,signoff whole --release (FAIL: record only; excepted_endpoints 1366 against release 1.5's 1428),0.219,0.000,0.032,0,0,289362,2044dc7
+2026-12-27,laurel_hrx,release_1_5_1_record,signoff whole --record on the clean build (PASS 30; record written),0.219,0.000,0.032,0,0,289362,2044dc7

@@ -13,19 +13,19 @@ laurel_corr,synth_cells,26132
 laurel_corr,timed_endpoints,25638
 laurel_corr,wire_length_um,1.74741e+06
 laurel_hrx,bench_cycles_per_sample_set,600
-laurel_hrx,cell_area_um2,291587
+laurel_hrx,cell_area_um2,289362
 laurel_hrx,core_area_um2,1.21e+07
 laurel_hrx,die_area_um2,1.22615e+07
-laurel_hrx,excepted_endpoints,1428
+laurel_hrx,excepted_endpoints,1366
 laurel_hrx,exceptions,5
-laurel_hrx,hold_slack_ns,0.05475
+laurel_hrx,hold_slack_ns,0.032095
 laurel_hrx,max_delays_ns,48.68
 laurel_hrx,period_ns,8.68
-laurel_hrx,power_mw,46.5078
-laurel_hrx,setup_slack_ns,0.305661
-laurel_hrx,synth_cells,10139
-laurel_hrx,timed_endpoints,12278
-laurel_hrx,wire_length_um,2.30595e+06
+laurel_hrx,power_mw,46.4515
+laurel_hrx,setup_slack_ns,0.218897
+laurel_hrx,synth_cells,9995
+laurel_hrx,timed_endpoints,12218
+laurel_hrx,wire_length_um,2.30606e+06
 laurel_hrx_eco2,bench_cycles_per_sample_set,600
 laurel_hrx_eco2,cell_area_um2,302157
 laurel_hrx_eco2,core_area_um2,1.29665e+07
