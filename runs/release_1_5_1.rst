@@ -149,8 +149,10 @@ power figure left the four copies out (9.35 mW). The same run also failed
 
 That run is not a release run, because sign-off refuses ``--record`` with
 ``--release``. A release run of ``laurel_hrx`` against the new figures was
-not made in this session, so the top is not signed off in one release run
-at 1.5.1.
+started on the same build at cb0db10 and stopped after its first 12 checks
+had passed, because its mutant check would not have ended before the work
+had to land. The top is therefore not signed off in one release run at
+1.5.1.
 
 Sign-off noted that the top's eleven bench runs took 89 s and the
 partition's eight 56 s, against its 40 s, on the loaded machine.
