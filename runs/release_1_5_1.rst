@@ -149,9 +149,10 @@ power figure left the four copies out (9.35 mW). The same run also failed
 
 That run is not a release run, because sign-off refuses ``--record`` with
 ``--release``. A release run of ``laurel_hrx`` against the new figures was
-started on the same build at cb0db10 and stopped after its first 12 checks
-had passed, because its mutant check would not have ended before the work
-had to land. The top is therefore not signed off in one release run at
+started on the same build at cb0db10 and stopped at 09:45, when 27 checks
+had passed (drc, lvs, gatesim, power and slack among them) and the mutant
+check was still running, because it would not have ended before the work
+had to land. The levels, goals and record checks come after it. The top is therefore not signed off in one release run at
 1.5.1.
 
 Sign-off noted that the top's eleven bench runs took 89 s and the
