@@ -756,11 +756,9 @@ a ``core_clk`` rising edge. ``make report-bench-bad`` runs it on release
 Note what the benches leave out. The stream bench gives the take and the
 close the same delayed in-reset bit, so it cannot show the two reading it
 differently; the design takes both from one flip-flop. ``report_last`` is
-the last flag gated by ``report_valid``, because the locked testbench fails
-``report_last`` without ``report_valid`` at every edge, also before the
-first edge from a random start. So ``report_last`` falls together with
-``report_valid`` at a core reset, one gate later, and only the flag behind
-the gate changes at clock edges alone. CI runs the four targets in
+the last flag gated by ``report_valid``, because the interface keeps it low
+while ``report_valid`` is low, so it falls one gate after ``report_valid`` at
+a core reset. Only the flag behind the gate changes at clock edges alone. CI runs the four targets in
 ``ci-proofs``.
 
 Peak memory schedule
