@@ -53,8 +53,9 @@ module's default is the value built. The top does not pass it down, because
 synthesis builds the partition as a macro of its own, and the flow sets no
 value, so the two defaults must be changed together. In the top it sets the
 user count in the report header, the split of a user number into partition
-and lane, the last user of the register map and of reference packets, and
-the readout periods.
+and lane, the last user of the register map and of reference packets, whether the
+packets of users 12 to 15 are discarded without a count (only with 12
+users), and the readout periods.
 
 .. list-table::
    :header-rows: 1
@@ -2165,16 +2166,19 @@ Packets for users 12 to 15
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A 12-user part shares the host software of the 16-user part, which also
-writes the settings of users 12 to 15. The configuration decoder discards a
-complete register write to an address from 0x1C0 to 0x1FF and a complete
-reference packet whose header names user 12 to 15, and counts neither as
-dropped (interface specification, section Configuration packets). An incomplete
-packet for users 12 to 15, closed by a header or a stream reset, and every
-payload word outside a packet still count, because they show a fault of the
-link. Every other packet outcome, the cuts and stops of the counts and the
-reports are as described above.
+writes the settings of users 12 to 15. In a 12-user build the configuration
+decoder discards a complete register write to an address from 0x1C0 to 0x1FF
+and a complete reference packet whose header names user 12 to 15, and counts
+neither as dropped (interface specification, section Configuration packets).
+An incomplete packet for users 12 to 15, closed by a header or a stream
+reset, and every payload word outside a packet still count, because they show
+a fault of the link. Every other packet outcome, the cuts and stops of the
+counts and the reports are as described above. In a 16-user build
+(``LANES`` = 4) users 12 to 15 are users like any other, so their reference
+packets are queued and a write to an undefined address among 0x1C0 to 0x1FF
+counts.
 
-A reference header whose user bits [3:2] are 11 opens a reference packet
+In the 12-user build a reference header whose user bits [3:2] are 11 opens a reference packet
 of 16 payload words like any other, with its word index, so a header or a
 stream reset before its 16th word counts one drop and a payload word after
 it counts as outside a packet. Only its queue push and its queue-full drop

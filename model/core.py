@@ -45,10 +45,11 @@ FRAME_WORDS = 1 + USER_WORDS * USERS + 2
 READOUT_FIRST = FRAME + 16
 READOUT_LAST = READOUT_FIRST + USERS - 1
 
-# Register addresses and reference users of users 12 to 15, which the 16-user
-# part has. Their packets are discarded without a count.
-ABSENT_ADDRESSES = range(0x1C0, 0x200)
-ABSENT_USERS = range(12, 16)
+# Register addresses and reference users of the users above this build's
+# last, up to user 15, which the 16-user part has. Their packets are
+# discarded without a count. A 16-user build has none.
+ABSENT_ADDRESSES = range(0x100 + 0x10 * USERS, 0x200)
+ABSENT_USERS = range(USERS, 16)
 
 
 def partition_of(user):

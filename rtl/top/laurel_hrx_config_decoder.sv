@@ -28,6 +28,7 @@ module laurel_hrx_config_decoder #(
   localparam int HoldCycles = BroadcastLag - 2;
   localparam int Partitions = 4;
   localparam int Users = Partitions * LANES;
+  localparam bit UpperUsersAbsent = (Users < 16);
 
   typedef enum logic [2:0] {
     Idle,
@@ -83,20 +84,20 @@ module laurel_hrx_config_decoder #(
   assign header_page = (header_address == 12'h000);
   assign header_user = (header_address[11:8] == 4'h1) && (5'(header_address[7:4]) < 5'(Users)) && (header_address[3:0] < 4'd6);
 
-  // Mark the headers for users 12 to 15
+  // Mark the headers for users 12 to 15 of the 12-user part
   // The 12-user part shares the host software of the 16-user part, which
   // writes those users too, so their complete packets are not counted.
-  assign header_absent = (kind == 2'd0) && (header_address[11:6] == 6'b000111);
-  assign header_absent_reference = (kind == 2'd1) && (take_word[3:2] == 2'b11);
+  assign header_absent = UpperUsersAbsent && (kind == 2'd0) && (header_address[11:6] == 6'b000111);
+  assign header_absent_reference = UpperUsersAbsent && (kind == 2'd1) && (take_word[3:2] == 2'b11);
 
   // Treat a reference header for no other user as a reserved kind
   assign header_reference = (kind == 2'd1) && ((5'(take_word[3:0]) < 5'(Users)) || header_absent_reference);
   assign header_reserved = (kind != 2'd0) && !header_reference;
 
-  // Keep a reference packet for users 12 to 15 out of the queue
+  // Keep a reference packet for users 12 to 15 of the 12-user part out of the queue
   // Its 16 payload words are counted as those of any other packet, but none
   // is queued, so it neither fills the queue nor drops on a full one.
-  assign reference_absent = (reference_user[3:2] == 2'b11);
+  assign reference_absent = UpperUsersAbsent && (reference_user[3:2] == 2'b11);
   assign reference_full = queue_full && !reference_absent;
 
   // Classify the word

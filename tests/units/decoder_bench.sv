@@ -52,6 +52,32 @@ module decoder_bench;
     .packets_dropped (packets_dropped)
   );
 
+  // The same decoder in a 16-user build, checked only where the two differ
+  logic        sixteen_push;
+  logic [26:0] sixteen_entry;
+  logic [3:0]  sixteen_cfg_valid;
+  logic [5:0]  sixteen_cfg_addr;
+  logic [15:0] sixteen_cfg_data;
+  logic [15:0] sixteen_dropped;
+
+  laurel_hrx_config_decoder #(
+    .LANES (4)
+  ) dut_sixteen (
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .take_valid      (take_valid),
+    .take_word       (take_word),
+    .stream_closed   (stream_closed),
+    .status1_cut     (status1_cut),
+    .queue_full      (queue_full),
+    .queue_push      (sixteen_push),
+    .queue_entry     (sixteen_entry),
+    .cfg_valid       (sixteen_cfg_valid),
+    .cfg_addr        (sixteen_cfg_addr),
+    .cfg_data        (sixteen_cfg_data),
+    .packets_dropped (sixteen_dropped)
+  );
+
   always #5 clk = !clk;
 
   // Scoreboard state
@@ -165,6 +191,25 @@ module decoder_bench;
     end
   end
 
+  // Count the queue pushes of both builds while told to
+  // The 16-user build must queue chip k of the packet on page 2 for user 13
+  // as its push k.
+  bit          watch_pushes = 1'b0;
+  int          pushes = 0;
+  int          sixteen_pushes = 0;
+
+  always @(posedge clk) begin
+    if (watch_pushes && queue_push) pushes++;
+    if (watch_pushes && sixteen_push) begin
+      if (sixteen_entry !== {3'd2, 4'd13, 4'(sixteen_pushes), 16'(sixteen_pushes)}) begin
+        mismatches++;
+        $display("CHECK cycle %0d (%s): 16-user queue push %0d has entry %h, expected page 2, user 13, index %0d",
+                 cycle, phase, sixteen_pushes, sixteen_entry, sixteen_pushes);
+      end
+      sixteen_pushes++;
+    end
+  end
+
   // Check the count in every cycle
   always @(negedge clk) begin
     checks++;
@@ -213,6 +258,22 @@ module decoder_bench;
       mismatches++;
       $display("CHECK cycle %0d (%s): packets dropped %0d after %s, expected %0d", cycle, phase,
                packets_dropped, what, wanted);
+    end
+  endtask
+
+  task automatic expect_sixteen_count(int wanted, string what);
+    if (sixteen_dropped !== 16'(wanted)) begin
+      mismatches++;
+      $display("CHECK cycle %0d (%s): 16-user packets dropped %0d after %s, expected %0d", cycle, phase,
+               sixteen_dropped, what, wanted);
+    end
+  endtask
+
+  task automatic expect_pushes(int wanted, int sixteen_wanted, string what);
+    if (pushes != wanted || sixteen_pushes != sixteen_wanted) begin
+      mismatches++;
+      $display("CHECK cycle %0d (%s): queue pushes %0d and 16-user queue pushes %0d after %s, expected %0d and %0d",
+               cycle, phase, pushes, sixteen_pushes, what, wanted, sixteen_wanted);
     end
   endtask
 
@@ -284,11 +345,31 @@ module decoder_bench;
   initial begin
     int unsigned seed;
     int count_before;
+    int sixteen_before;
     bit passed;
     if ($value$plusargs("seed=%d", seed) && seed != 0) random_state = seed;
     $display("decoder bench: seed %0d", random_state);
     idle(3);
     reset_n = 1'b1;
+
+    // Packets for users 12 to 15, which only the 12-user build lacks
+    start("users 12 to 15 of a 16-user build");
+    count_before = packets_dropped;
+    sixteen_before = sixteen_dropped;
+    watch_pushes = 1'b1;
+    stream_word(32'hd000020d);
+    for (int word = 0; word < 16; word++) stream_word(32'h80000000 + word);
+    stream_word(32'hc0000000);
+    stream_word(32'h80000001);
+    expect_pushes(0, 16, "a reference packet for user 13 and a page write");
+    expect_sixteen_count(sixteen_before, "a reference packet for user 13 and a page write");
+    stream_word(32'hc00001c6);
+    expect_sixteen_count(sixteen_before, "the header of a write to 0x1C6");
+    stream_word(32'h80001234);
+    expect_sixteen_count(sixteen_before + 1, "the payload word of a write to 0x1C6");
+    expect_count(count_before, "those packets in the 12-user build");
+    expect_pushes(0, 16, "a write to 0x1C6");
+    watch_pushes = 1'b0;
 
     // Complete packets for users 12 to 15, each with a drop right after
     start("complete packets");

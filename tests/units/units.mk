@@ -10,8 +10,13 @@ DECODER_RTL := rtl/top/laurel_hrx_config_decoder.sv
 DECODER_BENCH_SEED ?= 1
 
 # Twins of the packet count proof that change the count at the ports
-# The twin narrow is left out, because the ports do not see it.
-DECODER_BENCH_TWINS := counted_write counted_reference full_reference masked_header masked_reset reserved_reference
+# The twin narrow is left out, because the ports do not see it. The two
+# sixteen twins apply the rule for users 12 to 15 in a 16-user build too, one
+# to writes and one to the queue, so the second fails on the pushes.
+DECODER_BENCH_TWINS := counted_write counted_reference full_reference masked_header masked_reset reserved_reference \
+	sixteen_write sixteen_reference
+twin_edit_sixteen_write := s/assign header_absent = UpperUsersAbsent && /assign header_absent = /
+twin_edit_sixteen_reference := s/assign reference_absent = UpperUsersAbsent && /assign reference_absent = /
 
 # Build the decoder bench on one decoder source
 # $(1) folder, $(2) decoder source
@@ -47,11 +52,12 @@ decoder-bench-bad: $(foreach twin,$(DECODER_BENCH_TWINS),$(COUNT_FAULTY_DIR)/$(t
 		log=$(UNITS_DIR)/decoder_$$twin/run.log; \
 		$(UNITS_DIR)/decoder_$$twin/obj/Vdecoder_bench +seed=$(DECODER_BENCH_SEED) > $$log 2>&1; \
 		verdict=$$($(call sim_verdict,$$log)); \
-		first=$$(grep -m 1 '^CHECK .*packets dropped' $$log); \
+		case $$twin in sixteen_reference) miss='queue pushes';; *) miss='packets dropped';; esac; \
+		first=$$(grep -m 1 "^CHECK .*$$miss" $$log); \
 		[ "$$verdict" = FAIL ] && [ -n "$$first" ] || failed=$$((failed + 1)); \
-		printf '%-18s %-5s %s\n' $$twin "$$verdict" "$${first:-no check of the count failed}"; \
+		printf '%-18s %-5s %s\n' $$twin "$$verdict" "$${first:-no check of $$miss failed}"; \
 	done; \
-	[ $$failed -eq 0 ] || { echo "decoder-bench-bad: $$failed of $(words $(DECODER_BENCH_TWINS)) twins did not fail on the count, logs in $(UNITS_DIR)"; exit 1; }
+	[ $$failed -eq 0 ] || { echo "decoder-bench-bad: $$failed of $(words $(DECODER_BENCH_TWINS)) twins did not fail on their check, logs in $(UNITS_DIR)"; exit 1; }
 
 # Stream input and word take under stream resets
 # The faulty copies are the modules of release 1.5, which a stream reset just
