@@ -635,7 +635,9 @@ Decoder bench
 
 ``make decoder-bench`` builds ``tests/units/decoder_bench.sv`` with the
 decoder alone in Verilator and checks ``packets_dropped`` in every cycle
-against the bench's own model of the packet rules. It runs these phases in
+against the bench's own model of the packet rules. A second copy of the
+decoder with ``LANES`` = 4 takes the same inputs and is checked only in the
+first phase, where the two builds differ. The bench runs these phases in
 turn, then 200,000 cycles of random words, stream resets, cuts, queue-full
 cycles and core resets (``DECODER_BENCH_SEED``, 1 by default):
 
@@ -644,6 +646,10 @@ cycles and core resets (``DECODER_BENCH_SEED``, 1 by default):
 
    * - Phase
      - Contents
+   * - users 12 to 15 of a 16-user build
+     - a reference packet for user 13 on page 2 and a page write, then a
+       write to 0x1C6: 16 pushes of user 13's chips and one drop at the
+       write's payload word with 16 users, no push and no drop with 12
    * - complete packets
      - writes to 0x1C0, 0x1FF and 0x1D3, reference packets for users 13 and
        14 (the second with a 17th payload word), each followed by a drop
@@ -679,21 +685,25 @@ cycles and core resets (``DECODER_BENCH_SEED``, 1 by default):
      - core resets inside a write to 0x1C9 and a reference packet for user
        13
 
-The three phases after the closing headers take one word every three cycles,
-as the stream delivers them. In each, the first packet also checks the rise
+The first phase and the three after the closing headers take one word every
+three cycles, as the stream delivers them. In each, the first packet also checks the rise
 of the count after its closing header, stream reset or 17th payload word
 against the one drop that the packet rules give, apart from the scoreboard.
 The bench tallies each way a packet for users 12 to 15 ends and whether the
 next word or stream reset carries a drop. It fails on any count mismatch,
 on an ending that was never followed by a drop and when no drop met the
-full count. ``make decoder-bench-bad`` runs the bench on the six twins that
-change the count and passes only when each fails with a ``CHECK`` line on
-the packet count.
+full count. ``make decoder-bench-bad`` runs the bench on the six twins of
+the proof that change the count and on two more, ``sixteen_write`` and
+``sixteen_reference``, which apply the rule for users 12 to 15 with 16 users
+too, to register writes and to the queue. It passes only when each fails
+with a ``CHECK`` line on the packet count, or on the queue pushes for
+``sixteen_reference``.
 
-With ``make decoder-bench decoder-bench-bad`` at commit d37a5a0 the bench
-ran 266,119 cycles with no mismatch, 135,914 drops, and 8 drops held at
-65,535, in 0.2 s after a build of 11 s. Each ending was seen at least 20
-times and followed by a drop at least 17 times. The twins failed as follows:
+With ``make decoder-bench decoder-bench-bad`` at commit d79a8d6 the bench
+ran 266,184 cycles with no mismatch, 135,914 drops, and 8 drops held at
+65,535, in 0.2 s after a build of about 12 s. Each ending was seen at least
+21 times and followed by a drop at least 17 times. The twins failed as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -701,21 +711,32 @@ times and followed by a drop at least 17 times. The twins failed as follows:
    * - Twin
      - First failing check
    * - ``counted_write``
-     - cycle 8, a complete write to 0x1C0: 1 packet dropped, expected 0
+     - cycle 67, the write to 0x1C6 of the first phase: 1 packet dropped,
+       expected 0
    * - ``counted_reference``
-     - cycle 13, a reference header for user 13: 3, expected 2
+     - cycle 7, the reference header for user 13 of the first phase: 1,
+       expected 0
    * - ``full_reference``
-     - cycle 411, a payload word for user 14 on a full queue: 49, expected 48
+     - cycle 476, a payload word for user 14 on a full queue: 49, expected 48
    * - ``masked_header``
-     - cycle 60, a write to 0x1D3 closed by a header: 6, expected 7
+     - cycle 125, a write to 0x1D3 closed by a header: 6, expected 7
    * - ``masked_reset``
-     - cycle 108, a write to 0x1C8 closed by a stream reset: 17, expected 18
+     - cycle 173, a write to 0x1C8 closed by a stream reset: 17, expected 18
    * - ``reserved_reference``
-     - cycle 48, the 17th payload word of a packet for user 14: 3, expected
+     - cycle 113, the 17th payload word of a packet for user 14: 3, expected
        4
+   * - ``sixteen_write``
+     - cycle 68, the payload word of the write to 0x1C6: 16-user count 0,
+       expected 1
+   * - ``sixteen_reference``
+     - cycle 62, after the packet for user 13: 16-user queue pushes 0,
+       expected 16
 
-Built by hand with the same flags on the same commit, the bench failed on
-the decoder of commit 16f9f07 at each of the three checks of a packet's
+Built by hand with the same flags at commit d79a8d6, the bench failed on
+the decoder of commit f12a0e9 (release 1.5.1) at cycle 62 (16-user queue
+pushes 0, expected 16) and at cycle 68 (16-user count 0, expected 1). At
+commit d37a5a0, before the first phase was added, it failed on the decoder
+of commit 16f9f07 at each of the three checks of a packet's
 rise, first at cycle 181 (23 packets dropped after the header that cuts the
 packet short, expected 24). It also failed on the wrapping copy of the
 decoder at cycle 65,981 (0 packets dropped, expected 65,535) and passed on
