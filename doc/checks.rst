@@ -216,7 +216,7 @@ The mutant check of sign-off runs every bench run of the level's design
 description on mutants drawn from the RTL, eleven in the top and eight in
 the partition since the ``absent_packets`` case. Each survivor of the draws
 of commit b95df35 is answered below, either by a better case or as a weakness
-that the ports cannot show. In the release run of 1.5.1 (2044dc7) the top's
+that the ports cannot show. In the release runs of 1.5.1 (2044dc7 and ed99dd7) the top's
 draw caught 27 of 30 and 18 of 20. The
 draws depend only on the RTL, which is frozen, so the release run of commit
 836550e drew the same mutants: the top's draw caught 27 of 30 and 16 of 20
