@@ -318,6 +318,11 @@ signoff-steps:
 # The copy holds the layout still for the hours that the run takes. The
 # partition's GDS is judged by its own sign-off run, whose report goes along.
 EXTRA_DRC_DIR := $(BUILD_ROOT)/extra_drc
+
+# Give the run four threads for its tiled spacing checks
+# On one thread the tops of releases 1.5 and 1.5.1 took over 4.5 hours
+# each, more than a working session leaves beside a release run.
+EXTRA_DRC_JOBS ?= 4
 EXTRA_DRC_HRX_DIR ?= $(HRX_DIR)
 EXTRA_DRC_SYNTH ?= $(HRX_DIR)/synth.v
 
@@ -332,4 +337,4 @@ extra-rules-drc:
 	@cp $(CORR_DIR)/final.gds $(SIGNOFF_RUNS)/laurel_corr/report.json $(EXTRA_DRC_DIR)/corr/
 	@cp $(PARTITION_VIEWS) $(EXTRA_DRC_DIR)/abstract/
 	@sha256sum $(EXTRA_DRC_DIR)/hrx/final.def $(EXTRA_DRC_DIR)/hrx/final.gds $(EXTRA_DRC_DIR)/corr/final.gds
-	signoff run signoff/laurel_hrx_extra_rules.toml -j 1 --only drc --out $(EXTRA_DRC_DIR)/run
+	signoff run signoff/laurel_hrx_extra_rules.toml -j $(EXTRA_DRC_JOBS) --only drc --out $(EXTRA_DRC_DIR)/run
