@@ -41,26 +41,35 @@ Releases 1.5 and 1.5.1
 clean build of 2044dc7, top DEF ``2e8116e0...``, the layout that the release
 run of ed99dd7 rebuilt) and at 10:56 on release 1.5's top (a build of
 8c2536c, top DEF ``097ad69a...``), each on one thread. The machine also ran
-one release run and two CI runs until 12:45 and was otherwise quiet. By
-16:05 each had used 5 h 06 min of processor time, against 3 h 45 min for
-release 1.0's top and about 4 h 07 min for release 1.4's ECO top, and
-neither had written a report. An earlier pair of runs on the same two tops
-had been stopped after about 4.5 hours as well.
+one release run and two CI runs until 12:45. Both ran to the end with no
+marker of the extra rules (``extra.lyrdb`` holds no item) and ``drc`` PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - extra rules
+     - whole ``drc``
+     - verdict
+   * - release 1.5.1
+     - 18,672 s, 0 errors
+     - 19,982 s, 3 of 3 items
+     - PASS
+   * - release 1.5
+     - 19,035 s, 0 errors
+     - 20,384 s, 3 of 3 items
+     - PASS
+
+From the deck's log of release 1.5.1's top::
+
+    Rule LBE.f: 0 error(s)
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 18671.74 seconds
 
 With more than one job, sign-off splits the extra rules into six parts and
-runs them side by side, each on one thread, with the well, front-end and
-back-end decks beside them. A third run on release 1.5.1's top with
-``-j 4``, now the default of ``make extra-rules-drc`` (``EXTRA_DRC_JOBS``),
-started at 15:36. By 16:05 four of the six parts and the three main decks
-had finished with no marker, each in 4 to 10 minutes::
-
-    Rule LU.a: 0 error(s)
-    Number of DRC errors for maximum rule set: 0
-    KLayout DRC run for maximum ruleSet completed in 584.92 seconds
-
-Parts 0 and 4 were still running at that time, each after 27 minutes on its
-thread. Every run was stopped with the session, so no verdict is recorded
-for either top. The two remaining parts hold the rules that keep a
-one-thread run going for hours. A run with ``-j 4`` started alone at the
-beginning of a session should reach its verdict.
-
+runs them side by side, each on one thread. A run on release 1.5.1's top
+with ``-j 4``, now the default of ``make extra-rules-drc``
+(``EXTRA_DRC_JOBS``), started at 15:36. Four of the six parts and the three
+main decks finished with no marker in 4 to 10 minutes each. It was stopped
+at 16:32, with parts 0 and 4 still running after 51 minutes, once the
+one-thread runs had given their verdicts.
