@@ -112,3 +112,5 @@ date,level,run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,
 2026-12-27,laurel_hrx,release_1_5_1_record,signoff whole --record on the clean build (PASS 30; record written),0.219,0.000,0.032,0,0,289362,2044dc7
 2026-12-27,laurel_corr,release_1_5_1_signoff,signoff whole --release (PASS 30),1.143,0.000,0.070,0,0,595455,ed99dd7
 2026-12-27,laurel_hrx,release_1_5_1_signoff,signoff whole --release (PASS 31),0.219,0.000,0.032,0,0,289362,ed99dd7
+2026-12-27,laurel_hrx,extra_rules_1_5_1,signoff --only drc with the extra rules (PASS; no marker),,,,,0,,2044dc7
+2026-12-27,laurel_hrx,extra_rules_1_5,signoff --only drc with the extra rules (PASS; no marker),,,,,0,,8c2536c
